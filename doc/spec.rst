@@ -1,0 +1,550 @@
+========================
+Iguana-ACF specification
+========================
+
+Design
+======
+
+Iguana-ACF is the trigger core of the chamber trigger ASIC. The chip reads
+one 32-wire-group section of the anode plane of a chamber, and four chips
+cover a chamber. The core sits between the TDC front-end, which delivers a
+hit flag and a 3-bit fine time per channel and bunch crossing, and the
+serializers, which take its candidates and its readout stream.
+
+For every bunch crossing the core receives 216 channels (six layers of 36
+wire groups at ``KEYS`` = 32), finds track candidates on every key wire group,
+names the bunch crossing of each candidate by a time vote, drops ghosts and
+returns the best two candidates. It also keeps every hit in six SRAMs for
+the Level-1 accept latency and reads the accepted crossings out as a 64-bit
+stream. Settings and status sit behind a 32-bit AHB-Lite port on the fabric
+clock.
+
+The design is one flat level, ``iguana_acf``, on IHP SG13G2 at 120.24 MHz.
+It holds about 31,000 cells and six RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs.
+The ports, bit layouts and registers are specified in "Iguana-ACF interface", which
+is the reference for verification. This document gives the algorithm, the
+timing, the floorplan and the derivation of the main sizes and margins.
+
+The outline given below is a trial outline. RTL freeze has not been declared,
+and the outline is fixed from the synthesized scan netlist at freeze. The
+key count ``KEYS`` is 32 until trial synthesis sets it within 24 to 40, to
+the value that comes nearest 31,000 cells. ``W`` = ``KEYS`` + 4 is the number
+of wire groups per layer.
+
+Clocks, crossings and phase
+===========================
+
+``core_clk`` runs at 120.24 MHz (8.3166 ns). A bunch crossing lasts exactly
+three ``core_clk`` cycles (24.95 ns). The front-end sends a crossing as three
+beats, and beat b carries layers 2b and 2b + 1. ``hit_first`` marks beat 0
+and aligns a free-running phase counter. The phase of a cycle is the index of
+the beat that is on the hit bus port in that cycle, and "phase p of crossing
+n" names that cycle. Cycle 0 of crossing n is its phase 2.
+
+No clock is divided. Work done once per crossing runs on an enable or a
+gated clock, and every path is timed as a single cycle with no multicycle
+path. The crossing counter is 12 bits wide and counts from 0 at the first
+aligned crossing after a core reset.
+
+``fabric_clk`` runs at 40 MHz (25 ns) and is asynchronous to ``core_clk``.
+The only crossings between the two domains are the register handshake of the
+AHB-Lite slave and the two reset synchronizers. The slave holds the address,
+direction and write data of a transfer in registers without reset and raises
+a request. Two-register synchronizers carry the request into the core domain
+and the acknowledge back. Read data and the error flag are captured in the
+core domain before the acknowledge rises, so they are stable when the fabric
+side uses them. The core reset status reaches the fabric domain through a
+third two-register synchronizer.
+
+Both clocks run at 20 MHz (50 ns) in scan shift.
+
+Units
+=====
+
+Input and phase
+---------------
+
+Every bit of the hit bus is registered next to its pin on the west edge. A
+beat with ``hit_valid`` low is taken as empty. After a core reset the unit
+ignores the hit bus and ``l1a`` until ``hit_first`` arrives with
+``hit_valid``, and that beat becomes beat 0 of crossing 0. A later
+``hit_first`` on a beat other than the expected beat 0 realigns the phase,
+starts a new crossing and treats the missing beats of the cut crossing as
+empty. ``l1a`` is sampled only in phase 0, and the accept belongs to the
+crossing whose beat 0 is on the port.
+
+Hit history
+-----------
+
+Every channel (layer L, wire group w) keeps a one-shot record of valid, age
+(0 to 3) and fine time. A hit on a channel without a live record starts one
+with age 0 and the hit's fine time. Later hits are ignored while the record
+is live. The age increments at each new crossing, and a record of age 3
+expires at the next, so a hit in crossing n is seen by the windows of
+crossings n to n + 3 and a new record can start in crossing n + 4. Masked
+channels never start a record, and a record that was live when its mask bit
+was set runs out normally.
+
+The window of crossing n is the set of live records after the beats of
+crossing n have been taken. The history of layers 2b and 2b + 1 is clocked by
+a gate that opens for beat b alone.
+
+Pattern coincidence and quality
+-------------------------------
+
+Key k (0 to ``KEYS`` - 1) sits on wire group k + 2. Each layer has three
+5-bit envelopes (collision pattern, accelerator pattern and vote), and bit j
+of an envelope selects wire group k + j, which is offset j - 2 from the key.
+For each pattern and layer the unit ORs the live records in the envelope.
+The pattern's layer count is the number of layers that have a hit, from 0 to
+6.
+
+Quality is graded by layer count against three programmable thresholds, and
+a pattern is valid when its count reaches a fourth::
+
+    quality = (count >= Q1) + (count >= Q2) + (count >= Q3)
+    valid   = count >= V
+
+If only one pattern is valid it is chosen. If both are valid the higher
+quality wins and equal quality goes to the collision pattern. The candidate's
+accelerator bit is set when the accelerator pattern was chosen. Grading by
+the number of aligned layers follows the high and low quality triggers of
+"Local Track Reconstruction for the First Level Trigger in the CMS Muon Barrel
+Chambers", section 2 (Description of BTI), and accepting a track with layers
+missing follows "Efficiency Studies of the Front-End Trigger Device of the
+Muon Drift Tubes for the CMS Detector at LHC", section 3.1 (Working
+Principle).
+
+The reset thresholds (V = 4, Q1 = 4, Q2 = 5, Q3 = 6) make four layers the
+minimum for a candidate and give quality 1, 2 and 3 to four, five and six
+layers. The reset envelopes are narrowest in the key layer (layer 2 sees the
+key wire group alone) and open towards the outer layers along the track
+slopes the chamber accepts. A neighbouring key then sees fewer layers of a
+track than the track's own key, which the ghost filter relies on.
+
+Time vote
+---------
+
+For each key and layer the unit takes, over the live records in the layer's
+vote envelope, the earliest window time and a hit flag::
+
+    t = (3 - age) x 8 + fine        0 to 31, in 3.125 ns steps
+
+Window time 0 is the start of the oldest crossing of the window (n - 3), so a
+smaller t is an earlier hit. The layer's offset (0 to 31) is subtracted and
+the result is clamped at 0::
+
+    u   = max(t - offset, 0)
+    bin = u / 8                      0 to 3
+
+Three accumulate steps follow, one per cycle, into a four-bin histogram.
+Each step takes the unused layer with a hit and the smallest u (on equal u
+the lower layer), marks it used and adds one vote to its bin. A step that
+finds no such layer adds nothing. The bin with the most votes wins and a tie
+goes to the lower bin. The named crossing is::
+
+    crossing = (n - 3 + bin) mod 64
+
+where n is the window's last crossing. A key without any vote gives no
+candidate. The vote needs only the three earliest layers, so it identifies
+the crossing from the first drift times to arrive, in the manner of the bunch
+crossing identification in "Efficiency Studies of the Front-End Trigger
+Device of the Muon Drift Tubes for the CMS Detector at LHC", section 3.1.
+
+As an example, a track with hits in layers 0 to 5 in crossings 100, 101, 101,
+102, 102 and 103, fine times 5, 1, 3, 0, 4 and 2 and zero offsets gives in
+window 103 the window times 5, 9, 11, 16, 20 and 26. The three earliest vote
+into bins 0, 1 and 1, bin 1 wins, and the named crossing is 101.
+
+A key gives a valid candidate when its chosen pattern is valid and its vote
+holds at least one vote. The candidate word carries valid, quality,
+accelerator bit, key and named crossing, and an invalid word is all zeros.
+
+Ghost filter and best two
+-------------------------
+
+A track appears on its own key and, at lower layer count, on neighbouring
+keys. Its hits also stay in the history for four crossings, so it appears in
+several consecutive windows. The filter drops the valid candidate of key k
+in window n when a key k' with \|k' - k\| <= 2 has a valid candidate that is
+
+- in window n, with k' not equal to k, of higher quality, or of equal quality
+  and k' < k,
+- in window n - 1 (k' = k included), of equal or higher quality,
+- in window n + 1 (k' = k included), of strictly higher quality.
+
+The comparisons use the candidates before filtering, so the decision does
+not depend on the order in which keys are examined. The temporal and spatial
+suppression follow "Local Track Reconstruction for the First Level Trigger in
+the CMS Muon Barrel Chambers", sections 4.1 (Noise generation mechanisms) and
+4.2 (Noise reduction methods).
+
+A two-stage tournament then picks the best two of the kept candidates,
+highest quality first and lower key on equal quality. ``cand_first`` carries
+the best and ``cand_second`` the next, and a missing candidate is a zero
+word.
+
+Hit buffer
+----------
+
+Each layer has its own SRAM, addressed by the crossing number modulo 512. The
+record builder writes the word of crossing c in phase 0 of crossing c + 2,
+whether or not the layer had hits. A word holds two 32-bit records, the low
+one for the lowest-numbered unmasked hit wire group of the layer and the high
+one for the second. Each record carries a valid bit, the layer, the 12-bit
+crossing number, the wire group, the fine time and the number of hit wire
+groups of the layer in that crossing, so a layer with more than two hits is
+marked and a word that was never written or was overwritten is recognised.
+The bit layout is in "Iguana-ACF interface", section Readout stream.
+
+Reads take place in phases 1 and 2 and belong to the readout engine alone, so
+a write and a read never meet on one SRAM.
+
+Readout
+-------
+
+An accept enters a queue of four. An accept that finds the queue full is
+dropped and counted, and an accept that arrives during a readout waits in the
+queue. Each queued accept keeps its crossing a and counts the crossings since
+it arrived, saturating at 1,023.
+
+The window of accept a is ``W_R`` crossings (1 to 8) starting at
+``a - latency``. The engine reads one address from all six SRAMs at once into
+six capture registers and sends the non-empty words of that address in layer
+order before their capture registers are reused. The packet is a header, the
+non-empty words that are not lost and a trailer that carries a mask of the
+lost words and ``ro_last``. The capture registers hold their words while the
+stream is stalled, and the output registers take ``ro_ready`` straight into
+their load enable with a two-entry skid buffer behind them.
+
+The lost rule and its derivation are given under Readout time and loss.
+
+Registers and AHB-Lite slave
+----------------------------
+
+The slave runs on ``fabric_clk`` and the register file on ``core_clk``.
+Every register is cleared by the core reset alone, so a fabric reset leaves
+the settings in force. The register map, the reset values and the access
+rules are in "Iguana-ACF interface", section Registers.
+
+The slave decodes ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` from the
+pins straight into its ``ahb_hreadyout`` and ``ahb_hresp`` registers, because
+the data phase response must be ready in the cycle after the address phase.
+This and the ``ro_ready`` path are the two exceptions to the rule that every
+port is registered next to its pin with no logic between.
+
+Pipeline
+========
+
+The table gives, for the window of crossing n, the cycle in which each result
+stands in its register. Cycle 0 is the cycle in which beat 2 of crossing n is
+on the port.
+
+===== ==============================================================
+cycle result
+===== ==============================================================
+0     beat 2 (layers 4 and 5) on the port
+1     beat 2 registered
+2     history of layers 4 and 5 updated (layers 0 and 1 in cycle 0,
+      layers 2 and 3 in cycle 1)
+3     envelope ORs of both patterns, and per layer the earliest window
+      time in the vote envelope less its offset, clamped at 0
+4     layer counts, quality and pattern choice, vote step 1
+5     vote step 2
+6     vote step 3
+7     winning bin, named crossing and candidate word of every key
+8, 9  candidate words held, while validity and quality of window
+      n + 1 stand from cycle 7
+10    ghost decision from windows n - 1, n and n + 1
+11    tournament stage 1
+12    tournament stage 2
+13    ``cand_valid``, ``cand_first`` and ``cand_second`` at the east
+      edge
+===== ==============================================================
+
+The ghost filter compares only validity, quality and key. Those of window
+n + 1 stand in cycle 7, three cycles after those of window n, so the decision
+for window n can be made in cycle 9 without waiting for the named crossings
+of window n + 1.
+
+The latency is 13 cycles against the limit of 18, which leaves five cycles
+for stages that timing may call for. ``cand_valid`` rises in phase 0 of
+crossing n + 5 and the candidate words hold for the three cycles of that
+crossing.
+
+Readout time and loss
+=====================
+
+Lost rule
+---------
+
+A word is stored for crossing c in phase 0 of crossing c + 2 at address
+c mod 512. The same address is written next with crossing c + 512, in phase 0
+of crossing c + 514. A read of the word of crossing c in crossing n
+(phase 1 or 2) therefore returns it exactly when::
+
+    2 <= n - c <= 513
+
+The engine evaluates the rule from the accept's own age counter, as
+``n - c = age + latency - i`` for window crossing ``c_i = a - latency + i``,
+and not from the wrapping crossing numbers. It also reports a word as lost
+when crossing c came before the alignment that followed the last core reset,
+or when the crossing number in the stored low record is not c mod 4096. A
+lost word is never sent and is never taken as the hits of another crossing.
+
+At the reset latency of 501, the oldest crossing a - 501 of an accept shares
+its address with crossing a + 11. That word is written in crossing a + 13, so
+the oldest word can be read up to crossing a + 12.
+
+Schedule
+--------
+
+With ``ro_ready`` held high, a lone accept of crossing a is served as
+follows. ``l1a`` is sampled in phase 0 of crossing a, the accept is queued
+and the engine presents the first address in phase 1 of crossing a + 1
+(cycle r\ :sub:`0`). The words of a read stand in the capture registers two
+cycles after it, the header stands in cycle r\ :sub:`0` + 2 and the words of that address follow
+one per cycle. At full occupancy the next address is read six cycles after
+the previous one, so its words follow the last word of the previous address
+without a gap, and address i is read in phase 1 of crossing a + 1 + 2i. The
+trailer stands in the cycle after the last word.
+
+A packet at full occupancy is 6W\ :sub:`R` + 2 words long, which is 50
+cycles for W\ :sub:`R` = 8. The next accept's first read must wait for a
+read slot whose header cannot collide with the trailer, so the engine is
+occupied for 6W\ :sub:`R` + 3 cycles, exactly 2W\ :sub:`R` + 1 crossings,
+per full accept.
+
+Lone accept
+-----------
+
+The read of address i takes place in crossing n = a + 1 + 2i, so::
+
+    n - c_i = (a + 1 + 2i) - (a - latency + i) = latency + 1 + i
+
+No word of a lone accept is lost when latency >= 1 and
+latency + W\ :sub:`R` <= 513. At latency 501 and W\ :sub:`R` = 8 the last
+address is read at n - c = 509, four crossings inside the limit, and the
+largest lossless latency at that width is 505.
+
+Accept spacing
+--------------
+
+An accept that has to wait D crossings for the engine is read D crossings
+later, so it keeps every word while::
+
+    D <= 513 - latency - W_R          4 at latency 501 and W_R = 8
+
+At full occupancy the engine is free again 2W\ :sub:`R` + 1 crossings after
+it started an accept. An accept that arrives s < 2W\ :sub:`R` + 1 crossings
+after the previous one waits 2W\ :sub:`R` + 1 - s crossings longer than that
+one, and an accept that arrives later finds the engine free. For any sustained
+train of accepts the waiting time therefore stays at zero only with a spacing
+of 2W\ :sub:`R` + 1 crossings or more. A shorter spacing adds
+2W\ :sub:`R` + 1 - s crossings per accept until the margin above is used up
+and words are lost, and the queue of four fills soon after. At full occupancy
+one accept is served without loss every 2W\ :sub:`R` + 1 crossings, 17
+crossings for W\ :sub:`R` = 8.
+
+Two accepts alone may come closer. At latency 501 and W\ :sub:`R` = 8 the
+second accept waits 17 - s crossings and keeps every word for s >= 13. At
+s = 12 it loses the six words of its last crossing (i = 7), and at s = 1 it
+waits 16 crossings, reads every address at n - c >= 518 and reports all 48
+words lost.
+
+Resets of one domain
+====================
+
+Each domain has an active-low reset, asserted asynchronously and released
+through a two-register synchronizer behind a wrapper. ``test_mode`` bypasses
+both synchronizers.
+
+A core reset alone clears the trigger pipeline, the history, the register
+file, the accept queue and counters, and the readout engine. The hit bus and
+``l1a`` are ignored and ``cand_valid`` and ``ro_valid`` are low. A packet in
+progress is cut without its trailer. After the reset the core waits for
+``hit_first`` to align, and the hit buffer counts as empty until its words
+have been written again since the alignment. An AHB-Lite transfer to the core
+during its reset ends with an ERROR response.
+
+A fabric reset alone clears the slave's request, state and response. The
+core keeps running with its settings, and candidates and readout go on. A
+request that had reached the core completes there with the address and data
+that were issued, because these are held in registers without reset. After
+the fabric reset the slave starts no new request until it sees the
+acknowledge low.
+
+The outcomes at the ports, the release timing and the minimum reset pulse are
+in "Iguana-ACF interface", section Resets.
+
+Sizes and margins
+=================
+
+Outline
+-------
+
+The outline is a rectangle, 1.3 wide to 1 high, placed west to east. It is
+set so that the cell area of the synthesized scan netlist plus the six SRAMs
+fill 53% of the core area less the 250 um square keep-out at the south-west
+corner. One SRAM is 784.48 x 191.34 um = 150,102.40 um\ :sup:`2` (the LEF
+size and the Liberty area agree), so six take 900,614.42 um\ :sup:`2` and::
+
+    core area = (cell area + 900,614 um2) / 0.53 + 62,500 um2
+    height    = sqrt(core area / 1.3)
+    width     = 1.3 x height
+
+At the estimate of 650,000 um\ :sup:`2` of cells the core area is
+2,988,188 um\ :sup:`2`, which gives 1,971 x 1,516 um. Without the keep-out
+added back the same cells would fill 54.2% of a 1,950 x 1,500 um core.
+
+SRAM stack
+----------
+
+The stack holds three facing pairs. Each pair has a 60 um channel between
+the two pin edges, and the pairs stand 30 um apart::
+
+    6 x 191.34 + 3 x 60 + 2 x 30 = 1,388 um
+
+This leaves 128 um of the 1,516 um height for the north and south margins of
+the stack. The stack is 784.48 um wide, so about 1,186 um of the width remain
+for the trigger band and the east strip.
+
+The west edge above the keep-out is 1,266 um long and carries the 288 data
+pins and two control pins of the hit bus, about 4.4 um apart.
+
+SRAM clock advance
+------------------
+
+The figures below were read from the SRAM's Liberty models at
+slow_1p08V_125C and fast_1p32V_m55C. The fast model of the SRAM is at
+-55 C and is used in the fast_1p32V_m40C corner. Hold figures are taken at
+the smallest data transition and clock transitions up to about 60 ps, and
+the other figures cover the whole transition and load tables.
+
+============================== ================== ==================
+arc                            slow               fast
+============================== ================== ==================
+A_DIN hold                     1.05 to 1.07 ns    0.41 to 0.42 ns
+A_ADDR hold                    0.85 to 0.90 ns    0.34 to 0.37 ns
+A_DIN setup                    -1.10 to -0.31 ns  not limiting
+A_MEN and A_WEN setup          up to 0.85 ns      not limiting
+A_CLK to A_DOUT                6.31 to 6.73 ns    2.32 to 2.48 ns
+============================== ================== ==================
+
+A register that drives an SRAM input with clock-to-output q, when the SRAM
+is clocked d ahead of that register, meets hold when::
+
+    d >= hold + 0.05 ns hold uncertainty - q - wire
+
+With q of about 0.30 ns at slow and 0.12 ns at fast (the scan flip-flop at
+light load), A_DIN needs d >= 0.80 ns at slow and d >= 0.34 ns at fast. The
+SRAMs are therefore clocked about 0.9 ns ahead at slow and about 0.4 ns ahead
+at fast, from a tap one buffer level above the leaves of the register tree.
+The advance scales with the corner because it is the delay of that level, and
+SRAM input hold closes without hold buffers.
+
+The write path then keeps 8.3166 - 0.9 - 0.25 - 0.85 = 6.3 ns from the
+launching register to A_MEN, the most demanding SRAM input. On the read
+path, A_DOUT is valid 6.73 - 0.9 = 5.83 ns after the register edge that starts
+the read, which leaves about 2 ns at slow for the wire from the pin to the
+capture register in the pin channel and its setup.
+
+Port budgets
+------------
+
+Every port budget is the clock period less the external delay and the setup
+uncertainty of 0.25 ns. The port registers on all three edges are balanced to
+the mean arrival of the tree, so the clock insertion delay enters every port
+budget alike.
+
+=============== ============ ============= =================================
+port            period (ns)  external (ns) left inside the block (ns)
+=============== ============ ============= =================================
+hit bus         8.3166       3.0 in        5.07 to the first register
+``l1a``         8.3166       4.0 in        4.07 to its register
+``cand_*``      8.3166       3.5 out       4.57 from the clock to the pin
+``ro_*`` out    8.3166       4.2 out       3.87 from the clock to the pin
+``ro_ready``    8.3166       4.2 in        3.87, about 3.5 after the load
+                                           enable multiplexer and setup
+AHB-Lite in     25           11 in         13.75, about 13.4 for the
+                                           response decode after setup
+AHB-Lite out    25           10 out        14.75 from the clock to the pin
+=============== ============ ============= =================================
+
+``ro_ready`` fans out to the load enables of 66 output registers and the skid
+buffer, which takes two levels of buffers at the fanout limit of eight.
+
+Scan and clock gating
+---------------------
+
+Scan is full. Every register is a scan register of the sg13g2_sdfrbpq_1
+class, swapped in after the floorplan. Eight chains serve ``core_clk`` and
+one serves ``fabric_clk``. The eight core chains are balanced to within 5% of
+their mean length, and the fabric chain holds every ``fabric_clk`` register.
+Chains are stitched by location after the first global placement, no chain
+mixes clocks, and none ends on the first stage of a synchronizer. The scan
+ports are on the north edge with 10 ns of budget in shift, and they stand in
+the RTL with ``scan_out`` tied low until scan is inserted.
+
+Clock gates are sg13g2_slgcp_1 behind a wrapper whose test enable is
+``scan_en``. They gate the history by beat, the per-crossing stages by phase,
+the register file by write and the readout engine while it is idle.
+
+Floorplan
+=========
+
+The hit data enters on the west edge and the candidates and the stream leave
+on the east, so the trigger band runs from west to east and the SRAM stack
+stands at the east side next to the outputs.
+
+===================== ========================================================
+region                place
+===================== ========================================================
+keep-out              250 um square at the south-west corner, a placement
+                      and routing blockage on every layer, reserved for the
+                      process monitor of the chip
+SRAM stack            east side, three facing pairs from south to north
+                      (layers 0 and 1, 2 and 3, 4 and 5), lower SRAM of each
+                      pair mirrored (MX) and upper SRAM in R0 so both pin edges
+                      face the 60 um channel, pairs 30 um apart
+pin channels          SRAM input and capture registers and the SRAM clock taps
+east strip            between the stack and the east edge, readout output
+                      registers and multiplexer, candidate output registers
+trigger band          west of the stack, keys in order from south to north,
+                      hit history near the west edge, pattern and vote in the
+                      middle, ghost filter and best two at the east end by the
+                      channel of the middle pair
+north-west            AHB-Lite slave, register file, ``fabric_clk`` tree
+===================== ========================================================
+
+Hit pins sit on the west edge in wire-group order from south to north,
+starting above the keep-out, on Metal3, and the pins of one wire group sit
+together. Candidate and readout pins sit on the east edge on Metal3. The
+north pins are on Metal2 and Metal4, with ``l1a`` near the stack. Pins and
+macros are placed by scripts that find them by name.
+
+Signals route on Metal2 to Metal5. The power grid uses Metal1 rails,
+TopMetal1 straps, which are also the supply pins of the block, and Metal5
+straps over each SRAM that meet its Metal4 supply pins. TopMetal2 is left to
+the chip. The static drop must stay within 3% per rail, which is the share
+of this level.
+
+Clock plan
+==========
+
+The ``core_clk`` pin sits on the north edge above the middle of the trigger
+band, so the tree reaches the west and east edges with similar depth. The
+tree is built from clusters of at most eight sinks, the fanout limit of the
+standard cell Liberty. The port registers on the west, east and north edges
+are balanced to the mean arrival of the tree. The SRAMs are tapped early, as
+derived under SRAM clock advance, and the capture and input registers in the
+pin channels are ordinary leaves. The ``fabric_clk`` tree is local to the
+north-west region.
+
+References
+==========
+
+- "Local Track Reconstruction for the First Level Trigger in the CMS Muon
+  Barrel Chambers", sections 2, 4.1 and 4.2.
+- "Efficiency Studies of the Front-End Trigger Device of the Muon Drift Tubes
+  for the CMS Detector at LHC", section 3.1.
