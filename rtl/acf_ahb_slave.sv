@@ -1,0 +1,122 @@
+module acf_ahb_slave (
+  input  logic        fabric_clk,
+  input  logic        rst_n,
+  input  logic        core_rst_n,
+  input  logic        core_ready,
+  input  logic        ahb_hsel,
+  input  logic [11:0] ahb_haddr,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [1:0]  ahb_htrans,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic        ahb_hwrite,
+  input  logic [2:0]  ahb_hsize,
+  input  logic [31:0] ahb_hwdata,
+  input  logic        ahb_hready,
+  output logic        ahb_hreadyout,
+  output logic        ahb_hresp,
+  output logic [31:0] ahb_hrdata,
+  output logic        request,
+  output logic [9:0]  held_word,
+  output logic        held_write,
+  output logic [31:0] held_write_data,
+  input  logic        acknowledge,
+  input  logic [31:0] read_data,
+  input  logic        read_error
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    FIRST,
+    WAIT,
+    ERROR
+  } state_t;
+
+  state_t      state;
+  logic [11:0] held_address;
+  logic [2:0]  held_size;
+  logic        address_phase;
+  logic        access_bad;
+  logic        acknowledge_sync;
+
+  assign held_word = held_address[11:2];
+  assign address_phase = ahb_hsel && ahb_htrans[1] && ahb_hready;
+  assign access_bad = held_size != 3'd2 || held_address[1:0] != 2'd0 || !core_ready;
+
+  // the acknowledge falls only with a core reset, so the fabric reset leaves its synchronizer alone
+  acf_sync #(
+    .WIDTH(1)
+  ) u_acknowledge_sync (
+    .clk  (fabric_clk),
+    .rst_n(core_rst_n),
+    .d    (acknowledge),
+    .q    (acknowledge_sync)
+  );
+
+  // held transfer, no reset
+  always_ff @(posedge fabric_clk) begin
+    if (state == IDLE && address_phase) begin
+      held_address <= ahb_haddr;
+      held_write <= ahb_hwrite;
+      held_size <= ahb_hsize;
+    end
+  end
+
+  always_ff @(posedge fabric_clk) begin
+    if (state == FIRST) begin
+      held_write_data <= ahb_hwdata;
+    end
+  end
+
+  // transfer state and response
+  always_ff @(posedge fabric_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      request <= 1'b0;
+      ahb_hreadyout <= 1'b1;
+      ahb_hresp <= 1'b0;
+      ahb_hrdata <= '0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (address_phase) begin
+            state <= FIRST;
+            ahb_hreadyout <= 1'b0;
+            ahb_hresp <= 1'b0;
+          end else if (ahb_hready) begin
+            ahb_hreadyout <= 1'b1;
+            ahb_hresp <= 1'b0;
+          end
+        end
+        FIRST: begin
+          if (access_bad) begin
+            state <= ERROR;
+            ahb_hresp <= 1'b1;
+          end else begin
+            state <= WAIT;
+            request <= !acknowledge_sync;
+          end
+        end
+        WAIT: begin
+          if (request && acknowledge_sync) begin
+            request <= 1'b0;
+            ahb_hrdata <= read_data;
+            if (read_error) begin
+              state <= ERROR;
+              ahb_hresp <= 1'b1;
+            end else begin
+              state <= IDLE;
+              ahb_hreadyout <= 1'b1;
+            end
+          end else if (!acknowledge_sync) begin
+            request <= 1'b1;
+          end
+        end
+        default: begin
+          state <= IDLE;
+          ahb_hreadyout <= 1'b1;
+        end
+      endcase
+    end
+  end
+
+endmodule
