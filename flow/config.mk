@@ -1,0 +1,50 @@
+CONFIG_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+
+export DESIGN_NAME = iguana_acf
+export DESIGN_NICKNAME = iguana_acf
+export PLATFORM = ihp-sg13g2
+
+# netlist, constraints and outline come from the synthesis and floorplan stages
+export SYNTH_NETLIST_FILES = $(FLOW_DIR)/synth/iguana_acf.v
+export SDC_FILE = $(FLOW_SDC)
+include $(FLOW_DIR)/outline.mk
+
+# SRAM views from the kit
+SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export CORNERS = slow fast
+
+# floorplan
+export KEEPOUT = 250
+export SRAM_CHANNEL = 60
+export SRAM_PAIR_GAP = 30
+export EAST_STRIP = 40
+# Pins are placed by script while the floorplan is made. The platform reads FOOTPRINT_TCL
+# as a pad ring and adds the pad views unless LOAD_ADDITIONAL_FILES is 0.
+export FOOTPRINT_TCL = $(CONFIG_DIR)pins.tcl
+export LOAD_ADDITIONAL_FILES = 0
+export MAKE_TRACKS = $(CONFIG_DIR)tracks.tcl
+export FASTROUTE_TCL = $(CONFIG_DIR)fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export POST_FLOORPLAN_TCL = $(CONFIG_DIR)scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(CONFIG_DIR)macros.tcl
+export PDN_TCL = $(CONFIG_DIR)pdn.tcl
+export MACRO_PLACE_HALO = 4 4
+
+# cells the flow must not add
+export DONT_USE_CELLS += sg13g2_dfrbp_1 sg13g2_lgcp_1 sg13g2_sighold
+
+# placement
+export PLACE_DENSITY = 0.60
+export SCAN_CORE_CHAINS = 8
+export POST_GLOBAL_PLACE_TCL = $(CONFIG_DIR)scan_stitch.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# Decap cells placed by the filler break rule M1.b, so fill cells alone are used.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,0 +1,131 @@
+set block [ord::get_db_block]
+
+# clock port behind a clock pin, through buffers, inverters and clock gates
+proc clock_root {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} { set input [$inst findITerm A] }
+    if {$input eq "NULL"} { return "" }
+    set iterm $input
+  }
+  return ""
+}
+
+proc output_net {block inst} {
+  set q [$inst findITerm Q]
+  set net [$q getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_scan"]
+    $q connect $net
+  }
+  return $net
+}
+
+# The synchronizer wrappers name their first register stage, which must not end a chain.
+proc synchronizer_first {inst} {
+  regexp {(^|\.)stage(\[[0-9]+\])?(\$|$)} [$inst getName]
+}
+
+proc location {inst} {
+  set bbox [$inst getBBox]
+  list [expr {([$bbox xMin] + [$bbox xMax]) / 2}] [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+}
+
+# serpentine order inside a band of rows: stripes of about 20 um, alternating direction
+proc band_order {insts} {
+  set stripe [ord::microns_to_dbu 20.0]
+  set keyed {}
+  foreach inst $insts {
+    lassign [location $inst] x y
+    set row [expr {$y / $stripe}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+  }
+  lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}
+}
+
+proc stitch {block chain insts} {
+  # keep a synchronizer's first stage off the chain's end
+  set last [expr {[llength $insts] - 1}]
+  for {set index $last} {$index >= 0} {incr index -1} {
+    if {![synchronizer_first [lindex $insts $index]]} { break }
+  }
+  if {$index < 0} { error "scan chain $chain holds only synchronizer stages" }
+  if {$index != $last} {
+    set insts [concat [lreplace $insts $index $index] [list [lindex $insts $index]]]
+  }
+
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set net [$scan_in getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $net
+  }
+  foreach inst $insts {
+    set scd [$inst findITerm SCD]
+    $scd disconnect
+    $scd connect $net
+    set net [output_net $block $inst]
+  }
+
+  # the port leaves its tie-off for the last flop
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set old [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect $net
+  if {$old ne "NULL"} { remove_dangling $old }
+}
+
+proc remove_dangling {net} {
+  if {[llength [$net getBTerms]] > 0} { return }
+  set loads 0
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] } else { incr loads }
+  }
+  if {$loads > 0} { return }
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs { remove_dangling $input }
+  }
+}
+
+set core_chains $::env(SCAN_CORE_CHAINS)
+set domains [dict create core_clk {} fabric_clk {}]
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} { continue }
+  set root [clock_root [$inst findITerm CLK]]
+  if {![dict exists $domains $root]} {
+    error "flop [$inst getName] is clocked from '$root'"
+  }
+  dict lappend domains $root $inst
+}
+
+# core flops: bands of equal count from south to north
+set core_flops [lsort -integer -index 1 [lmap inst [dict get $domains core_clk] {
+  list $inst [lindex [location $inst] 1]
+}]]
+set count [llength $core_flops]
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set first [expr {$chain * $count / $core_chains}]
+  set last [expr {($chain + 1) * $count / $core_chains - 1}]
+  set band [lmap entry [lrange $core_flops $first $last] {lindex $entry 0}]
+  stitch $block $chain [band_order $band]
+  puts "scan chain $chain: core_clk, [llength $band] flops"
+}
+set fabric [dict get $domains fabric_clk]
+stitch $block $core_chains [band_order $fabric]
+puts "scan chain $core_chains: fabric_clk, [llength $fabric] flops"
