@@ -420,10 +420,10 @@ latest one. Between the two either outcome is correct.
 Accept queue
 ------------
 
-The queue holds four accepts that wait for the engine. The accept that the
-engine serves has left the queue. An accept that finds four waiting accepts
-is dropped, counted in ``ACCEPTS``, gets no packet and no accept number. It
-is dropped even when the engine takes an entry in the same cycle.
+The queue holds four accepts, and the accept that the engine serves is one
+of them until its trailer is sent. An accept that finds four accepts in the
+queue is dropped, counted in ``ACCEPTS``, gets no packet and no accept
+number. It is dropped even when a trailer frees an entry in the same cycle.
 
 AHB-Lite slave
 ==============
@@ -457,7 +457,7 @@ Registers
 =========
 
 Byte addresses are in ``ahb_haddr[11:0]``. Every register is reset by the
-core reset alone. Reset values are given at ``KEYS`` = 32.
+core reset alone. Reset values are given at ``KEYS`` = 29.
 
 .. list-table::
    :header-rows: 1
@@ -471,15 +471,15 @@ core reset alone. Reset values are given at ``KEYS`` = 32.
    * - 0x000
      - ``ID``
      - RO
-     - 0x1ACF2001
+     - 0x1ACF1D01
      - [31:16] 16'h1ACF, [15:8] ``KEYS``, [7:0] version 8'h01
    * - 0x004
      - ``STATUS``
      - RO
      - 0x00000000
      - [0] aligned, [1] buffer filled (512 crossings written since the
-       alignment that followed the core reset), [4:2] accepts waiting in the
-       queue (0 to 4), [5] readout busy
+       alignment that followed the core reset), [4:2] accepts in the queue,
+       the one being read out included (0 to 4), [5] readout busy
    * - 0x008
      - ``CROSSING``
      - RO
@@ -601,8 +601,16 @@ Requests that meet
        core it completes there with the issued address and data, otherwise
        it has no effect. A register never takes a mix of old and issued bits.
    * - AHB-Lite transfer in the first cycle after the fabric reset ends
+       (address phase sampled at the third rising edge of ``fabric_clk``
+       after ``fabric_rst_n`` rises)
      - Served. It waits with ``ahb_hreadyout`` low until the acknowledge of
        a request from before the reset has fallen.
+   * - AHB-Lite transfer sampled at the first or second rising edge after
+       ``fabric_rst_n`` rises
+     - Not taken. The slave is still in reset and drives ``ahb_hreadyout``
+       high as AHB-Lite requires, so the master must be held in reset until
+       the slave leaves it (see "Iguana-ACF integration notes", section
+       Resets).
    * - hit bus, ``l1a`` and ``ro_ready`` while the core is in reset
      - Ignored.
    * - hit bus, ``l1a``, candidates and readout during a fabric reset

@@ -11,8 +11,8 @@ cover a chamber. The core sits between the TDC front-end, which delivers a
 hit flag and a 3-bit fine time per channel and bunch crossing, and the
 serializers, which take its candidates and its readout stream.
 
-For every bunch crossing the core receives 216 channels (six layers of 36
-wire groups at ``KEYS`` = 32), finds track candidates on every key wire group,
+For every bunch crossing the core receives 6 x (``KEYS`` + 4) channels
+(198 at ``KEYS`` = 29, six layers of 33 wire groups), finds track candidates on every key wire group,
 names the bunch crossing of each candidate by a time vote, drops ghosts and
 returns the best two candidates. It also keeps every hit in six SRAMs for
 the Level-1 accept latency and reads the accepted crossings out as a 64-bit
@@ -26,10 +26,29 @@ is the reference for verification. This document gives the algorithm, the
 timing, the floorplan and the derivation of the main sizes and margins.
 
 The outline given below is a trial outline. RTL freeze has not been declared,
-and the outline is fixed from the synthesized scan netlist at freeze. The
-key count ``KEYS`` is 32 until trial synthesis sets it within 24 to 40, to
-the value that comes nearest 31,000 cells. ``W`` = ``KEYS`` + 4 is the number
-of wire groups per layer.
+and the outline is fixed from the synthesized scan netlist at freeze.
+``W`` = ``KEYS`` + 4 is the number of wire groups per layer.
+
+Key count
+---------
+
+The key count was planned at 32 and may lie between 24 and 40. Trial
+synthesis of the whole block with the flow's synthesis script and the
+functional constraints gave these logic cells (buffers and ties aside):
+
+======== ============ ===================
+``KEYS`` logic cells  all cells
+======== ============ ===================
+27       29,186       30,852
+28       29,840       31,656
+29       30,938       32,754
+30       31,777       33,657
+32       33,481       35,538
+======== ============ ===================
+
+``KEYS`` = 29 comes nearest the planned 31,000 cells and is the design's
+value. The hit bus is then 264 bits wide. A chip that needs 32 keys per
+section sets ``KEYS`` = 32 at the cost of about 2,500 more cells.
 
 Clocks, crossings and phase
 ===========================
@@ -203,9 +222,10 @@ a write and a read never meet on one SRAM.
 Readout
 -------
 
-An accept enters a queue of four. An accept that finds the queue full is
-dropped and counted, and an accept that arrives during a readout waits in the
-queue. Each queued accept keeps its crossing a and counts the crossings since
+An accept enters a queue of four entries, and the accept being read out
+keeps its entry until its trailer is sent. An accept that finds the queue
+full is dropped and counted, and an accept that arrives during a readout
+waits in the queue. Each queued accept keeps its crossing a and counts the crossings since
 it arrived, saturating at 1,023.
 
 The window of accept a is ``W_R`` crossings (1 to 8) starting at

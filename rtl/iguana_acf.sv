@@ -1,5 +1,5 @@
 module iguana_acf #(
-  parameter int KEYS = 32
+  parameter int KEYS = 29
 ) (
   input  logic                    core_clk,
   input  logic                    fabric_clk,

@@ -1,0 +1,108 @@
+`timescale 1ns/1ps
+
+module acf_port_checker (
+  input logic        core_clk,
+  input logic        fabric_clk,
+  input logic        core_rst_n,
+  input logic        fabric_rst_n,
+  input logic        cand_valid,
+  input logic [15:0] cand_first,
+  input logic [15:0] cand_second,
+  input logic        ro_valid,
+  input logic [63:0] ro_data,
+  input logic        ro_last,
+  input logic        ro_ready,
+  input logic        ahb_hsel,
+  input logic [1:0]  ahb_htrans,
+  input logic        ahb_hready,
+  input logic        ahb_hreadyout,
+  input logic        ahb_hresp,
+  input logic [31:0] ahb_hrdata
+);
+
+  localparam int MAX_WAIT_CYCLES = 200;
+
+  // readout stream, sampled in the middle of each core cycle
+  logic        core_live = 1'b0;
+  logic        core_reset_seen = 1'b0;
+  logic        held_valid = 1'b0;
+  logic [63:0] held_data;
+  logic        held_last;
+  int          core_cycles_out_of_reset = 0;
+
+  always @(negedge core_clk) begin
+    if (core_rst_n !== 1'b1) begin
+      core_live <= 1'b0;
+      core_reset_seen <= core_reset_seen || core_rst_n === 1'b0;
+      held_valid <= 1'b0;
+      core_cycles_out_of_reset <= 0;
+      if (core_rst_n === 1'b0 && core_live) begin
+        assert (cand_valid === 1'b0 && ro_valid === 1'b0)
+          else $error("cand_valid or ro_valid high during core reset");
+      end
+    end else begin
+      core_cycles_out_of_reset <= core_cycles_out_of_reset + 1;
+      if (core_cycles_out_of_reset >= 4 && core_reset_seen) begin
+        core_live <= 1'b1;
+        assert (!$isunknown({cand_valid, ro_valid}))
+          else $error("unknown on cand_valid or ro_valid after reset");
+        if (ro_valid === 1'b1)
+          assert (!$isunknown({ro_data, ro_last})) else $error("unknown on ro_data or ro_last while ro_valid");
+        if (cand_valid === 1'b1)
+          assert (!$isunknown({cand_first, cand_second})) else $error("unknown on candidate words while cand_valid");
+      end
+      if (held_valid && core_reset_seen) begin
+        assert (ro_valid === 1'b1 && ro_data === held_data && ro_last === held_last)
+          else $error("ro_* changed while ro_valid and not ro_ready");
+      end
+      held_valid <= ro_valid === 1'b1 && ro_ready === 1'b0;
+      held_data <= ro_data;
+      held_last <= ro_last;
+    end
+  end
+
+  // ahb-lite response rules
+  logic fabric_live = 1'b0;
+  logic fabric_reset_seen = 1'b0;
+  logic last_address_valid;
+  logic last_ready;
+  logic last_readyout;
+  logic last_resp;
+  int   wait_cycles = 0;
+
+  always @(negedge fabric_clk) begin
+    if (fabric_rst_n !== 1'b1) begin
+      fabric_live <= 1'b0;
+      fabric_reset_seen <= fabric_reset_seen || fabric_rst_n === 1'b0;
+      wait_cycles <= 0;
+      if (fabric_rst_n === 1'b0)
+        assert (ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0 && ahb_hrdata === 32'h0)
+          else $error("slave outputs not at OKAY, ready and zero data during fabric reset");
+    end else if (fabric_reset_seen) begin
+      assert (!$isunknown({ahb_hreadyout, ahb_hresp}))
+        else $error("unknown on ahb_hreadyout or ahb_hresp after reset");
+      if (fabric_live) begin
+        if (last_ready && !last_address_valid)
+          assert (ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0)
+            else $error("no zero-wait OKAY after an idle or unselected cycle");
+        if (last_ready && last_address_valid)
+          assert (ahb_hreadyout === 1'b0)
+            else $error("transfer completed in its first data cycle without a wait or ERROR");
+        if (last_resp && !last_readyout)
+          assert (ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1)
+            else $error("ERROR response not completed in its second cycle");
+        if (ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1)
+          assert (last_resp && !last_readyout)
+            else $error("ERROR response without its first cycle");
+      end
+      fabric_live <= 1'b1;
+      last_address_valid <= ahb_hsel && ahb_htrans[1] && ahb_hready;
+      last_ready <= ahb_hready;
+      last_readyout <= ahb_hreadyout;
+      last_resp <= ahb_hresp;
+      wait_cycles <= ahb_hreadyout ? 0 : wait_cycles + 1;
+      assert (wait_cycles < MAX_WAIT_CYCLES) else $error("ahb_hreadyout low for %0d cycles", wait_cycles);
+    end
+  end
+
+endmodule

@@ -1,0 +1,1763 @@
+`timescale 1ns/1ps
+
+module iguana_acf_tb;
+  import acf_model_pkg::*;
+
+  localparam int KEYS = 29;
+  localparam int GROUPS = KEYS + 4;
+  localparam int BEAT_BITS = 8 * GROUPS;
+  localparam int CANDIDATE_LATENCY = 13;
+  localparam int LATENCY_LIMIT = 18;
+  localparam int LOST_AGE = 513;
+  localparam int QUEUE_DEPTH = 4;
+  localparam int MIN_RESET_CYCLES = 5;
+  localparam int RESET_SYNC_EDGES = 2;
+  localparam int MAX_TRANSFER_CYCLES = 16;
+  localparam real FABRIC_PERIOD_NS = 25.0;
+  localparam real WATCHDOG_NS = 400000.0;
+
+  localparam bit [11:0] ADDR_ID = 12'h000;
+  localparam bit [11:0] ADDR_STATUS = 12'h004;
+  localparam bit [11:0] ADDR_CROSSING = 12'h008;
+  localparam bit [11:0] ADDR_ACCEPTS = 12'h00C;
+  localparam bit [11:0] ADDR_READOUT = 12'h010;
+  localparam bit [11:0] ADDR_COLL_THRESH = 12'h020;
+  localparam bit [11:0] ADDR_ACCEL_THRESH = 12'h024;
+  localparam bit [11:0] ADDR_ENVELOPE = 12'h040;
+  localparam bit [11:0] ADDR_OFFSET = 12'h060;
+  localparam bit [11:0] ADDR_MASK = 12'h080;
+
+  typedef struct {
+    bit        write;
+    bit [11:0] addr;
+    bit [2:0]  size;
+    bit [31:0] wdata;
+    int        idle_before;
+    bit        idle_select;
+    int        id;
+    real       start_time;
+    int        start_crossing;
+    bit        start_aligned;
+    int        start_issued;
+  } ahb_request_t;
+
+  typedef struct {
+    int a;
+    bit droppable;
+  } accept_t;
+
+  typedef struct {
+    int        window;
+    bit [15:0] first;
+    bit [15:0] second;
+  } candidate_t;
+
+  typedef struct {
+    int        a;
+    int        number;
+    bit [47:0] lost;
+    int        data_words;
+    int        width;
+  } stream_t;
+
+  // ports
+  logic                 core_clk = 1'b0;
+  logic                 fabric_clk = 1'b0;
+  logic                 core_rst_n = 1'b1;
+  logic                 fabric_rst_n = 1'b1;
+  logic [BEAT_BITS-1:0] hit_data = '0;
+  logic                 hit_valid = 1'b0;
+  logic                 hit_first = 1'b0;
+  logic                 l1a = 1'b0;
+  logic                 cand_valid;
+  logic [15:0]          cand_first;
+  logic [15:0]          cand_second;
+  logic                 ro_valid;
+  logic [63:0]          ro_data;
+  logic                 ro_last;
+  logic                 ro_ready = 1'b1;
+  logic                 ahb_hsel = 1'b0;
+  logic [11:0]          ahb_haddr = '0;
+  logic [1:0]           ahb_htrans = 2'b00;
+  logic                 ahb_hwrite = 1'b0;
+  logic [2:0]           ahb_hsize = 3'd2;
+  logic [31:0]          ahb_hwdata = '0;
+  logic                 ahb_hready;
+  logic                 ahb_hreadyout;
+  logic                 ahb_hresp;
+  logic [31:0]          ahb_hrdata;
+  logic                 test_mode = 1'b0;
+  logic                 scan_en = 1'b0;
+  logic [8:0]           scan_in = '0;
+  logic [8:0]           scan_out;
+
+  // single slave, so the bus ready is the slave's own
+  assign ahb_hready = ahb_hreadyout;
+
+  iguana_acf dut (.*);
+
+  acf_port_checker port_checker (
+    .core_clk      (core_clk),
+    .fabric_clk    (fabric_clk),
+    .core_rst_n    (core_rst_n),
+    .fabric_rst_n  (fabric_rst_n),
+    .cand_valid    (cand_valid),
+    .cand_first    (cand_first),
+    .cand_second   (cand_second),
+    .ro_valid      (ro_valid),
+    .ro_data       (ro_data),
+    .ro_last       (ro_last),
+    .ro_ready      (ro_ready),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata)
+  );
+
+  acf_model model;
+  string    test_name = "workload";
+  int       seed = 1;
+  int       errors = 0;
+  bit       trace = 1'b0;
+  int       max_errors = 20;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL at %0.1f ns: %s", $realtime, message);
+    if (errors >= max_errors) begin
+      $display("BENCH FAIL after %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  // clocks
+  real core_period_ns = 8.3166;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns))
+      core_period_ns = 8.3166;
+    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  // the fabric clock starts at an odd offset so that its edges drift across the core's
+  initial begin
+    #3.7;
+    forever #(FABRIC_PERIOD_NS / 2.0) fabric_clk = ~fabric_clk;
+  end
+
+  initial begin
+    #(WATCHDOG_NS);
+    fail("watchdog expired");
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+  // core side state
+  int  cycle = 0;
+  int  phase = 0;
+  int  bus_crossing = 0;
+  bit  core_in_reset = 1'b1;
+  bit  core_reset_applied = 1'b0;
+  bit  core_release_request = 1'b0;
+  real core_assert_time = 0.0;
+  real core_release_time = 1.0e9;
+  int  release_cycle = 0;
+  bit  junk_after_release = 1'b0;
+  bit  junk_crossing = 1'b0;
+
+  bit  tb_aligned = 1'b0;
+  bit  align_request = 1'b0;
+  int  align_earliest_cycle = 0;
+  int  align_cycle = 0;
+  int  align_bus_crossing = 0;
+  real align_time = 0.0;
+  int  xing = 0;
+
+  // stimulus knobs
+  int  noise_per_10k = 0;
+  int  track_per_mille = 0;
+  int  invalid_beat_per_mille = 0;
+  bit  full_occupancy = 1'b0;
+  bit  auto_accept = 1'b0;
+  int  auto_accept_per_mille = 0;
+  int  auto_accept_max_outstanding = 2;
+  int  accept_request = 0;
+  int  junk_l1a_per_mille = 0;
+  int  ready_mode = 0;
+  int  ready_low_per_mille = 0;
+
+  bit                 plan_hit [8][6][GROUPS];
+  bit [2:0]           plan_fine [8][6][GROUPS];
+  bit [BEAT_BITS-1:0] beat_word [3];
+  bit                 beat_valid [3];
+
+  // candidate tracking
+  bit          first_valid_seen = 1'b0;
+  int          last_valid_cycle = 0;
+  int          valid_count = 0;
+  int          first_valid_cycle = 0;
+  int          figure_valid_first = -1;
+  int          figure_valid_last = 0;
+  int          figure_valid_count = 0;
+  int          max_latency = 0;
+  bit [15:0]   held_first;
+  bit [15:0]   held_second;
+  candidate_t  candidate_log [$];
+  int          windows_checked = 0;
+
+  // readout tracking
+  accept_t     pending [$];
+  int          issued_count = 0;
+  int          droppable_total = 0;
+  int          taken_seen = 0;
+  int          dropped_seen = 0;
+  bit          in_stream = 1'b0;
+  accept_t     stream_accept;
+  int          stream_number = 0;
+  bit          stream_known = 1'b0;
+  int          stream_lower = 0;
+  bit [63:0]   rx_words [$];
+  int          rx_crossing [$];
+  int          recent_transfer [$];
+  stream_t     stream_log [$];
+  int          streams_done = 0;
+  int          readout_latency = 501;
+  int          readout_width = 4;
+  bit          ready_was_low = 1'b0;
+
+  // register map
+  function automatic bit mapped(bit [11:0] addr);
+    if (addr[1:0] != 2'b00)
+      return 1'b0;
+    if (addr <= ADDR_READOUT || addr == ADDR_COLL_THRESH || addr == ADDR_ACCEL_THRESH)
+      return 1'b1;
+    if (addr >= ADDR_ENVELOPE && addr < ADDR_ENVELOPE + 24)
+      return 1'b1;
+    if (addr >= ADDR_OFFSET && addr < ADDR_OFFSET + 24)
+      return 1'b1;
+    if (addr >= ADDR_MASK && addr < ADDR_MASK + 48)
+      return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit writable(bit [11:0] addr);
+    return mapped(addr) && addr >= ADDR_READOUT;
+  endfunction
+
+  function automatic bit [31:0] default_value(bit [11:0] addr);
+    bit [31:0] envelopes [6] = '{32'h0007_0607, 32'h0006_0406, 32'h0004_0404,
+                                 32'h000C_040C, 32'h001C_041C, 32'h001C_0C1C};
+    if (addr == ADDR_ID)
+      return {16'h1ACF, 8'(KEYS), 8'h01};
+    if (addr == ADDR_READOUT)
+      return 32'h0003_01F5;
+    if (addr == ADDR_COLL_THRESH || addr == ADDR_ACCEL_THRESH)
+      return 32'h0000_6544;
+    if (addr >= ADDR_ENVELOPE && addr < ADDR_ENVELOPE + 24)
+      return envelopes[(addr - ADDR_ENVELOPE) / 4];
+    return 32'h0;
+  endfunction
+
+  function automatic bit [11:0] random_writable();
+    bit [11:0] list [$];
+    list.push_back(ADDR_READOUT);
+    list.push_back(ADDR_COLL_THRESH);
+    list.push_back(ADDR_ACCEL_THRESH);
+    for (int i = 0; i < 6; i++) begin
+      list.push_back(ADDR_ENVELOPE + 12'(4 * i));
+      list.push_back(ADDR_OFFSET + 12'(4 * i));
+    end
+    for (int i = 0; i < 12; i++)
+      list.push_back(ADDR_MASK + 12'(4 * i));
+    return list[$urandom_range(list.size() - 1)];
+  endfunction
+
+  // hit bus
+  function automatic void schedule_hit(int crossing, int layer, int group, bit [2:0] fine);
+    int slot = crossing % 8;
+    if (group < 0 || group >= GROUPS)
+      return;
+    if (!plan_hit[slot][layer][group]) begin
+      plan_hit[slot][layer][group] = 1'b1;
+      plan_fine[slot][layer][group] = fine;
+    end
+  endfunction
+
+  function automatic void schedule_track(int crossing, int key, int shape, int split, int efficiency_per_mille);
+    int lean [6];
+    for (int layer = 0; layer < 6; layer++) begin
+      case (shape)
+        1: lean[layer] = layer < 2 ? 1 : (layer < 4 ? 0 : -1);
+        2: lean[layer] = layer < 2 ? -1 : (layer < 4 ? 0 : 1);
+        3: lean[layer] = layer < 3 ? 0 : 1;
+        default: lean[layer] = 0;
+      endcase
+      if ($urandom_range(999) < efficiency_per_mille)
+        schedule_hit(crossing + (layer >= split ? 1 : 0), layer, key + 2 + lean[layer], 3'($urandom));
+    end
+  endfunction
+
+  function automatic void build_crossing();
+    int slot = bus_crossing % 8;
+    bit hit;
+    bit [2:0] fine;
+    for (int b = 0; b < 3; b++) begin
+      beat_word[b] = '0;
+      beat_valid[b] = $urandom_range(999) >= invalid_beat_per_mille;
+    end
+    if (full_occupancy) begin
+      for (int l = 0; l < 6; l++) begin
+        schedule_hit(bus_crossing, l, $urandom_range(GROUPS - 1), 3'($urandom));
+        schedule_hit(bus_crossing, l, $urandom_range(GROUPS - 1), 3'($urandom));
+      end
+    end
+    for (int l = 0; l < 6; l++) begin
+      for (int w = 0; w < GROUPS; w++) begin
+        hit = plan_hit[slot][l][w];
+        fine = plan_fine[slot][l][w];
+        if (!hit && noise_per_10k > 0 && $urandom_range(9999) < noise_per_10k)
+          hit = 1'b1;
+        if (!hit || fine == 3'd0)
+          fine = 3'($urandom);
+        plan_hit[slot][l][w] = 1'b0;
+        plan_fine[slot][l][w] = 3'd0;
+        beat_word[l / 2][8 * w + 4 * (l % 2) +: 4] = {fine, hit};
+      end
+    end
+    if (track_per_mille > 0 && $urandom_range(999) < track_per_mille)
+      schedule_track(bus_crossing + 1, $urandom_range(KEYS - 1), $urandom_range(4), $urandom_range(1, 6), 950);
+  endfunction
+
+  function automatic int outstanding();
+    return pending.size() + (in_stream ? 1 : 0);
+  endfunction
+
+  function automatic void issue_accept();
+    accept_t entry;
+    entry.a = xing;
+    entry.droppable = outstanding() >= QUEUE_DEPTH;
+    if (trace)
+      $display("l1a %0.1f ns: accept at crossing %0d, %0d outstanding", $realtime, xing, outstanding());
+    pending.push_back(entry);
+    issued_count++;
+    if (entry.droppable)
+      droppable_total++;
+    l1a = 1'b1;
+  endfunction
+
+  function automatic void drive_hits();
+    bit junk;
+    hit_first = 1'b0;
+    l1a = 1'b0;
+    junk = 1'b0;
+    if (phase == 0) begin
+      bus_crossing++;
+      build_crossing();
+      junk_crossing = 1'b0;
+      if (junk_after_release && cycle == release_cycle) begin
+        // first cycle after the core reset: a beat 0 with hits, hit_first and l1a, which the core must ignore
+        junk_after_release = 1'b0;
+        junk_crossing = 1'b1;
+        beat_valid[0] = 1'b1;
+        for (int chunk = 0; chunk < BEAT_BITS; chunk += 32)
+          beat_word[0][chunk +: 32] = $urandom;
+      end else if (tb_aligned) begin
+        xing++;
+      end else if (align_request && !core_in_reset && cycle >= align_earliest_cycle) begin
+        align_request = 1'b0;
+        tb_aligned = 1'b1;
+        xing = 0;
+        align_cycle = cycle;
+        align_bus_crossing = bus_crossing;
+        align_time = $realtime;
+        beat_valid[0] = 1'b1;
+        first_valid_seen = 1'b0;
+        valid_count = 0;
+      end
+    end
+    hit_data = beat_word[phase];
+    hit_valid = beat_valid[phase];
+    if (phase == 0 && beat_valid[0] && (tb_aligned || junk_crossing))
+      hit_first = 1'b1;
+    if (phase == 0 && junk_crossing)
+      l1a = 1'b1;
+    if (phase == 0 && tb_aligned && !core_in_reset) begin
+      if (accept_request > 0) begin
+        accept_request--;
+        issue_accept();
+      end else if (auto_accept && outstanding() <= auto_accept_max_outstanding
+                   && $urandom_range(999) < auto_accept_per_mille) begin
+        issue_accept();
+      end
+    end
+    if (phase != 0 && junk_l1a_per_mille > 0 && $urandom_range(999) < junk_l1a_per_mille)
+      l1a = 1'b1;
+    if (phase == 2 && tb_aligned)
+      model.push_crossing(352'(beat_word[0]), beat_valid[0], 352'(beat_word[1]), beat_valid[1],
+                          352'(beat_word[2]), beat_valid[2]);
+    phase = (phase + 1) % 3;
+  endfunction
+
+  // candidates
+  function automatic void monitor_candidates();
+    int n;
+    int latency;
+    bit [15:0] first;
+    bit [15:0] second;
+    candidate_t entry;
+    if (!core_reset_applied)
+      return;
+    if (core_in_reset || !tb_aligned) begin
+      if (cand_valid !== 1'b0)
+        fail("cand_valid while the core is in reset or not aligned");
+      return;
+    end
+    if (first_valid_seen && cycle - last_valid_cycle < 3) begin
+      if (cand_first !== held_first || cand_second !== held_second)
+        fail($sformatf("candidate words changed %0d cycles after cand_valid", cycle - last_valid_cycle));
+    end
+    if (cand_valid === 1'b1) begin
+      n = valid_count;
+      latency = cycle - (align_cycle + 3 * n + 2);
+      if (!first_valid_seen && latency != CANDIDATE_LATENCY)
+        fail($sformatf("first cand_valid %0d cycles after cycle 0 of window 0, expected %0d", latency, CANDIDATE_LATENCY));
+      if (first_valid_seen && cycle - last_valid_cycle != 3)
+        fail($sformatf("cand_valid %0d cycles after the previous one", cycle - last_valid_cycle));
+      if (latency > max_latency)
+        max_latency = latency;
+      if (latency > LATENCY_LIMIT)
+        fail($sformatf("candidate latency %0d cycles", latency));
+      first_valid_seen = 1'b1;
+      last_valid_cycle = cycle;
+      valid_count++;
+      held_first = cand_first;
+      held_second = cand_second;
+      if (figure_valid_first < 0)
+        figure_valid_first = cycle;
+      figure_valid_last = cycle;
+      figure_valid_count++;
+      if (!model.result(n, first, second)) begin
+        fail($sformatf("model has no result for window %0d", n));
+      end else begin
+        windows_checked++;
+        if (cand_first !== first || cand_second !== second)
+          fail($sformatf("window %0d: candidates %h %h, model %h %h", n, cand_first, cand_second, first, second));
+      end
+      if (cand_first[15] === 1'b1 || cand_second[15] === 1'b1) begin
+        entry.window = n;
+        entry.first = cand_first;
+        entry.second = cand_second;
+        candidate_log.push_back(entry);
+      end
+    end else if (cand_valid !== 1'b0) begin
+      fail("cand_valid unknown");
+    end else if (first_valid_seen && cycle - last_valid_cycle >= 3) begin
+      fail("cand_valid missing for a crossing");
+    end else if (!first_valid_seen && cycle > align_cycle + 2 + LATENCY_LIMIT) begin
+      fail("no cand_valid after alignment");
+      first_valid_seen = 1'b1;
+      last_valid_cycle = cycle;
+    end
+  endfunction
+
+  // readout
+  function automatic void drive_ready();
+    case (ready_mode)
+      1: begin
+        ro_ready = ready_was_low || $urandom_range(999) >= ready_low_per_mille;
+      end
+      2: ro_ready = $urandom_range(999) >= ready_low_per_mille;
+      3: ro_ready = 1'b0;
+      default: ro_ready = 1'b1;
+    endcase
+    ready_was_low = !ro_ready;
+  endfunction
+
+  function automatic void clear_readout();
+    pending.delete();
+    in_stream = 1'b0;
+    rx_words.delete();
+    rx_crossing.delete();
+    recent_transfer.delete();
+    taken_seen = 0;
+    dropped_seen = 0;
+    issued_count = 0;
+    droppable_total = 0;
+  endfunction
+
+  function automatic void start_stream(bit [63:0] word);
+    bit [11:0] a12 = word[59:48];
+    stream_known = 1'b0;
+    if (word[63:60] != 4'hA || word[15:0] != 16'h0)
+      fail($sformatf("bad header %h", word));
+    while (pending.size() > 0 && pending[0].droppable && 12'(pending[0].a) != a12) begin
+      void'(pending.pop_front());
+      dropped_seen++;
+    end
+    if (pending.size() == 0 || 12'(pending[0].a) != a12) begin
+      fail($sformatf("header %h names no accept issued", word));
+      return;
+    end
+    stream_accept = pending.pop_front();
+    stream_number = taken_seen;
+    taken_seen++;
+    stream_known = 1'b1;
+    // the engine reads its first address no earlier than the accept and than its header entering
+    // the output register and skid buffer, so five words before the header must have left
+    stream_lower = stream_accept.a;
+    if (recent_transfer.size() >= 5 && recent_transfer[recent_transfer.size() - 5] > stream_lower)
+      stream_lower = recent_transfer[recent_transfer.size() - 5];
+    if (word[47:36] != 12'(stream_accept.a - readout_latency))
+      fail($sformatf("header %h: first crossing, expected %h", word, 12'(stream_accept.a - readout_latency)));
+    if (word[35:32] != 4'(readout_width))
+      fail($sformatf("header %h: width, expected %0d", word, readout_width));
+    if (word[31:16] != 16'(stream_number))
+      fail($sformatf("header %h: accept number, expected %0d", word, stream_number));
+  endfunction
+
+  function automatic void finish_stream();
+    bit [63:0] trailer = rx_words[rx_words.size() - 1];
+    bit [47:0] lost = trailer[47:0];
+    bit [63:0] expected [$];
+    int        upper [8];
+    int        c0 = stream_accept.a - readout_latency;
+    int        index;
+    int        c;
+    stream_t   entry;
+    in_stream = 1'b0;
+    streams_done++;
+    if (!stream_known)
+      return;
+    if (trailer[63:60] != 4'hE || trailer[59:48] != 12'(stream_accept.a))
+      fail($sformatf("bad trailer %h for accept at crossing %0d", trailer, stream_accept.a));
+    for (int bit_index = 6 * readout_width; bit_index < 48; bit_index++)
+      if (lost[bit_index])
+        fail($sformatf("trailer %h flags a word beyond the window", trailer));
+
+    // latest crossing in which each address can have been read
+    for (int i = 0; i < 8; i++)
+      upper[i] = rx_crossing[rx_crossing.size() - 1];
+    for (int j = 1; j < rx_words.size() - 1; j++) begin
+      index = int'(12'(rx_words[j][27:16] - 12'(c0)));
+      for (int i = 0; i < 8 && i <= index; i++)
+        if (rx_crossing[j] < upper[i])
+          upper[i] = rx_crossing[j];
+    end
+
+    // lost rule
+    for (int i = 0; i < readout_width; i++) begin
+      c = c0 + i;
+      for (int layer = 0; layer < 6; layer++) begin
+        if ((c < 0 || stream_lower - c > LOST_AGE) && !lost[6 * i + layer])
+          fail($sformatf("accept %0d: word of crossing %0d layer %0d not flagged lost (read no earlier than crossing %0d)",
+                         stream_accept.a, c, layer, stream_lower));
+        if (c >= 0 && c <= stream_lower - 2 && upper[i] - c <= LOST_AGE && lost[6 * i + layer])
+          fail($sformatf("accept %0d: word of crossing %0d layer %0d flagged lost (read by crossing %0d)",
+                         stream_accept.a, c, layer, upper[i]));
+      end
+    end
+
+    // words against the model
+    model.stream(stream_accept.a, stream_number, lost, expected);
+    if (expected.size() != rx_words.size())
+      fail($sformatf("accept %0d: %0d words, model %0d", stream_accept.a, rx_words.size(), expected.size()));
+    for (int j = 0; j < rx_words.size() && j < expected.size(); j++)
+      if (rx_words[j] !== expected[j])
+        fail($sformatf("accept %0d word %0d: %h, model %h", stream_accept.a, j, rx_words[j], expected[j]));
+
+    if (trace)
+      $display("readout %0.1f ns: accept %0d at crossing %0d, %0d words, lost %h", $realtime, stream_number,
+               stream_accept.a, rx_words.size(), lost);
+    entry.a = stream_accept.a;
+    entry.number = stream_number;
+    entry.lost = lost;
+    entry.data_words = rx_words.size() - 2;
+    entry.width = readout_width;
+    stream_log.push_back(entry);
+  endfunction
+
+  function automatic void monitor_readout();
+    int crossing_now = tb_aligned ? xing : -1;
+    if (core_in_reset)
+      return;
+    if (ro_valid !== 1'b1 || ro_ready !== 1'b1)
+      return;
+    if (!in_stream) begin
+      in_stream = 1'b1;
+      rx_words.delete();
+      rx_crossing.delete();
+      start_stream(ro_data);
+    end
+    rx_words.push_back(ro_data);
+    rx_crossing.push_back(crossing_now);
+    recent_transfer.push_back(crossing_now);
+    if (recent_transfer.size() > 8)
+      void'(recent_transfer.pop_front());
+    if (ro_last === 1'b1) begin
+      if (rx_words.size() < 2)
+        fail("ro_last on the header");
+      else
+        finish_stream();
+      in_stream = 1'b0;
+    end
+  endfunction
+
+  function automatic void enter_core_reset();
+    model.reset();
+    tb_aligned = 1'b0;
+    align_request = 1'b0;
+    clear_readout();
+    readout_latency = 501;
+    readout_width = 4;
+    first_valid_seen = 1'b0;
+  endfunction
+
+  always @(negedge core_clk) begin
+    cycle++;
+    if (core_rst_n === 1'b0)
+      core_reset_applied = 1'b1;
+    if (core_rst_n === 1'b0 && !core_in_reset) begin
+      core_in_reset = 1'b1;
+      enter_core_reset();
+    end
+    if (core_release_request) begin
+      core_release_request = 1'b0;
+      core_rst_n = 1'b1;
+      core_in_reset = 1'b0;
+      core_release_time = $realtime;
+      release_cycle = cycle;
+      phase = 0;
+    end
+    drive_hits();
+    monitor_candidates();
+    drive_ready();
+    monitor_readout();
+  end
+
+  // ahb-lite master
+  ahb_request_t ahb_queue [$];
+  ahb_request_t address_request;
+  ahb_request_t data_request;
+  ahb_request_t idle_request;
+  bit           address_active = 1'b0;
+  bit           data_active = 1'b0;
+  int           idle_left = 0;
+  bit           idle_holding = 1'b0;
+  int           ahb_next_id = 0;
+  bit           ahb_done [int];
+  bit           ahb_error [int];
+  bit           ahb_aborted [int];
+  bit [31:0]    ahb_rdata [int];
+  bit           fabric_release_request = 1'b0;
+  bit           master_in_reset = 1'b0;
+  int           master_release_left = 0;
+  real          fabric_release_time = 0.0;
+  bit           skip_read_checks = 1'b0;
+  int           fabric_cycle = 0;
+  int           ahb_okay_count = 0;
+  int           ahb_error_count = 0;
+
+  function automatic int ahb_post(bit write, bit [11:0] addr, bit [31:0] wdata, bit [2:0] size = 3'd2,
+                                  int idle_before = 0, bit idle_select = 1'b0);
+    ahb_request_t request;
+    request.write = write;
+    request.addr = addr;
+    request.size = size;
+    request.wdata = wdata;
+    request.idle_before = idle_before;
+    request.idle_select = idle_select;
+    request.id = ahb_next_id++;
+    ahb_queue.push_back(request);
+    return request.id;
+  endfunction
+
+  function automatic void ahb_finish(ahb_request_t request, bit error, bit [31:0] rdata, bit aborted);
+    ahb_done[request.id] = 1'b1;
+    ahb_error[request.id] = error;
+    ahb_rdata[request.id] = rdata;
+    ahb_aborted[request.id] = aborted;
+  endfunction
+
+  function automatic void apply_write(bit [11:0] addr, bit [31:0] data);
+    model.write_reg(addr, data);
+    if (addr == ADDR_READOUT) begin
+      readout_latency = int'(data[8:0]);
+      readout_width = int'(data[18:16]) + 1;
+    end
+  endfunction
+
+  function automatic void check_read(ahb_request_t request, bit [31:0] data);
+    int crossing_now = xing;
+    bit [11:0] low;
+    bit [11:0] high;
+    case (request.addr)
+      ADDR_ID: begin
+        if (data !== default_value(ADDR_ID))
+          fail($sformatf("ID reads %h", data));
+      end
+      ADDR_STATUS: begin
+        if (data[31:6] != 0 || data[4:2] > 3'(QUEUE_DEPTH))
+          fail($sformatf("STATUS reads %h", data));
+        if (request.start_aligned && tb_aligned && data[0] !== 1'b1)
+          fail($sformatf("STATUS reads %h while aligned", data));
+        if (!request.start_aligned && !tb_aligned && data[0] !== 1'b0)
+          fail($sformatf("STATUS reads %h before alignment", data));
+        if (request.start_aligned && tb_aligned && request.start_crossing >= 520 && data[1] !== 1'b1)
+          fail($sformatf("STATUS reads %h after %0d crossings", data, request.start_crossing));
+        if ((!tb_aligned || crossing_now < 505) && data[1] !== 1'b0)
+          fail($sformatf("STATUS reads %h after %0d crossings", data, crossing_now));
+      end
+      ADDR_CROSSING: begin
+        if (data[31:12] != 0)
+          fail($sformatf("CROSSING reads %h", data));
+        if (request.start_aligned && tb_aligned) begin
+          low = 12'(request.start_crossing - 2);
+          high = 12'(crossing_now + 1);
+          if (12'(data[11:0] - low) > 12'(high - low))
+            fail($sformatf("CROSSING reads %h, expected %h to %h", data, low, high));
+        end
+      end
+      ADDR_ACCEPTS: begin
+        if (droppable_total == 0 && data[31:16] != 0)
+          fail($sformatf("ACCEPTS reads %h with no accept on a full queue", data));
+        if (int'(data[31:16]) > droppable_total)
+          fail($sformatf("ACCEPTS reads %h, at most %0d drops possible", data, droppable_total));
+        if (int'(data[15:0]) + int'(data[31:16]) < request.start_issued - 1
+            || int'(data[15:0]) + int'(data[31:16]) > issued_count)
+          fail($sformatf("ACCEPTS reads %h with %0d to %0d accepts issued", data, request.start_issued, issued_count));
+      end
+      default: begin
+        if (data !== model.read_config(request.addr))
+          fail($sformatf("register %h reads %h, model %h", request.addr, data, model.read_config(request.addr)));
+      end
+    endcase
+  endfunction
+
+  function automatic void ahb_complete(ahb_request_t request, logic response, logic [31:0] rdata);
+    bit legal = mapped(request.addr) && request.size == 3'd2;
+    bit core_quiet = core_rst_n === 1'b1 && core_assert_time < core_release_time
+                     && core_release_time + 5.0 * FABRIC_PERIOD_NS < request.start_time + FABRIC_PERIOD_NS / 2.0;
+    bit core_held = core_rst_n === 1'b0 && core_assert_time < request.start_time - 150.0;
+    if (trace)
+      $display("ahb %0.1f ns: %s %h size %0d data %h: %s %h", $realtime, request.write ? "write" : "read",
+               request.addr, request.size, request.wdata, response ? "ERROR" : "OKAY", rdata);
+    if ($isunknown(response)) begin
+      fail($sformatf("ahb_hresp unknown at the end of access to %h", request.addr));
+      ahb_finish(request, 1'b1, 32'h0, 1'b0);
+      return;
+    end
+    if (response)
+      ahb_error_count++;
+    else
+      ahb_okay_count++;
+    if (!legal && !response)
+      fail($sformatf("OKAY for size %0d access to %h", request.size, request.addr));
+    if (legal && core_held && !response)
+      fail($sformatf("OKAY for access to %h during core reset", request.addr));
+    if (legal && core_quiet && response)
+      fail($sformatf("ERROR for %s of %h", request.write ? "write" : "read", request.addr));
+    if (core_quiet && fabric_release_time < request.start_time
+        && $realtime - request.start_time > MAX_TRANSFER_CYCLES * FABRIC_PERIOD_NS)
+      fail($sformatf("transfer to %h took %0.0f fabric cycles", request.addr,
+                     ($realtime - request.start_time) / FABRIC_PERIOD_NS));
+    if (legal && !response) begin
+      if (request.write)
+        apply_write(request.addr, request.wdata);
+      else if ($isunknown(rdata))
+        fail($sformatf("unknown read data from %h", request.addr));
+      else if (!skip_read_checks && core_quiet)
+        check_read(request, rdata);
+    end
+    ahb_finish(request, response, rdata, 1'b0);
+  endfunction
+
+  always @(negedge fabric_clk) begin
+    logic ready;
+    fabric_cycle++;
+    if (fabric_rst_n === 1'b0) begin
+      // the master is reset with the slave: every transfer it holds is abandoned
+      if (!master_in_reset) begin
+        if (address_active)
+          ahb_finish(address_request, 1'b1, 32'h0, 1'b1);
+        if (data_active)
+          ahb_finish(data_request, 1'b1, 32'h0, 1'b1);
+        if (idle_holding)
+          ahb_finish(idle_request, 1'b1, 32'h0, 1'b1);
+        foreach (ahb_queue[i])
+          ahb_finish(ahb_queue[i], 1'b1, 32'h0, 1'b1);
+        ahb_queue.delete();
+      end
+      master_in_reset = 1'b1;
+      address_active = 1'b0;
+      data_active = 1'b0;
+      idle_holding = 1'b0;
+      ahb_hsel = 1'b0;
+      ahb_htrans = 2'b00;
+      if (fabric_release_request) begin
+        fabric_release_request = 1'b0;
+        fabric_rst_n = 1'b1;
+        fabric_release_time = $realtime;
+        master_in_reset = 1'b0;
+        master_release_left = RESET_SYNC_EDGES;
+      end
+    end
+    // the master leaves reset with the slave, when the slave's reset synchronizer releases
+    if (fabric_rst_n === 1'b1 && master_release_left > 0)
+      master_release_left--;
+    else if (fabric_rst_n === 1'b1) begin
+      ready = ahb_hreadyout;
+      if (data_active && ready === 1'b1) begin
+        ahb_complete(data_request, ahb_hresp, ahb_hrdata);
+        data_active = 1'b0;
+      end
+      if (!address_active && !idle_holding && ahb_queue.size() > 0) begin
+        idle_request = ahb_queue.pop_front();
+        idle_left = idle_request.idle_before;
+        idle_holding = 1'b1;
+      end
+      if (!address_active && idle_holding) begin
+        if (idle_left > 0) begin
+          idle_left--;
+        end else begin
+          idle_holding = 1'b0;
+          address_request = idle_request;
+          address_active = 1'b1;
+        end
+      end
+      if (address_active) begin
+        ahb_hsel = 1'b1;
+        ahb_htrans = 2'b10;
+        ahb_haddr = address_request.addr;
+        ahb_hwrite = address_request.write;
+        ahb_hsize = address_request.size;
+      end else begin
+        ahb_hsel = idle_holding ? idle_request.idle_select : 1'b0;
+        ahb_htrans = 2'b00;
+        ahb_haddr = 12'($urandom);
+        ahb_hwrite = 1'($urandom);
+        ahb_hsize = 3'($urandom);
+      end
+      ahb_hwdata = data_active && data_request.write ? data_request.wdata : $urandom;
+      if (address_active && ready === 1'b1) begin
+        data_request = address_request;
+        data_request.start_time = $realtime;
+        data_request.start_crossing = xing;
+        data_request.start_aligned = tb_aligned && align_time < $realtime - 200.0;
+        data_request.start_issued = issued_count;
+        data_active = 1'b1;
+        address_active = 1'b0;
+      end
+    end
+  end
+
+  // test helpers
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic crossings(int count);
+    core_cycles(3 * count);
+  endtask
+
+  task automatic fabric_cycles(int count);
+    repeat (count) @(posedge fabric_clk);
+  endtask
+
+  task automatic ahb_wait(int id);
+    while (!ahb_done.exists(id))
+      @(posedge fabric_clk);
+  endtask
+
+  task automatic ahb_read(bit [11:0] addr, output bit [31:0] data, output bit error);
+    int id = ahb_post(1'b0, addr, 32'h0);
+    ahb_wait(id);
+    data = ahb_rdata[id];
+    error = ahb_error[id];
+  endtask
+
+  task automatic ahb_drain();
+    while (ahb_queue.size() > 0 || address_active || data_active || idle_holding)
+      @(posedge fabric_clk);
+  endtask
+
+  task automatic release_core();
+    core_release_request = 1'b1;
+    while (core_release_request)
+      @(posedge core_clk);
+  endtask
+
+  task automatic release_fabric();
+    fabric_release_request = 1'b1;
+    while (fabric_release_request)
+      @(posedge fabric_clk);
+  endtask
+
+  task automatic assert_core_reset();
+    core_rst_n = 1'b0;
+    core_assert_time = $realtime;
+  endtask
+
+  // the resets start high until both synchronizers have filled with ones, so that every register with an
+  // asynchronous reset sees the falling edge whatever state the simulator starts it in
+  task automatic power_up();
+    fabric_cycles(MIN_RESET_CYCLES);
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    core_assert_time = $realtime;
+    fabric_cycles(MIN_RESET_CYCLES);
+    release_fabric();
+    release_core();
+    core_cycles(12);
+  endtask
+
+  task automatic align();
+    align_earliest_cycle = cycle;
+    align_request = 1'b1;
+    while (!tb_aligned)
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_crossing(int target);
+    while (!tb_aligned || xing < target)
+      @(posedge core_clk);
+  endtask
+
+  function automatic int certain_outstanding();
+    int count = in_stream ? 1 : 0;
+    foreach (pending[i])
+      if (!pending[i].droppable)
+        count++;
+    return count;
+  endfunction
+
+  // accepts that met a possibly full queue are taken as dropped once nothing else is left to read
+  task automatic wait_readout_idle(int limit_crossings = 3000);
+    int start = cycle;
+    while (certain_outstanding() > 0) begin
+      @(posedge core_clk);
+      if (cycle - start > 3 * limit_crossings) begin
+        fail($sformatf("readout not idle after %0d crossings, %0d accepts outstanding", limit_crossings, outstanding()));
+        return;
+      end
+    end
+    if (pending.size() > 0) begin
+      crossings(40);
+      while (in_stream)
+        @(posedge core_clk);
+      dropped_seen += pending.size();
+      pending.delete();
+    end
+  endtask
+
+  task automatic stop_traffic();
+    noise_per_10k = 0;
+    track_per_mille = 0;
+    invalid_beat_per_mille = 0;
+    full_occupancy = 1'b0;
+    auto_accept = 1'b0;
+  endtask
+
+  // writes a set of registers while the hit bus has been empty long enough that no window in flight holds a record
+  task automatic quiet_writes(bit [11:0] addrs [$], bit [31:0] values [$]);
+    int saved_noise = noise_per_10k;
+    int saved_tracks = track_per_mille;
+    int saved_invalid = invalid_beat_per_mille;
+    bit saved_full = full_occupancy;
+    bit saved_auto = auto_accept;
+    bit error;
+    int ids [$];
+    stop_traffic();
+    crossings(8);
+    foreach (addrs[i])
+      if (addrs[i] == ADDR_READOUT)
+        wait_readout_idle();
+    foreach (addrs[i])
+      ids.push_back(ahb_post(1'b1, addrs[i], values[i]));
+    foreach (ids[i]) begin
+      ahb_wait(ids[i]);
+      if (ahb_error[ids[i]])
+        fail($sformatf("ERROR on write of %h", addrs[i]));
+    end
+    crossings(2);
+    noise_per_10k = saved_noise;
+    track_per_mille = saved_tracks;
+    invalid_beat_per_mille = saved_invalid;
+    full_occupancy = saved_full;
+    auto_accept = saved_auto;
+  endtask
+
+  task automatic quiet_write(bit [11:0] addr, bit [31:0] value);
+    bit [11:0] addrs [$];
+    bit [31:0] values [$];
+    addrs.push_back(addr);
+    values.push_back(value);
+    quiet_writes(addrs, values);
+  endtask
+
+  function automatic bit [31:0] random_value(bit [11:0] addr);
+    bit [31:0] value = $urandom;
+    if (addr == ADDR_READOUT)
+      value = {13'h0, 3'($urandom), 7'h0, 9'($urandom_range(511, 12))};
+    return value;
+  endfunction
+
+  task automatic read_all_registers(bit expect_defaults, bit [11:0] except = 12'hFFF);
+    bit [11:0] addr;
+    int ids [$];
+    bit [11:0] addrs [$];
+    for (int a = 0; a < 12'h0B0; a += 4) begin
+      addr = 12'(a);
+      if (mapped(addr)) begin
+        addrs.push_back(addr);
+        ids.push_back(ahb_post(1'b0, addr, 32'h0));
+      end
+    end
+    foreach (ids[i]) begin
+      ahb_wait(ids[i]);
+      if (ahb_error[ids[i]])
+        fail($sformatf("ERROR on read of %h", addrs[i]));
+      else if (expect_defaults && writable(addrs[i]) && addrs[i] != except && ahb_rdata[ids[i]] !== default_value(addrs[i]))
+        fail($sformatf("register %h reads %h, reset value %h", addrs[i], ahb_rdata[ids[i]], default_value(addrs[i])));
+    end
+  endtask
+
+  task automatic check_accepts_register();
+    bit [31:0] data;
+    bit error;
+    bit saved_auto = auto_accept;
+    auto_accept = 1'b0;
+    wait_readout_idle();
+    ahb_read(ADDR_ACCEPTS, data, error);
+    auto_accept = saved_auto;
+    if (error)
+      fail("ERROR on read of ACCEPTS");
+    else if (data[15:0] != 16'(taken_seen) || data[31:16] != 16'(dropped_seen))
+      fail($sformatf("ACCEPTS reads %h, bench saw %0d taken and %0d dropped", data, taken_seen, dropped_seen));
+  endtask
+
+  bit first_write_taken = 1'b0;
+
+  // background register traffic: reads of every kind, writes that must have no effect
+  bit background_on = 1'b0;
+
+  task automatic background_traffic();
+    bit [11:0] addr;
+    int id;
+    int choice;
+    while (background_on) begin
+      choice = $urandom_range(99);
+      addr = 12'($urandom_range(12'h0B4) & ~3);
+      if (choice < 60)
+        id = ahb_post(1'b0, addr, 32'h0, 3'd2, $urandom_range(3), 1'($urandom));
+      else if (choice < 70)
+        id = ahb_post(1'b0, addr | 12'($urandom_range(3)), 32'h0, 3'($urandom_range(2)), 0, 1'b1);
+      else if (choice < 80)
+        id = ahb_post(1'b1, 12'($urandom_range(3)) * 4, $urandom, 3'd2, $urandom_range(2), 1'b0);
+      else if (choice < 90)
+        id = ahb_post(1'b1, 12'h014 + 12'($urandom_range(2)) * 4, $urandom, 3'd2, 0, 1'b1);
+      else
+        id = ahb_post(1'b0, 12'h100 + addr, 32'h0, 3'd2, 0, 1'b0);
+      ahb_wait(id);
+      fabric_cycles($urandom_range(6));
+    end
+  endtask
+
+  // workload
+  task automatic run_workload(int total_crossings);
+    bit [11:0] addrs [$];
+    bit [31:0] values [$];
+    bit [31:0] value;
+    int segment = 0;
+    power_up();
+    quiet_write(ADDR_READOUT, {13'h0, 3'd7, 7'h0, 9'd40});
+    align();
+    noise_per_10k = 40;
+    track_per_mille = 350;
+    invalid_beat_per_mille = 10;
+    junk_l1a_per_mille = 20;
+    auto_accept = 1'b1;
+    auto_accept_per_mille = 120;
+    auto_accept_max_outstanding = 2;
+    ready_mode = 2;
+    ready_low_per_mille = 150;
+    background_on = 1'b1;
+    fork
+      background_traffic();
+    join_none
+    while (xing < total_crossings) begin
+      crossings(600);
+      segment++;
+      addrs.delete();
+      values.delete();
+      addrs.push_back(ADDR_READOUT);
+      values.push_back({13'h0, 3'($urandom), 7'h0, 9'($urandom_range(500, 20))});
+      if (segment % 3 == 0) begin
+        addrs.push_back(ADDR_COLL_THRESH);
+        values.push_back(32'h0000_6544);
+        addrs.push_back(ADDR_ACCEL_THRESH);
+        values.push_back(32'h0000_6544);
+        for (int l = 0; l < 6; l++) begin
+          addrs.push_back(ADDR_ENVELOPE + 12'(4 * l));
+          values.push_back(default_value(ADDR_ENVELOPE + 12'(4 * l)));
+          addrs.push_back(ADDR_OFFSET + 12'(4 * l));
+          values.push_back(32'h0);
+          addrs.push_back(ADDR_MASK + 12'(8 * l));
+          values.push_back(32'h0);
+        end
+      end else begin
+        for (int k = 0; k < 4; k++) begin
+          addrs.push_back(random_writable());
+          value = $urandom;
+          if (addrs[addrs.size() - 1] == ADDR_READOUT)
+            value = {13'h0, 3'($urandom), 7'h0, 9'($urandom_range(500, 20))};
+          // sparse masks keep most channels alive
+          if (addrs[addrs.size() - 1] >= ADDR_MASK)
+            value = value & $urandom & $urandom & $urandom;
+          if (addrs[addrs.size() - 1] == ADDR_COLL_THRESH || addrs[addrs.size() - 1] == ADDR_ACCEL_THRESH)
+            value = {17'h0, 3'($urandom_range(6, 4)), 1'b0, 3'($urandom_range(5, 3)), 1'b0, 3'($urandom_range(4, 2)),
+                     1'b0, 3'($urandom_range(4, 2))};
+          values.push_back(value);
+        end
+      end
+      quiet_writes(addrs, values);
+    end
+    auto_accept = 1'b0;
+    background_on = 1'b0;
+    ready_mode = 0;
+    wait_readout_idle();
+    ahb_drain();
+    check_accepts_register();
+    if (figure_valid_count > 1)
+      $display("FIGURE crossing_cycles %0.3f", real'(figure_valid_last - figure_valid_first) / real'(figure_valid_count - 1));
+    else
+      fail("no candidates decided");
+    $display("FIGURE candidate_latency %0d", max_latency);
+    if (streams_done < 50)
+      fail($sformatf("only %0d readouts in the workload", streams_done));
+  endtask
+
+  // core reset alone
+  task automatic reset_core_in_traffic(int round);
+    int id;
+    int in_flight;
+    int start;
+    real offset;
+    background_on = 1'b0;
+    ahb_drain();
+
+    // a readout in flight, and from the second round a register read too
+    start = cycle;
+    while (!in_stream && cycle - start < 3000)
+      @(posedge core_clk);
+    if (!in_stream)
+      fail("no readout in flight before the core reset");
+    in_flight = -1;
+    if (round > 0) begin
+      in_flight = ahb_post(1'b0, ADDR_STATUS, 32'h0);
+      fabric_cycles(round);
+    end
+    offset = real'($urandom_range(2400)) / 100.0;
+    #(offset);
+    assert_core_reset();
+    stop_traffic();
+    $display("core reset %0d asserted at %0.1f ns, read in flight %s", round, $realtime,
+             in_flight < 0 ? "none" : (ahb_done.exists(in_flight) ? "done" : "open"));
+
+    // accesses during the core reset end with ERROR
+    core_cycles(8);
+    fabric_cycles(4);
+    if (in_flight < 0 || ahb_done.exists(in_flight)) begin
+      for (int k = 0; k < 4; k++) begin
+        id = ahb_post(k % 2, random_writable(), $urandom, 3'd2, k == 2 ? 2 : 0, 1'b1);
+        ahb_wait(id);
+        if (!ahb_error[id])
+          fail("OKAY during core reset");
+      end
+    end else begin
+      $display("core reset %0d: the read in flight waits for the end of the reset", round);
+    end
+    core_cycles(10);
+
+    // first cycle after the reset: hit beat with hit_first and l1a, and a register write; the hit bus
+    // stays empty until well after the new alignment, so that the write may land in any window
+    junk_after_release = 1'b1;
+    release_core();
+    id = ahb_post(1'b1, ADDR_COLL_THRESH, 32'h0000_5433);
+    align_earliest_cycle = release_cycle + 6;
+    align_request = 1'b1;
+    ahb_wait(id);
+    if (in_flight >= 0)
+      ahb_wait(in_flight);
+    first_write_taken = !ahb_error[id];
+    $display("core reset %0d: write in the first cycle after the reset ended with %s", round, ahb_error[id] ? "ERROR" : "OKAY");
+    while (!tb_aligned)
+      @(posedge core_clk);
+    crossings(10);
+  endtask
+
+  task automatic run_core_reset();
+    bit [31:0] data;
+    bit error;
+    power_up();
+    align();
+    noise_per_10k = 40;
+    track_per_mille = 300;
+    quiet_write(ADDR_READOUT, {13'h0, 3'd7, 7'h0, 9'd24});
+    quiet_write(ADDR_OFFSET + 8, 32'd5);
+    quiet_write(ADDR_MASK + 16, 32'h0000_0F00);
+    auto_accept = 1'b1;
+    auto_accept_per_mille = 300;
+    ready_mode = 2;
+    ready_low_per_mille = 300;
+    background_on = 1'b1;
+    fork
+      background_traffic();
+    join_none
+    for (int round = 0; round < 3; round++) begin
+      crossings(150);
+      reset_core_in_traffic(round);
+      if (streams_done == 0)
+        fail("no readout before the core reset");
+      read_all_registers(1'b1, first_write_taken ? ADDR_COLL_THRESH : 12'hFFF);
+      quiet_write(ADDR_READOUT, {13'h0, 3'd7, 7'h0, 9'd24});
+      noise_per_10k = 40;
+      track_per_mille = 300;
+      auto_accept = 1'b1;
+      crossings(60);
+      check_accepts_register();
+      background_on = 1'b1;
+      fork
+        background_traffic();
+      join_none
+    end
+    crossings(200);
+    background_on = 1'b0;
+    auto_accept = 1'b0;
+    ready_mode = 0;
+    wait_readout_idle();
+    check_accepts_register();
+  endtask
+
+  // fabric reset alone, then the in-flight write sweep
+  task automatic run_fabric_reset();
+    bit [31:0] data;
+    bit [31:0] old_value;
+    bit [31:0] new_value;
+    bit [31:0] first_read;
+    bit error;
+    int id;
+    int write_id;
+    int read_id;
+    int windows_before;
+    int streams_before;
+    power_up();
+    align();
+    noise_per_10k = 40;
+    track_per_mille = 300;
+    quiet_write(ADDR_READOUT, {13'h0, 3'd5, 7'h0, 9'd30});
+    quiet_write(ADDR_ENVELOPE + 4, 32'h0007_0E07);
+    quiet_write(ADDR_ACCEL_THRESH, 32'h0000_5433);
+    auto_accept = 1'b1;
+    auto_accept_per_mille = 250;
+    ready_mode = 2;
+    ready_low_per_mille = 200;
+    crossings(100);
+
+    // reset with a read in flight, and a read in the first cycle after
+    for (int round = 0; round < 3; round++) begin
+      windows_before = windows_checked;
+      streams_before = streams_done;
+      id = ahb_post(1'b0, ADDR_ENVELOPE + 4, 32'h0);
+      fabric_cycles(1 + 2 * round);
+      #(real'($urandom_range(2400)) / 100.0);
+      fabric_rst_n = 1'b0;
+      $display("fabric reset %0d asserted at %0.1f ns", round, $realtime);
+      ahb_wait(id);
+      fabric_cycles(MIN_RESET_CYCLES + round);
+      read_id = ahb_post(1'b0, round == 1 ? ADDR_ACCEL_THRESH : ADDR_ENVELOPE + 4, 32'h0);
+      release_fabric();
+      ahb_wait(read_id);
+      $display("fabric reset %0d: read in the first cycle after the reset ended with %s", round,
+               ahb_error[read_id] ? "ERROR" : "OKAY");
+      crossings(40);
+      if (windows_checked - windows_before < 40)
+        fail("candidates stopped during the fabric reset");
+      read_all_registers(1'b0);
+      crossings(60);
+    end
+    if (streams_done < 5)
+      fail("too few readouts around the fabric resets");
+
+    // fabric reset in each cycle of an in-flight write; no readout runs, so READOUT is free to change
+    auto_accept = 1'b0;
+    ready_mode = 0;
+    wait_readout_idle();
+    old_value = model.read_config(ADDR_READOUT);
+    // the reset falls in 2.5 ns steps through the first two cycles of the data phase, where the request
+    // reaches the core, then in half-cycle steps to well past the end of the write
+    for (int step = 0; step < 36; step++) begin
+      new_value = {13'h0, ~old_value[18:16], 7'h0, ~old_value[8:0]};
+      skip_read_checks = 1'b1;
+      write_id = ahb_post(1'b1, ADDR_READOUT, new_value);
+      @(posedge fabric_clk);
+      while (!(address_active && address_request.id == write_id) && !(data_active && data_request.id == write_id))
+        @(posedge fabric_clk);
+      #((step < 20 ? 2.5 * step : 50.0 + FABRIC_PERIOD_NS * 0.5 * (step - 20)) + real'($urandom_range(200)) / 100.0);
+      fabric_rst_n = 1'b0;
+      fabric_cycles(MIN_RESET_CYCLES);
+      read_id = ahb_post(1'b0, ADDR_READOUT, 32'h0);
+      release_fabric();
+      ahb_wait(read_id);
+      first_read = ahb_rdata[read_id];
+      if (!ahb_error[read_id] && first_read !== old_value && first_read !== new_value)
+        fail($sformatf("fabric reset in step %0d of a write: READOUT reads %h, old %h, written %h",
+                       step, first_read, old_value, new_value));
+      fabric_cycles(8);
+      ahb_read(ADDR_READOUT, data, error);
+      if (error)
+        fail("ERROR on read of READOUT after the fabric reset");
+      else if (data !== old_value && data !== new_value)
+        fail($sformatf("fabric reset in step %0d of a write: READOUT holds %h, old %h, written %h",
+                       step, data, old_value, new_value));
+      else if (!ahb_error[read_id] && data !== first_read)
+        fail($sformatf("READOUT read %h, then %h", first_read, data));
+      skip_read_checks = 1'b0;
+      apply_write(ADDR_READOUT, data);
+      $display("fabric reset in step %0d of a write: register holds the %s value", step,
+               data == new_value ? "written" : "old");
+      old_value = data;
+      fabric_cycles($urandom_range(3));
+    end
+
+    // the readout runs with the setting that was read back
+    accept_request = 4;
+    crossings(40);
+    wait_readout_idle();
+    if (streams_done - streams_before < 4)
+      fail("no readout after the write sweep");
+    read_all_registers(1'b0);
+    check_accepts_register();
+  endtask
+
+  // AHB-Lite transfers
+  task automatic run_ahb();
+    int ids [$];
+    bit [11:0] addrs [$];
+    bit [31:0] values [$];
+    bit [31:0] data;
+    bit [11:0] random_addr;
+    bit [2:0] random_size;
+    bit error;
+    int id;
+    power_up();
+
+    // before alignment
+    ahb_read(ADDR_STATUS, data, error);
+    ahb_read(ADDR_CROSSING, data, error);
+    align();
+    noise_per_10k = 30;
+    track_per_mille = 200;
+    crossings(20);
+
+    // read after idle, unselected and selected
+    for (int idle = 1; idle <= 4; idle++) begin
+      id = ahb_post(1'b0, ADDR_ID, 32'h0, 3'd2, idle, idle % 2);
+      ahb_wait(id);
+      if (ahb_error[id] || ahb_rdata[id] !== default_value(ADDR_ID))
+        fail($sformatf("read of ID after %0d idle cycles: %s %h", idle, ahb_error[id] ? "ERROR" : "OKAY", ahb_rdata[id]));
+      id = ahb_post(1'b0, random_writable(), 32'h0, 3'd2, idle, 1'b1);
+      ahb_wait(id);
+    end
+
+    // back-to-back reads of every register, twice
+    for (int pass = 0; pass < 2; pass++)
+      read_all_registers(1'b1);
+
+    // back-to-back writes of every writable register, then write and read of one address back to back
+    stop_traffic();
+    crossings(8);
+    for (int a = 12'h010; a < 12'h0B0; a += 4)
+      if (writable(12'(a))) begin
+        addrs.push_back(12'(a));
+        ids.push_back(ahb_post(1'b1, 12'(a), random_value(12'(a))));
+      end
+    foreach (ids[i]) begin
+      ahb_wait(ids[i]);
+      if (ahb_error[ids[i]])
+        fail($sformatf("ERROR on write of %h", addrs[i]));
+    end
+    read_all_registers(1'b0);
+    ids.delete();
+    for (int k = 0; k < 16; k++) begin
+      addrs[k] = random_writable();
+      ids.push_back(ahb_post(1'b1, addrs[k], random_value(addrs[k])));
+      ids.push_back(ahb_post(1'b0, addrs[k], 32'h0));
+    end
+    foreach (ids[i])
+      ahb_wait(ids[i]);
+    crossings(2);
+    noise_per_10k = 30;
+    track_per_mille = 200;
+    crossings(50);
+
+    // ERROR responses, alone and between OKAY transfers
+    ids.delete();
+    ids.push_back(ahb_post(1'b0, 12'h014, 32'h0));
+    ids.push_back(ahb_post(1'b0, ADDR_ID, 32'h0));
+    ids.push_back(ahb_post(1'b1, 12'h028, $urandom));
+    ids.push_back(ahb_post(1'b0, ADDR_READOUT + 2, 32'h0));
+    ids.push_back(ahb_post(1'b0, ADDR_READOUT, 32'h0, 3'd1));
+    ids.push_back(ahb_post(1'b1, ADDR_COLL_THRESH, 32'h0000_0777, 3'd0));
+    ids.push_back(ahb_post(1'b1, ADDR_COLL_THRESH + 1, 32'h0000_0777));
+    ids.push_back(ahb_post(1'b0, ADDR_COLL_THRESH, 32'h0));
+    ids.push_back(ahb_post(1'b1, 12'hFFC, $urandom));
+    ids.push_back(ahb_post(1'b0, 12'h0B0, 32'h0));
+    ids.push_back(ahb_post(1'b0, ADDR_ENVELOPE + 24, 32'h0));
+    ids.push_back(ahb_post(1'b0, ADDR_OFFSET, 32'h0, 3'd3));
+    ids.push_back(ahb_post(1'b1, ADDR_ID, 32'hFFFF_FFFF));
+    ids.push_back(ahb_post(1'b0, ADDR_ID, 32'h0));
+    foreach (ids[i])
+      ahb_wait(ids[i]);
+    if (!ahb_error[ids[0]] || !ahb_error[ids[2]] || !ahb_error[ids[3]] || !ahb_error[ids[4]] || !ahb_error[ids[5]]
+        || !ahb_error[ids[6]] || !ahb_error[ids[8]] || !ahb_error[ids[9]] || !ahb_error[ids[10]] || !ahb_error[ids[11]])
+      fail("an illegal access ended with OKAY");
+    if (ahb_error[ids[1]] || ahb_error[ids[7]] || ahb_error[ids[12]] || ahb_error[ids[13]])
+      fail("a legal access next to an ERROR ended with ERROR");
+    // random legal and illegal transfers; writes that would change the trigger become reads
+    for (int k = 0; k < 60; k++) begin
+      random_addr = 12'($urandom_range(12'h0C0));
+      random_size = 3'($urandom_range(3));
+      id = ahb_post($urandom_range(1) && !(writable(random_addr) && random_size == 3'd2), random_addr, $urandom,
+                    random_size, $urandom_range(1), 1'($urandom));
+    end
+    ahb_wait(id);
+
+    // ERROR while the core is in reset, back to back, then the reset values
+    crossings(10);
+    assert_core_reset();
+    fabric_cycles(5);
+    ids.delete();
+    for (int k = 0; k < 8; k++)
+      ids.push_back(ahb_post(k % 3 == 0, k % 3 == 0 ? random_writable() : 12'(4 * $urandom_range(43)), $urandom,
+                             3'd2, k == 4 ? 1 : 0, 1'b1));
+    foreach (ids[i]) begin
+      ahb_wait(ids[i]);
+      if (!ahb_error[ids[i]])
+        fail("OKAY while the core is in reset");
+    end
+    release_core();
+    core_cycles(60);
+    read_all_registers(1'b1);
+    align();
+    noise_per_10k = 30;
+    track_per_mille = 200;
+    crossings(40);
+    read_all_registers(1'b1);
+  endtask
+
+  // readout under ro_ready patterns
+  task automatic run_ready();
+    int streams_before;
+    power_up();
+    quiet_write(ADDR_READOUT, {13'h0, 3'd7, 7'h0, 9'd30});
+    align();
+    full_occupancy = 1'b1;
+    track_per_mille = 200;
+    auto_accept = 1'b1;
+    auto_accept_per_mille = 150;
+    auto_accept_max_outstanding = 3;
+
+    // single-cycle lows
+    ready_mode = 1;
+    ready_low_per_mille = 400;
+    crossings(500);
+    streams_before = streams_done;
+    if (streams_before < 10)
+      fail($sformatf("%0d readouts with single-cycle ready lows", streams_before));
+
+    // random ready, then long lows
+    ready_mode = 2;
+    ready_low_per_mille = 500;
+    crossings(300);
+    ready_low_per_mille = 900;
+    crossings(200);
+    ready_mode = 0;
+    crossings(100);
+    auto_accept = 1'b0;
+    wait_readout_idle();
+    if (streams_done - streams_before < 10)
+      fail($sformatf("%0d readouts with random ready", streams_done - streams_before));
+    foreach (stream_log[i])
+      if (stream_log[i].a >= 40 && (stream_log[i].data_words != 48 || stream_log[i].lost != 0))
+        fail($sformatf("accept %0d at full occupancy: %0d data words, lost %h", stream_log[i].a,
+                       stream_log[i].data_words, stream_log[i].lost));
+    check_accepts_register();
+  endtask
+
+  // single tracks, the six-layer example, thresholds and offsets
+  function automatic int count_candidates(int from_window, int to_window, output candidate_t last);
+    int count = 0;
+    foreach (candidate_log[i]) begin
+      if (candidate_log[i].window >= from_window && candidate_log[i].window <= to_window) begin
+        count += candidate_log[i].first[15] + candidate_log[i].second[15];
+        last = candidate_log[i];
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic run_tracks();
+    int key;
+    int start;
+    int split;
+    int count;
+    candidate_t last;
+    int layer_crossing [6] = '{100, 101, 101, 102, 102, 103};
+    int layer_fine [6] = '{5, 1, 3, 0, 4, 2};
+    power_up();
+    align();
+
+    // the six-layer example on key 10
+    wait_crossing(97);
+    for (int l = 0; l < 6; l++)
+      schedule_hit(align_bus_crossing + layer_crossing[l], l, 12, 3'(layer_fine[l]));
+    wait_crossing(112);
+    crossings(6);
+    count = count_candidates(90, 112, last);
+    if (count != 1)
+      fail($sformatf("six-layer example gave %0d candidates", count));
+    else if (last.first[11:6] != 6'd10 || last.first[5:0] != 6'(101) || last.first[14:13] != 2'd3 || last.first[12])
+      fail($sformatf("six-layer example gave candidate %h, expected key 10, crossing 101, quality 3", last.first));
+    else
+      $display("six-layer example: candidate %h in window %0d names crossing %0d", last.first, last.window, last.first[5:0]);
+
+    // single straight tracks whose hits span two crossings, key 10 first
+    for (int k = 0; k < 16; k++) begin
+      key = k == 0 ? 10 : $urandom_range(KEYS - 1);
+      split = k == 0 ? 3 : $urandom_range(1, 5);
+      start = xing + 2;
+      schedule_track(align_bus_crossing + start, key, 0, split, 1000);
+      wait_crossing(start + 10);
+      crossings(6);
+      count = count_candidates(start - 1, start + 8, last);
+      if (count != 1)
+        fail($sformatf("track on key %0d split after layer %0d gave %0d candidates", key, split - 1, count));
+      else if (last.first[11:6] != 6'(key))
+        fail($sformatf("track on key %0d gave candidate %h", key, last.first));
+    end
+
+    // random tracks and noise against the model
+    noise_per_10k = 40;
+    track_per_mille = 500;
+    invalid_beat_per_mille = 10;
+    crossings(400);
+    stop_traffic();
+    crossings(10);
+  endtask
+
+  task automatic run_thresholds();
+    bit [11:0] addrs [$];
+    bit [31:0] values [$];
+    bit [31:0] settings [8] = '{32'h0000_2100, 32'h0000_7211, 32'h0000_7222, 32'h0000_7777,
+                               32'h0000_2110, 32'h0000_6541, 32'h0000_3210, 32'h0000_7654};
+    bit [31:0] accel_setting;
+    int count;
+    candidate_t last;
+    int start;
+    power_up();
+    align();
+    for (int s = 0; s < 8; s++) begin
+      addrs.delete();
+      values.delete();
+      addrs.push_back(ADDR_COLL_THRESH);
+      values.push_back(settings[s]);
+      accel_setting = s == 3 ? settings[3] : settings[(s + 3) % 8];
+      addrs.push_back(ADDR_ACCEL_THRESH);
+      values.push_back(accel_setting);
+      for (int l = 0; l < 6; l++) begin
+        addrs.push_back(ADDR_OFFSET + 12'(4 * l));
+        // offsets beyond the drift time on some layers
+        values.push_back(s % 2 == 0 ? 32'($urandom_range(31, 25)) : 32'($urandom_range(31)));
+      end
+      if (s == 5) begin
+        addrs.push_back(ADDR_ENVELOPE + 8);
+        values.push_back(32'h001F_1F1F);
+      end
+      quiet_writes(addrs, values);
+
+      // empty windows give no candidate, whatever the thresholds
+      start = xing;
+      crossings(12);
+      count = count_candidates(start, xing - 6, last);
+      if (count != 0)
+        fail($sformatf("thresholds %h: %0d candidates in empty windows", settings[s], count));
+
+      // single hits and random tracks against the model
+      start = xing;
+      for (int k = 0; k < 6; k++) begin
+        schedule_hit(align_bus_crossing + xing + 2, $urandom_range(5), $urandom_range(2, KEYS + 1), 3'($urandom));
+        crossings(6);
+      end
+      noise_per_10k = 60;
+      track_per_mille = 400;
+      crossings(120);
+      stop_traffic();
+      crossings(8);
+      count = count_candidates(start, xing - 6, last);
+      $display("thresholds %h and %h: %0d candidates", settings[s], accel_setting, count);
+      if (settings[s][2:0] == 3'd7 && accel_setting[2:0] == 3'd7 && count != 0)
+        fail("candidates with both validity thresholds at 7");
+    end
+  endtask
+
+  // readout stalled for more than 4,096 crossings
+  task automatic run_stall();
+    int second_accept;
+    stream_t entry;
+    bit found;
+    power_up();
+    quiet_write(ADDR_READOUT, {13'h0, 3'd3, 7'h0, 9'd20});
+    align();
+    full_occupancy = 1'b1;
+    crossings(40);
+    ready_mode = 3;
+    accept_request = 1;
+    crossings(2);
+    accept_request = 1;
+    crossings(2);
+    second_accept = pending[pending.size() - 1].a;
+    crossings(4250);
+    ready_mode = 0;
+    wait_readout_idle();
+    found = 1'b0;
+    foreach (stream_log[i]) begin
+      if (stream_log[i].a == second_accept) begin
+        found = 1'b1;
+        entry = stream_log[i];
+      end
+    end
+    if (!found)
+      fail("no readout of the queued accept");
+    else if (entry.lost != {{24{1'b0}}, {24{1'b1}}} || entry.data_words != 0)
+      fail($sformatf("queued accept after the stall: lost mask %h, %0d data words", entry.lost, entry.data_words));
+    else
+      $display("queued accept at crossing %0d read after the stall: every word flagged lost", second_accept);
+    if (streams_done != 2)
+      fail($sformatf("%0d readouts after the stall, expected 2", streams_done));
+    full_occupancy = 1'b0;
+    accept_request = 1;
+    crossings(30);
+    wait_readout_idle();
+    check_accepts_register();
+  endtask
+
+  // full occupancy at the widest window
+  task automatic run_occupancy();
+    int count;
+    int first_index;
+    power_up();
+    align();
+    quiet_write(ADDR_READOUT, {13'h0, 3'd7, 7'h0, 9'd501});
+    full_occupancy = 1'b1;
+    track_per_mille = 300;
+    wait_crossing(530);
+
+    // a single accept
+    first_index = stream_log.size();
+    accept_request = 1;
+    crossings(2);
+    wait_readout_idle();
+    if (stream_log.size() != first_index + 1)
+      fail("no readout of the single accept");
+    else if (stream_log[first_index].lost != 0 || stream_log[first_index].data_words != 48)
+      fail($sformatf("single accept at full occupancy: lost %h, %0d data words", stream_log[first_index].lost,
+                     stream_log[first_index].data_words));
+    crossings(20);
+
+    // accepts every 2W + 1 crossings
+    first_index = stream_log.size();
+    for (int k = 0; k < 4; k++) begin
+      accept_request = 1;
+      crossings(17);
+    end
+    wait_readout_idle();
+    for (int i = first_index; i < stream_log.size(); i++)
+      if (stream_log[i].lost != 0)
+        fail($sformatf("accept at crossing %0d, 17 crossings after the previous: lost %h", stream_log[i].a,
+                       stream_log[i].lost));
+    crossings(20);
+
+    // back-to-back accepts: the lost rule decides each word
+    first_index = stream_log.size();
+    accept_request = 4;
+    crossings(6);
+    wait_readout_idle();
+    count = 0;
+    for (int i = first_index; i < stream_log.size(); i++) begin
+      $display("back-to-back accept at crossing %0d: lost mask %h, %0d data words", stream_log[i].a,
+               stream_log[i].lost, stream_log[i].data_words);
+      if (stream_log[i].lost != 0)
+        count++;
+    end
+    if (stream_log.size() - first_index != 4)
+      fail("back-to-back accepts not all read out");
+    if (count == 0)
+      fail("no word lost with back-to-back accepts at full occupancy");
+    crossings(20);
+    check_accepts_register();
+
+    // queue overflow: six accepts with the readout stalled
+    first_index = stream_log.size();
+    ready_mode = 3;
+    accept_request = 6;
+    crossings(10);
+    ready_mode = 0;
+    wait_readout_idle();
+    $display("six accepts on a stalled readout: %0d read out", stream_log.size() - first_index);
+    if (stream_log.size() - first_index < 4 || stream_log.size() - first_index > 5)
+      fail($sformatf("six accepts on a stalled readout gave %0d readouts", stream_log.size() - first_index));
+    check_accepts_register();
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    void'($value$plusargs("max_errors=%d", max_errors));
+    void'($urandom(seed));
+    foreach (plan_hit[slot, layer, group]) begin
+      plan_hit[slot][layer][group] = 1'b0;
+      plan_fine[slot][layer][group] = 3'd0;
+    end
+    model = new(KEYS);
+    model.reset();
+    $display("test %s, seed %0d, core period %0.4f ns", test_name, seed, core_period_ns);
+    case (test_name)
+      "workload": run_workload(4000);
+      "core_reset": run_core_reset();
+      "fabric_reset": run_fabric_reset();
+      "ahb": run_ahb();
+      "ready": run_ready();
+      "tracks": run_tracks();
+      "thresholds": run_thresholds();
+      "stall": run_stall();
+      "occupancy": run_occupancy();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    background_on = 1'b0;
+    ahb_drain();
+    crossings(10);
+    if (windows_checked == 0)
+      fail("no candidate window checked");
+    $display("%0d windows and %0d readouts checked, %0d OKAY and %0d ERROR responses", windows_checked, streams_done,
+             ahb_okay_count, ahb_error_count);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL with %0d errors", errors);
+    $finish;
+  end
+
+endmodule
