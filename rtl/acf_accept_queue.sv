@@ -26,7 +26,24 @@ module acf_accept_queue (
   assign push = accept && !full;
   assign kept = occupancy - 3'(pop);
 
+  logic [11:0] following_crossing [DEPTH];
+  logic [9:0]  following_age [DEPTH];
+  logic [9:0]  aged [DEPTH];
+
   // entries shift towards the head on pop
+  always_comb begin
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      if (pop && slot < DEPTH - 1) begin
+        following_crossing[slot] = entry_crossing[slot+1];
+        following_age[slot] = entry_age[slot+1];
+      end else begin
+        following_crossing[slot] = entry_crossing[slot];
+        following_age[slot] = entry_age[slot];
+      end
+      aged[slot] = following_age[slot] + 10'(crossing_start && following_age[slot] != 10'd1023);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int slot = 0; slot < DEPTH; slot++) begin
@@ -35,24 +52,13 @@ module acf_accept_queue (
       end
     end else begin
       for (int slot = 0; slot < DEPTH; slot++) begin
-        logic [11:0] held_crossing;
-        logic [9:0]  held_age;
-        if (pop && slot < DEPTH - 1) begin
-          held_crossing = entry_crossing[slot+1];
-          held_age = entry_age[slot+1];
-        end else begin
-          held_crossing = entry_crossing[slot];
-          held_age = entry_age[slot];
-        end
-        if (crossing_start && held_age != 10'd1023) begin
-          held_age = held_age + 10'd1;
-        end
         if (push && kept == 3'(slot)) begin
-          held_crossing = crossing;
-          held_age = '0;
+          entry_crossing[slot] <= crossing;
+          entry_age[slot] <= '0;
+        end else begin
+          entry_crossing[slot] <= following_crossing[slot];
+          entry_age[slot] <= aged[slot];
         end
-        entry_crossing[slot] <= held_crossing;
-        entry_age[slot] <= held_age;
       end
     end
   end

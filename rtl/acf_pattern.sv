@@ -76,6 +76,18 @@ module acf_pattern #(
     .gated_clk  (result_clock)
   );
 
+  logic [2:0] collision_grade [KEYS];
+  logic [2:0] accelerator_grade [KEYS];
+  logic       take_accelerator [KEYS];
+
+  always_comb begin
+    for (int k = 0; k < KEYS; k++) begin
+      collision_grade[k] = grade(collision_hit[k], collision_thresh);
+      accelerator_grade[k] = grade(accelerator_hit[k], accelerator_thresh);
+      take_accelerator[k] = accelerator_grade[k][2] & (~collision_grade[k][2] | (accelerator_grade[k][1:0] > collision_grade[k][1:0]));
+    end
+  end
+
   always_ff @(posedge result_clock or negedge rst_n) begin
     if (!rst_n) begin
       pattern_valid <= '0;
@@ -83,15 +95,9 @@ module acf_pattern #(
       accelerator <= '0;
     end else begin
       for (int k = 0; k < KEYS; k++) begin
-        logic [2:0] collision_grade;
-        logic [2:0] accelerator_grade;
-        logic       take_accelerator;
-        collision_grade = grade(collision_hit[k], collision_thresh);
-        accelerator_grade = grade(accelerator_hit[k], accelerator_thresh);
-        take_accelerator = accelerator_grade[2] & (~collision_grade[2] | (accelerator_grade[1:0] > collision_grade[1:0]));
-        pattern_valid[k] <= collision_grade[2] | accelerator_grade[2];
-        quality[2*k+:2] <= take_accelerator ? accelerator_grade[1:0] : collision_grade[1:0];
-        accelerator[k] <= take_accelerator;
+        pattern_valid[k] <= collision_grade[k][2] | accelerator_grade[k][2];
+        quality[2*k+:2] <= take_accelerator[k] ? accelerator_grade[k][1:0] : collision_grade[k][1:0];
+        accelerator[k] <= take_accelerator[k];
       end
     end
   end

@@ -373,8 +373,12 @@ module acf_readout (
       lost_mask <= '0;
     end else if (start) begin
       lost_mask <= '0;
-    end else if (merge_due) begin
-      lost_mask[6*capture_row +: 6] <= ~word_kept;
+    end else begin
+      for (int row = 0; row < 8; row++) begin
+        if (merge_due && capture_row == 3'(row)) begin
+          lost_mask[6*row+:6] <= ~word_kept;
+        end
+      end
     end
   end
 
