@@ -31,7 +31,8 @@ read_rtl -top iguana_acf -parameter KEYS=$keys $rtl_files
 link_design iguana_acf
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize
+# inner stages guide the equivalence check and leave the netlist as it is
+synthesize -stages [file dirname $netlist]/stages
 report_design_area
 report_cell_usage -flat
 report_wns

@@ -7,3 +7,24 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.hash
 	$(PIN) $(GATESYN) tools/synth.tcl $(KEYS) $@ $(FLOW_SDC) $(SYNTH_THREADS) $(RTL_FILES) \
 	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	grep -E 'FLOW-040|^area' $(@D)/synth.log
+
+# netlist simulation with the kit's cell models
+NETLIST_SIM = tools/netlist_sim.sh
+
+# equivalence of the placed netlist with the RTL
+.PHONY: equiv equiv-negative
+EQUIV_DIR ?= build/equiv
+EQUIV_THREADS ?= 4
+EQUIV = $(PIN) tools/equiv.sh
+
+equiv: $(RESULTS)/3_place.v
+	$(EQUIV) $(EQUIV_DIR) $(RESULTS)/3_place_no_scan_out.v $(dir $(SYNTH_NETLIST))stages $(KEYS) \
+	  $(EQUIV_THREADS) $(RTL_FILES)
+
+# one NAND of the netlist becomes a NOR: only a proven difference (exit 1) passes
+equiv-negative: $(RESULTS)/3_place.v
+	mkdir -p $(EQUIV_DIR)
+	sed '0,/sg13g2_nand2_1 /s//sg13g2_nor2_1 /' $(RESULTS)/3_place_no_scan_out.v > $(EQUIV_DIR)/swapped.v
+	! cmp -s $(RESULTS)/3_place_no_scan_out.v $(EQUIV_DIR)/swapped.v
+	$(EQUIV) $(EQUIV_DIR)/negative $(EQUIV_DIR)/swapped.v $(dir $(SYNTH_NETLIST))stages $(KEYS) \
+	  $(EQUIV_THREADS) $(RTL_FILES); test $$? -eq 1
