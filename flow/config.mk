@@ -17,6 +17,7 @@ export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
 export CORNERS = slow fast
 
 # floorplan
@@ -48,3 +49,16 @@ export HOLD_SLACK_MARGIN = 0.1
 
 # Decap cells placed by the filler break rule M1.b, so fill cells alone are used.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# clock tree
+# Clusters of eight keep the tree inside the cells' fanout limit, and the skew bound keeps the
+# port registers of every edge near the mean arrival.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15
+export SKIP_CTS_REPAIR_TIMING = 1
+export SRAM_CLOCK_ADVANCE = 0.95
+export SRAM_CLOCK_ADVANCE_FAST = 0.4
+export PRE_CTS_TCL = $(CONFIG_DIR)sram_clock.tcl
+export POST_CTS_TCL = $(CONFIG_DIR)cts.tcl
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(CONFIG_DIR)sram_antenna.tcl

@@ -62,6 +62,7 @@ proc stitch {block chain insts} {
   if {$index != $last} {
     set insts [concat [lreplace $insts $index $index] [list [lindex $insts $index]]]
   }
+  dict set ::scan_chain_order $chain [lmap inst $insts {$inst getName}]
 
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set net [$scan_in getNet]
@@ -129,3 +130,10 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 set fabric [dict get $domains fabric_clk]
 stitch $block $core_chains [band_order $fabric]
 puts "scan chain $core_chains: fabric_clk, [llength $fabric] flops"
+
+# chain list for the netlist scan simulation, in shift order from scan_in
+set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
+dict for {chain names} $::scan_chain_order {
+  foreach name $names { puts $chain_file "$chain $name" }
+}
+close $chain_file
