@@ -1,5 +1,6 @@
 include = "signoff/iguana_acf.limits.toml"
 design = "design.json"
+patience = 2
 
 [files]
 synth = "build/flow/synth/iguana_acf.v"
@@ -59,3 +60,6 @@ reason = "held transfer, stable from the request until the acknowledge falls and
 scheme = "qualified"
 from = ["u_registers.read_data", "u_registers.read_error"]
 reason = "read result, captured in the core before the acknowledge rises and loaded by the slave only under the synchronized acknowledge"
+
+[decks]
+extra_rules = false
