@@ -81,7 +81,7 @@ $(FLOW_DIR)/place_timing.rpt: $(STAMPS)/timing.hash
 	grep -E '^corner|^worst slack|^(wns|tns)' $@
 
 $(FLOW_DIR)/place.png: $(STAMPS)/image.hash
-	DEF=$(PLACED) PNG=$@ QT_QPA_PLATFORM=offscreen $(VIEWER) -exit flow/image.tcl \
+	VIEW=placed DEF=$(PLACED) PNG=$@ QT_QPA_PLATFORM=offscreen $(VIEWER) -exit flow/image.tcl \
 	  > $(FLOW_DIR)/image.log 2>&1 || { tail $(FLOW_DIR)/image.log; exit 1; }
 
 # floorplan and scan rules
@@ -116,7 +116,7 @@ HASH_final_timing = flow/timing.tcl $(RESULTS)/6_final.def
 HASH_grt = flow/config.mk flow/fastroute.tcl flow/sram_antenna.tcl $(RESULTS)/4_cts.odb
 HASH_route = flow/config.mk $(RESULTS)/5_1_grt.odb
 HASH_final = flow/config.mk $(RESULTS)/5_route.odb
-HASH_route_image = flow/route_image.tcl $(RESULTS)/6_final.def
+HASH_route_image = flow/image.tcl $(RESULTS)/6_final.def
 $(STAMPS)/cts.hash: $(RESULTS)/3_place.odb
 $(STAMPS)/cts_timing.hash: $(RESULTS)/4_cts.odb
 $(STAMPS)/cts_cells.hash: $(RESULTS)/4_cts.odb
@@ -176,7 +176,7 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final.hash
 	$(ORFS) do-gds
 
 $(FLOW_DIR)/route.png: $(STAMPS)/route_image.hash
-	DEF=$(RESULTS)/6_final.def PNG=$@ QT_QPA_PLATFORM=offscreen $(VIEWER) -exit flow/route_image.tcl \
+	VIEW=routed DEF=$(RESULTS)/6_final.def PNG=$@ QT_QPA_PLATFORM=offscreen $(VIEWER) -exit flow/image.tcl \
 	  > $(FLOW_DIR)/route_image.log 2>&1 || { tail $(FLOW_DIR)/route_image.log; exit 1; }
 
 # netlist simulations
@@ -280,3 +280,126 @@ function:
 test:
 	scripts/run_checks.sh function place check check-negative flow-check flow-check-negative \
 	  equiv equiv-negative early
+
+# small copies of the layout pictures for the documents
+PICTURE_WIDTH = 640
+pictures: doc/images/placed.png doc/images/routed.png
+doc/images/placed.png: $(FLOW_DIR)/place.png
+	mkdir -p $(@D)
+	convert $< -resize $(PICTURE_WIDTH)x -colors 32 -strip $@
+doc/images/routed.png: $(FLOW_DIR)/route.png
+	mkdir -p $(@D)
+	convert $< -resize $(PICTURE_WIDTH)x -colors 32 -strip $@
+.PHONY: pictures
+
+# final layout checks
+# The sign-off command doesn't judge outline, keep-out, pin sides, SRAM orientations or the
+# hold-buffer share, so the floorplan check and the cell report are run on the routed DEF.
+FINAL_DEF = $(RESULTS)/6_final.def
+LAYOUT_CHECK_DIR ?= $(FLOW_DIR)/layout_check
+KEEPOUT = $(shell sed -n 's/^export KEEPOUT = //p' flow/config.mk)
+HOLD_LIMIT = 8
+LAYOUT_CHECK = ROUTED=1 OUTLINE=$(OUTLINE) CONFIG=flow/config.mk $(PIN) $(OPENROAD_EXE) -exit flow/check_floorplan.tcl
+HOLD_CHECK = KEEPOUT=$(KEEPOUT) HOLD_LIMIT=$(HOLD_LIMIT) $(PIN) $(OPENROAD_EXE) -exit flow/cell_report.tcl
+FIGURES = grep -hE '^FAIL|: (met|missed)$$|\(reported'
+
+.PHONY: layout-check layout-check-negative pins handoff signoff
+layout-check: $(FINAL_DEF)
+	mkdir -p $(LAYOUT_CHECK_DIR)
+	status=0; \
+	DEF=$< $(LAYOUT_CHECK) > $(LAYOUT_CHECK_DIR)/floorplan.log 2>&1 || status=1; \
+	LAYOUT=$< $(HOLD_CHECK) > $(LAYOUT_CHECK_DIR)/cells.log 2>&1 || status=1; \
+	$(FIGURES) $(LAYOUT_CHECK_DIR)/floorplan.log $(LAYOUT_CHECK_DIR)/cells.log; \
+	grep -q '^floorplan check: passed' $(LAYOUT_CHECK_DIR)/floorplan.log || status=1; \
+	grep -q '^hold buffer share .*: met$$' $(LAYOUT_CHECK_DIR)/cells.log || status=1; \
+	exit $$status
+
+# Every buffer and delay cell renamed as a hold buffer must break the hold-buffer limit, and a hit
+# pin moved beside the keep-out, with its first wire drawn into it, must break the clearance.
+layout-check-negative: $(FINAL_DEF)
+	mkdir -p $(LAYOUT_CHECK_DIR)
+	python3 scripts/rename_buffers.py $< $(LAYOUT_CHECK_DIR)/renamed.def
+	LAYOUT=$(LAYOUT_CHECK_DIR)/renamed.def $(HOLD_CHECK) > $(LAYOUT_CHECK_DIR)/negative.log 2>&1; status=$$?; \
+	  $(FIGURES) $(LAYOUT_CHECK_DIR)/negative.log; test $$status -ne 0
+	grep -q '^hold buffer share .*: missed$$' $(LAYOUT_CHECK_DIR)/negative.log
+	sed -E -e '/^ *- hit_data\[0\] \+ NET/,/;/s/(FIXED|PLACED) \( ([0-9]+) [0-9]+ \)/\1 ( \2 100000 )/' \
+	  -e '/^ *- hit_data\[0\] \(/,/;/s/ROUTED (Metal[0-9]) \( ([0-9]+) [0-9]+ \)/ROUTED \1 ( \2 100000 )/' \
+	  $< > $(LAYOUT_CHECK_DIR)/moved.def
+	DEF=$(LAYOUT_CHECK_DIR)/moved.def $(LAYOUT_CHECK) > $(LAYOUT_CHECK_DIR)/negative_keepout.log 2>&1; \
+	  status=$$?; $(FIGURES) $(LAYOUT_CHECK_DIR)/negative_keepout.log; test $$status -ne 0
+	grep -q '^keep-out clearance .* 1 signal wires, 1 pins inside: missed$$' $(LAYOUT_CHECK_DIR)/negative_keepout.log
+
+# pin table of the chip floorplan
+pins: doc/pins.rst
+doc/pins.rst: $(FINAL_DEF) scripts/pin_table.py
+	python3 scripts/pin_table.py $< $@
+	sed -n '/^Pin  /,$$p' $@ | head -n 5
+
+# hand-off views
+# One extraction serves every corner, because the platform has a single set of extraction rules.
+# Each corner's timing view is written in a session of its own, from constraints without the
+# input driving cell, which the model would otherwise count into every arc.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,iguana_acf.gds iguana_acf.v iguana_acf.spef iguana_acf.lef \
+  iguana_acf_slow.lib iguana_acf_typ.lib iguana_acf_fast.lib func.sdc shift.sdc)
+HANDOFF = HANDOFF_DIR=$(HANDOFF_DIR) ODB=$(RESULTS)/6_final.odb $(PIN) $(OPENROAD_EXE) -exit flow/handoff.tcl
+
+handoff: $(HANDOFF_VIEWS)
+	for corner in slow typ fast; do echo "corner $$corner"; grep '^worst slack' $(HANDOFF_DIR)/logs/$$corner.log; done
+	ls -l $(HANDOFF_VIEWS)
+
+$(HANDOFF_DIR)/iguana_acf.gds: $(RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF_DIR)/iguana_acf.v: $(RESULTS)/6_final.v
+	mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/iguana_acf.spef $(HANDOFF_DIR)/iguana_acf.lef &: $(RESULTS)/6_final.gds flow/handoff.tcl
+	mkdir -p $(HANDOFF_DIR)/logs
+	VIEW=layout $(HANDOFF) > $(HANDOFF_DIR)/logs/layout.log 2>&1 || { tail $(HANDOFF_DIR)/logs/layout.log; exit 1; }
+
+$(HANDOFF_DIR)/logs/views.sdc: $(FLOW_SDC)
+	mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
+	! grep -q set_driving_cell $@
+
+$(HANDOFF_DIR)/iguana_acf_%.lib: $(HANDOFF_DIR)/iguana_acf.spef $(HANDOFF_DIR)/logs/views.sdc flow/handoff.tcl
+	VIEW=$* SDC=$(HANDOFF_DIR)/logs/views.sdc $(HANDOFF) > $(HANDOFF_DIR)/logs/$*.log 2>&1 \
+	  || { tail $(HANDOFF_DIR)/logs/$*.log; exit 1; }
+	test -s $@
+
+# sign-off of the frozen design
+# Every result is rebuilt from this checkout first. The command exits 0 on PASS, OPEN and
+# PARTIAL, so the verdict line decides: this rule passes on PASS, or on OPEN while the failing
+# items stand in signoff/pending, and prints which. The own checks run whatever the verdict, and
+# a failure among them fails the rule too. The recursive make stands on a line of its own,
+# because make -n runs such lines.
+SIGNOFF_RUN_JOBS ?= 12
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+ifneq ($(FLOW_DIR),$(abspath build/flow))
+$(error the sign-off configuration reads build/flow, so make signoff runs only with the default FLOW_DIR)
+endif
+endif
+SIGNOFF_CHECKS = scan-sim x-check layout-check pictures pins handoff
+SIGNOFF_LOG = $(SIGNOFF_DIR)/iguana_acf.log
+CHECKS_FAILED = $(SIGNOFF_DIR)/iguana_acf.checks_failed
+
+signoff: final
+	mkdir -p $(SIGNOFF_DIR)
+	rm -f $(CHECKS_FAILED)
+	signoff run signoff/iguana_acf.toml --out $(SIGNOFF_DIR)/iguana_acf -j $(SIGNOFF_RUN_JOBS) \
+	  > $(SIGNOFF_LOG) 2>&1; grep -vE '^PASS|^N/A' $(SIGNOFF_LOG); true
+	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || touch $(CHECKS_FAILED)
+	@verdict=$$(tail -n 1 $(SIGNOFF_LOG)); echo "sign-off verdict: $$verdict"; \
+	  if [ -e $(CHECKS_FAILED) ]; then echo "make signoff failed: own checks failed"; exit 1; fi; \
+	  case "$$verdict" in \
+	    "SIGNOFF PASS"*) echo "make signoff passed: SIGNOFF PASS" ;; \
+	    "SIGNOFF OPEN"*) echo "make signoff passed: SIGNOFF OPEN, items stand in signoff/pending" ;; \
+	    *) echo "make signoff failed: the verdict is neither PASS nor OPEN"; exit 1 ;; \
+	  esac
+
+# The ECO level (signoff/iguana_acf_eco.toml, on the ECO's database) gets a rule of the same form here.

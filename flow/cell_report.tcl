@@ -69,3 +69,17 @@ puts "hold buffers on SRAM inputs $sram_hold"
 puts [format "diodes %d, taps %d, fill %d" [dict get $kinds diodes] [dict get $kinds taps] [dict get $kinds fill]]
 puts [format "utilization %.1f %% (cells, diodes, taps and SRAMs over the core)" \
   [expr {100.0 * ($logic + [dict get $areas diodes] + [dict get $areas taps] + $sram_area) / $core_area}]]
+
+# against the keep-out and the hold-buffer limit, when asked
+if {[info exists ::env(KEEPOUT)]} {
+  set free [expr {$core_area - $::env(KEEPOUT) ** 2}]
+  puts [format "final utilization %.1f %% of the core less the keep-out (reported, no limit)" \
+    [expr {100.0 * ($logic + [dict get $areas diodes] + [dict get $areas taps] + $sram_area) / $free}]]
+}
+if {[info exists ::env(HOLD_LIMIT)]} {
+  set share [expr {100.0 * [dict get $areas hold] / $logic}]
+  set met [expr {$share < $::env(HOLD_LIMIT)}]
+  puts [format "hold buffer share %.2f %% of cell area (below %s %%): %s" $share $::env(HOLD_LIMIT) \
+    [expr {$met ? "met" : "missed"}]]
+  if {!$met} { exit 1 }
+}

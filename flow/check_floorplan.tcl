@@ -15,6 +15,10 @@ proc expect {condition message} {
 }
 proc um {value} { ord::dbu_to_microns $value }
 proc near {a b tolerance} { expr {abs($a - $b) <= $tolerance} }
+proc figure {text since} {
+  puts "$text: [expr {$::failures > $since ? "missed" : "met"}]"
+}
+set routed [info exists ::env(ROUTED)]
 
 # settings
 set settings {}
@@ -37,13 +41,17 @@ foreach {name value} {MIN_ROUTING_LAYER Metal2 MAX_ROUTING_LAYER Metal5 KEEPOUT 
 lassign [dict get $settings CORE_AREA] core_x0 core_y0 core_x1 core_y1
 set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
+set since $failures
 set die [$block getDieArea]
 set die_x1 [um [$die xMax]]
 set die_y1 [um [$die yMax]]
 expect {[near [expr {$core_width / $core_height}] 1.3 0.01]} \
   "core aspect [format %.3f [expr {$core_width / $core_height}]]"
+figure "aspect ratio [format %.3f [expr {$core_width / $core_height}]] (1.3)" $since
+set since $failures
 set start [expr {([dict get $settings SCAN_CELL_AREA] + 900614.0) / ($core_width * $core_height - 62500.0)}]
 expect {[near $start 0.53 0.003]} "starting utilization [format %.4f $start]"
+figure "starting utilization [format %.2f [expr {100 * $start}]] % of the core less the keep-out (53 %)" $since
 expect {[um [$die xMin]] == 0 && [um [$die yMin]] == 0 && [near $die_x1 [expr {$core_x1 + $core_x0}] 0.01] \
   && [near $die_y1 [expr {$core_y1 + $core_y0}] 0.01]} "die does not frame the core evenly"
 expect {$core_x0 >= 16.5 && $core_y0 >= 16.5} "no room for the ring"
@@ -65,6 +73,7 @@ proc covers {box x0 y0 x1 y1} {
 proc overlaps {box x0 y0 x1 y1} {
   expr {[um [$box xMin]] < $x1 && [um [$box xMax]] > $x0 && [um [$box yMin]] < $y1 && [um [$box yMax]] > $y0}
 }
+set since $failures
 set placement_blocked 0
 foreach blockage [$block getBlockages] {
   if {[covers [$blockage getBBox] $core_x0 $core_y0 $keepout_x1 $keepout_y1]} { set placement_blocked 1 }
@@ -77,19 +86,63 @@ foreach obstruction [$block getObstructions] {
     lappend blocked_layers [[$box getTechLayer] getName]
   }
 }
-foreach layer [[[ord::get_db] getTech] getLayers] {
-  if {[$layer getType] eq "ROUTING"} {
-    expect {[lsearch $blocked_layers [$layer getName]] >= 0} "keep-out open on [$layer getName]"
+# The routed DEF no longer carries the routing obstructions, so there the wires themselves are checked.
+if {!$routed} {
+  foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+      expect {[lsearch $blocked_layers [$layer getName]] >= 0} "keep-out open on [$layer getName]"
+    }
   }
 }
+set intruders {cells 0 rows 0 wires 0 pins 0}
 foreach inst [$block getInsts] {
-  expect {![overlaps [$inst getBBox] $core_x0 $core_y0 $keepout_x1 $keepout_y1]} \
-    "[$inst getName] lies in the keep-out"
+  if {[overlaps [$inst getBBox] $core_x0 $core_y0 $keepout_x1 $keepout_y1]} {
+    expect 0 "[$inst getName] lies in the keep-out"
+    dict incr intruders cells
+  }
 }
 foreach row [$block getRows] {
-  expect {![overlaps [$row getBBox] $core_x0 $core_y0 $keepout_x1 $keepout_y1]} \
-    "row [$row getName] runs through the keep-out"
+  if {[overlaps [$row getBBox] $core_x0 $core_y0 $keepout_x1 $keepout_y1]} {
+    expect 0 "row [$row getName] runs through the keep-out"
+    dict incr intruders rows
+  }
 }
+# Signal wires and pins are also kept from the strip between the keep-out and the die edge,
+# where only the supply straps run.
+set shape [odb::dbShape]
+set wire_iterator [odb::dbWireShapeItr]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} { continue }
+  set wire [$net getWire]
+  if {![overlaps [$wire getBBox] 0 0 $keepout_x1 $keepout_y1]} { continue }
+  $wire_iterator begin $wire
+  while {[$wire_iterator next $shape]} {
+    if {[overlaps $shape 0 0 $keepout_x1 $keepout_y1]} {
+      expect 0 "net [$net getName] is wired through the keep-out"
+      dict incr intruders wires
+      break
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+  set x0 [expr {$supply ? $core_x0 : 0}]
+  set y0 [expr {$supply ? $core_y0 : 0}]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[overlaps $box $x0 $y0 $keepout_x1 $keepout_y1]} {
+        expect 0 "pin [$bterm getName] lies in the keep-out"
+        dict incr intruders pins
+      }
+    }
+  }
+}
+if {$routed} {
+  set wire_count "[dict get $intruders wires] signal wires, "
+} else {
+  set wire_count ""
+}
+figure "keep-out clearance [dict get $intruders cells] cells, [dict get $intruders rows] rows, ${wire_count}[dict get $intruders pins] pins inside" $since
 
 # SRAM stack: facing pairs from south to north on the east side
 set srams {}
@@ -101,6 +154,8 @@ foreach inst [$block getInsts] {
 }
 expect {[llength $srams] == 6} "[llength $srams] SRAMs"
 set srams [lmap entry [lsort -integer -index 0 $srams] {lindex $entry 1}]
+set since $failures
+set orientations {}
 set stack_x0 [um [[[lindex $srams 0] getBBox] xMin]]
 set previous_top ""
 set index 0
@@ -108,6 +163,7 @@ foreach inst $srams {
   set box [$inst getBBox]
   set orient [expr {$index % 2 ? "R0" : "MX"}]
   expect {[$inst getOrient] eq $orient} "[$inst getName] is [$inst getOrient], not $orient"
+  lappend orientations [$inst getOrient]
   expect {[$inst getPlacementStatus] in {FIRM FIXED LOCKED}} "[$inst getName] is not fixed"
   expect {[near [um [$box xMin]] $stack_x0 0.01]} "[$inst getName] out of the stack column"
   expect {$core_x1 - [um [$box xMax]] >= 20.0 && $core_x1 - [um [$box xMax]] <= 100.0} \
@@ -120,6 +176,7 @@ foreach inst $srams {
   set previous_top [um [$box yMax]]
   incr index
 }
+figure "SRAM orientations [join $orientations { }] from south to north" $since
 
 # pins: side, layer and order
 proc pin_place {bterm} {
@@ -130,6 +187,8 @@ proc pin_place {bterm} {
     [[$box getTechLayer] getName]
 }
 set hit_y {}
+set since $failures
+set sides {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} { continue }
   set name [$bterm getName]
@@ -138,6 +197,7 @@ foreach bterm [$block getBTerms] {
   lassign $place x y layer
   if {$x <= 1.0} { set side west } elseif {$x >= $die_x1 - 1.0} { set side east } \
     elseif {$y >= $die_y1 - 1.0} { set side north } else { set side south }
+  dict incr sides $side
   if {[regexp {^hit_} $name]} {
     expect {$side eq "west" && $layer eq "Metal3"} "$name on $side $layer"
     expect {$y > $keepout_y1} "$name beside the keep-out"
@@ -161,6 +221,7 @@ for {set group 0} {$group < [llength $hit_y] / 8} {incr group} {
   set span [expr {[lindex $hit_y [expr {8 * $group + 7}] 1] - [lindex $hit_y [expr {8 * $group}] 1]}]
   expect {$span < 10.0} "wire group $group spread over $span um"
 }
+figure "pin sides [join [lmap side {west east north south} {format "%d %s" [expr {[dict exists $sides $side] ? [dict get $sides $side] : 0}] $side}] {, }]" $since
 
 # scan chains, followed from scan_in through buffers to scan_out
 proc clock_root {iterm} {
@@ -249,7 +310,7 @@ set shortest [tcl::mathfunc::min {*}$core_sizes]
 expect {$shortest > 0 && $longest <= 1.05 * $shortest} "core chains range from $shortest to $longest flops"
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[regexp {^sg13g2_(s?df|dl)} $master]} {
+  if {[regexp {^sg13g2_(s?df|dl[hl])} $master]} {
     expect {[string match sg13g2_sdf* $master]} "[$inst getName] is a plain $master"
     expect {[dict exists $chained [$inst getName]]} "[$inst getName] is in no chain"
   }

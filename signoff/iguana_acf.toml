@@ -63,3 +63,8 @@ reason = "read result, captured in the core before the acknowledge rises and loa
 
 [decks]
 extra_rules = false
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "SEQ and NONSEQ transfers are served alike and BUSY like IDLE, so the slave decodes only ahb_htrans[1]"
