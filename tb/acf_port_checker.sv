@@ -64,11 +64,19 @@ module acf_port_checker (
   // ahb-lite response rules
   logic fabric_live = 1'b0;
   logic fabric_reset_seen = 1'b0;
-  logic last_address_valid;
+  logic address_taken = 1'b0;
+  int   edges_since_release = 0;
   logic last_ready;
   logic last_readyout;
   logic last_resp;
   int   wait_cycles = 0;
+
+  // the slave takes an address phase from the third rising edge after the fabric reset ends
+  always @(posedge fabric_clk) begin
+    address_taken <= fabric_rst_n === 1'b1 && edges_since_release >= 2 && ahb_hsel === 1'b1
+                     && ahb_htrans[1] === 1'b1 && ahb_hready === 1'b1;
+    edges_since_release <= fabric_rst_n !== 1'b1 ? 0 : (edges_since_release < 3 ? edges_since_release + 1 : 3);
+  end
 
   always @(negedge fabric_clk) begin
     if (fabric_rst_n !== 1'b1) begin
@@ -82,10 +90,10 @@ module acf_port_checker (
       assert (!$isunknown({ahb_hreadyout, ahb_hresp}))
         else $error("unknown on ahb_hreadyout or ahb_hresp after reset");
       if (fabric_live) begin
-        if (last_ready && !last_address_valid)
+        if (last_ready && !address_taken)
           assert (ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0)
             else $error("no zero-wait OKAY after an idle or unselected cycle");
-        if (last_ready && last_address_valid)
+        if (last_ready && address_taken)
           assert (ahb_hreadyout === 1'b0)
             else $error("transfer completed in its first data cycle without a wait or ERROR");
         if (last_resp && !last_readyout)
@@ -96,7 +104,6 @@ module acf_port_checker (
             else $error("ERROR response without its first cycle");
       end
       fabric_live <= 1'b1;
-      last_address_valid <= ahb_hsel && ahb_htrans[1] && ahb_hready;
       last_ready <= ahb_hready;
       last_readyout <= ahb_hreadyout;
       last_resp <= ahb_hresp;

@@ -187,6 +187,9 @@ module iguana_acf_tb;
   int  junk_l1a_per_mille = 0;
   int  ready_mode = 0;
   int  ready_low_per_mille = 0;
+  bit  exact_fine = 1'b0;
+  bit [2:0] empty_fine = 3'd0;
+  int  stray_first_phase = -1;
 
   bit                 plan_hit [8][6][GROUPS];
   bit [2:0]           plan_fine [8][6][GROUPS];
@@ -319,7 +322,9 @@ module iguana_acf_tb;
         fine = plan_fine[slot][l][w];
         if (!hit && noise_per_10k > 0 && $urandom_range(9999) < noise_per_10k)
           hit = 1'b1;
-        if (!hit || fine == 3'd0)
+        if (exact_fine && !hit)
+          fine = empty_fine;
+        else if (!hit || (fine == 3'd0 && !exact_fine))
           fine = 3'($urandom);
         plan_hit[slot][l][w] = 1'b0;
         plan_fine[slot][l][w] = 3'd0;
@@ -377,9 +382,14 @@ module iguana_acf_tb;
         valid_count = 0;
       end
     end
+    // hit_first on an empty beat, which must neither align nor realign the core
+    if (phase == stray_first_phase && (phase != 0 || !tb_aligned))
+      beat_valid[phase] = 1'b0;
     hit_data = beat_word[phase];
     hit_valid = beat_valid[phase];
     if (phase == 0 && beat_valid[0] && (tb_aligned || junk_crossing))
+      hit_first = 1'b1;
+    if (phase == stray_first_phase && (phase != 0 || !tb_aligned))
       hit_first = 1'b1;
     if (phase == 0 && junk_crossing)
       l1a = 1'b1;
@@ -658,6 +668,7 @@ module iguana_acf_tb;
   int           fabric_cycle = 0;
   int           ahb_okay_count = 0;
   int           ahb_error_count = 0;
+  bit           direct_drive = 1'b0;
 
   function automatic int ahb_post(bit write, bit [11:0] addr, bit [31:0] wdata, bit [2:0] size = 3'd2,
                                   int idle_before = 0, bit idle_select = 1'b0);
@@ -776,78 +787,81 @@ module iguana_acf_tb;
   always @(negedge fabric_clk) begin
     logic ready;
     fabric_cycle++;
-    if (fabric_rst_n === 1'b0) begin
-      // the master is reset with the slave: every transfer it holds is abandoned
-      if (!master_in_reset) begin
-        if (address_active)
-          ahb_finish(address_request, 1'b1, 32'h0, 1'b1);
-        if (data_active)
-          ahb_finish(data_request, 1'b1, 32'h0, 1'b1);
-        if (idle_holding)
-          ahb_finish(idle_request, 1'b1, 32'h0, 1'b1);
-        foreach (ahb_queue[i])
-          ahb_finish(ahb_queue[i], 1'b1, 32'h0, 1'b1);
-        ahb_queue.delete();
-      end
-      master_in_reset = 1'b1;
-      address_active = 1'b0;
-      data_active = 1'b0;
-      idle_holding = 1'b0;
-      ahb_hsel = 1'b0;
-      ahb_htrans = 2'b00;
-      if (fabric_release_request) begin
-        fabric_release_request = 1'b0;
-        fabric_rst_n = 1'b1;
-        fabric_release_time = $realtime;
-        master_in_reset = 1'b0;
-        master_release_left = RESET_SYNC_EDGES;
-      end
-    end
-    // the master leaves reset with the slave, when the slave's reset synchronizer releases
-    if (fabric_rst_n === 1'b1 && master_release_left > 0)
-      master_release_left--;
-    else if (fabric_rst_n === 1'b1) begin
-      ready = ahb_hreadyout;
-      if (data_active && ready === 1'b1) begin
-        ahb_complete(data_request, ahb_hresp, ahb_hrdata);
+    // a test may drive the bus pins itself
+    if (!direct_drive) begin
+      if (fabric_rst_n === 1'b0) begin
+        // the master is reset with the slave: every transfer it holds is abandoned
+        if (!master_in_reset) begin
+          if (address_active)
+            ahb_finish(address_request, 1'b1, 32'h0, 1'b1);
+          if (data_active)
+            ahb_finish(data_request, 1'b1, 32'h0, 1'b1);
+          if (idle_holding)
+            ahb_finish(idle_request, 1'b1, 32'h0, 1'b1);
+          foreach (ahb_queue[i])
+            ahb_finish(ahb_queue[i], 1'b1, 32'h0, 1'b1);
+          ahb_queue.delete();
+        end
+        master_in_reset = 1'b1;
+        address_active = 1'b0;
         data_active = 1'b0;
-      end
-      if (!address_active && !idle_holding && ahb_queue.size() > 0) begin
-        idle_request = ahb_queue.pop_front();
-        idle_left = idle_request.idle_before;
-        idle_holding = 1'b1;
-      end
-      if (!address_active && idle_holding) begin
-        if (idle_left > 0) begin
-          idle_left--;
-        end else begin
-          idle_holding = 1'b0;
-          address_request = idle_request;
-          address_active = 1'b1;
+        idle_holding = 1'b0;
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+        if (fabric_release_request) begin
+          fabric_release_request = 1'b0;
+          fabric_rst_n = 1'b1;
+          fabric_release_time = $realtime;
+          master_in_reset = 1'b0;
+          master_release_left = RESET_SYNC_EDGES;
         end
       end
-      if (address_active) begin
-        ahb_hsel = 1'b1;
-        ahb_htrans = 2'b10;
-        ahb_haddr = address_request.addr;
-        ahb_hwrite = address_request.write;
-        ahb_hsize = address_request.size;
-      end else begin
-        ahb_hsel = idle_holding ? idle_request.idle_select : 1'b0;
-        ahb_htrans = 2'b00;
-        ahb_haddr = 12'($urandom);
-        ahb_hwrite = 1'($urandom);
-        ahb_hsize = 3'($urandom);
-      end
-      ahb_hwdata = data_active && data_request.write ? data_request.wdata : $urandom;
-      if (address_active && ready === 1'b1) begin
-        data_request = address_request;
-        data_request.start_time = $realtime;
-        data_request.start_crossing = xing;
-        data_request.start_aligned = tb_aligned && align_time < $realtime - 200.0;
-        data_request.start_issued = issued_count;
-        data_active = 1'b1;
-        address_active = 1'b0;
+      // the master leaves reset with the slave, when the slave's reset synchronizer releases
+      if (fabric_rst_n === 1'b1 && master_release_left > 0)
+        master_release_left--;
+      else if (fabric_rst_n === 1'b1) begin
+        ready = ahb_hreadyout;
+        if (data_active && ready === 1'b1) begin
+          ahb_complete(data_request, ahb_hresp, ahb_hrdata);
+          data_active = 1'b0;
+        end
+        if (!address_active && !idle_holding && ahb_queue.size() > 0) begin
+          idle_request = ahb_queue.pop_front();
+          idle_left = idle_request.idle_before;
+          idle_holding = 1'b1;
+        end
+        if (!address_active && idle_holding) begin
+          if (idle_left > 0) begin
+            idle_left--;
+          end else begin
+            idle_holding = 1'b0;
+            address_request = idle_request;
+            address_active = 1'b1;
+          end
+        end
+        if (address_active) begin
+          ahb_hsel = 1'b1;
+          ahb_htrans = 2'b10;
+          ahb_haddr = address_request.addr;
+          ahb_hwrite = address_request.write;
+          ahb_hsize = address_request.size;
+        end else begin
+          ahb_hsel = idle_holding ? idle_request.idle_select : 1'b0;
+          ahb_htrans = 2'b00;
+          ahb_haddr = 12'($urandom);
+          ahb_hwrite = 1'($urandom);
+          ahb_hsize = 3'($urandom);
+        end
+        ahb_hwdata = data_active && data_request.write ? data_request.wdata : $urandom;
+        if (address_active && ready === 1'b1) begin
+          data_request = address_request;
+          data_request.start_time = $realtime;
+          data_request.start_crossing = xing;
+          data_request.start_aligned = tb_aligned && align_time < $realtime - 200.0;
+          data_request.start_issued = issued_count;
+          data_active = 1'b1;
+          address_active = 1'b0;
+        end
       end
     end
   end
@@ -1721,6 +1735,278 @@ module iguana_acf_tb;
     check_accepts_register();
   endtask
 
+  // ghost filter against a following window whose key has no candidate
+  function automatic bit window_first(int window, output bit [15:0] word);
+    word = '0;
+    foreach (candidate_log[i])
+      if (candidate_log[i].window == window) begin
+        word = candidate_log[i].first;
+        return 1'b1;
+      end
+    return 1'b0;
+  endfunction
+
+  task automatic run_ghost();
+    bit [11:0] addrs [$];
+    bit [31:0] values [$];
+    bit [31:0] data;
+    bit [15:0] word;
+    bit error;
+    int base;
+    int n;
+    int neighbour;
+    int missed = 0;
+    power_up();
+
+    // hit_first on empty beats before alignment
+    for (int p = 0; p < 3; p++) begin
+      stray_first_phase = p;
+      crossings(10);
+      ahb_read(ADDR_STATUS, data, error);
+      if (error || data[0] !== 1'b0)
+        fail($sformatf("STATUS reads %h after hit_first with hit_valid low in phase %0d", data, p));
+    end
+    stray_first_phase = -1;
+    align();
+    base = align_bus_crossing;
+
+    // hit_first on empty beats 1 and 2 after alignment
+    noise_per_10k = 40;
+    track_per_mille = 300;
+    for (int p = 1; p < 3; p++) begin
+      stray_first_phase = p;
+      crossings(30);
+    end
+    stray_first_phase = -1;
+    stop_traffic();
+    crossings(10);
+
+    // The collision pattern is never valid, the accelerator pattern sees the key's own wire group and the vote
+    // sees wire group key + 2. A key then has a quality but no candidate in windows without a vote record.
+    addrs.push_back(ADDR_COLL_THRESH);
+    values.push_back(32'h0000_7777);
+    addrs.push_back(ADDR_ACCEL_THRESH);
+    values.push_back(32'h0000_3211);
+    for (int l = 0; l < 6; l++) begin
+      addrs.push_back(ADDR_ENVELOPE + 12'(4 * l));
+      values.push_back(32'h0004_0100);
+    end
+    quiet_writes(addrs, values);
+
+    // key target has quality 2 or 3 but no vote in window n + 1, and the neighbour's quality 1 candidate of
+    // window n is the first of its kind, so nothing may drop it
+    for (int target = 0; target < KEYS; target++) begin
+      for (int d = -2; d <= 2; d++) begin
+        neighbour = target + d;
+        if (neighbour < 0 || neighbour >= KEYS)
+          continue;
+        n = xing + 5;
+        if (d == 0) begin
+          schedule_hit(base + n - 3, 5, target + 2, 3'd0);
+          schedule_hit(base + n, 0, target, 3'd0);
+          schedule_hit(base + n + 1, 1, target, 3'd0);
+          schedule_hit(base + n + 1, 2, target, 3'd0);
+        end else begin
+          schedule_hit(base + n - 3, 0, neighbour, 3'd0);
+          schedule_hit(base + n, 5, neighbour + 2, 3'd0);
+          schedule_hit(base + n + 1, 1, target, 3'd0);
+          schedule_hit(base + n + 1, 2, target, 3'd0);
+        end
+        wait_crossing(n + 8);
+        if (!window_first(n, word) || word[11:6] != 6'(neighbour) || word[14:13] != 2'd1) begin
+          missed++;
+          fail($sformatf("key %0d with key %0d empty in the next window: window %0d gave %h", neighbour, target, n,
+                         word));
+        end
+      end
+    end
+    $display("ghost filter: %0d neighbour pairs checked, %0d candidates missing", 5 * KEYS - 6, missed);
+  endtask
+
+  // transfers sampled at the second and third rising edge after the fabric reset, driven straight onto the bus
+  task automatic fabric_release_edges();
+    bit [31:0] old_value;
+    bit [31:0] written;
+    bit [31:0] data;
+    bit error;
+    int waited;
+    for (int sample_edge = 2; sample_edge <= 3; sample_edge++) begin
+      ahb_drain();
+      old_value = model.read_config(ADDR_OFFSET);
+      written = {27'h0, ~old_value[4:0]};
+      @(negedge fabric_clk);
+      direct_drive = 1'b1;
+      fabric_rst_n = 1'b0;
+      ahb_hsel = 1'b0;
+      ahb_htrans = 2'b00;
+      repeat (MIN_RESET_CYCLES) @(negedge fabric_clk);
+      fabric_rst_n = 1'b1;
+      fabric_release_time = $realtime;
+      repeat (sample_edge - 1) @(negedge fabric_clk);
+
+      // address phase at rising edge sample_edge after the release, then the data phase
+      ahb_hsel = 1'b1;
+      ahb_htrans = 2'b10;
+      ahb_haddr = ADDR_OFFSET;
+      ahb_hwrite = 1'b1;
+      ahb_hsize = 3'd2;
+      @(negedge fabric_clk);
+      ahb_hsel = 1'b0;
+      ahb_htrans = 2'b00;
+      ahb_hwdata = written;
+      if (sample_edge == 2) begin
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+          fail($sformatf("write sampled at the second edge after the fabric reset: hreadyout %b hresp %b in its data phase",
+                         ahb_hreadyout, ahb_hresp));
+      end else begin
+        waited = 0;
+        while (ahb_hreadyout !== 1'b1 && waited < 40) begin
+          @(negedge fabric_clk);
+          waited++;
+        end
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+          fail($sformatf("write sampled at the third edge after the fabric reset: hreadyout %b hresp %b after %0d cycles",
+                         ahb_hreadyout, ahb_hresp, waited));
+        else
+          apply_write(ADDR_OFFSET, written);
+      end
+      @(negedge fabric_clk);
+      direct_drive = 1'b0;
+
+      ahb_read(ADDR_OFFSET, data, error);
+      if (error || data !== model.read_config(ADDR_OFFSET))
+        fail($sformatf("write sampled at edge %0d after the fabric reset: OFFSET_0 reads %s %h, old %h, written %h",
+                       sample_edge, error ? "ERROR" : "OKAY", data, old_value, written));
+      else
+        $display("write sampled at edge %0d after the fabric reset: OFFSET_0 holds the %s value", sample_edge,
+                 data == old_value ? "old" : "written");
+    end
+  endtask
+
+  // one hit per channel: the fine time decides the vote bin
+  task automatic check_window(int window, int key, int quality, int crossing, int layer, int group);
+    bit [15:0] word;
+    if (!window_first(window, word) || word[11:6] != 6'(key) || word[14:13] != 2'(quality) || word[5:0] != 6'(crossing))
+      fail($sformatf("lone hit on layer %0d wire group %0d: window %0d gave %h, expected key %0d quality %0d crossing %0d",
+                     layer, group, window, word, key, quality, crossing % 64));
+  endtask
+
+  task automatic run_channels();
+    bit [11:0] addrs [$];
+    bit [31:0] values [$];
+    int windows [$];
+    int c;
+    int key;
+    int errors_before;
+    power_up();
+    fabric_release_edges();
+    align();
+
+    // one layer gives quality 0 and two give quality 1, full envelopes
+    addrs.push_back(ADDR_COLL_THRESH);
+    values.push_back(32'h0000_7721);
+    addrs.push_back(ADDR_ACCEL_THRESH);
+    values.push_back(32'h0000_7721);
+    for (int l = 0; l < 6; l++) begin
+      addrs.push_back(ADDR_ENVELOPE + 12'(4 * l));
+      values.push_back(32'h001F_1F1F);
+    end
+    quiet_writes(addrs, values);
+    exact_fine = 1'b1;
+
+    // A hit in crossing c and a second layer's hit in crossing c + 1 give a single candidate, in window c + 1.
+    // There the first hit's fine time 7 against offset 7 lands on the lower edge of bin 2 and fine time 0 against
+    // offset 1 just below it, so any fine bit stuck at 0 in the first pass or at 1 in the second moves the vote
+    // to another bin, and so does a fine time that takes the complement on the empty beat after the hit. The
+    // second hit votes into bin 3, which loses the tie.
+    for (int pass = 0; pass < 2; pass++) begin
+      addrs.delete();
+      values.delete();
+      for (int l = 0; l < 6; l++) begin
+        addrs.push_back(ADDR_OFFSET + 12'(4 * l));
+        values.push_back(pass == 0 ? 32'd7 : 32'd1);
+      end
+      quiet_writes(addrs, values);
+      empty_fine = pass == 0 ? 3'd0 : 3'd7;
+      windows.delete();
+      for (int l = 0; l < 6; l++) begin
+        for (int w = 0; w < GROUPS; w++) begin
+          c = xing + 2;
+          schedule_hit(align_bus_crossing + c, l, w, pass == 0 ? 3'd7 : 3'd0);
+          schedule_hit(align_bus_crossing + c + 1, (l + 3) % 6, w, 3'd7);
+          windows.push_back(c);
+          crossings(6);
+        end
+      end
+      crossings(8);
+      errors_before = errors;
+      foreach (windows[i]) begin
+        key = i % GROUPS < 4 ? 0 : i % GROUPS - 4;
+        check_window(windows[i] + 1, key, 1, pass == 0 ? windows[i] : windows[i] - 1, i / GROUPS, i % GROUPS);
+      end
+      $display("channel sweep with fine time %0d: %0d channels, %0d errors", pass == 0 ? 7 : 0, windows.size(),
+               errors - errors_before);
+    end
+    exact_fine = 1'b0;
+  endtask
+
+  // scan test mode with scan_en low: the resets come straight from the pins
+  task automatic run_scan_mode();
+    int key;
+    int start;
+    int count;
+    int id;
+    candidate_t last;
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    power_up();
+    read_all_registers(1'b1);
+    quiet_write(ADDR_READOUT, {13'h0, 3'd3, 7'h0, 9'd30});
+    align();
+
+    for (int k = 0; k < 8; k++) begin
+      key = $urandom_range(KEYS - 1);
+      start = xing + 2;
+      schedule_track(align_bus_crossing + start, key, 0, $urandom_range(1, 5), 1000);
+      wait_crossing(start + 10);
+      crossings(6);
+      count = count_candidates(start - 1, start + 8, last);
+      if (count != 1 || last.first[11:6] != 6'(key))
+        fail($sformatf("track on key %0d in test mode gave %0d candidates, last %h", key, count, last.first));
+    end
+
+    noise_per_10k = 30;
+    track_per_mille = 300;
+    auto_accept = 1'b1;
+    auto_accept_per_mille = 100;
+    ready_mode = 2;
+    ready_low_per_mille = 200;
+    crossings(300);
+    stop_traffic();
+    ready_mode = 0;
+    wait_readout_idle();
+    if (streams_done < 5)
+      fail($sformatf("only %0d readouts in test mode", streams_done));
+    check_accepts_register();
+    read_all_registers(1'b0);
+
+    // core reset: ERROR while it lasts, reset values after
+    assert_core_reset();
+    fabric_cycles(5);
+    id = ahb_post(1'b0, ADDR_READOUT, 32'h0);
+    ahb_wait(id);
+    if (!ahb_error[id])
+      fail("OKAY while the core is in reset in test mode");
+    release_core();
+    core_cycles(30);
+    read_all_registers(1'b1);
+    align();
+    noise_per_10k = 30;
+    track_per_mille = 300;
+    crossings(60);
+    stop_traffic();
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1744,6 +2030,9 @@ module iguana_acf_tb;
       "thresholds": run_thresholds();
       "stall": run_stall();
       "occupancy": run_occupancy();
+      "ghost": run_ghost();
+      "channels": run_channels();
+      "scan_mode": run_scan_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     background_on = 1'b0;
