@@ -10,7 +10,8 @@ VIEWER ?= openroad
 
 STAMPS = $(FLOW_DIR)/stamps
 SYNTH_NETLIST = $(FLOW_DIR)/synth/iguana_acf.v
-OUTLINE = $(FLOW_DIR)/outline.mk
+OUTLINE = flow/outline.mk
+OUTLINE_ESTIMATE = $(FLOW_DIR)/outline_estimate.mk
 RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/iguana_acf/base
 LOGS = $(FLOW_DIR)/logs/ihp-sg13g2/iguana_acf/base
 PLACED = $(RESULTS)/3_place.def
@@ -22,7 +23,7 @@ ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place image check check-negative clean FORCE
+.PHONY: all synth floorplan place image check check-negative clean outline-estimate FORCE
 all: place image
 
 synth: $(SYNTH_NETLIST)
@@ -36,8 +37,8 @@ image: $(FLOW_DIR)/place.png
 HASH_synth = tools/synth.tcl $(RTL_FILES) $(FLOW_SDC) KEYS=$(KEYS)
 HASH_outline = flow/floorplan.tcl $(SYNTH_NETLIST)
 HASH_floorplan = flow/config.mk flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl \
-  flow/tracks.tcl flow/fastroute.tcl $(FLOW_SDC) $(SYNTH_NETLIST) $(OUTLINE)
-HASH_place = flow/config.mk flow/scan_stitch.tcl $(RESULTS)/2_floorplan.odb
+  flow/tracks.tcl flow/fastroute.tcl flow/tapcell.tcl $(FLOW_SDC) $(SYNTH_NETLIST) $(OUTLINE)
+HASH_place = flow/config.mk flow/post_global_place.tcl flow/sram_capture.tcl flow/scan_stitch.tcl $(RESULTS)/2_floorplan.odb
 HASH_timing = flow/timing.tcl $(FLOW_SDC) $(RESULTS)/3_place.odb
 HASH_image = flow/image.tcl $(PLACED)
 $(STAMPS)/%.hash: FORCE
@@ -48,16 +49,19 @@ $(STAMPS)/%.hash: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(STAMPS)/outline.hash: $(SYNTH_NETLIST)
-$(STAMPS)/floorplan.hash: $(SYNTH_NETLIST) $(OUTLINE)
+$(STAMPS)/floorplan.hash: $(SYNTH_NETLIST)
 $(STAMPS)/place.hash: $(RESULTS)/2_floorplan.odb
 $(STAMPS)/timing.hash: $(RESULTS)/3_place.odb
 $(STAMPS)/image.hash: $(PLACED)
 
 # stages
-$(OUTLINE): $(STAMPS)/outline.hash
+# the outline is frozen in flow/outline.mk; this estimate from the current netlist shows
+# how far a later netlist has moved from it
+outline-estimate: $(OUTLINE_ESTIMATE)
+$(OUTLINE_ESTIMATE): $(STAMPS)/outline.hash
 	NETLIST=$(SYNTH_NETLIST) OUTLINE=$@ $(PIN) $(OPENROAD_EXE) -exit flow/floorplan.tcl \
 	  > $(FLOW_DIR)/outline.log 2>&1 || { tail $(FLOW_DIR)/outline.log; exit 1; }
-	cat $@
+	diff $(OUTLINE) $@ || true
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.hash
 	mkdir -p $(RESULTS)
@@ -403,3 +407,4 @@ signoff: final
 	  esac
 
 # The ECO level (signoff/iguana_acf_eco.toml, on the ECO's database) gets a rule of the same form here.
+

@@ -4,10 +4,10 @@ export DESIGN_NAME = iguana_acf
 export DESIGN_NICKNAME = iguana_acf
 export PLATFORM = ihp-sg13g2
 
-# netlist, constraints and outline come from the synthesis and floorplan stages
+# netlist and constraints come from the synthesis stage, the outline is frozen
 export SYNTH_NETLIST_FILES = $(FLOW_DIR)/synth/iguana_acf.v
 export SDC_FILE = $(FLOW_SDC)
-include $(FLOW_DIR)/outline.mk
+include $(CONFIG_DIR)outline.mk
 
 # SRAM views from the kit
 SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -37,14 +37,18 @@ export POST_FLOORPLAN_TCL = $(CONFIG_DIR)scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(CONFIG_DIR)macros.tcl
 export PDN_TCL = $(CONFIG_DIR)pdn.tcl
 export MACRO_PLACE_HALO = 4 4
+export TAPCELL_TCL = $(CONFIG_DIR)tapcell.tcl
 
 # cells the flow must not add
 export DONT_USE_CELLS += sg13g2_dfrbp_1 sg13g2_lgcp_1 sg13g2_sighold
 
 # placement
 export PLACE_DENSITY = 0.60
+# Repair keeps 10% below the capacitance limits, because sign-off's extraction read two long
+# nets from the capture registers 1% over a limit that the flow's estimate had met.
+export CAP_MARGIN = 10
 export SCAN_CORE_CHAINS = 8
-export POST_GLOBAL_PLACE_TCL = $(CONFIG_DIR)scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(CONFIG_DIR)post_global_place.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
 # Decap cells placed by the filler break rule M1.b, so fill cells alone are used.

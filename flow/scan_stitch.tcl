@@ -70,6 +70,10 @@ proc stitch {block chain insts} {
     set net [odb::dbNet_create $block "scan_in\[$chain\]"]
     $scan_in connect $net
   }
+  set buffer [port_buffer $block $scan_in scan_in_buffer_$chain]
+  [$buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$buffer findITerm X] connect $net
   foreach inst $insts {
     set scd [$inst findITerm SCD]
     $scd disconnect
@@ -81,8 +85,26 @@ proc stitch {block chain insts} {
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set old [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $net
   if {$old ne "NULL"} { remove_dangling $old }
+  set buffer [port_buffer $block $scan_out scan_out_buffer_$chain]
+  [$buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block "scan_out_buffered_$chain"]
+  [$buffer findITerm X] connect $net
+  $scan_out connect $net
+}
+
+# Port buffers were added before the stitch, so every scan port gets its own here, placed in
+# the core next to its pin.
+proc port_buffer {block port name} {
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+  set pin [$port getBBox]
+  set core [$block getCoreArea]
+  set inside [ord::microns_to_dbu 5.0]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin] + $inside), [$core xMax] - $inside)}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin] + $inside), [$core yMax] - $inside)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
 }
 
 proc remove_dangling {net} {

@@ -21,6 +21,23 @@ proc add_diode {block diode iterm name} {
   $net setDoNotTouch $held
 }
 
+# capture register behind an SRAM output, with the buffers and inverters ahead of it
+set ::capture_cells {}
+proc hold_capture {inst} {
+  for {set depth 0} {$depth < 6} {incr depth} {
+    set cell [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_(sdf|buf_|inv_)} $cell]} { return }
+    lappend ::capture_cells $inst
+    if {[string match sg13g2_sdf* $cell]} { return }
+    set output [$inst findITerm [expr {[string match sg13g2_inv_* $cell] ? "Y" : "X"}]]
+    set loads [lmap iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} { set iterm } else { continue }
+    }]
+    if {[llength $loads] != 1} { return }
+    set inst [[lindex $loads 0] getInst]
+  }
+}
+
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_512x64_c2_bm_bist"} { continue }
   foreach iterm [$inst getITerms] {
@@ -32,6 +49,7 @@ foreach inst [$block getInsts] {
       foreach load [$net getITerms] {
         if {[$load isInputSignal] && [$load getInst] ne $inst} {
           add_diode $block $diode $load sram_diode_[incr count]
+          hold_capture [$load getInst]
         }
       }
     }
@@ -39,6 +57,10 @@ foreach inst [$block getInsts] {
 }
 puts "sram antenna: $count diodes"
 
+# The capture registers, and the buffers ahead of them, keep their place in the pin channel
+# while the diodes are legalized. Otherwise the diodes push them hundreds of microns out of it.
 global_connect
+foreach inst $::capture_cells { $inst setPlacementStatus FIRM }
 detailed_placement
+foreach inst $::capture_cells { $inst setPlacementStatus PLACED }
 check_placement -verbose

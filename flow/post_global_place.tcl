@@ -1,0 +1,4 @@
+# capture registers first, so that the chains are stitched at their final places
+set hook_dir [file dirname [info script]]
+source $hook_dir/sram_capture.tcl
+source $hook_dir/scan_stitch.tcl
