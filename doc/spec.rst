@@ -25,8 +25,9 @@ The ports, bit layouts and registers are specified in "Iguana-ACF interface", wh
 is the reference for verification. This document gives the algorithm, the
 timing, the floorplan and the derivation of the main sizes and margins.
 
-The outline given below is a trial outline. RTL freeze has not been declared,
-and the outline is fixed from the synthesized scan netlist at freeze.
+RTL freeze was declared at ``KEYS`` = 29, and the outline was fixed from the
+synthesized scan netlist at that point (section Frozen outline). Later RTL
+changes need a reason from a report, a review or a failing test.
 ``W`` = ``KEYS`` + 4 is the number of wire groups per layer.
 
 Key count
@@ -417,6 +418,29 @@ At the estimate of 650,000 um\ :sup:`2` of cells the core area is
 2,988,188 um\ :sup:`2`, which gives 1,971 x 1,516 um. Without the keep-out
 added back the same cells would fill 54.2% of a 1,950 x 1,500 um core.
 
+Frozen outline
+--------------
+
+At RTL freeze the synthesized netlist at ``KEYS`` = 29 held 497,300 um\ :sup:`2`
+of cells, and the scan swap of its 5,127 flops adds 74,419 um\ :sup:`2`, so
+the scan netlist has 571,719 um\ :sup:`2` of cells. The formula gives a core
+area of 2,840,477 um\ :sup:`2`. The outline script rounds the height up to
+whole rows (3.78 um) and the width up to whole sites (0.48 um), and adds a
+margin of about 20 um on each side for the power ring. The frozen outline is:
+
+=================  ======================  ======================
+item               die                     core
+=================  ======================  ======================
+width              1,957.44 um             1,917.12 um
+height             1,527.12 um             1,481.76 um
+area               2,989,245.8 um2         2,840,711.7 um2
+=================  ======================  ======================
+
+The core aspect ratio is 1.294, and the scan netlist and the SRAMs fill
+53.00% of the core less the keep-out. The outline is kept in the flow's
+settings as fixed numbers from freeze on, and later netlists no longer move
+it.
+
 SRAM stack
 ----------
 
@@ -425,12 +449,12 @@ the two pin edges, and the pairs stand 30 um apart::
 
     6 x 191.34 + 3 x 60 + 2 x 30 = 1,388 um
 
-This leaves 128 um of the 1,516 um height for the north and south margins of
-the stack. The stack is 784.48 um wide, so about 1,186 um of the width remain
+This leaves 94 um of the frozen 1,481.76 um core height for the north and
+south margins of the stack. The stack is 784.48 um wide, so about 1,130 um of the frozen core width remain
 for the trigger band and the east strip.
 
-The west edge above the keep-out is 1,266 um long and carries the 288 data
-pins and two control pins of the hit bus, about 4.4 um apart.
+The west edge above the keep-out is about 1,232 um long and carries the 264
+data pins and two control pins of the hit bus, about 4.6 um apart.
 
 SRAM clock advance
 ------------------
