@@ -275,7 +275,7 @@ early: $(PLACED)
 
 function:
 	mkdir -p $(SIGNOFF_DIR)
-	$(SIGNOFF) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/function -j $(FUNCTION_JOBS) \
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function -j $(FUNCTION_JOBS) \
 	  > $(SIGNOFF_DIR)/function.log 2>&1; status=$$?; grep -vE '^PASS|^N/A' $(SIGNOFF_DIR)/function.log; \
 	  test $$status -eq 0
 	tail -n 1 $(SIGNOFF_DIR)/function.log | grep -qE '^SIGNOFF (PARTIAL|OPEN) '
@@ -283,7 +283,7 @@ function:
 # continuous integration
 test:
 	scripts/run_checks.sh function place check check-negative flow-check flow-check-negative \
-	  equiv equiv-negative early
+	  equiv equiv-negative early scan-sim scan-sim-negative x-check x-check-negative
 
 # small copies of the layout pictures for the documents
 PICTURE_WIDTH = 640
@@ -406,5 +406,98 @@ signoff: final
 	    *) echo "make signoff failed: the verdict is neither PASS nor OPEN"; exit 1 ;; \
 	  esac
 
-# The ECO level (signoff/iguana_acf_eco.toml, on the ECO's database) gets a rule of the same form here.
 
+# kit-update ECO
+# The ECO is a script on the routed database of the frozen design, so the frozen build is only
+# read. ECO_START names that database, to be moved to another one without touching the rules.
+ECO_DIR ?= build/eco
+ECO_START ?= $(RESULTS)/6_final.odb
+ECO_FROZEN_DEF ?= $(RESULTS)/6_final.def
+ECO_KIT = $(ECO_DIR)/kit
+ECO_CPUS ?= 8-13
+ECO_THREADS ?= 6
+ECO_HOLD_MARGIN ?= 0.1
+ECO_LIMIT_MARGIN ?= 11
+ECO_PIN = taskset -c $(ECO_CPUS)
+ECO_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+ECO_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+ECO_KIT_FILES = $(addprefix $(ECO_KIT)/,banned.txt IHP_rcx_patterns.rules setRC.tcl)
+ECO_FILL_CELLS = $(shell sed -n 's/^export FILL_CELLS = //p' flow/config.mk)
+ECO_GDS_DIR = $(ECO_DIR)/flow/results/ihp-sg13g2/iguana_acf/base
+ECO_ORFS = $(ECO_PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(ECO_DIR)/flow) NUM_CORES=$(ECO_THREADS)
+ECO_CHECK = python3 eco/check_cells.py
+ECO_HOLD_CHECK = HOLD_LIMIT=$(HOLD_LIMIT) $(ECO_PIN) $(OPENROAD_EXE) -exit flow/cell_report.tcl
+
+.PHONY: eco-kit eco eco-check eco-check-negative eco-signoff
+eco-kit: $(ECO_KIT_FILES)
+eco: $(ECO_DIR)/7_eco.gds $(ECO_DIR)/7_eco.def $(ECO_DIR)/7_eco.v
+
+$(ECO_KIT_FILES) &: eco/kit.py $(ECO_LIBERTY) $(ECO_PLATFORM)/IHP_rcx_patterns.rules $(ECO_PLATFORM)/setRC.tcl
+	python3 eco/kit.py --liberty $(ECO_LIBERTY) --rules $(ECO_PLATFORM)/IHP_rcx_patterns.rules \
+	  --set-rc $(ECO_PLATFORM)/setRC.tcl --out $(ECO_KIT)
+
+$(ECO_DIR)/7_eco.odb $(ECO_DIR)/7_eco.def $(ECO_DIR)/7_eco.v &: eco/eco.tcl tools/eco_commands.tcl $(ECO_KIT_FILES) $(ECO_START) $(FLOW_SDC)
+	mkdir -p $(ECO_DIR)
+	ECO_TOOL_COMMANDS=tools/eco_commands.tcl ECO_START=$(ECO_START) ECO_SDC=$(FLOW_SDC) ECO_KIT=$(ECO_KIT) ECO_OUT=$(ECO_DIR) ECO_THREADS=$(ECO_THREADS) \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_LIMIT_MARGIN=$(ECO_LIMIT_MARGIN) ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
+	  $(ECO_PIN) $(OPENROAD_EXE) -exit eco/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail $(ECO_DIR)/eco.log; exit 1; }
+	grep -E '^(stage|corner|replaced|tie cells|banned)' $(ECO_DIR)/eco.log
+
+# The flow's GDS merge finds its LEFs relative to the DEF, so the DEF is streamed from a results
+# folder of the flow's own layout.
+$(ECO_DIR)/7_eco.gds: $(ECO_DIR)/7_eco.def
+	mkdir -p $(ECO_GDS_DIR) $(ECO_DIR)/flow/logs/ihp-sg13g2/iguana_acf/base
+	cp $< $(ECO_GDS_DIR)/6_final.def
+	$(ECO_ORFS) do-gds > $(ECO_DIR)/gds.log 2>&1 || { tail $(ECO_DIR)/gds.log; exit 1; }
+	cp $(ECO_GDS_DIR)/6_final.gds $@
+
+# no banned cell, the SRAMs where the frozen layout has them, and the hold-buffer share before
+# and after the ECO
+eco-check: $(ECO_DIR)/7_eco.def $(ECO_KIT)/banned.txt
+	mkdir -p $(ECO_DIR)/check
+	status=0; \
+	$(ECO_CHECK) $(ECO_DIR)/7_eco.def $(ECO_KIT)/banned.txt $(ECO_FROZEN_DEF) > $(ECO_DIR)/check/cells.log || status=1; \
+	grep -E '^(FAIL|PASS)' $(ECO_DIR)/check/cells.log; \
+	for layout in $(ECO_FROZEN_DEF) $(ECO_DIR)/7_eco.def; do \
+	  log=$(ECO_DIR)/check/hold_$$(basename $$layout .def).log; \
+	  LAYOUT=$$layout $(ECO_HOLD_CHECK) > $$log 2>&1 || status=1; \
+	  echo "$$(basename $$layout): $$(grep -h '^hold buffer share' $$log)"; \
+	  grep -q '^hold buffer share .*: met$$' $$log || status=1; \
+	done; exit $$status
+
+# The frozen layout holds thousands of banned cells, and a copy of the ECO's layout with one SRAM
+# moved must fail the placement check.
+eco-check-negative: $(ECO_DIR)/7_eco.def $(ECO_KIT)/banned.txt
+	mkdir -p $(ECO_DIR)/check
+	$(ECO_CHECK) $(ECO_FROZEN_DEF) $(ECO_KIT)/banned.txt $(ECO_FROZEN_DEF) > $(ECO_DIR)/check/negative_banned.log; \
+	  status=$$?; grep -E '^(FAIL|PASS)' $(ECO_DIR)/check/negative_banned.log; test $$status -eq 1
+	grep -q '^FAIL banned instances: [1-9]' $(ECO_DIR)/check/negative_banned.log
+	sed -E '/^ *- u_readout\.u_sram_0\.u_macro /s/\( ([0-9]+) ([0-9]+) \)/( \1 0 )/' $(ECO_DIR)/7_eco.def \
+	  > $(ECO_DIR)/check/moved.def
+	$(ECO_CHECK) $(ECO_DIR)/check/moved.def $(ECO_KIT)/banned.txt $(ECO_FROZEN_DEF) > $(ECO_DIR)/check/negative_moved.log; \
+	  status=$$?; grep -E '^(FAIL|PASS)' $(ECO_DIR)/check/negative_moved.log; test $$status -eq 1
+	grep -q '^FAIL SRAM u_readout.u_sram_0.u_macro moved' $(ECO_DIR)/check/negative_moved.log
+
+# sign-off of the ECO, in the form of make signoff
+ECO_SIGNOFF_LOG = $(SIGNOFF_DIR)/iguana_acf_eco.log
+ECO_CHECKS_FAILED = $(SIGNOFF_DIR)/iguana_acf_eco.checks_failed
+ifneq ($(filter eco-signoff,$(MAKECMDGOALS)),)
+ifneq ($(abspath $(ECO_DIR)) $(FLOW_DIR),$(abspath build/eco) $(abspath build/flow))
+$(error the ECO's sign-off configuration reads build/eco and build/flow, so make eco-signoff runs only with the default folders)
+endif
+endif
+
+eco-signoff: eco
+	mkdir -p $(SIGNOFF_DIR)
+	rm -f $(ECO_CHECKS_FAILED)
+	signoff run signoff/iguana_acf_eco.toml --out $(SIGNOFF_DIR)/iguana_acf_eco -j $(SIGNOFF_RUN_JOBS) \
+	  > $(ECO_SIGNOFF_LOG) 2>&1; grep -vE '^PASS|^N/A' $(ECO_SIGNOFF_LOG); true
+	$(MAKE) --no-print-directory -k eco-check eco-check-negative || touch $(ECO_CHECKS_FAILED)
+	@verdict=$$(tail -n 1 $(ECO_SIGNOFF_LOG)); echo "ECO sign-off verdict: $$verdict"; \
+	  if [ -e $(ECO_CHECKS_FAILED) ]; then echo "make eco-signoff failed: own checks failed"; exit 1; fi; \
+	  case "$$verdict" in \
+	    "SIGNOFF PASS"*) echo "make eco-signoff passed: SIGNOFF PASS" ;; \
+	    "SIGNOFF OPEN"*) echo "make eco-signoff passed: SIGNOFF OPEN, items stand in signoff/pending" ;; \
+	    *) echo "make eco-signoff failed: the verdict is neither PASS nor OPEN"; exit 1 ;; \
+	  esac
