@@ -153,6 +153,9 @@ set fabric [dict get $domains fabric_clk]
 stitch $block $core_chains [band_order $fabric]
 puts "scan chain $core_chains: fabric_clk, [llength $fabric] flops"
 
+# the new port buffers join the supply nets
+global_connect
+
 # chain list for the netlist scan simulation, in shift order from scan_in
 set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
 dict for {chain names} $::scan_chain_order {
