@@ -28,7 +28,7 @@ sim)
     "$KIT/sg13g2_stdcell/verilog/sg13g2_udp.v" -v "$KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
     -v "$KIT/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
     -v "$KIT/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-    +incdir+"$include" "$@" "$netlist" "$testbench" > "$log" 2>&1 || status=$?
+    +incdir+"$include" +incdir+"$(dirname "$testbench")" "$@" "$netlist" "$testbench" > "$log" 2>&1 || status=$?
   grep -E 'PASS|FAIL|[Ee]rror|[Ff]atal' "$log" | head -20
   # a run that never printed its verdict is a failure too
   if [ $status -eq 0 ] && ! grep -q '^PASS' "$log"; then status=1; fi
