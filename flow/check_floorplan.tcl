@@ -224,24 +224,7 @@ for {set group 0} {$group < [llength $hit_y] / 8} {incr group} {
 figure "pin sides [join [lmap side {west east north south} {format "%d %s" [expr {[dict exists $sides $side] ? [dict get $sides $side] : 0}] $side}] {, }]" $since
 
 # scan chains, followed from scan_in through buffers to scan_out
-proc clock_root {iterm} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} { return "" }
-    foreach bterm [$net getBTerms] { return [$bterm getName] }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} { set driver $candidate }
-    }
-    if {$driver eq ""} { return "" }
-    set inst [$driver getInst]
-    set input [$inst findITerm CLK]
-    if {$input eq "NULL"} { set input [$inst findITerm A] }
-    if {$input eq "NULL"} { return "" }
-    set iterm $input
-  }
-  return ""
-}
+source [file join [file dirname [info script]] clock_root.tcl]
 proc scan_loads {net} {
   set found {}
   set nets [list [list $net 0]]

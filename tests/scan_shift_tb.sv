@@ -10,37 +10,11 @@ module scan_shift_tb;
   localparam int LOAD_CHECKS = 16;
   localparam int REPORTS = 10;
 
-  logic core_clk = 0;
-  logic fabric_clk = 0;
-  logic core_rst_n = 1;
-  logic fabric_rst_n = 1;
-  logic [HIT_BITS-1:0] hit_data = '0;
-  logic hit_valid = 0;
-  logic hit_first = 0;
-  logic l1a = 0;
-  logic cand_valid;
-  logic [15:0] cand_first;
-  logic [15:0] cand_second;
-  logic ro_valid;
-  logic [63:0] ro_data;
-  logic ro_last;
-  logic ro_ready = 0;
-  logic ahb_hsel = 0;
-  logic [11:0] ahb_haddr = '0;
-  logic [1:0] ahb_htrans = '0;
-  logic ahb_hwrite = 0;
-  logic [2:0] ahb_hsize = '0;
-  logic [31:0] ahb_hwdata = '0;
-  logic ahb_hready = 1;
-  logic ahb_hreadyout;
-  logic ahb_hresp;
-  logic [31:0] ahb_hrdata;
-  logic test_mode = 1;
-  logic scan_en = 1;
-  logic [SCAN_BITS-1:0] scan_in = '0;
-  logic [SCAN_BITS-1:0] scan_out;
+  localparam bit RESET_START = 1'b1;
+  localparam bit READY_START = 1'b0;
+  localparam bit TEST_START = 1'b1;
 
-  iguana_acf dut (.*);
+  `include "dut_signals.svh"
 
   // shift clocks, both domains in phase
   always #25 core_clk = ~core_clk;

@@ -10,37 +10,11 @@ module x_check_tb;
   localparam int SETTLE_CYCLES = 4;
   localparam int REPORTS = 20;
 
-  logic core_clk = 0;
-  logic fabric_clk = 0;
-  logic core_rst_n = 0;
-  logic fabric_rst_n = 0;
-  logic [HIT_BITS-1:0] hit_data = '0;
-  logic hit_valid = 0;
-  logic hit_first = 0;
-  logic l1a = 0;
-  logic cand_valid;
-  logic [15:0] cand_first;
-  logic [15:0] cand_second;
-  logic ro_valid;
-  logic [63:0] ro_data;
-  logic ro_last;
-  logic ro_ready = 1;
-  logic ahb_hsel = 0;
-  logic [11:0] ahb_haddr = '0;
-  logic [1:0] ahb_htrans = '0;
-  logic ahb_hwrite = 0;
-  logic [2:0] ahb_hsize = '0;
-  logic [31:0] ahb_hwdata = '0;
-  logic ahb_hready = 1;
-  logic ahb_hreadyout;
-  logic ahb_hresp;
-  logic [31:0] ahb_hrdata;
-  logic test_mode = 0;
-  logic scan_en = 0;
-  logic [SCAN_BITS-1:0] scan_in = '0;
-  logic [SCAN_BITS-1:0] scan_out;
+  localparam bit RESET_START = 1'b0;
+  localparam bit READY_START = 1'b1;
+  localparam bit TEST_START = 1'b0;
 
-  iguana_acf dut (.*);
+  `include "dut_signals.svh"
 
   // core clock near 120 MHz, fabric clock unrelated
   always #4.158 core_clk = ~core_clk;
