@@ -307,7 +307,7 @@ LAYOUT_CHECK = ROUTED=1 OUTLINE=$(OUTLINE) CONFIG=flow/config.mk $(PIN) $(OPENRO
 HOLD_CHECK = KEEPOUT=$(KEEPOUT) HOLD_LIMIT=$(HOLD_LIMIT) $(PIN) $(OPENROAD_EXE) -exit flow/cell_report.tcl
 FIGURES = grep -hE '^FAIL|: (met|missed)$$|\(reported'
 
-.PHONY: layout-check layout-check-negative pins handoff signoff
+.PHONY: layout-check layout-check-negative pins handoff signoff signoff-frozen
 layout-check: $(FINAL_DEF)
 	mkdir -p $(LAYOUT_CHECK_DIR)
 	status=0; \
@@ -383,7 +383,7 @@ $(HANDOFF_DIR)/iguana_acf_%.lib: $(HANDOFF_DIR)/iguana_acf.spef $(HANDOFF_DIR)/l
 # a failure among them fails the rule too. The recursive make stands on a line of its own,
 # because make -n runs such lines.
 SIGNOFF_RUN_JOBS ?= 12
-ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+ifneq ($(filter signoff signoff-frozen,$(MAKECMDGOALS)),)
 ifneq ($(FLOW_DIR),$(abspath build/flow))
 $(error the sign-off configuration reads build/flow, so make signoff runs only with the default FLOW_DIR)
 endif
@@ -392,7 +392,12 @@ SIGNOFF_CHECKS = scan-sim x-check layout-check pictures pins handoff
 SIGNOFF_LOG = $(SIGNOFF_DIR)/iguana_acf.log
 CHECKS_FAILED = $(SIGNOFF_DIR)/iguana_acf.checks_failed
 
-signoff: final
+# both levels: the frozen design, then the ECO on its routed database
+signoff:
+	$(MAKE) --no-print-directory signoff-frozen
+	$(MAKE) --no-print-directory eco-signoff
+
+signoff-frozen: final
 	mkdir -p $(SIGNOFF_DIR)
 	rm -f $(CHECKS_FAILED)
 	signoff run signoff/iguana_acf.toml --out $(SIGNOFF_DIR)/iguana_acf -j $(SIGNOFF_RUN_JOBS) \
