@@ -346,23 +346,25 @@ doc/pins.rst: $(FINAL_DEF) scripts/pin_table.py
 HANDOFF_DIR ?= build/handoff
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,iguana_acf.gds iguana_acf.v iguana_acf.spef iguana_acf.lef \
   iguana_acf_slow.lib iguana_acf_typ.lib iguana_acf_fast.lib func.sdc shift.sdc)
-HANDOFF = HANDOFF_DIR=$(HANDOFF_DIR) ODB=$(RESULTS)/6_final.odb $(PIN) $(OPENROAD_EXE) -exit flow/handoff.tcl
+HANDOFF_SOURCE ?= $(RESULTS)/6_final
+HANDOFF_RULES ?= $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+HANDOFF = HANDOFF_DIR=$(HANDOFF_DIR) ODB=$(HANDOFF_SOURCE).odb RULES=$(HANDOFF_RULES) $(PIN) $(OPENROAD_EXE) -exit flow/handoff.tcl
 
 handoff: $(HANDOFF_VIEWS)
 	for corner in slow typ fast; do echo "corner $$corner"; grep '^worst slack' $(HANDOFF_DIR)/logs/$$corner.log; done
 	ls -l $(HANDOFF_VIEWS)
 
-$(HANDOFF_DIR)/iguana_acf.gds: $(RESULTS)/6_final.gds
+$(HANDOFF_DIR)/iguana_acf.gds: $(HANDOFF_SOURCE).gds
 	mkdir -p $(@D)
 	cp $< $@
-$(HANDOFF_DIR)/iguana_acf.v: $(RESULTS)/6_final.v
+$(HANDOFF_DIR)/iguana_acf.v: $(HANDOFF_SOURCE).v
 	mkdir -p $(@D)
 	cp $< $@
 $(HANDOFF_DIR)/%.sdc: constraints/%.sdc
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/iguana_acf.spef $(HANDOFF_DIR)/iguana_acf.lef &: $(RESULTS)/6_final.gds flow/handoff.tcl
+$(HANDOFF_DIR)/iguana_acf.spef $(HANDOFF_DIR)/iguana_acf.lef &: $(HANDOFF_SOURCE).gds flow/handoff.tcl
 	mkdir -p $(HANDOFF_DIR)/logs
 	VIEW=layout $(HANDOFF) > $(HANDOFF_DIR)/logs/layout.log 2>&1 || { tail $(HANDOFF_DIR)/logs/layout.log; exit 1; }
 
@@ -375,6 +377,12 @@ $(HANDOFF_DIR)/iguana_acf_%.lib: $(HANDOFF_DIR)/iguana_acf.spef $(HANDOFF_DIR)/l
 	VIEW=$* SDC=$(HANDOFF_DIR)/logs/views.sdc $(HANDOFF) > $(HANDOFF_DIR)/logs/$*.log 2>&1 \
 	  || { tail $(HANDOFF_DIR)/logs/$*.log; exit 1; }
 	test -s $@
+
+# the same views of the ECO's layout, extracted with the kit update's raised capacitance
+eco-handoff: eco
+	$(MAKE) --no-print-directory handoff HANDOFF_DIR=build/handoff_eco HANDOFF_SOURCE=$(abspath $(ECO_DIR))/7_eco \
+	  HANDOFF_RULES=$(abspath $(ECO_DIR))/kit/IHP_rcx_patterns.rules
+.PHONY: eco-handoff
 
 # sign-off of the frozen design
 # Every result is rebuilt from this checkout first. The command exits 0 on PASS, OPEN and
@@ -498,7 +506,7 @@ eco-signoff: eco
 	rm -f $(ECO_CHECKS_FAILED)
 	signoff run signoff/iguana_acf_eco.toml --out $(SIGNOFF_DIR)/iguana_acf_eco -j $(SIGNOFF_RUN_JOBS) \
 	  > $(ECO_SIGNOFF_LOG) 2>&1; grep -vE '^PASS|^N/A' $(ECO_SIGNOFF_LOG); true
-	$(MAKE) --no-print-directory -k eco-check eco-check-negative || touch $(ECO_CHECKS_FAILED)
+	$(MAKE) --no-print-directory -k eco-check eco-check-negative eco-handoff || touch $(ECO_CHECKS_FAILED)
 	@verdict=$$(tail -n 1 $(ECO_SIGNOFF_LOG)); echo "ECO sign-off verdict: $$verdict"; \
 	  if [ -e $(ECO_CHECKS_FAILED) ]; then echo "make eco-signoff failed: own checks failed"; exit 1; fi; \
 	  case "$$verdict" in \

@@ -585,6 +585,28 @@ derived under SRAM clock advance, and the capture and input registers in the
 pin channels are ordinary leaves. The ``fabric_clk`` tree is local to the
 north-west region.
 
+Kit-update ECO
+==============
+
+After the frozen design closes, the kit update is applied as an ECO on its
+routed database. The update bars the drive-1 inverter and buffer
+(``sg13g2_inv_1``, ``sg13g2_buf_1``), every delay cell
+(``sg13g2_dlygate4sd1_1`` to ``sd3_1``) and the four-input AND-OR-invert gate
+(``sg13g2_a22oi_1``), and raises the wire capacitance on Metal1 to Metal5 by
+12%, both in extraction and in the placer's wire estimates. Both changes are
+derived by script from the installed kit when the ECO is built: the banned
+cells are found by their function and drive in the Liberty, and the
+capacitance tables of the extraction rules and the layer values of the wire
+estimates are scaled.
+
+The ECO replaces each banned instance by an allowed cell of the same
+function (drive-2 inverter and buffer, ``sg13g2_a221oi_1`` with its fifth
+input tied low), removes the delay cells that served as hold buffers and
+repairs timing, slew and capacitance at the raised capacitance with the
+banned cells barred. Only changed cells are legalized and only their nets are
+rerouted. The outline, the pins and the SRAM placements stay as frozen, and
+hold buffers must stay under 8% of the cell area after the ECO as before it.
+
 References
 ==========
 

@@ -1,11 +1,10 @@
 set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set out $::env(HANDOFF_DIR)
 
 # layout views: parasitics and abstract
 if {$::env(VIEW) eq "layout"} {
   read_db $::env(ODB)
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  extract_parasitics -ext_model_file $::env(RULES)
   write_spef $out/iguana_acf.spef
   write_abstract_lef -bloat_occupied_layers $out/iguana_acf.lef
   exit

@@ -42,6 +42,12 @@ foreach sram [$block getInsts] {
       continue
     }
 
+    # From the channel the register drives the long net west to the readout logic, which
+    # extraction read at 327 fF against the 300 fF limit of the drive-1 flop.
+    if {[[$register getMaster] getName] eq "sg13g2_sdfrbpq_1"} {
+      $register swapMaster [[ord::get_db] findMaster sg13g2_sdfrbpq_2]
+    }
+
     lassign [$pin getAvgXY] found pin_x pin_y
     set offset [expr {$halo + ($bit % 2 + 0.5) * $row_height}]
     if {$pin_y > ([$box yMin] + [$box yMax]) / 2} {
