@@ -44,9 +44,11 @@ export DONT_USE_CELLS += sg13g2_dfrbp_1 sg13g2_lgcp_1 sg13g2_sighold
 
 # placement
 export PLACE_DENSITY = 0.60
-# Repair keeps 10% below the capacitance limits, because sign-off's extraction read two long
-# nets from the capture registers 1% over a limit that the flow's estimate had met.
-export CAP_MARGIN = 10
+# Repair keeps 30% below the capacitance and slew limits. Sign-off's extraction read the
+# long nets from the capture registers in the pin channels and the crossing-number bits
+# shared by all six SRAM inputs up to 22% over limits that the flow's estimates had met.
+export CAP_MARGIN = 30
+export SLEW_MARGIN = 30
 export SCAN_CORE_CHAINS = 8
 export POST_GLOBAL_PLACE_TCL = $(CONFIG_DIR)post_global_place.tcl
 export HOLD_SLACK_MARGIN = 0.1

@@ -2,3 +2,8 @@
 set hook_dir [file dirname [info script]]
 source $hook_dir/sram_capture.tcl
 source $hook_dir/scan_stitch.tcl
+
+# capture registers keep their drive from here on
+foreach register $::capture_registers {
+  $register setDoNotTouch 1
+}

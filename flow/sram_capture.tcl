@@ -10,6 +10,7 @@ set block [ord::get_db_block]
 set halo 4.0
 set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 set moved 0
+set ::capture_registers {}
 set skipped {}
 foreach sram [$block getInsts] {
   if {[[$sram getMaster] getName] ne "RM_IHPSG13_1P_512x64_c2_bm_bist"} { continue }
@@ -43,10 +44,13 @@ foreach sram [$block getInsts] {
     }
 
     # From the channel the register drives the long net west to the readout logic, which
-    # extraction read at 327 fF against the 300 fF limit of the drive-1 flop.
+    # extraction read at up to 367 fF against the 300 fF limit of the drive-1 flop. It takes
+    # the drive-2 flop, and is kept from the resizer once the chains are stitched, because
+    # the resizer sized it back down to drive 1.
     if {[[$register getMaster] getName] eq "sg13g2_sdfrbpq_1"} {
       $register swapMaster [[ord::get_db] findMaster sg13g2_sdfrbpq_2]
     }
+    lappend ::capture_registers $register
 
     lassign [$pin getAvgXY] found pin_x pin_y
     set offset [expr {$halo + ($bit % 2 + 0.5) * $row_height}]
