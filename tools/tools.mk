@@ -28,3 +28,8 @@ equiv-negative: $(RESULTS)/3_place.v
 	! cmp -s $(RESULTS)/3_place_no_scan_out.v $(EQUIV_DIR)/swapped.v
 	$(EQUIV) $(EQUIV_DIR)/negative $(EQUIV_DIR)/swapped.v $(dir $(SYNTH_NETLIST))stages $(KEYS) \
 	  $(EQUIV_THREADS) $(RTL_FILES); test $$? -eq 1
+
+# every bench run in the team's four-state simulator, beside the sign-off command's own runs
+.PHONY: bench-sim
+bench-sim:
+	tools/bench_sim.sh build/bench_sim
