@@ -1,6 +1,9 @@
 include = ["signoff/iguana_acf.limits.toml", "signoff/iguana_acf_common.toml"]
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/iguana_acf.v"
-def = "build/flow/results/ihp-sg13g2/iguana_acf/base/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/iguana_acf/base/6_final.gds"
+synth = "$flow/synth/iguana_acf.v"
+def = "$flow/results/ihp-sg13g2/iguana_acf/base/6_final.def"
+gds = "$flow/results/ihp-sg13g2/iguana_acf/base/6_final.gds"
