@@ -379,6 +379,12 @@ $(HANDOFF_DIR)/iguana_acf_%.lib: $(HANDOFF_DIR)/iguana_acf.spef $(HANDOFF_DIR)/l
 	test -s $@
 
 # the same views of the ECO's layout, extracted with the kit update's raised capacitance
+# the scan-shift and reset simulations on the ECO's netlist
+eco-sim: eco
+	$(MAKE) --no-print-directory scan-sim x-check NETSIM_DB=$(abspath $(ECO_DIR))/7_eco.odb \
+	  NETSIM_DIR=$(ECO_DIR)/netsim
+.PHONY: eco-sim
+
 eco-handoff: eco
 	$(MAKE) --no-print-directory handoff HANDOFF_DIR=build/handoff_eco HANDOFF_SOURCE=$(abspath $(ECO_DIR))/7_eco \
 	  HANDOFF_RULES=$(abspath $(ECO_DIR))/kit/IHP_rcx_patterns.rules
@@ -506,7 +512,7 @@ eco-signoff: eco
 	rm -f $(ECO_CHECKS_FAILED)
 	signoff run signoff/iguana_acf_eco.toml --out $(SIGNOFF_DIR)/iguana_acf_eco -j $(SIGNOFF_RUN_JOBS) \
 	  > $(ECO_SIGNOFF_LOG) 2>&1; grep -vE '^PASS|^N/A' $(ECO_SIGNOFF_LOG); true
-	$(MAKE) --no-print-directory -k eco-check eco-check-negative eco-handoff || touch $(ECO_CHECKS_FAILED)
+	$(MAKE) --no-print-directory -k eco-check eco-check-negative eco-sim eco-handoff || touch $(ECO_CHECKS_FAILED)
 	@verdict=$$(tail -n 1 $(ECO_SIGNOFF_LOG)); echo "ECO sign-off verdict: $$verdict"; \
 	  if [ -e $(ECO_CHECKS_FAILED) ]; then echo "make eco-signoff failed: own checks failed"; exit 1; fi; \
 	  case "$$verdict" in \

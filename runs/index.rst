@@ -25,6 +25,7 @@ full sign-off 5         8da3b8f  sign-off      +1.021    0       +0.067    0    
 electrical (elec7)      8da3b8f  sign-off      n/a       n/a     n/a       0         n/a    655,432 um2  `drive_one_buffers.rst`
 placement (frozen)      8da3b8f  placement     +0.529    0       -0.481    n/a       n/a    614,262 um2  this table
 placement, shift mode   8da3b8f  placement     +1.093    0       -0.481    n/a       n/a    614,262 um2  this table
+ECO sign-off (eco1)     877a6ae  ECO sign-off  +0.875    0       +0.074    0         0      705,876 um2  `eco_signoff.rst`
 ======================  =======  ============  ========  ======  ========  ========  =====  ===========  ==============================
 
 The placement row's cell area is the placed design area less the six SRAMs

@@ -14,3 +14,18 @@ iguana_acf,setup_slack_ns,1.02121
 iguana_acf,synth_cells,32565
 iguana_acf,timed_endpoints,31853
 iguana_acf,wire_length_um,2.98253e+06
+iguana_acf_eco,bench_candidate_latency,13
+iguana_acf_eco,bench_crossing_cycles,3
+iguana_acf_eco,cell_area_um2,705876
+iguana_acf_eco,core_area_um2,2.84071e+06
+iguana_acf_eco,die_area_um2,2.98925e+06
+iguana_acf_eco,excepted_endpoints,6907
+iguana_acf_eco,exceptions,13
+iguana_acf_eco,hold_slack_ns,0.073993
+iguana_acf_eco,max_delays_ns,8
+iguana_acf_eco,period_ns,8.3166
+iguana_acf_eco,power_mw,49.9497
+iguana_acf_eco,setup_slack_ns,0.875161
+iguana_acf_eco,synth_cells,32565
+iguana_acf_eco,timed_endpoints,31853
+iguana_acf_eco,wire_length_um,2.99247e+06
