@@ -109,9 +109,10 @@ in the plan before design work started.
        after the ECO.
      - The SRAMs are clocked about 0.9 ns ahead at slow and 0.4 ns at fast,
        so SRAM input hold closes without hold buffers.
-     - Sign-off run ``full1``: hold met at slow and fast. The clock tree
-       run record gives an advance of 0.95 to 1.13 ns at slow and 0.41 to
-       0.44 ns at fast, and no hold buffer on an SRAM input net.
+     - Sign-off run ``full5``: hold met at slow and fast. The clock-tree
+       step of that layout gives an advance of 0.91 to 1.03 ns at slow and
+       0.42 to 0.45 ns at fast, and its cell report no hold buffer on an
+       SRAM input net.
    * - DR-10
      - medium
      - The first core of 1,950 x 1,500 um gave 54.2% utilization because the

@@ -37,7 +37,7 @@ the same), unless the row names another source.
 | final utilization | none | 55.1% of the core with the SRAMs (sign-off), 56.3% of the core less the keep-out | 56.6% of the core with the SRAMs | sign-off, layout check |
 | outline | 1.3:1, fixed at RTL freeze | core 1,917.12 x 1,481.76 um (1.294), die 2,989,246 um2 | kept (frozen check) | frozen outline |
 | hold buffers | under 8% of cell area | 0.77% | 1.37% | layout check, ECO check |
-| SRAM clock advance | about 0.9 ns slow, 0.4 ns fast | 0.95 to 1.13 ns slow, 0.41 to 0.44 ns fast | unchanged tree | clock tree run record |
+| SRAM clock advance | about 0.9 ns slow, 0.4 ns fast | 0.91 to 1.03 ns slow, 0.42 to 0.45 ns fast, no hold buffer on SRAM inputs | unchanged tree | clock-tree step of the `full5` layout |
 | static IR drop | 3% per rail | 0.060% VDD, 0.045% VSS | 0.060% VDD, 0.047% VSS | sign-off |
 | slew, capacitance, fanout | Liberty and SDC limits | 1 pin 3.5% over (pending) | met | sign-off |
 | DRC, LVS, antennas | clean, no waiver | 0 markers, LVS clean, 0 antenna violations | 0 markers, LVS clean, 0 antenna violations | sign-off |
@@ -95,6 +95,7 @@ names with their versions and the step each one runs.
 | `make eco` | the kit-update ECO on the frozen routed database |
 | `make signoff` | rebuilds both levels from a clean checkout and runs their full sign-off and the project's own checks |
 | `make handoff eco-handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and constraints of both levels |
+| `make bench-sim` | every bench run in the team's four-state simulator |
 | `make pins pictures` | the pin table and the layout pictures under doc/ |
 
 `build/` holds every result and is not committed.
