@@ -15,18 +15,22 @@ placement (K=29)        935da77  placement     +0.230    0       -0.500    n/a  
 placement, shift mode   935da77  placement     +0.960    0       -0.493    n/a       n/a    613,317 um2  this table
 mutant reading          bb78293  sign-off      n/a       n/a     n/a       n/a       n/a    n/a          `mutant_reading.rst`
 route (K=29)            935da77  GDS           +0.605    0       +0.015    0         0      645,714 um2  `clock_tree_and_route.rst`
-full sign-off 1         1f2dd16  sign-off      +0.571    0       +0.040    0         1      657,139 um2  `signoff_full1.rst`
-capture and scan ports  6228493  GDS           +1.306    0       +0.078    0         n/a    n/a          `capture_and_scan_ports.rst`
-full sign-off 2         b0f472a  sign-off      +0.613    0       +0.071    0         1      656,194 um2  `signoff_full2.rst`
-full sign-off 3         1344dbf  sign-off      +0.546    0       +0.089    0         0      665,888 um2  `signoff_full3.rst`
-full sign-off 4         436cf27  sign-off      n/a       n/a     n/a       0         n/a    n/a          `capture_drive.rst`
-electrical (elec6)      8da3b8f  sign-off      n/a       n/a     n/a       0         n/a    n/a          `capture_drive.rst`
-full sign-off 5         8da3b8f  sign-off      +1.021    0       +0.067    0         0      664,700 um2  `signoff_full5.rst`
-electrical (elec7)      8da3b8f  sign-off      n/a       n/a     n/a       0         n/a    655,432 um2  `drive_one_buffers.rst`
+full sign-off 1         1f2dd16  sign-off      +0.571    0       +0.040    n/a       1      657,139 um2  `signoff_full1.rst`
+capture and scan ports  6228493  GDS           +1.306    0       +0.078    n/a       n/a    n/a          `capture_and_scan_ports.rst`
+full sign-off 2         b0f472a  sign-off      +0.613    0       +0.071    n/a       1      656,194 um2  `signoff_full2.rst`
+full sign-off 3         1344dbf  sign-off      +0.546    0       +0.089    n/a       0      665,888 um2  `signoff_full3.rst`
+full sign-off 4         436cf27  sign-off      n/a       n/a     n/a       n/a       n/a    n/a          `capture_drive.rst`
+electrical (elec6)      8da3b8f  sign-off      n/a       n/a     n/a       137       n/a    n/a          `capture_drive.rst`
+full sign-off 5         8da3b8f  sign-off      +1.021    0       +0.067    137       0      664,700 um2  `signoff_full5.rst`
+electrical (elec7)      8da3b8f  sign-off      n/a       n/a     n/a       n/a       n/a    655,432 um2  `drive_one_buffers.rst`
 placement (frozen)      8da3b8f  placement     +0.529    0       -0.481    n/a       n/a    614,262 um2  this table
 placement, shift mode   8da3b8f  placement     +1.093    0       -0.481    n/a       n/a    614,262 um2  this table
-ECO sign-off (eco1)     877a6ae  ECO sign-off  +0.875    0       +0.074    0         0      705,876 um2  `eco_signoff.rst`
+ECO sign-off (eco1)     877a6ae  ECO sign-off  +0.875    0       +0.074    n/a       0      705,876 um2  `eco_signoff.rst`
 ======================  =======  ============  ========  ======  ========  ========  =====  ===========  ==============================
+
+Overflow is the global router's count of tracks over capacity after its last incremental
+pass, where the run's log was read (GRT-1288); detailed routing then ended with no violation
+in every routed run. "n/a" marks a figure that was not read for that run.
 
 The placement row's cell area is the placed design area less the six SRAMs
 (1,513,931 - 900,614 um2). Hold at placement is before the clock tree and its repair.
