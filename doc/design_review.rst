@@ -121,3 +121,92 @@ in the plan before design work started.
        um\ :sup:`2`, about 1,971 x 1,516 um at 650,000 um\ :sup:`2` of cells.
      - ``make layout-check``: 53.00% starting utilization at the frozen
        outline.
+
+Second review
+=============
+
+A second reading of the plan against the requirements, after RTL freeze,
+gave the six cases below. Each got a directed bench case, and the four that
+failed on the frozen RTL were fixed at their cause. The fixes changed the
+RTL, so the layout was built again inside the frozen outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-11
+     - high
+     - If the engine read the next address only after the six words of the
+       previous one had been sent, an address would take nine cycles, the
+       eighth address of a full W = 8 window would be read 21 crossings
+       after a lone accept, and its words would be overwritten.
+     - None needed. The specification already reads the next address six
+       cycles after the previous one, so that its words reach the capture
+       registers as the last word of the previous address leaves, and a
+       lone full window takes 50 cycles.
+     - Bench run ``test=occupancy``: a lone W = 8 accept at full occupancy
+       is sent in 50 consecutive cycles with nothing lost, nothing is lost
+       at latency 505, and exactly the six words of the last crossing are
+       lost at latency 506.
+   * - DR-12
+     - high
+     - The echoes of a track in the three windows after it dropped a new
+       track of equal quality on a neighbouring key four crossings later,
+       and the new track's own echoes dropped it in the windows after, so
+       it was never sent.
+     - Ghost comparisons count only candidates whose named crossings differ
+       by at most one, so an echo that names an old crossing no longer
+       drops a new track. The same key in the window before is also
+       compared over three crossings back, to remove the last echoes of a
+       track whose earliest hits have expired.
+     - Bench run ``test=review``, case 2, and the model comparison of run
+       ``test=workload``.
+   * - DR-13
+     - medium
+     - A track whose later hits arrived two crossings after its first ones
+       rose from quality 1 to 3 in its third window. The filter looked one
+       window ahead only, so the first window and the third were both sent,
+       naming the same crossing.
+     - The filter compares with the three windows ahead, which cover the
+       whole drift window. The decision waits for the votes of window
+       n + 3, and the latency becomes 18 cycles, exactly the limit.
+     - Bench run ``test=review``, case 3, and the latency measured by run
+       ``test=workload``.
+   * - DR-14
+     - high
+     - A transfer whose address phase came while the synchronizer still
+       held the slave in reset was completed with OKAY by the high
+       ``ahb_hreadyout`` of the reset state and lost, and a transfer in
+       flight at a fabric reset was completed the same way.
+     - ``ahb_hreadyout`` is low while the slave is in reset, and the slave
+       gives one two-cycle ERROR response on release, which ends any data
+       phase left waiting.
+     - Bench run ``test=review``, case 4, with the AHB-Lite protocol
+       assertions of the port checker, and run ``test=fabric_reset``.
+   * - DR-15
+     - high
+     - The candidate named its crossing by the chip's own counter, which
+       starts at the alignment after a core reset. Chips released a cycle
+       apart around ``hit_first`` differ by one for good, so one muon is
+       given two crossings.
+     - The word carries the bin of the named crossing. The latency is
+       fixed, so the receiver takes crossing m - 9 + bin for a candidate
+       seen in crossing m.
+     - Bench run ``test=review``, case 5: one hit sequence after core
+       resets released at different cycles gives the same words at the same
+       times.
+   * - DR-16
+     - medium
+     - An accept that found the queue full was dropped with no trace in the
+       stream, so a receiver that expects one packet per accept assigned
+       every later packet to the wrong event.
+     - The next accept taken carries the number of accepts dropped before
+       it in its header, saturating at 65,535, which asks the receiver to
+       resynchronize.
+     - Bench run ``test=review``, case 6, with saturation.
+

@@ -278,12 +278,12 @@ Candidates
 ==========
 
 ``cand_valid`` is high for exactly one cycle per crossing once aligned, in
-phase 0 of crossing n + 5 for the window whose last crossing is n, which is
-13 cycles after beat 2 of crossing n was on the port. ``cand_first`` and
+phase 2 of crossing n + 6 for the window whose last crossing is n, which is
+18 cycles after beat 2 of crossing n was on the port. ``cand_first`` and
 ``cand_second`` carry that window's result from that cycle and hold it for
-the three cycles of the crossing. The first ``cand_valid`` after alignment
-belongs to window 0. While the core is in reset or not aligned,
-``cand_valid``, ``cand_first`` and ``cand_second`` are 0.
+three cycles. The first ``cand_valid`` after alignment belongs to window 0.
+While the core is in reset or not aligned, ``cand_valid``, ``cand_first``
+and ``cand_second`` are 0.
 
 ======= =====================================================
 bits    candidate word
@@ -292,8 +292,14 @@ bits    candidate word
 14:13   quality (0 to 3)
 12      accelerator pattern chosen
 11:6    key (0 to ``KEYS`` - 1), on wire group key + 2
-5:0     named crossing modulo 64
+5:2     0
+1:0     bin of the named crossing (0 to 3)
 ======= =====================================================
+
+The word names crossing n - 3 + bin of its window. A receiver that sees
+``cand_valid`` in crossing m by its own count takes the candidate as
+crossing m - 9 + bin, whatever the core's crossing counter holds, so chips
+that left reset in different cycles agree on every candidate.
 
 An invalid word is all zeros, and ``cand_second`` is zero when fewer than two
 candidates are kept.
@@ -337,7 +343,8 @@ bits    header
 35:32   W\ :sub:`R`
 31:16   accept number, the number of accepts taken before this one since
         the core reset, modulo 65536
-15:0    0
+15:0    accepts dropped on a full queue after the previous accept taken (or
+        after the core reset) and before this one, saturating at 65535
 ======= ===================================================================
 
 A data word is the SRAM word as stored, with the low record in bits 31:0 and
@@ -424,6 +431,12 @@ The queue holds four accepts, and the accept that the engine serves is one
 of them until its trailer is sent. An accept that finds four accepts in the
 queue is dropped, counted in ``ACCEPTS``, gets no packet and no accept
 number. It is dropped even when a trailer frees an entry in the same cycle.
+
+The next accept taken carries the number of accepts dropped since the one
+before it in its header, so a receiver that expects one packet per accept
+knows which accepts have no packet. A count of 65535 means that 65535 or
+more were dropped, and the receiver must resynchronize by other means, for
+example by a core reset.
 
 AHB-Lite slave
 ==============
@@ -597,20 +610,21 @@ Requests that meet
        after the reset either way, and read data from before the reset may
        be returned with OKAY.
    * - AHB-Lite transfer when the fabric reset is asserted
-     - The transfer is abandoned on the bus. If its request has reached the
+     - Its data phase waits with ``ahb_hreadyout`` low until the slave
+       leaves reset and then ends with ERROR. If its request has reached the
        core it completes there with the issued address and data, otherwise
        it has no effect. A register never takes a mix of old and issued bits.
+   * - AHB-Lite transfer sampled at the first or second rising edge of
+       ``fabric_clk`` after ``fabric_rst_n`` rises
+     - ERROR, with no effect. The slave is still in reset, so the data phase
+       waits with ``ahb_hreadyout`` low and gets the ERROR response that the
+       slave gives when it leaves reset.
    * - AHB-Lite transfer in the first cycle after the fabric reset ends
        (address phase sampled at the third rising edge of ``fabric_clk``
        after ``fabric_rst_n`` rises)
-     - Served. It waits with ``ahb_hreadyout`` low until the acknowledge of
-       a request from before the reset has fallen.
-   * - AHB-Lite transfer sampled at the first or second rising edge after
-       ``fabric_rst_n`` rises
-     - Not taken. The slave is still in reset and drives ``ahb_hreadyout``
-       high as AHB-Lite requires, so the master must be held in reset until
-       the slave leaves it (see "Iguana-ACF integration notes", section
-       Resets).
+     - Served, when no data phase from before is still waiting. It waits
+       with ``ahb_hreadyout`` low until the acknowledge of a request from
+       before the reset has fallen.
    * - hit bus, ``l1a`` and ``ro_ready`` while the core is in reset
      - Ignored.
    * - hit bus, ``l1a``, candidates and readout during a fabric reset
@@ -635,10 +649,13 @@ port               core reset alone           fabric reset alone
                    is cut without trailer
 hit bus, ``l1a``   ignored, not aligned       not affected
                    after release
-``ahb_hreadyout``  not affected               1
-``ahb_hresp``      not affected               0
+``ahb_hreadyout``  not affected               0, then one ERROR
+                                              response on release
+``ahb_hresp``      not affected               0, then one ERROR
+                                              response on release
 ``ahb_hrdata``     not affected               0
-AHB-Lite transfer  ERROR                      none accepted
+AHB-Lite transfer  ERROR                      none accepted, its data
+                                              phase ends with ERROR
 registers          reset values               not affected
 ================== ========================== ==========================
 
@@ -651,7 +668,15 @@ from the fifth rising edge of ``fabric_clk`` after ``core_rst_n`` rises are
 served normally, and earlier ones may end with ERROR.
 
 After a fabric reset the settings stay in force and the core keeps running.
-The slave starts no request until it sees the acknowledge low.
+The slave holds ``ahb_hreadyout`` low while it is in reset, so no transfer
+completes on the bus while nothing behind the port can take it. In the
+first cycle after its release it gives the two-cycle ERROR response
+(``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high), which ends
+any data phase left waiting, unless a new address phase is sampled at that
+edge, which shows that no data phase was waiting. The slave starts no
+request until it sees the acknowledge low. Note that AHB-Lite masters and
+interconnects in reset drive IDLE, so the low ``ahb_hreadyout`` matters only
+when the fabric reset of this block is asserted alone.
 
 Test
 ====

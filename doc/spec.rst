@@ -163,7 +163,7 @@ the lower layer), marks it used and adds one vote to its bin. A step that
 finds no such layer adds nothing. The bin with the most votes wins and a tie
 goes to the lower bin. The named crossing is::
 
-    crossing = (n - 3 + bin) mod 64
+    crossing = n - 3 + bin
 
 where n is the window's last crossing. A key without any vote gives no
 candidate. The vote needs only the three earliest layers, so it identifies
@@ -178,26 +178,48 @@ into bins 0, 1 and 1, bin 1 wins, and the named crossing is 101.
 
 A key gives a valid candidate when its chosen pattern is valid and its vote
 holds at least one vote. The candidate word carries valid, quality,
-accelerator bit, key and named crossing, and an invalid word is all zeros.
+accelerator bit, key and bin, and an invalid word is all zeros. The word
+names its crossing by the bin and not by the crossing counter, because the
+counter is private to the chip and starts at an alignment that the chips of
+a chamber do not share. The candidates leave at a fixed cycle after the
+window's last crossing (section Pipeline), so the receiver recovers the
+named crossing from the arrival time and the bin.
 
 Ghost filter and best two
 -------------------------
 
 A track appears on its own key and, at lower layer count, on neighbouring
 keys. Its hits also stay in the history for four crossings, so it appears in
-several consecutive windows. The filter drops the valid candidate of key k
-in window n when a key k' with \|k' - k\| <= 2 has a valid candidate that is
+several consecutive windows, and its quality can rise in the later ones when
+hits of later crossings join it. Two candidates are near in time when their
+named crossings differ by at most one. Between windows n and n + j the
+difference is j + b' - b for bins b and b', so it is found from the bins
+alone.
 
-- in window n, with k' not equal to k, of higher quality, or of equal quality
-  and k' < k,
-- in window n - 1 (k' = k included), of equal or higher quality,
-- in window n + 1 (k' = k included), of strictly higher quality.
+The filter drops the valid candidate of key k in window n when a key k' with
+\|k' - k\| <= 2 has a valid candidate that is
+
+- in window n, with k' not equal to k, near in time and of higher quality, or
+  of equal quality and k' < k,
+- in window n - 1, of equal or higher quality, and near in time, or for
+  k' = k named from three crossings before to one crossing after the
+  candidate,
+- in window n + 1, n + 2 or n + 3 (k' = k included), near in time and of
+  strictly higher quality.
 
 The comparisons use the candidates before filtering, so the decision does
 not depend on the order in which keys are examined. The temporal and spatial
 suppression follow "Local Track Reconstruction for the First Level Trigger in
 the CMS Muon Barrel Chambers", sections 4.1 (Noise generation mechanisms) and
 4.2 (Noise reduction methods).
+
+The three windows ahead cover the whole drift window, so a track whose
+quality rises while its later hits arrive is kept once, in the first window
+of its highest quality. The test for nearness keeps a new track that starts
+four or more crossings after an old one on a neighbouring key, whose echoes
+still name the old crossing. The wider test on the same key in window n - 1
+removes the last echoes of a track, which name a later crossing once its
+earliest hits have expired.
 
 A two-stage tournament then picks the best two of the kept candidates,
 highest quality first and lower key on equal quality. ``cand_first`` carries
@@ -226,8 +248,11 @@ Readout
 An accept enters a queue of four entries, and the accept being read out
 keeps its entry until its trailer is sent. An accept that finds the queue
 full is dropped and counted, and an accept that arrives during a readout
-waits in the queue. Each queued accept keeps its crossing a and counts the crossings since
-it arrived, saturating at 1,023.
+waits in the queue. Each queued accept keeps its crossing a, the number of
+accepts dropped since the accept queued before it (saturating at 65,535)
+and a count of the crossings since it arrived (saturating at 1,023). The
+dropped count goes into the header, so the receiver can match packets to
+accepts.
 
 The window of accept a is ``W_R`` crossings (1 to 8) starting at
 ``a - latency``. The engine reads one address from all six SRAMs at once into
@@ -273,25 +298,23 @@ cycle result
 4     layer counts, quality and pattern choice, vote step 1
 5     vote step 2
 6     vote step 3
-7     winning bin, named crossing and candidate word of every key
-8, 9  candidate words held, while validity and quality of window
-      n + 1 stand from cycle 7
-10    ghost decision from windows n - 1, n and n + 1
-11    tournament stage 1
-12    tournament stage 2
-13    ``cand_valid``, ``cand_first`` and ``cand_second`` at the east
+7     winning bin and candidate word of every key
+8-14  candidate words held while windows n + 1 to n + 3 are voted
+15    ghost decision from windows n - 1 to n + 3, made in the cycle in
+      which the votes of window n + 3 stand
+16    tournament stage 1
+17    tournament stage 2
+18    ``cand_valid``, ``cand_first`` and ``cand_second`` at the east
       edge
 ===== ==============================================================
 
-The ghost filter compares only validity, quality and key. Those of window
-n + 1 stand in cycle 7, three cycles after those of window n, so the decision
-for window n can be made in cycle 9 without waiting for the named crossings
-of window n + 1.
-
-The latency is 13 cycles against the limit of 18, which leaves five cycles
-for stages that timing may call for. ``cand_valid`` rises in phase 0 of
-crossing n + 5 and the candidate words hold for the three cycles of that
-crossing.
+The filter keeps the candidate words of windows n - 1 to n + 2 in four
+registers and takes those of window n + 3 straight from the vote, so the
+decision for window n is made in the cycle in which the last of them
+exists. The latency is 18 cycles, exactly the limit. ``cand_valid`` rises in
+phase 2 of crossing n + 6 and the candidate words hold for three cycles, so
+a candidate seen with ``cand_valid`` in crossing m names crossing
+m - 9 + bin.
 
 Readout time and loss
 =====================
@@ -391,9 +414,13 @@ during its reset ends with an ERROR response.
 A fabric reset alone clears the slave's request, state and response. The
 core keeps running with its settings, and candidates and readout go on. A
 request that had reached the core completes there with the address and data
-that were issued, because these are held in registers without reset. After
-the fabric reset the slave starts no new request until it sees the
-acknowledge low.
+that were issued, because these are held in registers without reset. While
+the slave is in reset its ``ahb_hreadyout`` is low, so a data phase that was
+in progress or that began while the synchronizer still held the reset waits,
+and the slave ends it with an ERROR response in the first cycles after its
+release. An address phase sampled in the first cycle after the release shows
+that no data phase is waiting, and it is served at once. After the fabric
+reset the slave starts no new request until it sees the acknowledge low.
 
 The outcomes at the ports, the release timing and the minimum reset pulse are
 in "Iguana-ACF interface", section Resets.
