@@ -24,22 +24,25 @@ module acf_ahb_slave (
   input  logic        read_error
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     FIRST,
     WAIT,
-    ERROR
+    ERROR,
+    RELEASE
   } state_t;
 
   state_t      state;
   logic [11:0] held_address;
   logic [2:0]  held_size;
   logic        address_phase;
+  logic        address_taken;
   logic        access_bad;
   logic        acknowledge_sync;
 
   assign held_word = held_address[11:2];
   assign address_phase = ahb_hsel && ahb_htrans[1] && ahb_hready;
+  assign address_taken = address_phase && (state == IDLE || state == RELEASE || state == ERROR);
   assign access_bad = held_size != 3'd2 || held_address[1:0] != 2'd0 || !core_ready;
 
   // the acknowledge falls only with a core reset, so the fabric reset leaves its synchronizer alone
@@ -54,7 +57,7 @@ module acf_ahb_slave (
 
   // held transfer, no reset
   always_ff @(posedge fabric_clk) begin
-    if (state == IDLE && address_phase) begin
+    if (address_taken) begin
       held_address <= ahb_haddr;
       held_write <= ahb_hwrite;
       held_size <= ahb_hsize;
@@ -68,11 +71,14 @@ module acf_ahb_slave (
   end
 
   // transfer state and response
+  // The response stays in a wait state through the reset and ends with ERROR after it, so a data
+  // phase that met the reset or its synchronizer is never completed with OKAY. An address phase
+  // can reach the release and error states only while no data phase of this slave is waiting.
   always_ff @(posedge fabric_clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= IDLE;
+      state <= RELEASE;
       request <= 1'b0;
-      ahb_hreadyout <= 1'b1;
+      ahb_hreadyout <= 1'b0;
       ahb_hresp <= 1'b0;
       ahb_hrdata <= '0;
     end else begin
@@ -111,9 +117,22 @@ module acf_ahb_slave (
             request <= 1'b1;
           end
         end
+        RELEASE: begin
+          if (address_phase) begin
+            state <= FIRST;
+          end else begin
+            state <= ERROR;
+            ahb_hresp <= 1'b1;
+          end
+        end
         default: begin
-          state <= IDLE;
-          ahb_hreadyout <= 1'b1;
+          if (address_phase) begin
+            state <= FIRST;
+            ahb_hresp <= 1'b0;
+          end else begin
+            state <= IDLE;
+            ahb_hreadyout <= 1'b1;
+          end
         end
       endcase
     end

@@ -10,7 +10,6 @@ module acf_best_two #(
   input  logic [2*KEYS-1:0] kept_quality,
   input  logic [KEYS-1:0]   kept_accelerator,
   input  logic [2*KEYS-1:0] kept_bin,
-  input  logic [5:0]        kept_base,
   output logic              present,
   output logic [15:0]       first,
   output logic [15:0]       second
@@ -31,7 +30,6 @@ module acf_best_two #(
   logic [ENTRY-1:0] group_second [GROUPS];
   logic [ENTRY-1:0] leader [GROUPS];
   logic [ENTRY-1:0] runner [GROUPS];
-  logic [5:0]       base;
   logic             group_clock;
 
   // stage 1: best two of each group of eight keys
@@ -82,14 +80,12 @@ module acf_best_two #(
   always_ff @(posedge group_clock or negedge rst_n) begin
     if (!rst_n) begin
       present <= 1'b0;
-      base <= '0;
       for (int g = 0; g < GROUPS; g++) begin
         group_first[g] <= '0;
         group_second[g] <= '0;
       end
     end else begin
       present <= kept_present;
-      base <= kept_base;
       for (int g = 0; g < GROUPS; g++) begin
         group_first[g] <= leader[g];
         group_second[g] <= runner[g];
@@ -139,8 +135,8 @@ module acf_best_two #(
       best_group = best_group | (group[i] & {3{top[i]}});
       runner_group = runner_group | (group[i] & {3{next[i]}});
     end
-    first = best[0] ? {1'b1, best[2:1], best[3], best_group, best[8:6], base + {4'd0, best[5:4]}} : 16'd0;
-    second = runner_up[0] ? {1'b1, runner_up[2:1], runner_up[3], runner_group, runner_up[8:6], base + {4'd0, runner_up[5:4]}} : 16'd0;
+    first = best[0] ? {1'b1, best[2:1], best[3], best_group, best[8:6], 4'd0, best[5:4]} : 16'd0;
+    second = runner_up[0] ? {1'b1, runner_up[2:1], runner_up[3], runner_group, runner_up[8:6], 4'd0, runner_up[5:4]} : 16'd0;
   end
 
 endmodule

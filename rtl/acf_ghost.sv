@@ -5,38 +5,32 @@ module acf_ghost #(
   input  logic              rst_n,
   input  logic              scan_en,
   input  logic              word_load,
-  input  logic              decide,
   input  logic [KEYS-1:0]   word_valid,
   input  logic [2*KEYS-1:0] word_quality,
   input  logic [KEYS-1:0]   word_accelerator,
   input  logic [2*KEYS-1:0] word_bin,
-  input  logic [5:0]        word_base,
   output logic              kept_present,
   output logic [KEYS-1:0]   kept_valid,
   output logic [2*KEYS-1:0] kept_quality,
   output logic [KEYS-1:0]   kept_accelerator,
-  output logic [2*KEYS-1:0] kept_bin,
-  output logic [5:0]        kept_base
+  output logic [2*KEYS-1:0] kept_bin
 );
 
-  // words of the following, the decided and the previous window
-  logic              next_present;
-  logic [KEYS-1:0]   next_valid;
-  logic [2*KEYS-1:0] next_quality;
-  logic [KEYS-1:0]   next_accelerator;
-  logic [2*KEYS-1:0] next_bin;
-  logic [5:0]        next_base;
-  logic              this_present;
-  logic [KEYS-1:0]   this_valid;
-  logic [2*KEYS-1:0] this_quality;
-  logic [KEYS-1:0]   this_accelerator;
-  logic [2*KEYS-1:0] this_bin;
-  logic [5:0]        this_base;
-  logic [KEYS-1:0]   previous_valid;
-  logic [2*KEYS-1:0] previous_quality;
+  // windows n - 1 to n + 2 are held, window n + 3 comes straight from the vote
+  localparam int HELD = 4;
+  localparam int DECIDED = 2;
+  localparam int PREVIOUS = 3;
+
+  logic [HELD-1:0]   slot_present;
+  logic [KEYS-1:0]   slot_valid [HELD];
+  logic [2*KEYS-1:0] slot_quality [HELD];
+  logic [KEYS-1:0]   slot_accelerator [HELD];
+  logic [2*KEYS-1:0] slot_bin [HELD];
+  logic [KEYS-1:0]   later_valid [3];
+  logic [2*KEYS-1:0] later_quality [3];
+  logic [2*KEYS-1:0] later_bin [3];
   logic [KEYS-1:0]   survives;
   logic              word_clock;
-  logic              decide_clock;
 
   acf_clock_gate u_word_gate (
     .clk        (core_clk),
@@ -47,69 +41,76 @@ module acf_ghost #(
 
   always_ff @(posedge word_clock or negedge rst_n) begin
     if (!rst_n) begin
-      next_present <= 1'b0;
-      next_valid <= '0;
-      next_quality <= '0;
-      next_accelerator <= '0;
-      next_bin <= '0;
-      next_base <= '0;
-      this_present <= 1'b0;
-      this_valid <= '0;
-      this_quality <= '0;
-      this_accelerator <= '0;
-      this_bin <= '0;
-      this_base <= '0;
-      previous_valid <= '0;
-      previous_quality <= '0;
+      slot_present <= '0;
+      for (int slot = 0; slot < HELD; slot++) begin
+        slot_valid[slot] <= '0;
+        slot_quality[slot] <= '0;
+        slot_accelerator[slot] <= '0;
+        slot_bin[slot] <= '0;
+      end
     end else begin
-      next_present <= 1'b1;
-      next_valid <= word_valid;
-      next_quality <= word_quality;
-      next_accelerator <= word_accelerator;
-      next_bin <= word_bin;
-      next_base <= word_base;
-      this_present <= next_present;
-      this_valid <= next_valid;
-      this_quality <= next_quality;
-      this_accelerator <= next_accelerator;
-      this_bin <= next_bin;
-      this_base <= next_base;
-      previous_valid <= this_valid;
-      previous_quality <= this_quality;
+      slot_present <= {slot_present[HELD-2:0], 1'b1};
+      slot_valid[0] <= word_valid;
+      slot_quality[0] <= word_quality;
+      slot_accelerator[0] <= word_accelerator;
+      slot_bin[0] <= word_bin;
+      for (int slot = 1; slot < HELD; slot++) begin
+        slot_valid[slot] <= slot_valid[slot-1];
+        slot_quality[slot] <= slot_quality[slot-1];
+        slot_accelerator[slot] <= slot_accelerator[slot-1];
+        slot_bin[slot] <= slot_bin[slot-1];
+      end
     end
   end
 
-  // ghost decision
+  // windows n + 1 to n + 3
+  assign later_valid[0] = slot_valid[1];
+  assign later_quality[0] = slot_quality[1];
+  assign later_bin[0] = slot_bin[1];
+  assign later_valid[1] = slot_valid[0];
+  assign later_quality[1] = slot_quality[0];
+  assign later_bin[1] = slot_bin[0];
+  assign later_valid[2] = word_valid;
+  assign later_quality[2] = word_quality;
+  assign later_bin[2] = word_bin;
+
+  // named crossings j windows apart differ by j + other bin - own bin
+  function automatic logic near(input int j, input logic [1:0] own, input logic [1:0] other, input int earliest);
+    int difference;
+    difference = j + int'(other) - int'(own);
+    return difference >= earliest && difference <= 1;
+  endfunction
+
+  // ghost decision for window n
   always_comb begin
     for (int k = 0; k < KEYS; k++) begin
       logic [1:0] own;
+      logic [1:0] own_bin;
       logic       drop;
-      own = this_quality[2*k+:2];
+      own = slot_quality[DECIDED][2*k+:2];
+      own_bin = slot_bin[DECIDED][2*k+:2];
       drop = 1'b0;
       for (int d = -2; d <= 2; d++) begin
         if (k + d >= 0 && k + d < KEYS) begin
           if (d != 0) begin
-            drop = drop | (this_valid[k+d] & (this_quality[2*(k+d)+:2] > own));
+            drop = drop | (slot_valid[DECIDED][k+d] & near(0, own_bin, slot_bin[DECIDED][2*(k+d)+:2], -1)
+                           & (slot_quality[DECIDED][2*(k+d)+:2] > own
+                              | (d < 0 & slot_quality[DECIDED][2*(k+d)+:2] == own)));
           end
-          if (d < 0) begin
-            drop = drop | (this_valid[k+d] & (this_quality[2*(k+d)+:2] == own));
+          drop = drop | (slot_valid[PREVIOUS][k+d] & near(-1, own_bin, slot_bin[PREVIOUS][2*(k+d)+:2], d == 0 ? -3 : -1)
+                         & (slot_quality[PREVIOUS][2*(k+d)+:2] >= own));
+          for (int j = 1; j <= 3; j++) begin
+            drop = drop | (later_valid[j-1][k+d] & near(j, own_bin, later_bin[j-1][2*(k+d)+:2], -1)
+                           & (later_quality[j-1][2*(k+d)+:2] > own));
           end
-          drop = drop | (previous_valid[k+d] & (previous_quality[2*(k+d)+:2] >= own));
-          drop = drop | (next_valid[k+d] & (next_quality[2*(k+d)+:2] > own));
         end
       end
-      survives[k] = this_valid[k] & ~drop;
+      survives[k] = slot_valid[DECIDED][k] & ~drop;
     end
   end
 
-  acf_clock_gate u_decide_gate (
-    .clk        (core_clk),
-    .enable     (decide),
-    .test_enable(scan_en),
-    .gated_clk  (decide_clock)
-  );
-
-  always_ff @(posedge decide_clock or negedge rst_n) begin
+  // the decision is taken with the shift, so the decided window stands in the previous slot after it
+  always_ff @(posedge word_clock or negedge rst_n) begin
     if (!rst_n) begin
       kept_valid <= '0;
     end else begin
@@ -117,11 +118,9 @@ module acf_ghost #(
     end
   end
 
-  // the next shift is at least three cycles away, so the tournament reads the rest in place
-  assign kept_present = this_present;
-  assign kept_quality = this_quality;
-  assign kept_accelerator = this_accelerator;
-  assign kept_bin = this_bin;
-  assign kept_base = this_base;
+  assign kept_present = slot_present[PREVIOUS];
+  assign kept_quality = slot_quality[PREVIOUS];
+  assign kept_accelerator = slot_accelerator[PREVIOUS];
+  assign kept_bin = slot_bin[PREVIOUS];
 
 endmodule

@@ -71,6 +71,7 @@ module acf_readout (
   logic        trailer_ready;
   logic [63:0] push_data;
   logic [15:0] head_number;
+  logic [15:0] head_dropped;
   logic [11:0] first_crossing;
 
   assign crossing_start = aligned && beat_index == 2'd0;
@@ -292,6 +293,7 @@ module acf_readout (
     .pop            (trailer_push),
     .head_crossing  (head_crossing),
     .head_age       (head_age),
+    .head_dropped   (head_dropped),
     .next_crossing  (next_crossing),
     .next_age       (next_age),
     .occupancy      (occupancy),
@@ -391,7 +393,7 @@ module acf_readout (
       end
     end
     if (header_due) begin
-      push_data = {4'hA, head_crossing, first_crossing, rows, head_number, 16'd0};
+      push_data = {4'hA, head_crossing, first_crossing, rows, head_number, head_dropped};
     end else if (pending == '0) begin
       push_data = {4'hE, head_crossing, lost_mask};
     end

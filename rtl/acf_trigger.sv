@@ -9,7 +9,6 @@ module acf_trigger #(
   input  logic [1:0]            beat_index,
   input  logic                  aligned,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [11:0]           crossing,
   input  logic [15:0]           coll_thresh,
   input  logic [15:0]           accel_thresh,
   input  logic [6*21-1:0]       envelope,
@@ -23,10 +22,8 @@ module acf_trigger #(
 
   localparam int GROUPS = KEYS + 4;
 
-  logic [9:2]             token;
+  logic [8:2]             token;
   logic                   window_end;
-  logic [5:0]             window_base;
-  logic [5:0]             step_base;
   logic [6*5-1:0]         collision_envelope;
   logic [6*5-1:0]         accelerator_envelope;
   logic [6*5-1:0]         vote_envelope;
@@ -43,7 +40,6 @@ module acf_trigger #(
   logic [2*KEYS-1:0]      kept_quality;
   logic [KEYS-1:0]        kept_accelerator;
   logic [2*KEYS-1:0]      kept_bin;
-  logic [5:0]             kept_base;
   logic                   present;
   logic [15:0]            first;
   logic [15:0]            second;
@@ -62,22 +58,7 @@ module acf_trigger #(
     if (!rst_n) begin
       token <= '0;
     end else begin
-      token <= {token[8:2], window_end};
-    end
-  end
-
-  // oldest crossing of the window, mod 64
-  always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      window_base <= '0;
-      step_base <= '0;
-    end else begin
-      if (window_end) begin
-        window_base <= crossing[5:0] - 6'd3;
-      end
-      if (token[3]) begin
-        step_base <= window_base;
-      end
+      token <= {token[7:2], window_end};
     end
   end
 
@@ -141,18 +122,15 @@ module acf_trigger #(
     .rst_n           (rst_n),
     .scan_en         (scan_en),
     .word_load       (token[6]),
-    .decide          (token[7]),
     .word_valid      (pattern_valid & voted),
     .word_quality    (quality),
     .word_accelerator(accelerator),
     .word_bin        (bin),
-    .word_base       (step_base),
     .kept_present    (kept_present),
     .kept_valid      (kept_valid),
     .kept_quality    (kept_quality),
     .kept_accelerator(kept_accelerator),
-    .kept_bin        (kept_bin),
-    .kept_base       (kept_base)
+    .kept_bin        (kept_bin)
   );
 
   acf_best_two #(
@@ -161,13 +139,12 @@ module acf_trigger #(
     .core_clk        (core_clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
-    .group_load      (token[8]),
+    .group_load      (token[7]),
     .kept_present    (kept_present),
     .kept_valid      (kept_valid),
     .kept_quality    (kept_quality),
     .kept_accelerator(kept_accelerator),
     .kept_bin        (kept_bin),
-    .kept_base       (kept_base),
     .present         (present),
     .first           (first),
     .second          (second)
@@ -178,13 +155,13 @@ module acf_trigger #(
     if (!rst_n) begin
       cand_valid <= 1'b0;
     end else begin
-      cand_valid <= token[9] & present;
+      cand_valid <= token[8] & present;
     end
   end
 
   acf_clock_gate u_output_gate (
     .clk        (core_clk),
-    .enable     (token[9] & present),
+    .enable     (token[8] & present),
     .test_enable(scan_en),
     .gated_clk  (output_clock)
   );

@@ -107,7 +107,6 @@ module iguana_acf #(
     .beat_valid  (beat_valid),
     .beat_index  (beat_index),
     .aligned     (aligned),
-    .crossing    (crossing),
     .coll_thresh (coll_thresh),
     .accel_thresh(accel_thresh),
     .envelope    (envelope),
