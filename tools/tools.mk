@@ -8,6 +8,9 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.hash
 	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	grep -E 'FLOW-040|^area' $(@D)/synth.log
 
+# tool options of the electrical repair after detailed routing
+ROUTE_REPAIR_COMMANDS = tools/route_repair_commands.tcl
+
 # netlist simulation with the kit's cell models
 NETLIST_SIM = tools/netlist_sim.sh
 
