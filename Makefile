@@ -118,7 +118,8 @@ HASH_cts_cells = flow/cell_report.tcl $(RESULTS)/4_cts.odb
 HASH_final_cells = flow/cell_report.tcl $(RESULTS)/6_final.def
 HASH_final_timing = flow/timing.tcl $(RESULTS)/6_final.def
 HASH_grt = flow/config.mk flow/fastroute.tcl flow/sram_antenna.tcl $(RESULTS)/4_cts.odb
-HASH_route = flow/config.mk $(RESULTS)/5_1_grt.odb
+HASH_route = flow/config.mk flow/fastroute.tcl flow/route_repair.tcl flow/round.tcl $(ROUTE_REPAIR_COMMANDS) \
+  $(FLOW_SDC) $(RESULTS)/5_1_grt.odb
 HASH_final = flow/config.mk $(RESULTS)/5_route.odb
 HASH_route_image = flow/image.tcl $(RESULTS)/6_final.def
 $(STAMPS)/cts.hash: $(RESULTS)/3_place.odb
@@ -171,8 +172,23 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.hash
 	$(ORFS) do-grt
 	$(SETUP_GATE) $(GRT_REPORT)
 
+# electrical repair on the routed database
+# The router's extraction reads up to 2.5% under sign-off's on nets over 100 fF, so the repair
+# keeps twice that in hand. Detailed routing leaves 5_2_1_detail.odb, and the repair writes
+# 5_2_route.odb for fill, or fails the stage.
+ROUTE_REPAIR_MARGIN ?= 5
+ROUTE_LAYERS = $(shell sed -n 's/^export \(M[AI][NX]_ROUTING_LAYER\) = /\1=/p' flow/config.mk)
+ROUTE_REPAIR = REPAIR_IN=$(RESULTS)/5_2_1_detail.odb REPAIR_OUT=$(RESULTS)/5_2_route.odb \
+  REPAIR_DIR=$(FLOW_DIR)/route_repair REPAIR_MARGIN=$(ROUTE_REPAIR_MARGIN) REPAIR_THREADS=$(NUM_CORES) \
+  REPAIR_TOOL_COMMANDS=$(ROUTE_REPAIR_COMMANDS) SDC=$(FLOW_SDC) $(ROUTE_LAYERS) \
+  $(PIN) $(OPENROAD_EXE) -exit flow/route_repair.tcl
+
 $(RESULTS)/5_route.odb: $(STAMPS)/route.hash
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_2_route
+	mv $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_1_detail.odb
+	$(ROUTE_REPAIR) > $(LOGS)/5_2_route_repair.log 2>&1 || { tail -20 $(LOGS)/5_2_route_repair.log; exit 1; }
+	grep -E '^(limits|round|route repair|timing)' $(LOGS)/5_2_route_repair.log
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(RESULTS)/6_final.def $(RESULTS)/6_final.v: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(STAMPS)/final.hash
@@ -456,7 +472,7 @@ $(ECO_KIT_FILES) &: eco/kit.py $(ECO_LIBERTY) $(ECO_PLATFORM)/IHP_rcx_patterns.r
 	python3 eco/kit.py --liberty $(ECO_LIBERTY) --rules $(ECO_PLATFORM)/IHP_rcx_patterns.rules \
 	  --set-rc $(ECO_PLATFORM)/setRC.tcl --out $(ECO_KIT)
 
-$(ECO_DIR)/7_eco.odb $(ECO_DIR)/7_eco.def $(ECO_DIR)/7_eco.v &: eco/eco.tcl tools/eco_commands.tcl $(ECO_KIT_FILES) $(ECO_START) $(FLOW_SDC)
+$(ECO_DIR)/7_eco.odb $(ECO_DIR)/7_eco.def $(ECO_DIR)/7_eco.v &: eco/eco.tcl flow/round.tcl tools/eco_commands.tcl $(ECO_KIT_FILES) $(ECO_START) $(FLOW_SDC)
 	mkdir -p $(ECO_DIR)
 	ECO_TOOL_COMMANDS=tools/eco_commands.tcl ECO_START=$(ECO_START) ECO_SDC=$(FLOW_SDC) ECO_KIT=$(ECO_KIT) ECO_OUT=$(ECO_DIR) ECO_THREADS=$(ECO_THREADS) \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_LIMIT_MARGIN=$(ECO_LIMIT_MARGIN) ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \

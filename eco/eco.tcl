@@ -3,21 +3,12 @@ set kit $::env(ECO_KIT)
 set out $::env(ECO_OUT)
 set_thread_count $::env(ECO_THREADS)
 source $::env(ECO_TOOL_COMMANDS)
+source [file dirname [info script]]/../flow/round.tcl
 
-# libraries and the frozen routed design
-define_corners slow fast
-foreach {corner cells sram} {slow slow_1p08V_125C slow_1p08V_125C fast fast_1p32V_m40C fast_1p32V_m55C} {
-  read_liberty -corner $corner $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
-  read_liberty -corner $corner $pdk/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram.lib
-}
-read_db $::env(ECO_START)
+# libraries, the frozen routed design and its constraints
+open_routed $pdk/sg13g2_stdcell/lib $::env(ECO_START) $::env(ECO_SDC)
 set db [ord::get_db]
 set block [ord::get_db_block]
-
-# constraints as after the clock tree
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 
 # raised wire capacitance
@@ -51,16 +42,6 @@ proc count_banned {} {
 extract_wires $rules
 report_stage start
 puts "banned instances at start: [count_banned]"
-
-# Each round starts from a record of every cell. Cells that it leaves as they were are locked
-# while the round legalizes, and only nets on changed cells lose their wires.
-proc record {} {
-  set places [dict create]
-  foreach inst [$::block getInsts] {
-    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-  return $places
-}
 
 remove_fillers
 set start [record]
@@ -176,39 +157,6 @@ proc failing {} {
   expr {[worst_slack -corner slow -max] < 0 || [worst_slack -corner slow -min] < 0 ||
     [worst_slack -corner fast -max] < 0 || [worst_slack -corner fast -min] < 0 ||
     [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count] > 0}
-}
-
-proc legalize {} {
-  set locked {}
-  foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $::start $name]} { continue }
-    if {[dict get $::start $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
-}
-
-proc changed_nets {} {
-  set nets [dict create]
-  foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $::start $name] &&
-        [dict get $::start $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
-    }
-  }
-  return [dict values $nets]
 }
 
 proc reroute {} {

@@ -1,0 +1,59 @@
+# sign-off's slow and fast corners, with the kit's SRAM views, and a routed design timed as
+# after the clock tree
+proc open_routed {cell_dir database sdc} {
+  set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+  define_corners slow fast
+  foreach {corner cells sram} {slow slow_1p08V_125C slow_1p08V_125C fast fast_1p32V_m40C fast_1p32V_m55C} {
+    read_liberty -corner $corner $cell_dir/sg13g2_stdcell_$cells.lib
+    read_liberty -corner $corner $sram_dir/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram.lib
+  }
+  read_db $database
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+}
+
+# Each repair round on a routed database starts from a record of every cell. Cells that the round
+# leaves as they were are locked while it legalizes, and only nets on changed cells lose their
+# wires. The scripts that source this set ::block and ::start.
+
+proc record {} {
+  set places [dict create]
+  foreach inst [$::block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+proc unchanged {inst places} {
+  set name [$inst getName]
+  expr {[dict exists $places $name] &&
+    [dict get $places $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]}
+}
+
+proc legalize {} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [unchanged $inst $::start]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+}
+
+proc changed_nets {} {
+  set nets [dict create]
+  foreach inst [$::block getInsts] {
+    if {[unchanged $inst $::start]} { continue }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
+    }
+  }
+  return [dict values $nets]
+}
