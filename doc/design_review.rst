@@ -145,14 +145,16 @@ RTL, so the layout was built again inside the frozen outline.
        previous one had been sent, an address would take nine cycles, the
        eighth address of a full W = 8 window would be read 21 crossings
        after a lone accept, and its words would be overwritten.
-     - None needed. The specification already reads the next address six
+     - None needed for the rate. The engine reads the next address six
        cycles after the previous one, so that its words reach the capture
-       registers as the last word of the previous address leaves, and a
-       lone full window takes 50 cycles.
+       registers as the last word of the previous address leaves. The
+       bench showed that the specification's read schedule was one cycle
+       late against the RTL (first read in phase 0 of crossing a + 1, words
+       four cycles after a read), and the specification was corrected: a
+       full window spans 51 cycles and is lossless up to latency 506.
      - Bench run ``test=occupancy``: a lone W = 8 accept at full occupancy
-       is sent in 50 consecutive cycles with nothing lost, nothing is lost
-       at latency 505, and exactly the six words of the last crossing are
-       lost at latency 506.
+       keeps every word at latency 506, exactly the six words of the last
+       crossing are lost at latency 507, and the packet spans 51 cycles.
    * - DR-12
      - high
      - The echoes of a track in the three windows after it dropped a new

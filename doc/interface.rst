@@ -380,8 +380,10 @@ bits    trailer
 Lost words
 ----------
 
-The word of crossing c is written in phase 0 of crossing c + 2. A word read
-in crossing n is lost unless all of these hold:
+The word of crossing c is written in phase 1 of crossing c + 2. Reads take
+place in read slots, and the read slot of crossing n is phase 2 of crossing
+n and phase 0 of crossing n + 1. A word read in the slot of crossing n is
+lost unless all of these hold:
 
 - 2 <= n - c <= 513, counted with the accept's own age and not from the
   wrapping crossing numbers, so a stall of any length never makes an old
@@ -400,20 +402,21 @@ The engine reads one address from all six SRAMs in a read slot. With
 ``ro_ready`` held high the schedule is fixed, and the lost mask follows from
 it:
 
-- The first address of an accept is read in the first read slot at or after
-  phase 1 of crossing a + 1 in which the engine is free.
+- The first address of an accept is read in the first read-slot cycle at or
+  after phase 0 of crossing a + 1 in which the engine is free.
 - Address i + 1 is read in the first read slot at or after cycle
-  r\ :sub:`i` + max(3, k\ :sub:`i`), where r\ :sub:`i` is the cycle of the
-  read of address i and k\ :sub:`i` the number of its words that are sent.
+  r\ :sub:`i` + max(3, k\ :sub:`i`), where r\ :sub:`i` is the cycle in
+  which address i stands at the SRAMs and k\ :sub:`i` the number of its words that are sent.
 - The header is on the port in cycle r\ :sub:`0` + 2, the words of address i
-  from cycle r\ :sub:`i` + 3, one per cycle, and the trailer in cycle
-  r\ :sub:`W-1` + 3 + k\ :sub:`W-1`.
+  from cycle r\ :sub:`i` + 4, one per cycle, and the trailer in cycle
+  r\ :sub:`W-1` + 4 + k\ :sub:`W-1`.
 - The engine is free for the next accept from cycle
-  r\ :sub:`W-1` + max(3, k\ :sub:`W-1` + 2).
+  r\ :sub:`W-1` + k\ :sub:`W-1` + 3.
 
-At full occupancy address i of a lone accept is read in phase 1 of crossing
-a + 1 + 2i, the packet takes 6W\ :sub:`R` + 2 cycles (50 for
-W\ :sub:`R` = 8) and the engine takes 2W\ :sub:`R` + 1 crossings per
+At full occupancy address i of a lone accept is read in phase 0 of crossing
+a + 1 + 2i, the packet of 6W\ :sub:`R` + 2 words spans 6W\ :sub:`R` + 3
+cycles (51 for W\ :sub:`R` = 8, with one cycle without a word after the
+header) and the engine takes 2W\ :sub:`R` + 1 crossings per
 accept. "Iguana-ACF specification", section Readout time and loss, derives the accept spacing that
 is served without loss.
 
@@ -569,9 +572,9 @@ Requests that meet
    * - case
      - outcome
    * - SRAM write and read on one SRAM
-     - Never in one cycle. Each SRAM is written in phase 0 only and read in
-       phases 1 and 2 only, so a read in crossing c + 2 returns the word of
-       crossing c.
+     - Never in one cycle. Each SRAM is written in phase 1 only and read in
+       phases 2 and 0 only, so a read in the slot of crossing c + 2 returns
+       the word of crossing c.
    * - AHB-Lite write to a setting while a window uses it
      - The window in progress may use the old or the new value, and each key
        may differ (order free). Every window whose last crossing starts after

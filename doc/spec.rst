@@ -230,7 +230,7 @@ Hit buffer
 ----------
 
 Each layer has its own SRAM, addressed by the crossing number modulo 512. The
-record builder writes the word of crossing c in phase 0 of crossing c + 2,
+record builder writes the word of crossing c in phase 1 of crossing c + 2,
 whether or not the layer had hits. A word holds two 32-bit records, the low
 one for the lowest-numbered unmasked hit wire group of the layer and the high
 one for the second. Each record carries a valid bit, the layer, the 12-bit
@@ -239,8 +239,11 @@ groups of the layer in that crossing, so a layer with more than two hits is
 marked and a word that was never written or was overwritten is recognised.
 The bit layout is in "Iguana-ACF interface", section Readout stream.
 
-Reads take place in phases 1 and 2 and belong to the readout engine alone, so
-a write and a read never meet on one SRAM.
+Reads take place in phase 2 of a crossing and phase 0 of the next, the two
+cycles of the read slot of the first crossing. They belong to the readout
+engine alone, so a write and a read never meet on one SRAM. The SRAM side
+counts its phases from the registered beat, one cycle behind the port, so
+in its own count it writes in phase 0 and reads in phases 1 and 2.
 
 Readout
 -------
@@ -322,10 +325,10 @@ Readout time and loss
 Lost rule
 ---------
 
-A word is stored for crossing c in phase 0 of crossing c + 2 at address
-c mod 512. The same address is written next with crossing c + 512, in phase 0
-of crossing c + 514. A read of the word of crossing c in crossing n
-(phase 1 or 2) therefore returns it exactly when::
+A word is stored for crossing c in phase 1 of crossing c + 2 at address
+c mod 512. The same address is written next with crossing c + 512, in phase 1
+of crossing c + 514. A read of the word of crossing c in the read slot of
+crossing n therefore returns it exactly when::
 
     2 <= n - c <= 513
 
@@ -338,38 +341,40 @@ lost word is never sent and is never taken as the hits of another crossing.
 
 At the reset latency of 501, the oldest crossing a - 501 of an accept shares
 its address with crossing a + 11. That word is written in crossing a + 13, so
-the oldest word can be read up to crossing a + 12.
+the oldest word can be read up to the read slot of crossing a + 12.
 
 Schedule
 --------
 
 With ``ro_ready`` held high, a lone accept of crossing a is served as
 follows. ``l1a`` is sampled in phase 0 of crossing a, the accept is queued
-and the engine presents the first address in phase 1 of crossing a + 1
-(cycle r\ :sub:`0`). The words of a read stand in the capture registers two
-cycles after it, the header stands in cycle r\ :sub:`0` + 2 and the words of that address follow
-one per cycle. At full occupancy the next address is read six cycles after
-the previous one, so its words follow the last word of the previous address
-without a gap, and address i is read in phase 1 of crossing a + 1 + 2i. The
-trailer stands in the cycle after the last word.
+and the engine presents the first address to the SRAMs in phase 0 of
+crossing a + 1, the second cycle of the read slot of crossing a (cycle
+r\ :sub:`0`). The header stands at the port in cycle r\ :sub:`0` + 2, and the
+words of a read follow from four cycles after it, one per cycle, so one
+cycle without a word follows the header. At full occupancy the next address
+is read six cycles after the previous one, so its words follow the last word
+of the previous address without a gap, and address i is read in the slot of
+crossing a + 2i. The trailer stands in the cycle after the last word.
 
-A packet at full occupancy is 6W\ :sub:`R` + 2 words long, which is 50
-cycles for W\ :sub:`R` = 8. The next accept's first read must wait for a
-read slot whose header cannot collide with the trailer, so the engine is
-occupied for 6W\ :sub:`R` + 3 cycles, exactly 2W\ :sub:`R` + 1 crossings,
-per full accept.
+A packet at full occupancy is 6W\ :sub:`R` + 2 words long and spans
+6W\ :sub:`R` + 3 cycles, 51 for W\ :sub:`R` = 8. The next accept's header
+must follow the trailer, so its first read comes no earlier than nine cycles
+after the last read of the previous accept, and the engine is occupied for
+6W\ :sub:`R` + 3 cycles, exactly 2W\ :sub:`R` + 1 crossings, per full
+accept.
 
 Lone accept
 -----------
 
-The read of address i takes place in crossing n = a + 1 + 2i, so::
+The read of address i takes place in the slot of crossing n = a + 2i, so::
 
-    n - c_i = (a + 1 + 2i) - (a - latency + i) = latency + 1 + i
+    n - c_i = (a + 2i) - (a - latency + i) = latency + i
 
-No word of a lone accept is lost when latency >= 1 and
-latency + W\ :sub:`R` <= 513. At latency 501 and W\ :sub:`R` = 8 the last
-address is read at n - c = 509, four crossings inside the limit, and the
-largest lossless latency at that width is 505.
+No word of a lone accept is lost when latency >= 2 and
+latency + W\ :sub:`R` <= 514. At latency 501 and W\ :sub:`R` = 8 the last
+address is read at n - c = 508, five crossings inside the limit, and the
+largest lossless latency at that width is 506.
 
 Accept spacing
 --------------
@@ -377,7 +382,7 @@ Accept spacing
 An accept that has to wait D crossings for the engine is read D crossings
 later, so it keeps every word while::
 
-    D <= 513 - latency - W_R          4 at latency 501 and W_R = 8
+    D <= 514 - latency - W_R          5 at latency 501 and W_R = 8
 
 At full occupancy the engine is free again 2W\ :sub:`R` + 1 crossings after
 it started an accept. An accept that arrives s < 2W\ :sub:`R` + 1 crossings
@@ -391,9 +396,9 @@ one accept is served without loss every 2W\ :sub:`R` + 1 crossings, 17
 crossings for W\ :sub:`R` = 8.
 
 Two accepts alone may come closer. At latency 501 and W\ :sub:`R` = 8 the
-second accept waits 17 - s crossings and keeps every word for s >= 13. At
-s = 12 it loses the six words of its last crossing (i = 7), and at s = 1 it
-waits 16 crossings, reads every address at n - c >= 518 and reports all 48
+second accept waits 17 - s crossings and keeps every word for s >= 12. At
+s = 11 it loses the six words of its last crossing (i = 7), and at s = 1 it
+waits 16 crossings, reads every address at n - c >= 517 and reports all 48
 words lost.
 
 Resets of one domain
