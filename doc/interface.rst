@@ -409,9 +409,10 @@ it:
   which address i stands at the SRAMs and k\ :sub:`i` the number of its words that are sent.
 - The header is on the port in cycle r\ :sub:`0` + 2, the words of address i
   from cycle r\ :sub:`i` + 4, one per cycle, and the trailer in cycle
-  r\ :sub:`W-1` + 4 + k\ :sub:`W-1`.
+  r\ :sub:`W-1` + 4 + max(1, k\ :sub:`W-1`), because the lost mask of the
+  last address takes one cycle to join the trailer.
 - The engine is free for the next accept from cycle
-  r\ :sub:`W-1` + k\ :sub:`W-1` + 3.
+  r\ :sub:`W-1` + max(1, k\ :sub:`W-1`) + 3.
 
 At full occupancy address i of a lone accept is read in phase 0 of crossing
 a + 1 + 2i, the packet of 6W\ :sub:`R` + 2 words spans 6W\ :sub:`R` + 3
@@ -628,6 +629,11 @@ Requests that meet
      - Served, when no data phase from before is still waiting. It waits
        with ``ahb_hreadyout`` low until the acknowledge of a request from
        before the reset has fallen.
+   * - AHB-Lite transfer sampled at the fourth rising edge, while the slave
+       gives the ERROR response of its release
+     - Served. Its address phase can be sampled only when no data phase of
+       this slave is waiting, so the ERROR response ends nothing, and the
+       transfer's data phase starts with a wait state.
    * - hit bus, ``l1a`` and ``ro_ready`` while the core is in reset
      - Ignored.
    * - hit bus, ``l1a``, candidates and readout during a fabric reset
