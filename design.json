@@ -65,7 +65,7 @@
       "+test=thresholds +seed=7",
       "+test=stall +seed=8",
       "+test=occupancy +seed=9",
-      "+test=ghost +seed=10",
+      "+test=review +seed=10",
       "+test=channels +seed=11",
       "+test=scan_mode +seed=12"
     ]

@@ -355,7 +355,8 @@ package acf_model_pkg;
       word[14:13] = 2'(chosen_quality);
       word[12] = accelerator;
       word[11:6] = 6'(key);
-      word[5:0] = 6'(window - 3 + bin);
+      word[5:2] = 4'b0;
+      word[1:0] = 2'(bin);
       return word;
     endfunction
 
@@ -433,21 +434,31 @@ package acf_model_pkg;
       return int'(word[14:13]);
     endfunction
 
+    // crossing named by a candidate word of a window, counted since alignment
+    function int named_crossing(int window, bit [15:0] word);
+      return window - 3 + int'(word[1:0]);
+    endfunction
+
     function bit ghost(int window, int key);
       bit [15:0] own = window_candidate(window, key);
       int own_quality = quality_of(own);
-      for (int other = key - 2; other <= key + 2; other++) begin
-        bit [15:0] same = window_candidate(window, other);
-        bit [15:0] earlier = window_candidate(window - 1, other);
-        bit [15:0] later = window_candidate(window + 1, other);
-        if (other != key && same[15] &&
-            (quality_of(same) > own_quality || (quality_of(same) == own_quality && other < key)))
-          return 1;
-        if (earlier[15] && quality_of(earlier) >= own_quality)
-          return 1;
-        if (later[15] && quality_of(later) > own_quality)
-          return 1;
-      end
+      int own_crossing = named_crossing(window, own);
+      for (int other = key - 2; other <= key + 2; other++)
+        for (int j = -1; j <= 3; j++) begin
+          bit [15:0] word = window_candidate(window + j, other);
+          int distance;
+          bit near;
+          if (!word[15] || (j == 0 && other == key))
+            continue;
+          distance = named_crossing(window + j, word) - own_crossing;
+          near = distance >= -1 && distance <= 1;
+          if (j == 0 && near && (quality_of(word) > own_quality || (quality_of(word) == own_quality && other < key)))
+            return 1;
+          if (j == -1 && quality_of(word) >= own_quality && (near || (other == key && distance >= -3 && distance <= 1)))
+            return 1;
+          if (j > 0 && near && quality_of(word) > own_quality)
+            return 1;
+        end
       return 0;
     endfunction
 
@@ -466,7 +477,7 @@ package acf_model_pkg;
     function bit result(int n, output bit [15:0] first, output bit [15:0] second);
       first = 0;
       second = 0;
-      if (n < 0 || n + 1 >= pushed)
+      if (n < 0 || n + 3 >= pushed)
         return 0;
       for (int key = 0; key < key_count; key++) begin
         bit [15:0] word = window_candidate(n, key);
@@ -496,7 +507,7 @@ package acf_model_pkg;
     // filtered candidate of one key, zero when dropped or not yet decided
     function bit [15:0] kept_candidate(int n, int key);
       bit [15:0] word = window_candidate(n, key);
-      if (n + 1 >= pushed || !word[15] || ghost(n, key))
+      if (n + 3 >= pushed || !word[15] || ghost(n, key))
         return 16'h0000;
       return word;
     endfunction
@@ -513,13 +524,13 @@ package acf_model_pkg;
       return int'(width_minus_one) + 1;
     endfunction
 
-    // loss rule for the word of crossing c read in crossing n, both counted since alignment
+    // loss rule for the word of crossing c read in the read slot of crossing n, both counted since alignment
     function bit word_lost(int c, int n);
       return c < 0 || n - c < 2 || n - c > 513;
     endfunction
 
     // call it once every crossing of the window has been pushed, a crossing not yet pushed counts as empty
-    function void stream(int a, int accept_number, bit [47:0] lost_mask, ref bit [63:0] words[$]);
+    function void stream(int a, int accept_number, int dropped, bit [47:0] lost_mask, ref bit [63:0] words[$]);
       int width = readout_width();
       int first_crossing = a - int'(latency);
       bit [63:0] header;
@@ -532,6 +543,7 @@ package acf_model_pkg;
       header[47:36] = 12'(first_crossing);
       header[35:32] = 4'(width);
       header[31:16] = 16'(accept_number);
+      header[15:0] = dropped > 65535 ? 16'hFFFF : 16'(dropped);
       words.push_back(header);
 
       for (int i = 0; i < width; i++)

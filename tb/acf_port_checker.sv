@@ -5,6 +5,7 @@ module acf_port_checker (
   input logic        fabric_clk,
   input logic        core_rst_n,
   input logic        fabric_rst_n,
+  input logic        test_mode,
   input logic        cand_valid,
   input logic [15:0] cand_first,
   input logic [15:0] cand_second,
@@ -61,48 +62,83 @@ module acf_port_checker (
     end
   end
 
-  // ahb-lite response rules
+  // ahb-lite response rules; test_mode takes the reset straight from the pin
+  int release_edges;
+  assign release_edges = test_mode === 1'b1 ? 0 : 2;
+
   logic fabric_live = 1'b0;
   logic fabric_reset_seen = 1'b0;
   logic address_taken = 1'b0;
+  logic in_data_phase = 1'b0;
   int   edges_since_release = 0;
   logic last_ready;
   logic last_readyout;
   logic last_resp;
   int   wait_cycles = 0;
+  int   release_responses = 0;
 
-  // the slave takes an address phase from the third rising edge after the fabric reset ends
+  // the slave takes an address phase from the third rising edge after the fabric reset ends, and a data
+  // phase lasts until the bus ready is high at an edge
   always @(posedge fabric_clk) begin
-    address_taken <= fabric_rst_n === 1'b1 && edges_since_release >= 2 && ahb_hsel === 1'b1
+    address_taken <= fabric_rst_n === 1'b1 && edges_since_release >= release_edges && ahb_hsel === 1'b1
                      && ahb_htrans[1] === 1'b1 && ahb_hready === 1'b1;
-    edges_since_release <= fabric_rst_n !== 1'b1 ? 0 : (edges_since_release < 3 ? edges_since_release + 1 : 3);
+    if (fabric_rst_n !== 1'b1 || edges_since_release < release_edges)
+      in_data_phase <= 1'b0;
+    else if (ahb_hready === 1'b1)
+      in_data_phase <= ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1;
+    edges_since_release <= fabric_rst_n !== 1'b1 ? 0
+                           : (edges_since_release < release_edges + 2 ? edges_since_release + 1 : release_edges + 2);
   end
 
+  // Sampled at an odd offset after the falling edge, away from the instants at which the bench moves
+  // fabric_rst_n, and skipped in the step of a change, because the slave's asynchronous reset may not have
+  // acted yet.
+  real fabric_reset_change = -1.0;
+
+  always @(fabric_rst_n)
+    fabric_reset_change = $realtime;
+
   always @(negedge fabric_clk) begin
-    if (fabric_rst_n !== 1'b1) begin
+    #1.237;
+    if (fabric_rst_n === 1'b0)
+      fabric_reset_seen <= 1'b1;
+    if (fabric_rst_n !== 1'b1 || edges_since_release <= release_edges) begin
       fabric_live <= 1'b0;
-      fabric_reset_seen <= fabric_reset_seen || fabric_rst_n === 1'b0;
       wait_cycles <= 0;
-      if (fabric_rst_n === 1'b0)
-        assert (ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0 && ahb_hrdata === 32'h0)
-          else $error("slave outputs not at OKAY, ready and zero data during fabric reset");
+      if ((fabric_reset_seen || fabric_rst_n === 1'b0) && fabric_reset_change != $realtime)
+        assert (ahb_hreadyout === 1'b0 && ahb_hresp === 1'b0 && ahb_hrdata === 32'h0)
+          else $error("review case 4: slave outputs not at wait, OKAY and zero data while the slave is in reset (hreadyout %b hresp %b hrdata %h): FAIL",
+                      ahb_hreadyout, ahb_hresp, ahb_hrdata);
     end else if (fabric_reset_seen) begin
       assert (!$isunknown({ahb_hreadyout, ahb_hresp}))
         else $error("unknown on ahb_hreadyout or ahb_hresp after reset");
-      if (fabric_live) begin
+      if (!fabric_live) begin
+        // first cycle after the release: the ERROR response, unless an address phase was taken at its edge
+        release_responses <= release_responses + 1;
+        if (!address_taken)
+          assert (ahb_hresp === 1'b1 && ahb_hreadyout === 1'b0)
+            else $error("review case 4: no ERROR response in the first cycle after the fabric reset (hreadyout %b hresp %b): FAIL",
+                        ahb_hreadyout, ahb_hresp);
+        else
+          assert (ahb_hreadyout === 1'b0)
+            else $error("review case 4: transfer taken in the first cycle after the fabric reset completed at once: FAIL");
+      end else begin
         if (last_ready && !address_taken)
           assert (ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0)
             else $error("no zero-wait OKAY after an idle or unselected cycle");
         if (last_ready && address_taken)
           assert (ahb_hreadyout === 1'b0)
             else $error("transfer completed in its first data cycle without a wait or ERROR");
-        if (last_resp && !last_readyout)
-          assert (ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1)
-            else $error("ERROR response not completed in its second cycle");
-        if (ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1)
-          assert (last_resp && !last_readyout)
-            else $error("ERROR response without its first cycle");
+        if (ahb_hresp === 1'b1 && ahb_hreadyout === 1'b0)
+          assert (in_data_phase)
+            else $error("review case 4: ERROR response outside a data phase: FAIL");
       end
+      if (fabric_live && last_resp && !last_readyout)
+        assert (ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1)
+          else $error("review case 4: ERROR response not completed in its second cycle: FAIL");
+      if (ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1)
+        assert (fabric_live && last_resp && !last_readyout)
+          else $error("review case 4: transfer completed with hresp high without the first ERROR cycle: FAIL");
       fabric_live <= 1'b1;
       last_ready <= ahb_hready;
       last_readyout <= ahb_hreadyout;

@@ -6,7 +6,9 @@ module iguana_acf_tb;
   localparam int KEYS = 29;
   localparam int GROUPS = KEYS + 4;
   localparam int BEAT_BITS = 8 * GROUPS;
-  localparam int CANDIDATE_LATENCY = 13;
+  localparam int CANDIDATE_LATENCY = 18;
+  // a receiver takes a candidate seen in crossing m as crossing m - 9 + bin
+  localparam int NAMING_OFFSET = 9;
   localparam int LATENCY_LIMIT = 18;
   localparam int LOST_AGE = 513;
   localparam int QUEUE_DEPTH = 4;
@@ -14,7 +16,6 @@ module iguana_acf_tb;
   localparam int RESET_SYNC_EDGES = 2;
   localparam int MAX_TRANSFER_CYCLES = 16;
   localparam real FABRIC_PERIOD_NS = 25.0;
-  localparam real WATCHDOG_NS = 400000.0;
 
   localparam bit [11:0] ADDR_ID = 12'h000;
   localparam bit [11:0] ADDR_STATUS = 12'h004;
@@ -41,15 +42,21 @@ module iguana_acf_tb;
     int        start_issued;
   } ahb_request_t;
 
+  // a flood entry stands for count accepts dropped in a row on a full queue
   typedef struct {
     int a;
     bit droppable;
+    int issue_cycle;
+    bit flood;
+    int count;
   } accept_t;
 
   typedef struct {
     int        window;
     bit [15:0] first;
     bit [15:0] second;
+    int        bus_crossing;
+    int        phase;
   } candidate_t;
 
   typedef struct {
@@ -58,6 +65,14 @@ module iguana_acf_tb;
     bit [47:0] lost;
     int        data_words;
     int        width;
+    int        issue_cycle;
+    int        first_cycle;
+    int        second_cycle;
+    int        penultimate_cycle;
+    int        last_cycle;
+    int        words;
+    bit [15:0] dropped;
+    bit [63:0] header;
   } stream_t;
 
   // ports
@@ -91,8 +106,9 @@ module iguana_acf_tb;
   logic [8:0]           scan_in = '0;
   logic [8:0]           scan_out;
 
-  // single slave, so the bus ready is the slave's own
-  assign ahb_hready = ahb_hreadyout;
+  // the bus ready is the slave's own unless a test puts the data phase on another slave
+  logic hready_elsewhere = 1'b0;
+  assign ahb_hready = hready_elsewhere ? 1'b1 : ahb_hreadyout;
 
   iguana_acf dut (.*);
 
@@ -101,6 +117,7 @@ module iguana_acf_tb;
     .fabric_clk    (fabric_clk),
     .core_rst_n    (core_rst_n),
     .fabric_rst_n  (fabric_rst_n),
+    .test_mode     (test_mode),
     .cand_valid    (cand_valid),
     .cand_first    (cand_first),
     .cand_second   (cand_second),
@@ -132,6 +149,18 @@ module iguana_acf_tb;
     end
   endfunction
 
+  function automatic string outcome(bit error);
+    return error ? "ERROR" : "OKAY";
+  endfunction
+
+  function automatic string direction(bit write);
+    return write ? "write" : "read";
+  endfunction
+
+  function automatic string which_value(bit old);
+    return old ? "old" : "written";
+  endfunction
+
   // clocks
   real core_period_ns = 8.3166;
 
@@ -147,8 +176,11 @@ module iguana_acf_tb;
     forever #(FABRIC_PERIOD_NS / 2.0) fabric_clk = ~fabric_clk;
   end
 
+  real watchdog_ns = 400000.0;
+
   initial begin
-    #(WATCHDOG_NS);
+    while ($realtime < watchdog_ns)
+      #1000.0;
     fail("watchdog expired");
     $display("BENCH FAIL watchdog");
     $finish;
@@ -166,6 +198,7 @@ module iguana_acf_tb;
   int  release_cycle = 0;
   bit  junk_after_release = 1'b0;
   bit  junk_crossing = 1'b0;
+  int  release_phase = 0;
 
   bit  tb_aligned = 1'b0;
   bit  align_request = 1'b0;
@@ -190,6 +223,8 @@ module iguana_acf_tb;
   bit  exact_fine = 1'b0;
   bit [2:0] empty_fine = 3'd0;
   int  stray_first_phase = -1;
+  int  flood_left = 0;
+  accept_t flood_entry;
 
   bit                 plan_hit [8][6][GROUPS];
   bit [2:0]           plan_fine [8][6][GROUPS];
@@ -229,6 +264,10 @@ module iguana_acf_tb;
   int          readout_latency = 501;
   int          readout_width = 4;
   bit          ready_was_low = 1'b0;
+  int          rx_cycle [$];
+  bit [15:0]   stream_dropped = 16'h0;
+  bit [63:0]   stream_header = '0;
+  int          drops_since_taken = 0;
 
   // register map
   function automatic bit mapped(bit [11:0] addr);
@@ -343,6 +382,9 @@ module iguana_acf_tb;
     accept_t entry;
     entry.a = xing;
     entry.droppable = outstanding() >= QUEUE_DEPTH;
+    entry.issue_cycle = cycle;
+    entry.flood = 1'b0;
+    entry.count = 1;
     if (trace)
       $display("l1a %0.1f ns: accept at crossing %0d, %0d outstanding", $realtime, xing, outstanding());
     pending.push_back(entry);
@@ -352,8 +394,11 @@ module iguana_acf_tb;
     l1a = 1'b1;
   endfunction
 
+  int cycle_phase = 0;
+
   function automatic void drive_hits();
     bit junk;
+    cycle_phase = phase;
     hit_first = 1'b0;
     l1a = 1'b0;
     junk = 1'b0;
@@ -394,7 +439,22 @@ module iguana_acf_tb;
     if (phase == 0 && junk_crossing)
       l1a = 1'b1;
     if (phase == 0 && tb_aligned && !core_in_reset) begin
-      if (accept_request > 0) begin
+      if (flood_left > 0) begin
+        // the queue is known to be full, so each of these accepts is dropped
+        flood_left--;
+        issued_count++;
+        droppable_total++;
+        if (pending.size() == 0 || !pending[pending.size() - 1].flood) begin
+          flood_entry.a = xing;
+          flood_entry.droppable = 1'b1;
+          flood_entry.issue_cycle = cycle;
+          flood_entry.flood = 1'b1;
+          flood_entry.count = 0;
+          pending.push_back(flood_entry);
+        end
+        pending[pending.size() - 1].count++;
+        l1a = 1'b1;
+      end else if (accept_request > 0) begin
         accept_request--;
         issue_accept();
       end else if (auto_accept && outstanding() <= auto_accept_max_outstanding
@@ -459,6 +519,8 @@ module iguana_acf_tb;
         entry.window = n;
         entry.first = cand_first;
         entry.second = cand_second;
+        entry.bus_crossing = bus_crossing;
+        entry.phase = cycle_phase;
         candidate_log.push_back(entry);
       end
     end else if (cand_valid !== 1'b0) begin
@@ -490,7 +552,9 @@ module iguana_acf_tb;
     in_stream = 1'b0;
     rx_words.delete();
     rx_crossing.delete();
+    rx_cycle.delete();
     recent_transfer.delete();
+    drops_since_taken = 0;
     taken_seen = 0;
     dropped_seen = 0;
     issued_count = 0;
@@ -500,11 +564,13 @@ module iguana_acf_tb;
   function automatic void start_stream(bit [63:0] word);
     bit [11:0] a12 = word[59:48];
     stream_known = 1'b0;
-    if (word[63:60] != 4'hA || word[15:0] != 16'h0)
+    stream_header = word;
+    if (word[63:60] != 4'hA)
       fail($sformatf("bad header %h", word));
-    while (pending.size() > 0 && pending[0].droppable && 12'(pending[0].a) != a12) begin
+    while (pending.size() > 0 && pending[0].droppable && (pending[0].flood || 12'(pending[0].a) != a12)) begin
+      dropped_seen += pending[0].count;
+      drops_since_taken += pending[0].count;
       void'(pending.pop_front());
-      dropped_seen++;
     end
     if (pending.size() == 0 || 12'(pending[0].a) != a12) begin
       fail($sformatf("header %h names no accept issued", word));
@@ -512,8 +578,13 @@ module iguana_acf_tb;
     end
     stream_accept = pending.pop_front();
     stream_number = taken_seen;
+    stream_dropped = drops_since_taken > 65535 ? 16'hFFFF : 16'(drops_since_taken);
+    drops_since_taken = 0;
     taken_seen++;
     stream_known = 1'b1;
+    if (word[15:0] != stream_dropped)
+      fail($sformatf("header %h: %0d accepts dropped since the previous accept taken, expected %0d", word,
+                     word[15:0], stream_dropped));
     // the engine reads its first address no earlier than the accept and than its header entering
     // the output register and skid buffer, so five words before the header must have left
     stream_lower = stream_accept.a;
@@ -546,31 +617,33 @@ module iguana_acf_tb;
       if (lost[bit_index])
         fail($sformatf("trailer %h flags a word beyond the window", trailer));
 
-    // latest crossing in which each address can have been read
+    // latest read slot of each address
+    // A word reaches the port four cycles after its read at the earliest, so a word seen in crossing x was
+    // read in the slot of crossing x - 2 or earlier.
     for (int i = 0; i < 8; i++)
-      upper[i] = rx_crossing[rx_crossing.size() - 1];
+      upper[i] = rx_crossing[rx_crossing.size() - 1] - 2;
     for (int j = 1; j < rx_words.size() - 1; j++) begin
       index = int'(12'(rx_words[j][27:16] - 12'(c0)));
       for (int i = 0; i < 8 && i <= index; i++)
-        if (rx_crossing[j] < upper[i])
-          upper[i] = rx_crossing[j];
+        if (rx_crossing[j] - 2 < upper[i])
+          upper[i] = rx_crossing[j] - 2;
     end
 
-    // lost rule
+    // lost rule, with reads of one accept at least one slot apart
     for (int i = 0; i < readout_width; i++) begin
       c = c0 + i;
       for (int layer = 0; layer < 6; layer++) begin
-        if ((c < 0 || stream_lower - c > LOST_AGE) && !lost[6 * i + layer])
+        if ((c < 0 || stream_lower + i - c > LOST_AGE) && !lost[6 * i + layer])
           fail($sformatf("accept %0d: word of crossing %0d layer %0d not flagged lost (read no earlier than crossing %0d)",
-                         stream_accept.a, c, layer, stream_lower));
-        if (c >= 0 && c <= stream_lower - 2 && upper[i] - c <= LOST_AGE && lost[6 * i + layer])
+                         stream_accept.a, c, layer, stream_lower + i));
+        if (c >= 0 && c <= stream_lower + i - 2 && upper[i] - c <= LOST_AGE && lost[6 * i + layer])
           fail($sformatf("accept %0d: word of crossing %0d layer %0d flagged lost (read by crossing %0d)",
                          stream_accept.a, c, layer, upper[i]));
       end
     end
 
     // words against the model
-    model.stream(stream_accept.a, stream_number, lost, expected);
+    model.stream(stream_accept.a, stream_number, int'(stream_dropped), lost, expected);
     if (expected.size() != rx_words.size())
       fail($sformatf("accept %0d: %0d words, model %0d", stream_accept.a, rx_words.size(), expected.size()));
     for (int j = 0; j < rx_words.size() && j < expected.size(); j++)
@@ -585,6 +658,14 @@ module iguana_acf_tb;
     entry.lost = lost;
     entry.data_words = rx_words.size() - 2;
     entry.width = readout_width;
+    entry.issue_cycle = stream_accept.issue_cycle;
+    entry.first_cycle = rx_cycle[0];
+    entry.second_cycle = rx_cycle[1];
+    entry.penultimate_cycle = rx_cycle[rx_cycle.size() - 2];
+    entry.last_cycle = rx_cycle[rx_cycle.size() - 1];
+    entry.words = rx_words.size();
+    entry.dropped = stream_dropped;
+    entry.header = stream_header;
     stream_log.push_back(entry);
   endfunction
 
@@ -598,10 +679,12 @@ module iguana_acf_tb;
       in_stream = 1'b1;
       rx_words.delete();
       rx_crossing.delete();
+      rx_cycle.delete();
       start_stream(ro_data);
     end
     rx_words.push_back(ro_data);
     rx_crossing.push_back(crossing_now);
+    rx_cycle.push_back(cycle);
     recent_transfer.push_back(crossing_now);
     if (recent_transfer.size() > 8)
       void'(recent_transfer.pop_front());
@@ -616,6 +699,7 @@ module iguana_acf_tb;
 
   function automatic void enter_core_reset();
     model.reset();
+    candidate_log.delete();
     tb_aligned = 1'b0;
     align_request = 1'b0;
     clear_readout();
@@ -638,7 +722,7 @@ module iguana_acf_tb;
       core_in_reset = 1'b0;
       core_release_time = $realtime;
       release_cycle = cycle;
-      phase = 0;
+      phase = release_phase;
     end
     drive_hits();
     monitor_candidates();
@@ -660,8 +744,12 @@ module iguana_acf_tb;
   bit           ahb_error [int];
   bit           ahb_aborted [int];
   bit [31:0]    ahb_rdata [int];
+  real          ahb_start [int];
+  real          ahb_end [int];
   bit           fabric_release_request = 1'b0;
+  bit           master_follows_reset = 1'b0;
   bit           master_in_reset = 1'b0;
+  real          fabric_assert_time = -1.0e9;
   int           master_release_left = 0;
   real          fabric_release_time = 0.0;
   bit           skip_read_checks = 1'b0;
@@ -685,6 +773,8 @@ module iguana_acf_tb;
   endfunction
 
   function automatic void ahb_finish(ahb_request_t request, bit error, bit [31:0] rdata, bit aborted);
+    ahb_start[request.id] = request.start_time;
+    ahb_end[request.id] = edge_time;
     ahb_done[request.id] = 1'b1;
     ahb_error[request.id] = error;
     ahb_rdata[request.id] = rdata;
@@ -735,8 +825,8 @@ module iguana_acf_tb;
           fail($sformatf("ACCEPTS reads %h with no accept on a full queue", data));
         if (int'(data[31:16]) > droppable_total)
           fail($sformatf("ACCEPTS reads %h, at most %0d drops possible", data, droppable_total));
-        if (int'(data[15:0]) + int'(data[31:16]) < request.start_issued - 1
-            || int'(data[15:0]) + int'(data[31:16]) > issued_count)
+        if (issued_count < 65535 && (int'(data[15:0]) + int'(data[31:16]) < request.start_issued - 1
+                                     || int'(data[15:0]) + int'(data[31:16]) > issued_count))
           fail($sformatf("ACCEPTS reads %h with %0d to %0d accepts issued", data, request.start_issued, issued_count));
       end
       default: begin
@@ -749,8 +839,13 @@ module iguana_acf_tb;
   function automatic void ahb_complete(ahb_request_t request, logic response, logic [31:0] rdata);
     bit legal = mapped(request.addr) && request.size == 3'd2;
     bit core_quiet = core_rst_n === 1'b1 && core_assert_time < core_release_time
-                     && core_release_time + 5.0 * FABRIC_PERIOD_NS < request.start_time + FABRIC_PERIOD_NS / 2.0;
-    bit core_held = core_rst_n === 1'b0 && core_assert_time < request.start_time - 150.0;
+                     && core_release_time + 5.0 * FABRIC_PERIOD_NS < request.start_time;
+    bit core_held = core_rst_n === 1'b0 && core_assert_time < request.start_time - 162.5;
+    // data phase in progress when the fabric reset fell, or address phase taken while the slave was in reset
+    bit fabric_hit = request.start_time < fabric_assert_time && fabric_assert_time < edge_time;
+    bit fabric_early = request.start_time > fabric_assert_time
+                       && (fabric_release_time < fabric_assert_time
+                           || request.start_time <= fabric_release_time + (test_mode ? 0 : RESET_SYNC_EDGES) * FABRIC_PERIOD_NS);
     if (trace)
       $display("ahb %0.1f ns: %s %h size %0d data %h: %s %h", $realtime, request.write ? "write" : "read",
                request.addr, request.size, request.wdata, response ? "ERROR" : "OKAY", rdata);
@@ -767,12 +862,18 @@ module iguana_acf_tb;
       fail($sformatf("OKAY for size %0d access to %h", request.size, request.addr));
     if (legal && core_held && !response)
       fail($sformatf("OKAY for access to %h during core reset", request.addr));
-    if (legal && core_quiet && response)
+    if (legal && core_quiet && response && !fabric_hit && !fabric_early)
       fail($sformatf("ERROR for %s of %h", request.write ? "write" : "read", request.addr));
-    if (core_quiet && fabric_release_time < request.start_time
-        && $realtime - request.start_time > MAX_TRANSFER_CYCLES * FABRIC_PERIOD_NS)
+    if (fabric_hit && !response)
+      fail($sformatf("review case 4: %s of %h in flight when the fabric reset fell ended with OKAY: FAIL",
+                     direction(request.write), request.addr));
+    if (fabric_early && !response)
+      fail($sformatf("review case 4: %s of %h taken while the slave was in reset ended with OKAY: FAIL",
+                     direction(request.write), request.addr));
+    if (core_quiet && fabric_release_time < request.start_time && !fabric_early
+        && edge_time - request.start_time > MAX_TRANSFER_CYCLES * FABRIC_PERIOD_NS)
       fail($sformatf("transfer to %h took %0.0f fabric cycles", request.addr,
-                     ($realtime - request.start_time) / FABRIC_PERIOD_NS));
+                     (edge_time - request.start_time) / FABRIC_PERIOD_NS));
     if (legal && !response) begin
       if (request.write)
         apply_write(request.addr, request.wdata);
@@ -784,12 +885,24 @@ module iguana_acf_tb;
     ahb_finish(request, response, rdata, 1'b0);
   endfunction
 
+  // bus state at the last rising edge, as the master and slave saw it
+  logic edge_ready = 1'b0;
+  logic edge_resp = 1'b0;
+  logic [31:0] edge_rdata = '0;
+  real edge_time = 0.0;
+
+  always @(posedge fabric_clk) begin
+    edge_ready <= ahb_hready;
+    edge_resp <= ahb_hresp;
+    edge_rdata <= ahb_hrdata;
+    edge_time <= $realtime;
+  end
+
   always @(negedge fabric_clk) begin
-    logic ready;
     fabric_cycle++;
     // a test may drive the bus pins itself
     if (!direct_drive) begin
-      if (fabric_rst_n === 1'b0) begin
+      if (fabric_rst_n === 1'b0 && master_follows_reset) begin
         // the master is reset with the slave: every transfer it holds is abandoned
         if (!master_in_reset) begin
           if (address_active)
@@ -808,23 +921,37 @@ module iguana_acf_tb;
         idle_holding = 1'b0;
         ahb_hsel = 1'b0;
         ahb_htrans = 2'b00;
-        if (fabric_release_request) begin
-          fabric_release_request = 1'b0;
-          fabric_rst_n = 1'b1;
-          fabric_release_time = $realtime;
+      end
+      if (fabric_rst_n === 1'b0 && fabric_release_request) begin
+        fabric_release_request = 1'b0;
+        fabric_rst_n = 1'b1;
+        fabric_release_time = $realtime;
+        if (master_in_reset) begin
           master_in_reset = 1'b0;
           master_release_left = RESET_SYNC_EDGES;
         end
       end
-      // the master leaves reset with the slave, when the slave's reset synchronizer releases
-      if (fabric_rst_n === 1'b1 && master_release_left > 0)
+      // a master reset with the slave leaves reset when the slave's reset synchronizer releases
+      if (master_in_reset) begin
+      end else if (master_release_left > 0) begin
         master_release_left--;
-      else if (fabric_rst_n === 1'b1) begin
-        ready = ahb_hreadyout;
-        if (data_active && ready === 1'b1) begin
-          ahb_complete(data_request, ahb_hresp, ahb_hrdata);
+      end else begin
+        // what the last rising edge ended and started
+        if (data_active && edge_ready === 1'b1) begin
+          ahb_complete(data_request, edge_resp, edge_rdata);
           data_active = 1'b0;
         end
+        if (address_active && edge_ready === 1'b1) begin
+          data_request = address_request;
+          data_request.start_time = edge_time;
+          data_request.start_crossing = xing;
+          data_request.start_aligned = tb_aligned && align_time < $realtime - 200.0;
+          data_request.start_issued = issued_count;
+          data_active = 1'b1;
+          address_active = 1'b0;
+        end
+
+        // address phase for the next rising edge, held until the bus is ready
         if (!address_active && !idle_holding && ahb_queue.size() > 0) begin
           idle_request = ahb_queue.pop_front();
           idle_left = idle_request.idle_before;
@@ -853,15 +980,6 @@ module iguana_acf_tb;
           ahb_hsize = 3'($urandom);
         end
         ahb_hwdata = data_active && data_request.write ? data_request.wdata : $urandom;
-        if (address_active && ready === 1'b1) begin
-          data_request = address_request;
-          data_request.start_time = $realtime;
-          data_request.start_crossing = xing;
-          data_request.start_aligned = tb_aligned && align_time < $realtime - 200.0;
-          data_request.start_issued = issued_count;
-          data_active = 1'b1;
-          address_active = 1'b0;
-        end
       end
     end
   end
@@ -908,6 +1026,11 @@ module iguana_acf_tb;
       @(posedge fabric_clk);
   endtask
 
+  task automatic assert_fabric_reset();
+    fabric_rst_n = 1'b0;
+    fabric_assert_time = $realtime;
+  endtask
+
   task automatic assert_core_reset();
     core_rst_n = 1'b0;
     core_assert_time = $realtime;
@@ -918,7 +1041,7 @@ module iguana_acf_tb;
   task automatic power_up();
     fabric_cycles(MIN_RESET_CYCLES);
     core_rst_n = 1'b0;
-    fabric_rst_n = 1'b0;
+    assert_fabric_reset();
     core_assert_time = $realtime;
     fabric_cycles(MIN_RESET_CYCLES);
     release_fabric();
@@ -960,7 +1083,10 @@ module iguana_acf_tb;
       crossings(40);
       while (in_stream)
         @(posedge core_clk);
-      dropped_seen += pending.size();
+      foreach (pending[i]) begin
+        dropped_seen += pending[i].count;
+        drops_since_taken += pending[i].count;
+      end
       pending.delete();
     end
   endtask
@@ -1047,7 +1173,7 @@ module iguana_acf_tb;
     auto_accept = saved_auto;
     if (error)
       fail("ERROR on read of ACCEPTS");
-    else if (data[15:0] != 16'(taken_seen) || data[31:16] != 16'(dropped_seen))
+    else if (data[15:0] != 16'(taken_seen) || data[31:16] != (dropped_seen > 65535 ? 16'hFFFF : 16'(dropped_seen)))
       fail($sformatf("ACCEPTS reads %h, bench saw %0d taken and %0d dropped", data, taken_seen, dropped_seen));
   endtask
 
@@ -1279,22 +1405,29 @@ module iguana_acf_tb;
     ready_low_per_mille = 200;
     crossings(100);
 
-    // reset with a read in flight, and a read in the first cycle after
+    // reset with a read in flight, and a read waiting for the end of the reset; in round 1 the master is
+    // reset with the slave, otherwise it goes on
     for (int round = 0; round < 3; round++) begin
       windows_before = windows_checked;
       streams_before = streams_done;
+      master_follows_reset = round == 1;
       id = ahb_post(1'b0, ADDR_ENVELOPE + 4, 32'h0);
       fabric_cycles(1 + 2 * round);
-      #(real'($urandom_range(2400)) / 100.0);
-      fabric_rst_n = 1'b0;
+      #(real'($urandom_range(2400)) / 100.0 + 0.003);
+      assert_fabric_reset();
       $display("fabric reset %0d asserted at %0.1f ns", round, $realtime);
-      ahb_wait(id);
+      if (master_follows_reset)
+        ahb_wait(id);
       fabric_cycles(MIN_RESET_CYCLES + round);
       read_id = ahb_post(1'b0, round == 1 ? ADDR_ACCEL_THRESH : ADDR_ENVELOPE + 4, 32'h0);
       release_fabric();
+      ahb_wait(id);
       ahb_wait(read_id);
-      $display("fabric reset %0d: read in the first cycle after the reset ended with %s", round,
-               ahb_error[read_id] ? "ERROR" : "OKAY");
+      $display("fabric reset %0d: read in flight ended with %s, read posted during the reset with %s", round,
+               ahb_aborted[id] ? "none" : outcome(ahb_error[id]), outcome(ahb_error[read_id]));
+      if (ahb_error[read_id])
+        fail($sformatf("fabric reset %0d: read posted during the reset and taken after it ended with ERROR", round));
+      master_follows_reset = 1'b0;
       crossings(40);
       if (windows_checked - windows_before < 40)
         fail("candidates stopped during the fabric reset");
@@ -1318,11 +1451,13 @@ module iguana_acf_tb;
       @(posedge fabric_clk);
       while (!(address_active && address_request.id == write_id) && !(data_active && data_request.id == write_id))
         @(posedge fabric_clk);
-      #((step < 20 ? 2.5 * step : 50.0 + FABRIC_PERIOD_NS * 0.5 * (step - 20)) + real'($urandom_range(200)) / 100.0);
-      fabric_rst_n = 1'b0;
+      #((step < 20 ? 2.5 * step : 50.0 + FABRIC_PERIOD_NS * 0.5 * (step - 20)) + real'($urandom_range(200)) / 100.0
+        + 0.003);
+      assert_fabric_reset();
       fabric_cycles(MIN_RESET_CYCLES);
       read_id = ahb_post(1'b0, ADDR_READOUT, 32'h0);
       release_fabric();
+      ahb_wait(write_id);
       ahb_wait(read_id);
       first_read = ahb_rdata[read_id];
       if (!ahb_error[read_id] && first_read !== old_value && first_read !== new_value)
@@ -1335,12 +1470,15 @@ module iguana_acf_tb;
       else if (data !== old_value && data !== new_value)
         fail($sformatf("fabric reset in step %0d of a write: READOUT holds %h, old %h, written %h",
                        step, data, old_value, new_value));
+      else if (!ahb_error[write_id] && data !== new_value)
+        fail($sformatf("fabric reset in step %0d of a write that ended with OKAY: READOUT holds %h, written %h",
+                       step, data, new_value));
       else if (!ahb_error[read_id] && data !== first_read)
         fail($sformatf("READOUT read %h, then %h", first_read, data));
       skip_read_checks = 1'b0;
       apply_write(ADDR_READOUT, data);
-      $display("fabric reset in step %0d of a write: register holds the %s value", step,
-               data == new_value ? "written" : "old");
+      $display("fabric reset in step %0d of a write: write ended with %s, register holds the %s value", step,
+               outcome(ahb_error[write_id]), which_value(data != new_value));
       old_value = data;
       fabric_cycles($urandom_range(3));
     end
@@ -1542,10 +1680,13 @@ module iguana_acf_tb;
     count = count_candidates(90, 112, last);
     if (count != 1)
       fail($sformatf("six-layer example gave %0d candidates", count));
-    else if (last.first[11:6] != 6'd10 || last.first[5:0] != 6'(101) || last.first[14:13] != 2'd3 || last.first[12])
-      fail($sformatf("six-layer example gave candidate %h, expected key 10, crossing 101, quality 3", last.first));
+    else if (last.first[11:6] != 6'd10 || last.first[5:2] != 4'd0 || last.first[14:13] != 2'd3 || last.first[12]
+             || last.bus_crossing - NAMING_OFFSET + int'(last.first[1:0]) != align_bus_crossing + 101)
+      fail($sformatf("six-layer example gave candidate %h in crossing %0d, expected key 10, crossing 101, quality 3",
+                     last.first, last.bus_crossing - align_bus_crossing));
     else
-      $display("six-layer example: candidate %h in window %0d names crossing %0d", last.first, last.window, last.first[5:0]);
+      $display("six-layer example: candidate %h in window %0d names crossing %0d", last.first, last.window,
+               last.bus_crossing - align_bus_crossing - NAMING_OFFSET + int'(last.first[1:0]));
 
     // single straight tracks whose hits span two crossings, key 10 first
     for (int k = 0; k < 16; k++) begin
@@ -1667,6 +1808,90 @@ module iguana_acf_tb;
     check_accepts_register();
   endtask
 
+  function automatic void review_result(int number, bit ok, string text);
+    if (ok)
+      $display("review case %0d: %s: pass", number, text);
+    else
+      fail($sformatf("review case %0d: %s: FAIL", number, text));
+  endfunction
+
+  // packet shape at full occupancy with ro_ready high: one cycle without a word after the header, the data
+  // words back to back, and the trailer next unless the last address sent no word
+  function automatic bit packet_compact(stream_t entry);
+    int trailer_gap = entry.lost[6 * entry.width - 1 -: 6] == 6'h3F ? 1 : 0;
+    return entry.words > 2 && entry.second_cycle - entry.first_cycle == 2
+           && entry.penultimate_cycle - entry.second_cycle == entry.words - 3
+           && entry.last_cycle - entry.penultimate_cycle == 1 + trailer_gap;
+  endfunction
+
+  function automatic string packet_shape(stream_t entry);
+    return $sformatf("%0d words in %0d cycles, %0d idle after the header, %0d before the trailer", entry.words,
+                     entry.last_cycle - entry.first_cycle + 1, entry.second_cycle - entry.first_cycle - 1,
+                     entry.last_cycle - entry.penultimate_cycle - 1);
+  endfunction
+
+  // A lone accept at W = 8 and full occupancy with ro_ready high reads address i in the slot of crossing
+  // a + 2i, so its header stands five cycles after the accept.
+  task automatic readout_rate_case(int latency, bit [47:0] expected_lost);
+    stream_t entry;
+    int index;
+    int words;
+    quiet_write(ADDR_READOUT, {13'h0, 3'd7, 7'h0, 9'(latency)});
+    ready_mode = 0;
+    crossings(4);
+    index = stream_log.size();
+    accept_request = 1;
+    crossings(2);
+    wait_readout_idle();
+    if (stream_log.size() != index + 1) begin
+      review_result(1, 1'b0, $sformatf("latency %0d: %0d packets for a lone accept", latency, stream_log.size() - index));
+      return;
+    end
+    entry = stream_log[index];
+    words = 50 - $countones(expected_lost);
+    review_result(1, entry.lost == expected_lost && entry.words == words,
+                  $sformatf("latency %0d: %0d words, lost mask %h, expected %0d words, lost mask %h", latency,
+                            entry.words, entry.lost, words, expected_lost));
+    review_result(1, packet_compact(entry) && entry.last_cycle - entry.first_cycle == (expected_lost == 0 ? 50 : 45),
+                  $sformatf("latency %0d: %s, expected %0d cycles", latency, packet_shape(entry),
+                            expected_lost == 0 ? 51 : 46));
+    review_result(1, entry.first_cycle - entry.issue_cycle == 5,
+                  $sformatf("latency %0d: header %0d cycles after the accept, expected 5", latency,
+                            entry.first_cycle - entry.issue_cycle));
+  endtask
+
+  // Two accepts s crossings apart at latency 501 and W = 8: the second starts as the first ends, 17 - s
+  // crossings late, so its header directly follows the first trailer.
+  task automatic accept_pair_case(int spacing, bit [47:0] expected_lost);
+    stream_t first;
+    stream_t second;
+    int index;
+    int words;
+    ready_mode = 0;
+    crossings(4);
+    index = stream_log.size();
+    accept_request = 1;
+    crossings(spacing);
+    accept_request = 1;
+    crossings(2);
+    wait_readout_idle();
+    if (stream_log.size() != index + 2) begin
+      review_result(1, 1'b0, $sformatf("spacing %0d: %0d packets for two accepts", spacing, stream_log.size() - index));
+      return;
+    end
+    first = stream_log[index];
+    second = stream_log[index + 1];
+    words = 50 - $countones(expected_lost);
+    review_result(1, second.a - first.a == spacing && first.lost == 0 && first.words == 50
+                  && second.lost == expected_lost && second.words == words,
+                  $sformatf("spacing %0d: %0d and %0d words, lost masks %h and %h, expected 50 and %0d, 0 and %h",
+                            second.a - first.a, first.words, second.words, first.lost, second.lost, words,
+                            expected_lost));
+    review_result(1, packet_compact(first) && packet_compact(second) && second.first_cycle == first.last_cycle + 1,
+                  $sformatf("spacing %0d: %s, then %s, %0d cycles from the first trailer to the second header",
+                            spacing, packet_shape(first), packet_shape(second), second.first_cycle - first.last_cycle));
+  endtask
+
   // full occupancy at the widest window
   task automatic run_occupancy();
     int count;
@@ -1688,6 +1913,15 @@ module iguana_acf_tb;
     else if (stream_log[first_index].lost != 0 || stream_log[first_index].data_words != 48)
       fail($sformatf("single accept at full occupancy: lost %h, %0d data words", stream_log[first_index].lost,
                      stream_log[first_index].data_words));
+    crossings(20);
+
+    // review case 1: the lost edge of a lone W = 8 accept, then of two accepts at latency 501
+    readout_rate_case(506, 48'h0);
+    readout_rate_case(507, {6'h3F, 42'h0});
+    quiet_write(ADDR_READOUT, {13'h0, 3'd7, 7'h0, 9'd501});
+    crossings(20);
+    accept_pair_case(12, 48'h0);
+    accept_pair_case(11, {6'h3F, 42'h0});
     crossings(20);
 
     // accepts every 2W + 1 crossings
@@ -1823,28 +2057,30 @@ module iguana_acf_tb;
     $display("ghost filter: %0d neighbour pairs checked, %0d candidates missing", 5 * KEYS - 6, missed);
   endtask
 
-  // transfers sampled at the second and third rising edge after the fabric reset, driven straight onto the bus
-  task automatic fabric_release_edges();
+  // A write to OFFSET_0 whose address phase is sampled at rising edge sample_edge after fabric_rst_n rises
+  // (0: the last edge before), driven straight onto the bus. The bus ready comes from another slave until the
+  // address phase is taken, as from an interconnect whose previous data phase went elsewhere.
+  task automatic release_edge_write(int sample_edge, string label);
     bit [31:0] old_value;
     bit [31:0] written;
     bit [31:0] data;
     bit error;
     int waited;
-    for (int sample_edge = 2; sample_edge <= 3; sample_edge++) begin
-      ahb_drain();
-      old_value = model.read_config(ADDR_OFFSET);
-      written = {27'h0, ~old_value[4:0]};
-      @(negedge fabric_clk);
-      direct_drive = 1'b1;
-      fabric_rst_n = 1'b0;
-      ahb_hsel = 1'b0;
-      ahb_htrans = 2'b00;
-      repeat (MIN_RESET_CYCLES) @(negedge fabric_clk);
-      fabric_rst_n = 1'b1;
-      fabric_release_time = $realtime;
-      repeat (sample_edge - 1) @(negedge fabric_clk);
-
-      // address phase at rising edge sample_edge after the release, then the data phase
+    int end_edge;
+    bit response;
+    bit served;
+    ahb_drain();
+    old_value = model.read_config(ADDR_OFFSET);
+    written = {27'h0, ~old_value[4:0]};
+    served = sample_edge >= RESET_SYNC_EDGES + 1;
+    @(negedge fabric_clk);
+    direct_drive = 1'b1;
+    hready_elsewhere = 1'b1;
+    assert_fabric_reset();
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    repeat (MIN_RESET_CYCLES - (sample_edge == 0 ? 1 : 0)) @(negedge fabric_clk);
+    if (sample_edge == 0) begin
       ahb_hsel = 1'b1;
       ahb_htrans = 2'b10;
       ahb_haddr = ADDR_OFFSET;
@@ -1854,41 +2090,69 @@ module iguana_acf_tb;
       ahb_hsel = 1'b0;
       ahb_htrans = 2'b00;
       ahb_hwdata = written;
-      if (sample_edge == 2) begin
-        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
-          fail($sformatf("write sampled at the second edge after the fabric reset: hreadyout %b hresp %b in its data phase",
-                         ahb_hreadyout, ahb_hresp));
-      end else begin
-        waited = 0;
-        while (ahb_hreadyout !== 1'b1 && waited < 40) begin
-          @(negedge fabric_clk);
-          waited++;
-        end
-        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
-          fail($sformatf("write sampled at the third edge after the fabric reset: hreadyout %b hresp %b after %0d cycles",
-                         ahb_hreadyout, ahb_hresp, waited));
-        else
-          apply_write(ADDR_OFFSET, written);
-      end
+      hready_elsewhere = 1'b0;
+      fabric_rst_n = 1'b1;
+      fabric_release_time = $realtime;
+    end else begin
+      fabric_rst_n = 1'b1;
+      fabric_release_time = $realtime;
+      repeat (sample_edge - 1) @(negedge fabric_clk);
+      ahb_hsel = 1'b1;
+      ahb_htrans = 2'b10;
+      ahb_haddr = ADDR_OFFSET;
+      ahb_hwrite = 1'b1;
+      ahb_hsize = 3'd2;
       @(negedge fabric_clk);
-      direct_drive = 1'b0;
-
-      ahb_read(ADDR_OFFSET, data, error);
-      if (error || data !== model.read_config(ADDR_OFFSET))
-        fail($sformatf("write sampled at edge %0d after the fabric reset: OFFSET_0 reads %s %h, old %h, written %h",
-                       sample_edge, error ? "ERROR" : "OKAY", data, old_value, written));
-      else
-        $display("write sampled at edge %0d after the fabric reset: OFFSET_0 holds the %s value", sample_edge,
-                 data == old_value ? "old" : "written");
+      ahb_hsel = 1'b0;
+      ahb_htrans = 2'b00;
+      ahb_hwdata = written;
+      hready_elsewhere = 1'b0;
     end
+
+    // the data phase ends at the first rising edge with the bus ready high
+    waited = 0;
+    do begin
+      @(negedge fabric_clk);
+      waited++;
+    end while (edge_ready !== 1'b1 && waited < 40);
+    end_edge = $rtoi((edge_time - fabric_release_time) / FABRIC_PERIOD_NS + 0.75);
+    response = edge_resp;
+    @(negedge fabric_clk);
+    direct_drive = 1'b0;
+    if (edge_ready !== 1'b1 && waited >= 40) begin
+      fail($sformatf("%s: write sampled at edge %0d after the fabric reset did not end: FAIL", label, sample_edge));
+      return;
+    end
+    if (served && response === 1'b0)
+      apply_write(ADDR_OFFSET, written);
+
+    ahb_read(ADDR_OFFSET, data, error);
+    if (served ? response !== 1'b0 : response !== 1'b1)
+      fail($sformatf("%s: write sampled at edge %0d after the fabric reset ended with %s at edge %0d, expected %s: FAIL",
+                     label, sample_edge, outcome(response), end_edge, outcome(!served)));
+    else if (!served && end_edge != RESET_SYNC_EDGES + 3)
+      fail($sformatf("%s: write sampled at edge %0d after the fabric reset ended with ERROR at edge %0d, expected %0d: FAIL",
+                     label, sample_edge, end_edge, RESET_SYNC_EDGES + 3));
+    else if (error || data !== model.read_config(ADDR_OFFSET))
+      fail($sformatf("%s: write sampled at edge %0d after the fabric reset: OFFSET_0 reads %s %h, old %h, written %h: FAIL",
+                     label, sample_edge, outcome(error), data, old_value, written));
+    else
+      $display("%s: write sampled at edge %0d after the fabric reset ended with %s at edge %0d, OFFSET_0 holds the %s value: pass",
+               label, sample_edge, outcome(response), end_edge, which_value(data == old_value));
+  endtask
+
+  task automatic fabric_release_edges();
+    for (int sample_edge = 2; sample_edge <= 3; sample_edge++)
+      release_edge_write(sample_edge, "release edges");
   endtask
 
   // one hit per channel: the fine time decides the vote bin
   task automatic check_window(int window, int key, int quality, int crossing, int layer, int group);
     bit [15:0] word;
-    if (!window_first(window, word) || word[11:6] != 6'(key) || word[14:13] != 2'(quality) || word[5:0] != 6'(crossing))
+    if (!window_first(window, word) || word[11:6] != 6'(key) || word[14:13] != 2'(quality) || word[5:2] != 4'd0
+        || window - 3 + int'(word[1:0]) != crossing)
       fail($sformatf("lone hit on layer %0d wire group %0d: window %0d gave %h, expected key %0d quality %0d crossing %0d",
-                     layer, group, window, word, key, quality, crossing % 64));
+                     layer, group, window, word, key, quality, crossing));
   endtask
 
   task automatic run_channels();
@@ -1946,6 +2210,37 @@ module iguana_acf_tb;
       end
       $display("channel sweep with fine time %0d: %0d channels, %0d errors", pass == 0 ? 7 : 0, windows.size(),
                errors - errors_before);
+    end
+
+    // the same pairs with every channel masked give no candidate at all
+    addrs.delete();
+    values.delete();
+    for (int l = 0; l < 6; l++) begin
+      addrs.push_back(ADDR_MASK + 12'(8 * l));
+      values.push_back(32'hFFFF_FFFF);
+      addrs.push_back(ADDR_MASK + 12'(8 * l + 4));
+      values.push_back(32'hFFFF_FFFF);
+    end
+    quiet_writes(addrs, values);
+    windows.delete();
+    for (int l = 0; l < 6; l++) begin
+      for (int w = 0; w < GROUPS; w++) begin
+        c = xing + 2;
+        schedule_hit(align_bus_crossing + c, l, w, 3'd0);
+        schedule_hit(align_bus_crossing + c + 1, (l + 3) % 6, w, 3'd7);
+        windows.push_back(c);
+        crossings(6);
+      end
+    end
+    crossings(8);
+    begin
+      candidate_t last;
+      int count = count_candidates(windows[0], windows[windows.size() - 1] + 4, last);
+      if (count != 0)
+        fail($sformatf("masked channel sweep: %0d candidates, the last in window %0d (%h %h)", count, last.window,
+                       last.first, last.second));
+      else
+        $display("masked channel sweep: %0d channels, no candidate", windows.size());
     end
     exact_fine = 1'b0;
   endtask
@@ -2007,6 +2302,306 @@ module iguana_acf_tb;
     stop_traffic();
   endtask
 
+  // second review cases
+  task automatic wait_bus(int target);
+    while (bus_crossing < target)
+      @(posedge core_clk);
+  endtask
+
+  // valid words of one key seen with cand_valid in bus crossings from_crossing to to_crossing
+  function automatic int key_reports(int key, int from_crossing, int to_crossing, output int named, output int quality);
+    bit [15:0] word;
+    int count = 0;
+    named = -1;
+    quality = -1;
+    foreach (candidate_log[i]) begin
+      if (candidate_log[i].bus_crossing < from_crossing || candidate_log[i].bus_crossing > to_crossing)
+        continue;
+      for (int slot = 0; slot < 2; slot++) begin
+        word = slot == 0 ? candidate_log[i].first : candidate_log[i].second;
+        if (word[15] && int'(word[11:6]) == key) begin
+          count++;
+          named = candidate_log[i].bus_crossing - NAMING_OFFSET + int'(word[1:0]);
+          quality = int'(word[14:13]);
+        end
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic string relative(int crossing, int c);
+    if (crossing < 0)
+      return "no crossing";
+    if (crossing == c)
+      return "c";
+    return crossing > c ? $sformatf("c + %0d", crossing - c) : $sformatf("c - %0d", c - crossing);
+  endfunction
+
+  function automatic int all_reports(int from_crossing, int to_crossing);
+    int count = 0;
+    foreach (candidate_log[i])
+      if (candidate_log[i].bus_crossing >= from_crossing && candidate_log[i].bus_crossing <= to_crossing)
+        count += candidate_log[i].first[15] + candidate_log[i].second[15];
+    return count;
+  endfunction
+
+  function automatic void schedule_layers(int crossing, int group, int first_layer, int last_layer, int fine_base);
+    for (int layer = first_layer; layer <= last_layer; layer++)
+      schedule_hit(crossing, layer, group, 3'(fine_base + layer));
+  endfunction
+
+  task automatic default_thresholds();
+    bit [11:0] addrs [$];
+    bit [31:0] values [$];
+    addrs.push_back(ADDR_COLL_THRESH);
+    values.push_back(32'h0000_6544);
+    addrs.push_back(ADDR_ACCEL_THRESH);
+    values.push_back(32'h0000_6544);
+    quiet_writes(addrs, values);
+  endtask
+
+  // case 2: a top-quality track on key 11 four crossings after one on key 10
+  task automatic review_neighbour_tracks();
+    int c;
+    int count_a;
+    int count_b;
+    int named_a;
+    int named_b;
+    int quality_a;
+    int quality_b;
+    int total;
+    default_thresholds();
+    crossings(8);
+    c = bus_crossing + 2;
+    schedule_layers(c, 12, 0, 5, 1);
+    wait_bus(c);
+    schedule_layers(c + 4, 13, 0, 5, 2);
+    wait_bus(c + 20);
+    count_a = key_reports(10, c, c + 20, named_a, quality_a);
+    count_b = key_reports(11, c, c + 20, named_b, quality_b);
+    total = all_reports(c, c + 20);
+    review_result(2, count_a == 1 && named_a == c && quality_a == 3,
+                  $sformatf("track A on key 10 in crossing c: %0d reports, last names %s with quality %0d", count_a,
+                            relative(named_a, c), quality_a));
+    review_result(2, count_b == 1 && named_b == c + 4 && quality_b == 3,
+                  $sformatf("track B on key 11 in crossing c + 4: %0d reports, last names %s with quality %0d",
+                            count_b, relative(named_b, c), quality_b));
+    review_result(2, total == 2, $sformatf("%0d candidates in all for tracks A and B", total));
+  endtask
+
+  // case 3: four layers in crossing c, the other two in c + 2
+  task automatic review_rising_quality();
+    int c;
+    int count;
+    int named;
+    int quality;
+    int total;
+    default_thresholds();
+    crossings(8);
+    c = bus_crossing + 2;
+    schedule_layers(c, 18, 0, 3, 3);
+    schedule_layers(c + 2, 18, 4, 5, 3);
+    wait_bus(c + 16);
+    count = key_reports(16, c, c + 16, named, quality);
+    total = all_reports(c, c + 16);
+    review_result(3, count == 1 && total == 1 && named == c && quality == 3,
+                  $sformatf("track on key 16 rising from quality 1 to 3: %0d candidates, last names %s with quality %0d",
+                            total, relative(named, c), quality));
+  endtask
+
+  // case 5: one hit sequence after core resets released at different phases and crossings before hit_first
+  task automatic review_alignment();
+    candidate_t seen [2][$];
+    candidate_t entry;
+    int release_phases [2] = '{0, 2};
+    int lead_cycles [2] = '{12, 112};
+    int counter_at_start [2] = '{100, 237};
+    int expected_key [3] = '{10, 20, 4};
+    int expected_named [3] = '{3, 12, 24};
+    int found [3];
+    int start;
+    int named;
+    bit [15:0] word;
+    bit same;
+    for (int pass = 0; pass < 2; pass++) begin
+      stop_traffic();
+      assert_core_reset();
+      core_cycles(40);
+      release_phase = release_phases[pass];
+      release_core();
+      release_phase = 0;
+      core_cycles(lead_cycles[pass]);
+      align();
+      start = align_bus_crossing + counter_at_start[pass];
+      wait_bus(start);
+      // the worked example of the time vote on key 10, named start + 3
+      schedule_hit(start + 2, 0, 12, 3'd5);
+      schedule_hit(start + 3, 1, 12, 3'd1);
+      schedule_hit(start + 3, 2, 12, 3'd3);
+      schedule_hit(start + 4, 3, 12, 3'd0);
+      schedule_hit(start + 4, 4, 12, 3'd4);
+      schedule_hit(start + 5, 5, 12, 3'd2);
+      wait_bus(start + 6);
+      schedule_layers(start + 12, 22, 0, 5, 2);
+      wait_bus(start + 20);
+      schedule_layers(start + 24, 6, 0, 3, 0);
+      schedule_layers(start + 26, 6, 4, 5, 0);
+      wait_bus(start + 45);
+      foreach (candidate_log[i])
+        if (candidate_log[i].bus_crossing >= start && candidate_log[i].bus_crossing <= start + 45) begin
+          entry = candidate_log[i];
+          entry.bus_crossing -= start;
+          seen[pass].push_back(entry);
+        end
+      for (int t = 0; t < 3; t++)
+        found[t] = 0;
+      foreach (seen[pass][i])
+        for (int slot = 0; slot < 2; slot++) begin
+          word = slot == 0 ? seen[pass][i].first : seen[pass][i].second;
+          if (!word[15])
+            continue;
+          named = seen[pass][i].bus_crossing - NAMING_OFFSET + int'(word[1:0]);
+          for (int t = 0; t < 3; t++)
+            if (int'(word[11:6]) == expected_key[t] && named == expected_named[t])
+              found[t]++;
+          if (seen[pass][i].phase != 2 || word[5:2] != 4'd0)
+            review_result(5, 1'b0, $sformatf("pass %0d: candidate %h with cand_valid in phase %0d", pass, word,
+                                             seen[pass][i].phase));
+        end
+      review_result(5, found[0] == 1 && found[1] == 1 && found[2] == 1 && all_reports(start, start + 45) == 3,
+                    $sformatf("pass %0d, crossing counter %0d at the sequence start, release in phase %0d: keys 10, 20 and 4 named %0d, %0d and %0d times at their crossings, %0d candidates in all",
+                              pass, counter_at_start[pass], release_phases[pass], found[0], found[1], found[2],
+                              all_reports(start, start + 45)));
+    end
+    same = seen[0].size() == seen[1].size();
+    for (int i = 0; same && i < seen[0].size(); i++)
+      same = seen[0][i].bus_crossing == seen[1][i].bus_crossing && seen[0][i].phase == seen[1][i].phase
+             && seen[0][i].first == seen[1][i].first && seen[0][i].second == seen[1][i].second;
+    for (int i = 0; !same && i < seen[0].size() || !same && i < seen[1].size(); i++)
+      $display("review case 5: candidate %0d: pass 0 %s, pass 1 %s", i,
+               i < seen[0].size() ? $sformatf("%h %h in crossing %0d", seen[0][i].first, seen[0][i].second,
+                                              seen[0][i].bus_crossing) : "none",
+               i < seen[1].size() ? $sformatf("%h %h in crossing %0d", seen[1][i].first, seen[1][i].second,
+                                              seen[1][i].bus_crossing) : "none");
+    review_result(5, same, $sformatf("candidate words and their crossings equal after both resets (%0d and %0d cand_valid with candidates)",
+                                     seen[0].size(), seen[1].size()));
+  endtask
+
+  // case 4: transfers around the release of the fabric reset, and writes in flight when it falls
+  task automatic review_fabric_release();
+    bit [31:0] old_value;
+    bit [31:0] written;
+    bit [31:0] data;
+    bit error;
+    int id;
+    int responses_before = port_checker.release_responses;
+    for (int sample_edge = 0; sample_edge <= 3; sample_edge++)
+      release_edge_write(sample_edge, "review case 4");
+    master_follows_reset = 1'b0;
+    for (int delay = 0; delay < 3; delay++) begin
+      ahb_drain();
+      old_value = model.read_config(ADDR_OFFSET + 4);
+      written = {27'h0, ~old_value[4:0]};
+      id = ahb_post(1'b1, ADDR_OFFSET + 4, written);
+      while (!(data_active && data_request.id == id))
+        @(negedge fabric_clk);
+      repeat (delay)
+        @(negedge fabric_clk);
+      #1.0;
+      if (!data_active || data_request.id != id || ahb_done.exists(id)) begin
+        review_result(4, 1'b0, $sformatf("write ended %0d cycles into its data phase, before the fabric reset could fall",
+                                         delay));
+        continue;
+      end
+      assert_fabric_reset();
+      fabric_cycles(MIN_RESET_CYCLES);
+      release_fabric();
+      ahb_wait(id);
+      fabric_cycles(2);
+      skip_read_checks = 1'b1;
+      ahb_read(ADDR_OFFSET + 4, data, error);
+      skip_read_checks = 1'b0;
+      review_result(4, ahb_error[id] && !error && (data === old_value || data === written),
+                    $sformatf("write in flight %0d cycles into its data phase when fabric_rst_n fell: %s, OFFSET_1 reads %s %h (old %h, written %h)",
+                              delay, outcome(ahb_error[id]), outcome(error), data, old_value, written));
+      if (!error)
+        apply_write(ADDR_OFFSET + 4, data);
+    end
+    fabric_cycles(4);
+    review_result(4, port_checker.release_responses - responses_before == 7,
+                  $sformatf("port checker saw the first cycle after %0d fabric resets, expected 7",
+                            port_checker.release_responses - responses_before));
+  endtask
+
+  // case 6: drops on a full queue reach the next accept's header, and the count saturates
+  task automatic review_dropped_accepts();
+    int index;
+    quiet_write(ADDR_READOUT, {13'h0, 3'd7, 7'h0, 9'd20});
+    full_occupancy = 1'b1;
+    crossings(30);
+
+    // four accepts fill the queue behind a stalled packet of 50 words, seven more are dropped
+    ready_mode = 3;
+    accept_request = 4;
+    crossings(6);
+    if (certain_outstanding() != QUEUE_DEPTH)
+      review_result(6, 1'b0, $sformatf("%0d accepts certainly queued, expected %0d", certain_outstanding(), QUEUE_DEPTH));
+    accept_request = 7;
+    crossings(9);
+    full_occupancy = 1'b0;
+    ready_mode = 0;
+    wait_readout_idle();
+    index = stream_log.size();
+    accept_request = 2;
+    crossings(4);
+    wait_readout_idle();
+    if (stream_log.size() != index + 2)
+      review_result(6, 1'b0, $sformatf("%0d packets for two accepts after the drops", stream_log.size() - index));
+    else
+      review_result(6, stream_log[index].header[15:0] == 16'd7 && stream_log[index + 1].header[15:0] == 16'd0,
+                    $sformatf("headers after seven drops carry %0d and %0d dropped accepts, expected 7 and 0",
+                              stream_log[index].header[15:0], stream_log[index + 1].header[15:0]));
+
+    // saturation: an accept in every crossing for 65,541 crossings while the queue is full
+    full_occupancy = 1'b1;
+    crossings(30);
+    ready_mode = 3;
+    accept_request = 4;
+    crossings(6);
+    full_occupancy = 1'b0;
+    if (certain_outstanding() != QUEUE_DEPTH)
+      review_result(6, 1'b0, $sformatf("%0d accepts certainly queued, expected %0d", certain_outstanding(), QUEUE_DEPTH));
+    flood_left = 65541;
+    while (flood_left > 0)
+      crossings(100);
+    crossings(2);
+    ready_mode = 0;
+    wait_readout_idle();
+    index = stream_log.size();
+    accept_request = 2;
+    crossings(4);
+    wait_readout_idle();
+    if (stream_log.size() != index + 2)
+      review_result(6, 1'b0, $sformatf("%0d packets for two accepts after the flood", stream_log.size() - index));
+    else
+      review_result(6, stream_log[index].header[15:0] == 16'hFFFF && stream_log[index + 1].header[15:0] == 16'd0,
+                    $sformatf("headers after 65541 drops carry %0d and %0d dropped accepts, expected 65535 and 0",
+                              stream_log[index].header[15:0], stream_log[index + 1].header[15:0]));
+    check_accepts_register();
+  endtask
+
+  task automatic run_review();
+    watchdog_ns = 2500000.0;
+    power_up();
+    align();
+    crossings(20);
+    review_neighbour_tracks();
+    review_rising_quality();
+    review_alignment();
+    review_fabric_release();
+    review_dropped_accepts();
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2026,13 +2621,17 @@ module iguana_acf_tb;
       "fabric_reset": run_fabric_reset();
       "ahb": run_ahb();
       "ready": run_ready();
-      "tracks": run_tracks();
+      "tracks": begin
+        run_tracks();
+        run_ghost();
+      end
       "thresholds": run_thresholds();
       "stall": run_stall();
       "occupancy": run_occupancy();
       "ghost": run_ghost();
       "channels": run_channels();
       "scan_mode": run_scan_mode();
+      "review": run_review();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     background_on = 1'b0;
