@@ -12,6 +12,28 @@ source [file dirname [info script]]/round.tcl
 open_routed $platform/lib $::env(REPAIR_IN) $::env(SDC)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
+# scan enable
+# The tree from scan_en is kept from the flow's repairs after placement, but it switches
+# between the modes, so its limits are judged and repaired here with the enable left free.
+unset_case_analysis [get_ports scan_en]
+set scan_tree {}
+set scan_nets [list [[$block findBTerm scan_en] getNet]]
+while {[llength $scan_nets]} {
+  set scan_nets [lassign $scan_nets net]
+  lappend scan_tree $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} { continue }
+    lappend scan_tree $inst
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend scan_nets [$output getNet] }
+    }
+  }
+}
+foreach object $scan_tree {
+  $object setDoNotTouch 0
+}
+
 source $platform/setRC.tcl
 source [file dirname [info script]]/fastroute.tcl
 set_cmd_units -capacitance fF
@@ -178,6 +200,9 @@ foreach corner {slow fast} {
 }
 if {[llength $faults]} {
   error "route repair failed: [join $faults {, }]"
+}
+foreach object $scan_tree {
+  $object setDoNotTouch 1
 }
 write_db $::env(REPAIR_OUT)
 puts "route repair passed"
