@@ -76,6 +76,7 @@ module acf_port_checker (
   logic last_resp;
   int   wait_cycles = 0;
   int   release_responses = 0;
+  logic last_release = 1'b0;
 
   // the slave takes an address phase from the third rising edge after the fabric reset ends, and a data
   // phase lasts until the bus ready is high at an edge
@@ -123,7 +124,8 @@ module acf_port_checker (
           assert (ahb_hreadyout === 1'b0)
             else $error("review case 4: transfer taken in the first cycle after the fabric reset completed at once: FAIL");
       end else begin
-        if (last_ready && !address_taken)
+        // the release's ERROR response runs on while the bus ready comes from another slave
+        if (last_ready && !address_taken && !(last_release && last_resp && !last_readyout))
           assert (ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0)
             else $error("no zero-wait OKAY after an idle or unselected cycle");
         if (last_ready && address_taken)
@@ -133,13 +135,19 @@ module acf_port_checker (
           assert (in_data_phase)
             else $error("review case 4: ERROR response outside a data phase: FAIL");
       end
-      if (fabric_live && last_resp && !last_readyout)
+      // an address phase taken in the release's ERROR response shows that the response ended no data phase
+      if (fabric_live && last_resp && !last_readyout && last_release && address_taken)
+        assert (ahb_hresp === 1'b0 && ahb_hreadyout === 1'b0)
+          else $error("review case 4: transfer sampled in the ERROR response of the release has no wait state first (hreadyout %b hresp %b): FAIL",
+                      ahb_hreadyout, ahb_hresp);
+      else if (fabric_live && last_resp && !last_readyout)
         assert (ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1)
           else $error("review case 4: ERROR response not completed in its second cycle: FAIL");
       if (ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1)
         assert (fabric_live && last_resp && !last_readyout)
           else $error("review case 4: transfer completed with hresp high without the first ERROR cycle: FAIL");
       fabric_live <= 1'b1;
+      last_release <= !fabric_live;
       last_ready <= ahb_hready;
       last_readyout <= ahb_hreadyout;
       last_resp <= ahb_hresp;

@@ -163,11 +163,17 @@ module iguana_acf_tb;
 
   // clocks
   real core_period_ns = 8.3166;
+  bit  core_clock_held = 1'b0;
 
+  // a held core clock stops low
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period_ns))
       core_period_ns = 8.3166;
-    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(core_period_ns / 2.0);
+      if (!core_clock_held || core_clk)
+        core_clk = ~core_clk;
+    end
   end
 
   // the fabric clock starts at an odd offset so that its edges drift across the core's
@@ -1381,6 +1387,129 @@ module iguana_acf_tb;
   endtask
 
   // fabric reset alone, then the in-flight write sweep
+  // A write to OFFSET_2 has its request in the core when the fabric reset falls, and the master is reset
+  // with the slave, so the write is abandoned. The next transfer, to OFFSET_3, is sampled at edge
+  // sample_edge after fabric_rst_n rises, with the bus ready from the default slave until then. At the
+  // stated clocks the acknowledge falls within about 75 ns of the reset, before any reset can end, so the
+  // core clock is held from the write's acknowledge until hold_cycles after the next address phase.
+  localparam int ACKNOWLEDGE_HOLD_CYCLES = 8;
+
+  // one word transfer driven straight on the bus, address phase then write data
+  task automatic direct_transfer(bit [11:0] addr, bit write, bit [31:0] data);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = addr;
+    ahb_hwrite = write;
+    ahb_hsize = 3'd2;
+    @(negedge fabric_clk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = data;
+  endtask
+
+  task automatic held_acknowledge_case(int step, int sample_edge, bit next_write);
+    bit [11:0] first_addr = ADDR_OFFSET + 8;
+    bit [11:0] next_addr = ADDR_OFFSET + 12;
+    bit [31:0] old_value;
+    bit [31:0] issued;
+    bit [31:0] next_value;
+    bit [31:0] data;
+    bit error;
+    bit response;
+    bit ended_held;
+    bit reset_in_data_phase;
+    int waited;
+    ahb_drain();
+    old_value = model.read_config(first_addr);
+    issued = {27'h0, ~old_value[4:0]};
+    next_value = next_write ? {27'h0, ~model.read_config(next_addr)[4:0]} : model.read_config(next_addr);
+
+    // write, address phase at edge D0
+    @(negedge fabric_clk);
+    direct_drive = 1'b1;
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = first_addr;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    @(negedge fabric_clk);
+    if (edge_ready !== 1'b1)
+      fail($sformatf("acknowledge after fabric reset: write in step %0d not taken, the bus was not ready", step));
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = issued;
+
+    // the request rises at D1 and the acknowledge before D2, and the slave cannot end the data phase before D5
+    @(posedge fabric_clk);
+    @(posedge fabric_clk);
+    #(1.0 + 8.0 * step);
+    core_clock_held = 1'b1;
+    #0.5;
+    reset_in_data_phase = ahb_hreadyout === 1'b0;
+    assert_fabric_reset();
+    hready_elsewhere = 1'b1;
+    @(negedge fabric_clk);
+    ahb_hwdata = $urandom;
+    repeat (MIN_RESET_CYCLES - 1) @(negedge fabric_clk);
+    fabric_rst_n = 1'b1;
+    fabric_release_time = $realtime;
+    repeat (sample_edge - 1) @(negedge fabric_clk);
+    direct_transfer(next_addr, next_write, next_value);
+    hready_elsewhere = 1'b0;
+
+    // no request and no end while the acknowledge from before the reset is high
+    ended_held = 1'b0;
+    repeat (ACKNOWLEDGE_HOLD_CYCLES) begin
+      if (ahb_hreadyout !== 1'b0 || ahb_hresp !== 1'b0)
+        ended_held = 1'b1;
+      @(negedge fabric_clk);
+    end
+    core_clock_held = 1'b0;
+    waited = 0;
+    while (edge_ready !== 1'b1 && waited < 40) begin
+      @(negedge fabric_clk);
+      waited++;
+    end
+    response = edge_resp;
+    data = edge_rdata;
+    @(negedge fabric_clk);
+    direct_drive = 1'b0;
+
+    if (!reset_in_data_phase)
+      fail($sformatf("acknowledge after fabric reset, step %0d: the write ended before the reset fell: FAIL", step));
+    if (ended_held)
+      fail($sformatf("acknowledge after fabric reset, step %0d: %s sampled at edge %0d did not wait with ahb_hreadyout low while the core clock was held: FAIL",
+                     step, direction(next_write), sample_edge));
+    if (edge_ready !== 1'b1 || response !== 1'b0 || waited > MAX_TRANSFER_CYCLES) begin
+      fail($sformatf("acknowledge after fabric reset, step %0d: %s sampled at edge %0d ended with %s %0d cycles after the core clock restarted, expected OKAY within %0d: FAIL",
+                     step, direction(next_write), sample_edge, edge_ready === 1'b1 ? outcome(response) : "none",
+                     waited, MAX_TRANSFER_CYCLES));
+    end else if (next_write) begin
+      apply_write(next_addr, next_value);
+    end else if (data !== next_value) begin
+      fail($sformatf("acknowledge after fabric reset, step %0d: read sampled at edge %0d returned %h, OFFSET_3 holds %h: FAIL",
+                     step, sample_edge, data, next_value));
+    end
+
+    // the abandoned write leaves the old or the issued value, and the next write its own
+    skip_read_checks = 1'b1;
+    ahb_read(first_addr, data, error);
+    if (error || (data !== old_value && data !== issued))
+      fail($sformatf("acknowledge after fabric reset, step %0d: OFFSET_2 reads %s %h, old %h, issued %h: FAIL",
+                     step, outcome(error), data, old_value, issued));
+    else
+      apply_write(first_addr, data);
+    ahb_read(next_addr, data, error);
+    skip_read_checks = 1'b0;
+    if (error || data !== model.read_config(next_addr))
+      fail($sformatf("acknowledge after fabric reset, step %0d: OFFSET_3 reads %s %h after the %s, expected %h: FAIL",
+                     step, outcome(error), data, direction(next_write), model.read_config(next_addr)));
+    else
+      $display("acknowledge after fabric reset, step %0d: %s sampled at edge %0d waited %0d cycles with the core clock held, ended with OKAY %0d cycles after it restarted, OFFSET_2 holds the %s value: pass",
+               step, direction(next_write), sample_edge, ACKNOWLEDGE_HOLD_CYCLES, waited,
+               which_value(model.read_config(first_addr) != issued));
+  endtask
+
   task automatic run_fabric_reset();
     bit [31:0] data;
     bit [31:0] old_value;
@@ -1392,6 +1521,8 @@ module iguana_acf_tb;
     int read_id;
     int windows_before;
     int streams_before;
+    int saved_noise;
+    int saved_tracks;
     power_up();
     align();
     noise_per_10k = 40;
@@ -1482,6 +1613,19 @@ module iguana_acf_tb;
       old_value = data;
       fabric_cycles($urandom_range(3));
     end
+
+    // a request from before the reset still acknowledged when the slave leaves it
+    quiet_write(ADDR_OFFSET + 8, 32'h05);
+    quiet_write(ADDR_OFFSET + 12, 32'h11);
+    saved_noise = noise_per_10k;
+    saved_tracks = track_per_mille;
+    stop_traffic();
+    crossings(8);
+    for (int step = 0; step < 6; step++)
+      held_acknowledge_case(step, RESET_SYNC_EDGES + 1 + step % 3, step % 2 == 0);
+    crossings(2);
+    noise_per_10k = saved_noise;
+    track_per_mille = saved_tracks;
 
     // the readout runs with the setting that was read back
     accept_request = 4;
@@ -2069,6 +2213,7 @@ module iguana_acf_tb;
     int end_edge;
     bit response;
     bit served;
+    logic [1:0] first_cycle;
     ahb_drain();
     old_value = model.read_config(ADDR_OFFSET);
     written = {27'h0, ~old_value[4:0]};
@@ -2081,15 +2226,7 @@ module iguana_acf_tb;
     ahb_htrans = 2'b00;
     repeat (MIN_RESET_CYCLES - (sample_edge == 0 ? 1 : 0)) @(negedge fabric_clk);
     if (sample_edge == 0) begin
-      ahb_hsel = 1'b1;
-      ahb_htrans = 2'b10;
-      ahb_haddr = ADDR_OFFSET;
-      ahb_hwrite = 1'b1;
-      ahb_hsize = 3'd2;
-      @(negedge fabric_clk);
-      ahb_hsel = 1'b0;
-      ahb_htrans = 2'b00;
-      ahb_hwdata = written;
+      direct_transfer(ADDR_OFFSET, 1'b1, written);
       hready_elsewhere = 1'b0;
       fabric_rst_n = 1'b1;
       fabric_release_time = $realtime;
@@ -2097,17 +2234,10 @@ module iguana_acf_tb;
       fabric_rst_n = 1'b1;
       fabric_release_time = $realtime;
       repeat (sample_edge - 1) @(negedge fabric_clk);
-      ahb_hsel = 1'b1;
-      ahb_htrans = 2'b10;
-      ahb_haddr = ADDR_OFFSET;
-      ahb_hwrite = 1'b1;
-      ahb_hsize = 3'd2;
-      @(negedge fabric_clk);
-      ahb_hsel = 1'b0;
-      ahb_htrans = 2'b00;
-      ahb_hwdata = written;
+      direct_transfer(ADDR_OFFSET, 1'b1, written);
       hready_elsewhere = 1'b0;
     end
+    first_cycle = {ahb_hreadyout, ahb_hresp};
 
     // the data phase ends at the first rising edge with the bus ready high
     waited = 0;
@@ -2130,6 +2260,9 @@ module iguana_acf_tb;
     if (served ? response !== 1'b0 : response !== 1'b1)
       fail($sformatf("%s: write sampled at edge %0d after the fabric reset ended with %s at edge %0d, expected %s: FAIL",
                      label, sample_edge, outcome(response), end_edge, outcome(!served)));
+    else if (served && first_cycle !== 2'b00)
+      fail($sformatf("%s: write sampled at edge %0d after the fabric reset has hreadyout %b hresp %b in its first data cycle, expected a wait state: FAIL",
+                     label, sample_edge, first_cycle[1], first_cycle[0]));
     else if (!served && end_edge != RESET_SYNC_EDGES + 3)
       fail($sformatf("%s: write sampled at edge %0d after the fabric reset ended with ERROR at edge %0d, expected %0d: FAIL",
                      label, sample_edge, end_edge, RESET_SYNC_EDGES + 3));
@@ -2495,7 +2628,7 @@ module iguana_acf_tb;
     bit error;
     int id;
     int responses_before = port_checker.release_responses;
-    for (int sample_edge = 0; sample_edge <= 3; sample_edge++)
+    for (int sample_edge = 0; sample_edge <= RESET_SYNC_EDGES + 2; sample_edge++)
       release_edge_write(sample_edge, "review case 4");
     master_follows_reset = 1'b0;
     for (int delay = 0; delay < 3; delay++) begin
@@ -2528,8 +2661,8 @@ module iguana_acf_tb;
         apply_write(ADDR_OFFSET + 4, data);
     end
     fabric_cycles(4);
-    review_result(4, port_checker.release_responses - responses_before == 7,
-                  $sformatf("port checker saw the first cycle after %0d fabric resets, expected 7",
+    review_result(4, port_checker.release_responses - responses_before == 8,
+                  $sformatf("port checker saw the first cycle after %0d fabric resets, expected 8",
                             port_checker.release_responses - responses_before));
   endtask
 
