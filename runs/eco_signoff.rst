@@ -62,3 +62,49 @@ capacitance item that the frozen design's estimate-based repair leaves open.
 
 The scan-shift simulation through all nine chains and the four-state reset simulation pass on
 the ECO's netlist (``make eco-sim``). Not run for the ECO: the kit's extra DRC rules.
+
+ECO of the second review's layout (eco2)
+----------------------------------------
+
+After the second review the frozen layout was built again (run ``full6``, commit
+``0414e8f``), and the same ECO scripts ran on it. The ECO's own log:
+
+::
+
+    banned instances at start: 15295
+    tie cells added: 1560
+    banned instances after replacement: 0
+    stage final
+    corner slow setup 1.216 hold 0.393
+    corner fast setup 2.868 hold 0.131
+    banned instances at end: 0
+
+and its own checks:
+
+::
+
+    PASS banned instances: 0 of 150234 components
+    PASS SRAM placements: 6 of 6 kept
+    6_final.def: hold buffer share 0.67 % of cell area (below 8 %): met
+    7_eco.def: hold buffer share 2.47 % of cell area (below 8 %): met
+
+Run ``eco2`` ended ``SIGNOFF PASS iguana_acf_eco: 30 passed``, with the frozen check finding no
+change of ports, pins, pin order or outline.
+
+==============================  ===============  ===============
+figure                          frozen (full6)   ECO (eco2)
+==============================  ===============  ===============
+setup slack, func slow          +1.094           +0.958
+setup slack, shift slow         +1.033           +0.945
+hold slack, fast                +0.078           +0.138
+cell area                       732,260 um2      787,965 um2
+utilization with the SRAMs      57.5%            59.4%
+power on the workload           48.4 mW          49.9 mW
+static drop, VSS                0.064%           0.075%
+hold buffers on SRAM inputs     0                22
+==============================  ===============  ===============
+
+The hold repair at the raised capacitance put 22 buffers on SRAM input nets, which the frozen
+tree had closed without any. The scan-shift and four-state reset simulations pass on the
+ECO's netlist (``make eco-sim``). Not run for the ECO: the kit's extra DRC rules.
+

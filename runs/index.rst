@@ -26,11 +26,20 @@ electrical (elec7)      8da3b8f  sign-off      n/a       n/a     n/a       n/a  
 placement (frozen)      8da3b8f  placement     +0.529    0       -0.481    n/a       n/a    614,262 um2  this table
 placement, shift mode   8da3b8f  placement     +1.093    0       -0.481    n/a       n/a    614,262 um2  this table
 ECO sign-off (eco1)     877a6ae  ECO sign-off  +0.875    0       +0.074    n/a       0      705,876 um2  `eco_signoff.rst`
+route repair (full5)    35dfead  sign-off      +1.232    0       +0.067    n/a       0      n/a          `route_repair.rst`
+synthesis (review 2)    6d0f099  synthesis     n/a       n/a     n/a       n/a       n/a    560,445 um2  `second_review.rst`
+placement (review 2)    16a823a  placement     +0.367    0       -0.525    n/a       n/a    685,640 um2  `second_review.rst`
+partial sign-off t2     16a823a  sign-off      +1.033    0       +0.078    2,780     0      732,260 um2  `second_review.rst`
+full sign-off 6         0414e8f  sign-off      +1.033    0       +0.078    2,780     0      732,260 um2  `second_review.rst`
+ECO sign-off (eco2)     0414e8f  ECO sign-off  +0.945    0       +0.138    n/a       0      787,965 um2  `eco_signoff.rst`
 ======================  =======  ============  ========  ======  ========  ========  =====  ===========  ==============================
 
 Overflow is the global router's count of tracks over capacity after its last incremental
-pass, where the run's log was read (GRT-1288); detailed routing then ended with no violation
-in every routed run. "n/a" marks a figure that was not read for that run.
+pass, where the run's log was read (GRT-1288, or GRT-9010 for tracks over the adjusted
+capacity with free tracks left); detailed routing then ended with no violation in every
+routed run. "n/a" marks a figure that was not read for that run. The synthesis row of the
+second review gives the logic cell area without the SRAMs. The route repair row is a partial
+sign-off (electrical, slack, routing) of the ``full5`` layout after the repair stage.
 
 The placement row's cell area is the placed design area less the six SRAMs
 (1,513,931 - 900,614 um2). Hold at placement is before the clock tree and its repair.
