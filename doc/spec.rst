@@ -473,6 +473,11 @@ The core aspect ratio is 1.294, and the scan netlist and the SRAMs fill
 settings as fixed numbers from freeze on, and later netlists no longer move
 it.
 
+The fixes of the second review (review table, DR-11 to DR-16) came after
+freeze and added 5,622 cells, most of them in the ghost filter. Their scan
+netlist fills 55.6% of the same core less the keep-out, and the outline was
+kept.
+
 SRAM stack
 ----------
 

@@ -4,7 +4,7 @@ Iguana-ACF is the trigger core of a chamber trigger ASIC on IHP SG13G2. For ever
 crossing it takes the hit flags and fine times of six anode layers as three beats of a
 264-bit bus, keeps each channel's earliest hit over a four-crossing window, finds track
 candidates on every key wire group with a collision and an accelerator pattern, names each
-candidate's crossing by a time vote, drops ghosts and returns the best two candidates 13
+candidate's crossing by a time vote, drops ghosts and returns the best two candidates 18
 core cycles after the last beat of their window. Six 512x64 SRAMs keep every hit for the
 12.5 us Level-1 accept latency and are read out on an accept as a 64-bit valid/ready
 stream. Settings sit behind a 32-bit AHB-Lite port on the 40 MHz fabric clock. The block is
@@ -21,63 +21,72 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Targets and results
 
-Figures of the frozen design come from sign-off run `full5` on commit `8da3b8f`, and those of
-the ECO from run `eco1` on the ECO of that layout (commit `877a6ae`, whose frozen design is
-the same), unless the row names another source.
+Figures of the frozen design come from sign-off run `full6` on commit `0414e8f`, and those of
+the ECO from run `eco2` on the ECO of that layout (same commit), unless the row names another
+source.
 
 | target | limit | frozen design | after the ECO | source |
 |---|---|---|---|---|
-| core clock setup, both modes | 8.3166 ns, 0.25 ns uncertainty, 5% OCV, slow corner | +1.021 ns (shift), +1.232 ns (func) | +0.875 ns (func) | sign-off |
-| hold, both modes | not negative, 0.05 ns uncertainty, every corner | +0.067 ns (fast) | +0.074 ns (fast) | sign-off |
-| placed timing, slow corner (before the tree) | WNS within 0.42 ns | func WNS 0 (worst +0.529), TNS 0; shift WNS 0 (worst +1.093), TNS 0 | n/a | flow, placed database |
+| core clock setup, both modes | 8.3166 ns, 0.25 ns uncertainty, 5% OCV, slow corner | +1.094 ns (func and shift), +1.033 ns recovery (shift) | +0.958 ns (func), +0.945 ns (shift) | sign-off |
+| hold, both modes | not negative, 0.05 ns uncertainty, every corner | +0.078 ns (fast) | +0.138 ns (fast) | sign-off |
+| placed timing, slow corner (before the tree) | WNS within 0.42 ns | func WNS 0 (worst +0.367), TNS 0 | n/a | flow, placed database |
 | cycles per crossing | 3.0 at most | 3.000 | same RTL | bench workload run |
-| candidate latency | 18 cycles at most | 13 | same RTL | bench workload run |
-| logic cells | about 31,000 (`KEYS` 24 to 40 nearest it) | 30,938 at synthesis, 30,753 by sign-off's count, `KEYS` = 29 | same netlist | trial synthesis, sign-off |
-| starting utilization | 53% of the core less the keep-out | 53.00% | frozen outline | layout check |
-| final utilization | none | 55.1% of the core with the SRAMs (sign-off), 56.3% of the core less the keep-out | 56.6% of the core with the SRAMs | sign-off, layout check |
+| candidate latency | 18 cycles at most | 18 | same RTL | bench workload run |
+| logic cells | about 31,000 (`KEYS` 24 to 40 nearest it) | 35,888 by sign-off's count (38,187 at synthesis), `KEYS` = 29 | same netlist | sign-off |
+| starting utilization | 53% of the core less the keep-out, at RTL freeze | 53.00% at freeze; 55.6% for the second review's RTL in the frozen outline | frozen outline | layout check, floorplan |
+| final utilization | none | 57.5% of the core with the SRAMs (58.8% less the keep-out) | 59.4% of the core with the SRAMs | layout check, ECO check |
 | outline | 1.3:1, fixed at RTL freeze | core 1,917.12 x 1,481.76 um (1.294), die 2,989,246 um2 | kept (frozen check) | frozen outline |
-| hold buffers | under 8% of cell area | 0.77% | 1.37% | layout check, ECO check |
-| SRAM clock advance | about 0.9 ns slow, 0.4 ns fast | 0.91 to 1.03 ns slow, 0.42 to 0.45 ns fast, no hold buffer on SRAM inputs | unchanged tree | clock-tree step of the `full5` layout |
-| static IR drop | 3% per rail | 0.060% VDD, 0.045% VSS | 0.060% VDD, 0.047% VSS | sign-off |
-| slew, capacitance, fanout | Liberty and SDC limits | 1 pin 3.5% over (pending) | met | sign-off |
+| hold buffers | under 8% of cell area | 0.67% | 2.47% | layout check, ECO check |
+| SRAM clock advance | about 0.9 ns slow, 0.4 ns fast | 0.96 to 1.12 ns slow, 0.40 to 0.43 ns fast, no hold buffer on SRAM inputs | unchanged tree, 22 hold buffers on SRAM inputs | clock-tree step, ECO check |
+| static IR drop | 3% per rail | 0.053% VDD, 0.064% VSS | 0.060% VDD, 0.075% VSS | sign-off |
+| slew, capacitance, fanout | Liberty and SDC limits | met, worst SRAM read data 60.2 of 64 fF | met, worst SRAM read data 59.3 of 64 fF | sign-off |
 | DRC, LVS, antennas | clean, no waiver | 0 markers, LVS clean, 0 antenna violations | 0 markers, LVS clean, 0 antenna violations | sign-off |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% / 99.6%; 100% and 95% | same RTL | sign-off |
-| banned cells after the ECO | none | 13,891 before the ECO | 0 (13,891 replaced) | ECO check |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% / 100%; 100% and 95% | same RTL | sign-off |
+| banned cells after the ECO | none | 15,295 before the ECO | 0 (15,295 replaced) | ECO check |
 | macro area | at least 900,000 um2 | 900,614 um2 | same SRAMs | sign-off |
 
 ## Status
 
-RTL freeze has been declared at `KEYS` = 29, and the outline is frozen at a 1,957.44 x
-1,527.12 um die (2,989,246 um2) around a 1,917.12 x 1,481.76 um core.
+RTL freeze was declared at `KEYS` = 29, and the outline is frozen at a 1,957.44 x 1,527.12 um
+die (2,989,246 um2) around a 1,917.12 x 1,481.76 um core. A second review of the plan after
+freeze gave six cases (DR-11 to DR-16 in the review table). Four of them changed the RTL, and
+the layout was built again inside the frozen outline.
 
-The ECO on the updated kit is signed off (run `eco1`, SIGNOFF PASS). The frozen design is
-**not signed off**: its last full run, `full5`, ended SIGNOFF OPEN, with 28 checks passed and
-one capacitance item in `signoff/pending`.
+The frozen design is signed off (run `full6`, SIGNOFF PASS, 29 checks passed), and so is the
+ECO on the updated kit (run `eco2`, SIGNOFF PASS, 30 checks passed).
 
 Closed:
-- Specification, interface, review table (DR-1 to DR-10, each with its bench run or
-  sign-off run) and reference model.
+- Specification, interface, review table (DR-1 to DR-16, each with its bench run or sign-off
+  run) and reference model.
+- The second review's cases: a new track four crossings after an old one is kept, a track
+  whose quality rises is sent once (the ghost filter looks three windows ahead, and the
+  latency is now 18 cycles), the candidate names its crossing by the bin so that chips reset
+  apart agree, the header counts accepts dropped on a full queue, and the slave ends a data
+  phase met by a fabric reset with ERROR. The readout case held already; its test corrected
+  the specification's read schedule by one cycle.
 - RTL of every unit at full size; twelve bench runs pass in the sign-off simulator and in the
-  team's simulator; coverage and both mutant bars are met.
+  team's simulator (`make bench-sim`); coverage
+  is 100% of lines and branches and both mutant bars are met.
 - Layout from synthesis to GDS on a designed floorplan: SRAM stack, keep-out, pins by side,
   power grid on Metal1, Metal5 and TopMetal1, nine scan chains, a clock tree with the SRAMs
-  tapped early, routing, fill and the GDS merge. Timing, DRC, LVS, antennas, IR drop,
-  crossings, equivalence and gate-level simulation pass in sign-off.
-- RTL freeze and the frozen outline.
-- The kit-update ECO, a scripted stage on the frozen routed database: run `eco1` on the
-  updated kit ended SIGNOFF PASS (30 checks passed), with no banned instance, the outline,
-  pins and SRAM placements kept, and 1.37% hold buffers. It was made on the frozen layout of
-  run `full5`.
+  tapped early, routing, an electrical repair on the extracted routed database, fill and the
+  GDS merge.
+- The kit-update ECO, a scripted stage on the frozen routed database, with no banned instance
+  left and the outline, pins and SRAM placements kept.
 
 Open:
-- `iguana_acf:electrical:capacitance/*`: one drive-1 repair buffer at 310.5 fF against
-  300 fF at the slow corner. The flow repairs on estimated wires only; a repair on the
-  extracted routed database is the next work (runs/capture_drive.rst,
-  runs/drive_one_buffers.rst).
-- The locked size, `cells = 62000`, is twice the requirements' "about 31,000 cells"; the
-  design follows the requirements (30,753 cells), which the size check allows.
+- The design holds 35,888 cells by sign-off's count against the requirements' "about
+  31,000". The second review's ghost filter added about 5,300 of them, and `KEYS` stays at 29
+  because the pins are frozen. The locked size, `cells = 62000`, is twice the requirements'
+  figure; the size check allows the design either way.
+- The starting utilization was 53.00% at freeze, as required. The second review's RTL fills
+  the frozen outline to 55.6% at the same point, and the outline was kept.
 - The mutant check keeps one survivor that no port behaviour can show (a missing reset on the
   `hit_valid` pin register, covered by the bars' allowance).
+- The bench reaches the slave's wait for an acknowledge left high by a fabric reset only with
+  the core clock held still, because at the stated clocks the acknowledge always falls first.
+- The electrical repair after detailed routing judges the functional mode at slow and fast
+  only, and fill runs after it without a second electrical check (runs/route_repair.rst).
 - The kit's extra DRC rules and the density rules were not run (sign-off leaves the extra
   rules to a release at this size).
 
