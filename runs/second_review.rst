@@ -48,3 +48,10 @@ checks) passed every check it ran but electrical, which failed only because the 
 of the old capacitance item no longer matched a miss: setup +1.033 ns, hold +0.078 ns, DRC,
 LVS, routing and antennas clean. The earlier trial ``new_t1`` on a layout without the repair
 stage had one SRAM read-data pin at 65.7 fF against 64 fF.
+
+The SRAM abstracts carry no antenna values, so sign-off's antenna check cannot see a long wire
+into an SRAM input. The GDS of run ``full6`` was therefore also run through a stricter copy of
+the kit's antenna deck, made at run time, in which only a diode larger than 0.16 um2 exempts a
+net and every other net is held to the plain ratio, whatever drives it (KLayout, 19 minutes on
+one thread): it gave 0 markers in all 31 rule categories. That copy was not run on
+a layout with a known violation, so its 0 rests on the deck alone.
