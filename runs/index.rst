@@ -32,6 +32,7 @@ placement (review 2)    16a823a  placement     +0.367    0       -0.525    n/a  
 partial sign-off t2     16a823a  sign-off      +1.033    0       +0.078    2,780     0      732,260 um2  `second_review.rst`
 full sign-off 6         0414e8f  sign-off      +1.033    0       +0.078    2,780     0      732,260 um2  `second_review.rst`
 ECO sign-off (eco2)     0414e8f  ECO sign-off  +0.945    0       +0.138    n/a       0      787,965 um2  `eco_signoff.rst`
+strict antenna deck     0414e8f  GDS           n/a       n/a     n/a       n/a       0      n/a          `second_review.rst`
 ======================  =======  ============  ========  ======  ========  ========  =====  ===========  ==============================
 
 Overflow is the global router's count of tracks over capacity after its last incremental

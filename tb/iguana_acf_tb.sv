@@ -2683,17 +2683,7 @@ module iguana_acf_tb;
     crossings(9);
     full_occupancy = 1'b0;
     ready_mode = 0;
-    wait_readout_idle();
-    index = stream_log.size();
-    accept_request = 2;
-    crossings(4);
-    wait_readout_idle();
-    if (stream_log.size() != index + 2)
-      review_result(6, 1'b0, $sformatf("%0d packets for two accepts after the drops", stream_log.size() - index));
-    else
-      review_result(6, stream_log[index].header[15:0] == 16'd7 && stream_log[index + 1].header[15:0] == 16'd0,
-                    $sformatf("headers after seven drops carry %0d and %0d dropped accepts, expected 7 and 0",
-                              stream_log[index].header[15:0], stream_log[index + 1].header[15:0]));
+    drop_headers("drops", "seven drops", 16'd7);
 
     // saturation: an accept in every crossing for 65,541 crossings while the queue is full
     full_occupancy = 1'b1;
@@ -2709,18 +2699,24 @@ module iguana_acf_tb;
       crossings(100);
     crossings(2);
     ready_mode = 0;
+    drop_headers("flood", "65541 drops", 16'hFFFF);
+    check_accepts_register();
+  endtask
+
+  // two accepts after a stalled queue: the first header counts the drops, the second none
+  task automatic drop_headers(string cause, string drops, bit [15:0] expected);
+    int index;
     wait_readout_idle();
     index = stream_log.size();
     accept_request = 2;
     crossings(4);
     wait_readout_idle();
     if (stream_log.size() != index + 2)
-      review_result(6, 1'b0, $sformatf("%0d packets for two accepts after the flood", stream_log.size() - index));
+      review_result(6, 1'b0, $sformatf("%0d packets for two accepts after the %s", stream_log.size() - index, cause));
     else
-      review_result(6, stream_log[index].header[15:0] == 16'hFFFF && stream_log[index + 1].header[15:0] == 16'd0,
-                    $sformatf("headers after 65541 drops carry %0d and %0d dropped accepts, expected 65535 and 0",
-                              stream_log[index].header[15:0], stream_log[index + 1].header[15:0]));
-    check_accepts_register();
+      review_result(6, stream_log[index].header[15:0] == expected && stream_log[index + 1].header[15:0] == 16'd0,
+                    $sformatf("headers after %s carry %0d and %0d dropped accepts, expected %0d and 0", drops,
+                              stream_log[index].header[15:0], stream_log[index + 1].header[15:0], expected));
   endtask
 
   task automatic run_review();
