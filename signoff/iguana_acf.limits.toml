@@ -96,3 +96,8 @@ max = 18
 [[goal]]
 figure = "macro_area_um2"
 min = 900000
+
+[[goal]]
+figure = "die_area_um2"
+min = 2989245.0
+max = 2989246.5
