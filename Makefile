@@ -1,5 +1,6 @@
 SHELL = /bin/bash
 FLOW_DIR ?= build/flow
+HANDOFF_DIR ?= build/handoff
 KEYS ?= 29
 FLOW_SDC ?= constraints/func.sdc
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -322,21 +323,25 @@ HOLD_LIMIT = 8
 LAYOUT_CHECK = ROUTED=1 OUTLINE=$(OUTLINE) CONFIG=flow/config.mk $(PIN) $(OPENROAD_EXE) -exit flow/check_floorplan.tcl
 HOLD_CHECK = KEEPOUT=$(KEEPOUT) HOLD_LIMIT=$(HOLD_LIMIT) $(PIN) $(OPENROAD_EXE) -exit flow/cell_report.tcl
 FIGURES = grep -hE '^FAIL|: (met|missed)$$|\(reported'
+CHIP_LAYERS = TopVia2 TopMetal2
+LEF_LAYERS = python3 scripts/lef_layers.py
 
 .PHONY: layout-check layout-check-negative pins handoff signoff signoff-frozen
-layout-check: $(FINAL_DEF)
+layout-check: $(FINAL_DEF) $(HANDOFF_DIR)/iguana_acf.lef
 	mkdir -p $(LAYOUT_CHECK_DIR)
 	status=0; \
 	DEF=$< $(LAYOUT_CHECK) > $(LAYOUT_CHECK_DIR)/floorplan.log 2>&1 || status=1; \
 	LAYOUT=$< $(HOLD_CHECK) > $(LAYOUT_CHECK_DIR)/cells.log 2>&1 || status=1; \
-	$(FIGURES) $(LAYOUT_CHECK_DIR)/floorplan.log $(LAYOUT_CHECK_DIR)/cells.log; \
+	$(LEF_LAYERS) $(HANDOFF_DIR)/iguana_acf.lef $(CHIP_LAYERS) > $(LAYOUT_CHECK_DIR)/abstract.log 2>&1 || status=1; \
+	$(FIGURES) $(LAYOUT_CHECK_DIR)/floorplan.log $(LAYOUT_CHECK_DIR)/cells.log $(LAYOUT_CHECK_DIR)/abstract.log; \
 	grep -q '^floorplan check: passed' $(LAYOUT_CHECK_DIR)/floorplan.log || status=1; \
 	grep -q '^hold buffer share .*: met$$' $(LAYOUT_CHECK_DIR)/cells.log || status=1; \
 	exit $$status
 
-# Every buffer and delay cell renamed as a hold buffer must break the hold-buffer limit, and a hit
-# pin moved beside the keep-out, with its first wire drawn into it, must break the clearance.
-layout-check-negative: $(FINAL_DEF)
+# Every buffer and delay cell renamed as a hold buffer must break the hold-buffer limit, a hit pin
+# moved beside the keep-out, with its first wire drawn into it, must break the clearance, and an
+# abstract with the keep-out's obstruction on TopMetal2 must break the chip's layers.
+layout-check-negative: $(FINAL_DEF) $(HANDOFF_DIR)/iguana_acf.lef
 	mkdir -p $(LAYOUT_CHECK_DIR)
 	python3 scripts/rename_buffers.py $< $(LAYOUT_CHECK_DIR)/renamed.def
 	LAYOUT=$(LAYOUT_CHECK_DIR)/renamed.def $(HOLD_CHECK) > $(LAYOUT_CHECK_DIR)/negative.log 2>&1; status=$$?; \
@@ -348,6 +353,10 @@ layout-check-negative: $(FINAL_DEF)
 	DEF=$(LAYOUT_CHECK_DIR)/moved.def $(LAYOUT_CHECK) > $(LAYOUT_CHECK_DIR)/negative_keepout.log 2>&1; \
 	  status=$$?; $(FIGURES) $(LAYOUT_CHECK_DIR)/negative_keepout.log; test $$status -ne 0
 	grep -q '^keep-out clearance .* 1 signal wires, 1 pins inside: missed$$' $(LAYOUT_CHECK_DIR)/negative_keepout.log
+	sed '/^  OBS/a\    LAYER TopMetal2 ;\n      RECT  0 0 250 250 ;' $(HANDOFF_DIR)/iguana_acf.lef > $(LAYOUT_CHECK_DIR)/top_metal.lef
+	$(LEF_LAYERS) $(LAYOUT_CHECK_DIR)/top_metal.lef $(CHIP_LAYERS) > $(LAYOUT_CHECK_DIR)/negative_abstract.log 2>&1; \
+	  status=$$?; $(FIGURES) $(LAYOUT_CHECK_DIR)/negative_abstract.log; test $$status -ne 0
+	grep -q '^FAIL obstruction on TopMetal2' $(LAYOUT_CHECK_DIR)/negative_abstract.log
 
 # pin table of the chip floorplan
 pins: doc/pins.rst

@@ -25,6 +25,8 @@ export KEEPOUT = 250
 export SRAM_CHANNEL = 60
 export SRAM_PAIR_GAP = 30
 export EAST_STRIP = 40
+# the supply grid's top layer, the highest that the block draws on
+export BLOCK_TOP_LAYER = TopMetal1
 # Pins are placed by script while the floorplan is made. The platform reads FOOTPRINT_TCL
 # as a pad ring and adds the pad views unless LOAD_ADDITIONAL_FILES is 0.
 export FOOTPRINT_TCL = $(CONFIG_DIR)pins.tcl

@@ -6,14 +6,17 @@ set core_y0 [ord::dbu_to_microns [$core yMin]]
 set core_x1 [ord::dbu_to_microns [$core xMax]]
 set core_y1 [ord::dbu_to_microns [$core yMax]]
 
-# south-west keep-out, closed to cells and to every layer
+# south-west keep-out, closed to cells and to every layer of the block
+# TopVia2 and TopMetal2 belong to the chip, and an obstruction there would cover the whole
+# block on TopMetal2 in the abstract.
 set keepout $::env(KEEPOUT)
 set keepout_x1 [expr {$core_x0 + $keepout}]
 set keepout_y1 [expr {$core_y0 + $keepout}]
 set box [lmap value [list $core_x0 $core_y0 $keepout_x1 $keepout_y1] {ord::microns_to_dbu $value}]
 odb::dbBlockage_create $block {*}$box
+set top_number [[$tech findLayer $::env(BLOCK_TOP_LAYER)] getNumber]
 foreach layer [$tech getLayers] {
-  if {[$layer getType] in {ROUTING CUT}} {
+  if {[$layer getType] in {ROUTING CUT} && [$layer getNumber] <= $top_number} {
     odb::dbObstruction_create $block $layer {*}$box
   }
 }
