@@ -451,6 +451,35 @@ signoff-frozen: final
 	  esac
 
 
+# worst setup paths at the slow corner and worst hold paths at the fast corner, as tables for
+# the run record
+SIGNOFF_OUT ?= $(SIGNOFF_DIR)/iguana_acf
+WORST_PATHS = $(PIN) python3 scripts/worst_paths.py
+
+.PHONY: worst-paths worst-paths-negative
+worst-paths:
+	rm -f $(SIGNOFF_OUT)/worst_paths.rst
+	$(WORST_PATHS) $(SIGNOFF_OUT) $(SIGNOFF_OUT)/worst_paths.rst
+	grep -E '^(Worst|1 )' $(SIGNOFF_OUT)/worst_paths.rst
+
+# A copy of the run whose functional setup report stops short of its last slack line, and which
+# lacks the shift hold report, must fail on both reports.
+WORST_PATHS_NEGATIVE = $(SIGNOFF_OUT)/worst_paths_negative
+worst-paths-negative:
+	rm -rf $(WORST_PATHS_NEGATIVE)
+	cd $(SIGNOFF_OUT) && for report in timing/func/slow_1p08V_125C/setup.rpt timing/shift/slow_1p08V_125C/setup.rpt \
+	  timing/func/fast_1p32V_m40C/hold.rpt; do \
+	  mkdir -p worst_paths_negative/$$(dirname $$report) && cp $$report worst_paths_negative/$$report || exit 1; \
+	done
+	setup=timing/func/slow_1p08V_125C/setup.rpt; \
+	  awk 'FNR == NR { if (/slack \(/) last = FNR; next } FNR < last' $(SIGNOFF_OUT)/$$setup $(SIGNOFF_OUT)/$$setup \
+	  > $(WORST_PATHS_NEGATIVE)/$$setup
+	$(WORST_PATHS) $(WORST_PATHS_NEGATIVE) > $(WORST_PATHS_NEGATIVE)/run.log 2>&1; \
+	  status=$$?; cat $(WORST_PATHS_NEGATIVE)/run.log; test $$status -ne 0
+	grep -q '^FAIL: .*/timing/func/slow_1p08V_125C/setup.rpt: path at line [0-9]*: no slack$$' $(WORST_PATHS_NEGATIVE)/run.log
+	grep -q '^FAIL: .*/timing/shift/fast_1p32V_m40C/hold.rpt: missing report$$' $(WORST_PATHS_NEGATIVE)/run.log
+
+
 # kit-update ECO
 # The ECO is a script on the routed database of the frozen design, so the frozen build is only
 # read. ECO_START names that database, to be moved to another one without touching the rules.
