@@ -368,30 +368,42 @@ doc/pins.rst: $(FINAL_DEF) scripts/pin_table.py
 # One extraction serves every corner, because the platform has a single set of extraction rules.
 # Each corner's timing view is written in a session of its own, from constraints without the
 # input driving cell, which the model would otherwise count into every arc.
-HANDOFF_DIR ?= build/handoff
+HANDOFF_MODES = func shift
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,iguana_acf.gds iguana_acf.v iguana_acf.spef iguana_acf.lef \
-  iguana_acf_slow.lib iguana_acf_typ.lib iguana_acf_fast.lib func.sdc shift.sdc)
+  iguana_acf_slow.lib iguana_acf_typ.lib iguana_acf_fast.lib iguana_acf_pins.csv $(HANDOFF_MODES:=.sdc))
 HANDOFF_SOURCE ?= $(RESULTS)/6_final
 HANDOFF_RULES ?= $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 HANDOFF = HANDOFF_DIR=$(HANDOFF_DIR) ODB=$(HANDOFF_SOURCE).odb RULES=$(HANDOFF_RULES) $(PIN) $(OPENROAD_EXE) -exit flow/handoff.tcl
+HANDOFF_CHECK = MODES="$(HANDOFF_MODES)" $(PIN) $(OPENROAD_EXE) -exit flow/handoff_check.tcl
+HANDOFF_NEGATIVE = $(HANDOFF_DIR)_negative
 
+# the check reads only the hand-off folder and the kit
 handoff: $(HANDOFF_VIEWS)
 	for corner in slow typ fast; do echo "corner $$corner"; grep '^worst slack' $(HANDOFF_DIR)/logs/$$corner.log; done
 	ls -l $(HANDOFF_VIEWS)
+	HANDOFF_DIR=$(HANDOFF_DIR) $(HANDOFF_CHECK) > $(HANDOFF_DIR)/logs/check.log 2>&1; status=$$?; \
+	  grep -vE '^(\[|read /|generated-by)' $(HANDOFF_DIR)/logs/check.log; test $$status -eq 0
 
 $(HANDOFF_DIR)/iguana_acf.gds: $(HANDOFF_SOURCE).gds
 	mkdir -p $(@D)
 	cp $< $@
-$(HANDOFF_DIR)/iguana_acf.v: $(HANDOFF_SOURCE).v
-	mkdir -p $(@D)
-	cp $< $@
-$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
-	mkdir -p $(@D)
-	cp $< $@
 
-$(HANDOFF_DIR)/iguana_acf.spef $(HANDOFF_DIR)/iguana_acf.lef &: $(HANDOFF_SOURCE).gds flow/handoff.tcl
+$(HANDOFF_DIR)/iguana_acf.v $(HANDOFF_DIR)/iguana_acf.spef $(HANDOFF_DIR)/iguana_acf.lef &: $(HANDOFF_SOURCE).gds flow/handoff.tcl
 	mkdir -p $(HANDOFF_DIR)/logs
 	VIEW=layout $(HANDOFF) > $(HANDOFF_DIR)/logs/layout.log 2>&1 || { tail $(HANDOFF_DIR)/logs/layout.log; exit 1; }
+
+$(HANDOFF_DIR)/iguana_acf_pins.csv: $(HANDOFF_SOURCE).def scripts/pin_table.py
+	mkdir -p $(@D)
+	python3 scripts/pin_table.py $< $@
+
+# Each mode's constraints are written out flat, with the reference pins of this layout's tree,
+# and the generator fails unless they read back as the same constraints.
+$(HANDOFF_DIR)/%.sdc: $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl flow/handoff_sdc.tcl \
+  $(HANDOFF_DIR)/iguana_acf.spef $(HANDOFF_SOURCE).gds
+	SDC=constraints/$*.sdc ODB=$(HANDOFF_SOURCE).odb SPEF=$(HANDOFF_DIR)/iguana_acf.spef OUT=$@ LOG_DIR=$(HANDOFF_DIR)/logs \
+	  $(PIN) $(OPENROAD_EXE) -exit flow/handoff_sdc.tcl > $(HANDOFF_DIR)/logs/$*_sdc.log 2>&1 \
+	  || { rm -f $@; grep -v '^\[INFO' $(HANDOFF_DIR)/logs/$*_sdc.log | tail; exit 1; }
+	grep '^$*.sdc:' $(HANDOFF_DIR)/logs/$*_sdc.log
 
 $(HANDOFF_DIR)/logs/views.sdc: $(FLOW_SDC)
 	mkdir -p $(@D)
@@ -403,7 +415,30 @@ $(HANDOFF_DIR)/iguana_acf_%.lib: $(HANDOFF_DIR)/iguana_acf.spef $(HANDOFF_DIR)/l
 	  || { tail $(HANDOFF_DIR)/logs/$*.log; exit 1; }
 	test -s $@
 
+# The check must fail on a copy of the hand-off folder without the parasitics, and on one whose
+# typical Liberty has lost the pin l1a.
+handoff-check-negative: $(HANDOFF_VIEWS)
+	rm -rf $(HANDOFF_NEGATIVE)
+	for copy in no_spef no_pin; do \
+	  mkdir -p $(HANDOFF_NEGATIVE)/$$copy; \
+	  for view in $(notdir $(HANDOFF_VIEWS)); do ln -s $(abspath $(HANDOFF_DIR))/$$view $(HANDOFF_NEGATIVE)/$$copy/; done; \
+	done
+	rm $(HANDOFF_NEGATIVE)/no_spef/iguana_acf.spef $(HANDOFF_NEGATIVE)/no_pin/iguana_acf_typ.lib
+	awk '/^ *pin\("l1a"\) *\{/ { skip = 1 } skip { depth += gsub(/\{/, "{") - gsub(/\}/, "}"); skip = depth > 0; next } { print }' \
+	  $(HANDOFF_DIR)/iguana_acf_typ.lib > $(HANDOFF_NEGATIVE)/no_pin/iguana_acf_typ.lib
+	! cmp -s $(HANDOFF_DIR)/iguana_acf_typ.lib $(HANDOFF_NEGATIVE)/no_pin/iguana_acf_typ.lib
+	for copy in no_spef no_pin; do \
+	  HANDOFF_DIR=$(HANDOFF_NEGATIVE)/$$copy $(HANDOFF_CHECK) > $(HANDOFF_NEGATIVE)/$$copy.log 2>&1; status=$$?; \
+	  echo "$$copy:"; grep -E '^FAIL|^handoff check' $(HANDOFF_NEGATIVE)/$$copy.log; test $$status -ne 0 || exit 1; \
+	done
+	grep -q '^FAIL: missing view iguana_acf.spef$$' $(HANDOFF_NEGATIVE)/no_spef.log
+	grep -q '^FAIL: iguana_acf_typ.lib lacks port l1a$$' $(HANDOFF_NEGATIVE)/no_pin.log
+
 # the same views of the ECO's layout, extracted with the kit update's raised capacitance
+ECO_HANDOFF_DIR ?= build/handoff_eco
+ECO_HANDOFF = HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_SOURCE=$(abspath $(ECO_DIR))/7_eco \
+  HANDOFF_RULES=$(abspath $(ECO_DIR))/kit/IHP_rcx_patterns.rules
+
 # the scan-shift and reset simulations on the ECO's netlist
 eco-sim: eco
 	$(MAKE) --no-print-directory scan-sim x-check NETSIM_DB=$(abspath $(ECO_DIR))/7_eco.odb \
@@ -411,9 +446,12 @@ eco-sim: eco
 .PHONY: eco-sim
 
 eco-handoff: eco
-	$(MAKE) --no-print-directory handoff HANDOFF_DIR=build/handoff_eco HANDOFF_SOURCE=$(abspath $(ECO_DIR))/7_eco \
-	  HANDOFF_RULES=$(abspath $(ECO_DIR))/kit/IHP_rcx_patterns.rules
-.PHONY: eco-handoff
+	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF)
+	$(LEF_LAYERS) $(ECO_HANDOFF_DIR)/iguana_acf.lef $(CHIP_LAYERS)
+
+eco-handoff-check-negative: eco
+	$(MAKE) --no-print-directory handoff-check-negative $(ECO_HANDOFF)
+.PHONY: eco-handoff eco-handoff-check-negative handoff-check-negative
 
 # sign-off of the frozen design
 # Every result is rebuilt from this checkout first. The command exits 0 on PASS, OPEN and
@@ -427,7 +465,8 @@ ifneq ($(FLOW_DIR),$(abspath build/flow))
 $(error the sign-off configuration reads build/flow, so make signoff runs only with the default FLOW_DIR)
 endif
 endif
-SIGNOFF_CHECKS = scan-sim x-check layout-check pictures pins handoff
+SIGNOFF_CHECKS = scan-sim x-check layout-check layout-check-negative pictures pins handoff handoff-check-negative \
+  worst-paths worst-paths-negative
 SIGNOFF_LOG = $(SIGNOFF_DIR)/iguana_acf.log
 CHECKS_FAILED = $(SIGNOFF_DIR)/iguana_acf.checks_failed
 
@@ -566,7 +605,8 @@ eco-signoff: eco
 	rm -f $(ECO_CHECKS_FAILED)
 	signoff run signoff/iguana_acf_eco.toml --out $(SIGNOFF_DIR)/iguana_acf_eco -j $(SIGNOFF_RUN_JOBS) \
 	  > $(ECO_SIGNOFF_LOG) 2>&1; grep -vE '^PASS|^N/A' $(ECO_SIGNOFF_LOG); true
-	$(MAKE) --no-print-directory -k eco-check eco-check-negative eco-sim eco-handoff || touch $(ECO_CHECKS_FAILED)
+	$(MAKE) --no-print-directory -k eco-check eco-check-negative eco-sim eco-handoff eco-handoff-check-negative \
+	  worst-paths SIGNOFF_OUT=$(SIGNOFF_DIR)/iguana_acf_eco || touch $(ECO_CHECKS_FAILED)
 	@verdict=$$(tail -n 1 $(ECO_SIGNOFF_LOG)); echo "ECO sign-off verdict: $$verdict"; \
 	  if [ -e $(ECO_CHECKS_FAILED) ]; then echo "make eco-signoff failed: own checks failed"; exit 1; fi; \
 	  case "$$verdict" in \

@@ -1,9 +1,22 @@
 set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set out $::env(HANDOFF_DIR)
 
-# layout views: parasitics and abstract
+# layout views: netlist, parasitics and abstract
+# The netlist is written from the same database as the parasitics, so that the antenna diodes,
+# whose pins the extraction lists, stay in it. Only cells without signal pins are left out.
 if {$::env(VIEW) eq "layout"} {
   read_db $::env(ODB)
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set signals 0
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} { incr signals }
+      }
+      if {!$signals} { lappend physical [$master getName] }
+    }
+  }
+  write_verilog -remove_cells $physical $out/iguana_acf.v
   extract_parasitics -ext_model_file $::env(RULES)
   write_spef $out/iguana_acf.spef
   write_abstract_lef -bloat_occupied_layers $out/iguana_acf.lef
