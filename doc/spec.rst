@@ -20,7 +20,8 @@ stream. Settings and status sit behind a 32-bit AHB-Lite port on the fabric
 clock.
 
 The design is one flat level, ``iguana_acf``, on IHP SG13G2 at 120.24 MHz.
-It holds about 31,000 cells and six RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs.
+It holds six RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs and 35,888 standard cells
+by sign-off's count in run full6 (commit 0414e8f).
 The ports, bit layouts and registers are specified in "Iguana-ACF interface", which
 is the reference for verification. This document gives the algorithm, the
 timing, the floorplan and the derivation of the main sizes and margins.
@@ -48,7 +49,12 @@ functional constraints gave these logic cells (buffers and ties aside):
 ======== ============ ===================
 
 ``KEYS`` = 29 comes nearest the planned 31,000 cells and is the design's
-value. The hit bus is then 264 bits wide. A chip that needs 32 keys per
+value. The planned figure was an estimate. The ghost filter's look-ahead over
+windows n + 1 to n + 3 (section Ghost filter and best two), which came after
+freeze with the second review, raised the design to 38,193 cells at synthesis
+and 35,888 by sign-off's count (run full6, commit 0414e8f), about 5,100 more
+than at freeze. ``KEYS`` stays at 29 because the pins are frozen, and no
+function was added or removed to meet the estimate. The hit bus is then 264 bits wide. A chip that needs 32 keys per
 section sets ``KEYS`` = 32 at the cost of about 2,500 more cells.
 
 Clocks, crossings and phase

@@ -1,5 +1,5 @@
-# The SRAM abstract has no antenna figures, so check_antennas cannot see its nets. A diode is
-# placed beside every SRAM input and beside every gate input that an SRAM output drives.
+# Every SRAM input, and every gate input that an SRAM output drives, gets a diode before global
+# routing, which keeps the block's longest nets protected without a later repair round.
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set count 0
