@@ -25,7 +25,7 @@ in the plan before design work started.
        a stated exception to the port rule with about 13.4 ns of budget.
      - Bench run ``test=ahb`` with the AHB-Lite protocol assertions: read
        after idle, back-to-back transfers, ERROR during a core reset. Port
-       budget in sign-off timing (run ``full1``).
+       budget in sign-off timing (run ``full1``, commit 1f2dd16).
    * - DR-2
      - high
      - A single cycle of ``ro_ready`` low, seen only through a register,
@@ -109,10 +109,10 @@ in the plan before design work started.
        after the ECO.
      - The SRAMs are clocked about 0.9 ns ahead at slow and 0.4 ns at fast,
        so SRAM input hold closes without hold buffers.
-     - Sign-off run ``full5``: hold met at slow and fast. The clock-tree
-       step of that layout gives an advance of 0.91 to 1.03 ns at slow and
-       0.42 to 0.45 ns at fast, and its cell report no hold buffer on an
-       SRAM input net.
+     - Sign-off run ``full5`` (commit 8da3b8f): hold met at slow and fast.
+       The clock-tree step of that layout gives an advance of 0.91 to
+       1.03 ns at slow and 0.42 to 0.45 ns at fast, and its cell report no
+       hold buffer on an SRAM input net.
    * - DR-10
      - medium
      - The first core of 1,950 x 1,500 um gave 54.2% utilization because the
@@ -120,7 +120,7 @@ in the plan before design work started.
      - Core area = (cell area + 900,614 um\ :sup:`2`) / 0.53 + 62,500
        um\ :sup:`2`, about 1,971 x 1,516 um at 650,000 um\ :sup:`2` of cells.
      - ``make layout-check``: 53.00% starting utilization at the frozen
-       outline.
+       outline (commit b0f472a).
 
 Second review
 =============
@@ -152,9 +152,10 @@ RTL, so the layout was built again inside the frozen outline.
        late against the RTL (first read in phase 0 of crossing a + 1, words
        four cycles after a read), and the specification was corrected: a
        full window spans 51 cycles and is lossless up to latency 506.
-     - Bench run ``test=occupancy``: a lone W = 8 accept at full occupancy
-       keeps every word at latency 506, exactly the six words of the last
-       crossing are lost at latency 507, and the packet spans 51 cycles.
+     - Bench run ``test=occupancy`` (commit c31d5d7): a lone W = 8 accept
+       at full occupancy keeps every word at latency 506, exactly the six
+       words of the last crossing are lost at latency 507, and the packet
+       spans 51 cycles.
    * - DR-12
      - high
      - The echoes of a track in the three windows after it dropped a new

@@ -11,9 +11,12 @@ Ports
 =====
 
 Inputs are sampled on the rising edge of their clock. Budgets are the
-external input or output delays in the functional mode. Every port is driven
-by an sg13g2_buf_4 and every output is loaded with 20 fF. Minimum delays are
-0 ns.
+external input or output delays in the functional mode. Each counts from the
+mean arrival of the port's clock at the block's port registers, which lies
+one clock insertion delay after the block's clock pin ("Iguana-ACF
+integration", section Clocks, gives that delay for each corner). Every port
+is driven by an sg13g2_buf_4 and every output is loaded with 20 fF. Minimum
+delays are 0 ns.
 
 .. list-table::
    :header-rows: 1

@@ -20,7 +20,7 @@ stream. Settings and status sit behind a 32-bit AHB-Lite port on the fabric
 clock.
 
 The design is one flat level, ``iguana_acf``, on IHP SG13G2 at 120.24 MHz.
-It holds six RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs and 35,888 standard cells
+It holds six RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs and 35,888 logic cells
 by sign-off's count in run full6 (commit 0414e8f).
 The ports, bit layouts and registers are specified in "Iguana-ACF interface", which
 is the reference for verification. This document gives the algorithm, the
@@ -35,8 +35,9 @@ Key count
 ---------
 
 The key count was planned at 32 and may lie between 24 and 40. Trial
-synthesis of the whole block with the flow's synthesis script and the
-functional constraints gave these logic cells (buffers and ties aside):
+synthesis (commit c984e4d) of the whole block with the flow's synthesis
+script and the functional constraints gave these logic cells (buffers and
+ties aside):
 
 ======== ============ ===================
 ``KEYS`` logic cells  all cells
@@ -52,10 +53,12 @@ functional constraints gave these logic cells (buffers and ties aside):
 value. The planned figure was an estimate. The ghost filter's look-ahead over
 windows n + 1 to n + 3 (section Ghost filter and best two), which came after
 freeze with the second review, raised the design to 38,193 cells at synthesis
-and 35,888 by sign-off's count (run full6, commit 0414e8f), about 5,100 more
-than at freeze. ``KEYS`` stays at 29 because the pins are frozen, and no
-function was added or removed to meet the estimate. The hit bus is then 264 bits wide. A chip that needs 32 keys per
-section sets ``KEYS`` = 32 at the cost of about 2,500 more cells.
+(commit 6d0f099) and 35,888 by sign-off's count (run full6, commit 0414e8f),
+about 5,100 more than the frozen design had in run full5 (commit 8da3b8f).
+``KEYS`` stays at 29 because the pins are frozen, and no function was added
+or removed to meet the estimate. The hit bus is then 264 bits wide. A chip
+that needs 32 keys per section sets ``KEYS`` = 32 at the cost of about
+2,500 more cells.
 
 Clocks, crossings and phase
 ===========================
@@ -459,12 +462,13 @@ added back the same cells would fill 54.2% of a 1,950 x 1,500 um core.
 Frozen outline
 --------------
 
-At RTL freeze the synthesized netlist at ``KEYS`` = 29 held 497,300 um\ :sup:`2`
-of cells, and the scan swap of its 5,127 flops adds 74,419 um\ :sup:`2`, so
-the scan netlist has 571,719 um\ :sup:`2` of cells. The formula gives a core
-area of 2,840,477 um\ :sup:`2`. The outline script rounds the height up to
-whole rows (3.78 um) and the width up to whole sites (0.48 um), and adds a
-margin of about 20 um on each side for the power ring. The frozen outline is:
+At RTL freeze (commit b0f472a) the synthesized netlist at ``KEYS`` = 29 held
+497,300 um\ :sup:`2` of cells, and the scan swap of its 5,127 flops adds
+74,419 um\ :sup:`2`, so the scan netlist has 571,719 um\ :sup:`2` of cells.
+The formula gives a core area of 2,840,477 um\ :sup:`2`. The outline script
+rounds the height up to whole rows (3.78 um) and the width up to whole sites
+(0.48 um), and adds a margin of about 20 um on each side for the power ring.
+The frozen outline is:
 
 =================  ======================  ======================
 item               die                     core
@@ -480,9 +484,10 @@ settings as fixed numbers from freeze on, and later netlists no longer move
 it.
 
 The fixes of the second review (review table, DR-11 to DR-16) came after
-freeze and added 5,622 cells, most of them in the ghost filter. Their scan
-netlist fills 55.6% of the same core less the keep-out, and the outline was
-kept.
+freeze and added 5,622 cells at synthesis (commit 6d0f099), most of them in
+the ghost filter. Their scan netlist fills 55.6% of the same core less the
+keep-out in the placement run of the second review (commit 16a823a), and the
+outline was kept.
 
 SRAM stack
 ----------
