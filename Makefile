@@ -498,6 +498,18 @@ signoff-frozen: final $(ANTENNA_BARE)/6_final.gds
 	  esac
 
 
+# release runs of both levels on the layouts that make signoff built
+# Nothing may stand open at a release, so only SIGNOFF PASS passes.
+.PHONY: release
+release:
+	mkdir -p $(SIGNOFF_DIR)
+	status=0; for config in iguana_acf iguana_acf_eco; do \
+	  signoff run signoff/$$config.toml --release --out $(SIGNOFF_DIR)/release_$$config -j $(SIGNOFF_RUN_JOBS) \
+	    > $(SIGNOFF_DIR)/release_$$config.log 2>&1; \
+	  grep -vE '^PASS|^N/A' $(SIGNOFF_DIR)/release_$$config.log; \
+	  tail -n 1 $(SIGNOFF_DIR)/release_$$config.log | grep -q '^SIGNOFF PASS ' || status=1; \
+	done; exit $$status
+
 # worst setup paths at the slow corner and worst hold paths at the fast corner, as tables for
 # the run record
 SIGNOFF_OUT ?= $(SIGNOFF_DIR)/iguana_acf
