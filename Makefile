@@ -453,6 +453,71 @@ eco-handoff-check-negative: eco
 	$(MAKE) --no-print-directory handoff-check-negative $(ECO_HANDOFF)
 .PHONY: eco-handoff eco-handoff-check-negative handoff-check-negative
 
+# antenna deck by layer step
+# The kit's antenna deck takes a net's diode from the finished net, so a gate whose driver or
+# diode joins only through a higher metal passes at every lower step. A copy of the deck, made at
+# run time from the installed kit, sets the protection at each layer step instead, and is run
+# on the GDS of both levels, beside sign-off's own antenna check of the database. A run takes
+# about 18 minutes on one thread whatever the thread count, so make signoff starts the runs
+# beside the sign-off run.
+ANTENNA_DIR ?= build/antenna
+ANTENNA_TIMEOUT ?= 3600
+ANTENNA_THREADS ?= 1
+ANTENNA_MACRO = $(shell sed -n 's/^SRAM = //p' flow/config.mk)
+ANTENNA_DECK = python3 scripts/antenna_deck.py --threads $(ANTENNA_THREADS) --timeout $(ANTENNA_TIMEOUT) \
+  --macro $(ANTENNA_MACRO)
+antenna_figures = grep -E '^(Ant|total|antenna deck)' $(1) | grep -vE ' 0 +0$$'
+
+# the frozen layout without its SRAM diodes, streamed as the ECO's GDS is
+ANTENNA_BARE = $(ANTENNA_DIR)/no_diodes
+ANTENNA_BARE_RESULTS = $(ANTENNA_BARE)/flow/results/ihp-sg13g2/iguana_acf/base
+ANTENNA_BARE_ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(ANTENNA_BARE)/flow) NUM_CORES=$(NUM_CORES)
+ANTENNA_BARE_DECK = $(ANTENNA_DECK) $(ANTENNA_BARE)/6_final.gds iguana_acf $(ANTENNA_BARE)/deck
+
+# The SRAM clock taps are dont_touch, which refuses to let a diode go, so the mark is cleared first.
+define ANTENNA_REMOVE_DIODES
+read_db $(RESULTS)/6_final.odb
+set count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match sram_diode_* [$$inst getName]]} { continue }
+  foreach iterm [$$inst getITerms] {
+    set net [$$iterm getNet]
+    if {$$net ne "NULL"} { $$net setDoNotTouch 0 }
+  }
+  odb::dbInst_destroy $$inst
+  incr count
+}
+puts "removed $$count diodes"
+write_def $(ANTENNA_BARE_RESULTS)/6_final.def
+endef
+export ANTENNA_REMOVE_DIODES
+
+$(ANTENNA_BARE)/6_final.gds: $(RESULTS)/6_final.odb
+	mkdir -p $(ANTENNA_BARE_RESULTS) $(ANTENNA_BARE)/flow/logs/ihp-sg13g2/iguana_acf/base
+	printf '%s\n' "$$ANTENNA_REMOVE_DIODES" > $(ANTENNA_BARE)/remove_diodes.tcl
+	$(PIN) $(OPENROAD_EXE) -exit $(ANTENNA_BARE)/remove_diodes.tcl > $(ANTENNA_BARE)/remove_diodes.log 2>&1 \
+	  || { tail $(ANTENNA_BARE)/remove_diodes.log; exit 1; }
+	grep '^removed [1-9][0-9]* diodes' $(ANTENNA_BARE)/remove_diodes.log
+	$(ANTENNA_BARE_ORFS) do-gds > $(ANTENNA_BARE)/gds.log 2>&1 || { tail $(ANTENNA_BARE)/gds.log; exit 1; }
+	cp $(ANTENNA_BARE_RESULTS)/6_final.gds $@
+
+# Without the diodes some SRAM inputs are joined to their drivers only above their own metal,
+# so the deck must fail on gates inside the SRAMs, where the frozen layout has none.
+ANTENNA_BARE_CAUGHT = grep -qE '^Ant\.b_\S+ +[0-9]+ +[1-9][0-9]*$$'
+
+.PHONY: antenna-deck eco-antenna-deck antenna-deck-negative
+antenna-deck: $(RESULTS)/6_final.gds
+	$(PIN) $(ANTENNA_DECK) $< iguana_acf $(ANTENNA_DIR)/frozen
+
+eco-antenna-deck: eco
+	$(ECO_PIN) $(ANTENNA_DECK) $(ECO_DIR)/7_eco.gds iguana_acf $(ANTENNA_DIR)/eco
+
+antenna-deck-negative: $(ANTENNA_BARE)/6_final.gds
+	$(PIN) $(ANTENNA_BARE_DECK) > $(ANTENNA_BARE)/deck.log 2>&1; status=$$?; \
+	  $(call antenna_figures,$(ANTENNA_BARE)/deck.log); test $$status -ne 0
+	$(ANTENNA_BARE_CAUGHT) $(ANTENNA_BARE)/deck.log
+
 # sign-off of the frozen design
 # Every result is rebuilt from this checkout first. The command exits 0 on PASS, OPEN and
 # PARTIAL, so the verdict line decides: this rule passes on PASS, or on OPEN while the failing
@@ -637,68 +702,3 @@ eco-signoff: eco
 	    "SIGNOFF OPEN"*) echo "make eco-signoff passed: SIGNOFF OPEN, items stand in signoff/pending" ;; \
 	    *) echo "make eco-signoff failed: the verdict is neither PASS nor OPEN"; exit 1 ;; \
 	  esac
-
-# antenna deck by layer step
-# The kit's antenna deck takes a net's diode from the finished net, so a gate whose driver or
-# diode joins only through a higher metal passes at every lower step. A copy of the deck, made at
-# run time from the installed kit, sets the protection at each layer step instead, and is run
-# on the GDS of both levels, beside sign-off's own antenna check of the database. A run takes
-# about 18 minutes on one thread whatever the thread count, so make signoff starts the runs
-# beside the sign-off run.
-ANTENNA_DIR ?= build/antenna
-ANTENNA_TIMEOUT ?= 3600
-ANTENNA_THREADS ?= 1
-ANTENNA_MACRO = $(shell sed -n 's/^SRAM = //p' flow/config.mk)
-ANTENNA_DECK = python3 scripts/antenna_deck.py --threads $(ANTENNA_THREADS) --timeout $(ANTENNA_TIMEOUT) \
-  --macro $(ANTENNA_MACRO)
-antenna_figures = grep -E '^(Ant|total|antenna deck)' $(1) | grep -vE ' 0 +0$$'
-
-# the frozen layout without its SRAM diodes, streamed as the ECO's GDS is
-ANTENNA_BARE = $(ANTENNA_DIR)/no_diodes
-ANTENNA_BARE_RESULTS = $(ANTENNA_BARE)/flow/results/ihp-sg13g2/iguana_acf/base
-ANTENNA_BARE_ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(ANTENNA_BARE)/flow) NUM_CORES=$(NUM_CORES)
-ANTENNA_BARE_DECK = $(ANTENNA_DECK) $(ANTENNA_BARE)/6_final.gds iguana_acf $(ANTENNA_BARE)/deck
-
-# The SRAM clock taps are dont_touch, which refuses to let a diode go, so the mark is cleared first.
-define ANTENNA_REMOVE_DIODES
-read_db $(RESULTS)/6_final.odb
-set count 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match sram_diode_* [$$inst getName]]} { continue }
-  foreach iterm [$$inst getITerms] {
-    set net [$$iterm getNet]
-    if {$$net ne "NULL"} { $$net setDoNotTouch 0 }
-  }
-  odb::dbInst_destroy $$inst
-  incr count
-}
-puts "removed $$count diodes"
-write_def $(ANTENNA_BARE_RESULTS)/6_final.def
-endef
-export ANTENNA_REMOVE_DIODES
-
-$(ANTENNA_BARE)/6_final.gds: $(RESULTS)/6_final.odb
-	mkdir -p $(ANTENNA_BARE_RESULTS) $(ANTENNA_BARE)/flow/logs/ihp-sg13g2/iguana_acf/base
-	printf '%s\n' "$$ANTENNA_REMOVE_DIODES" > $(ANTENNA_BARE)/remove_diodes.tcl
-	$(PIN) $(OPENROAD_EXE) -exit $(ANTENNA_BARE)/remove_diodes.tcl > $(ANTENNA_BARE)/remove_diodes.log 2>&1 \
-	  || { tail $(ANTENNA_BARE)/remove_diodes.log; exit 1; }
-	grep '^removed [1-9][0-9]* diodes' $(ANTENNA_BARE)/remove_diodes.log
-	$(ANTENNA_BARE_ORFS) do-gds > $(ANTENNA_BARE)/gds.log 2>&1 || { tail $(ANTENNA_BARE)/gds.log; exit 1; }
-	cp $(ANTENNA_BARE_RESULTS)/6_final.gds $@
-
-# Without the diodes some SRAM inputs are joined to their drivers only above their own metal,
-# so the deck must fail on gates inside the SRAMs, where the frozen layout has none.
-ANTENNA_BARE_CAUGHT = grep -qE '^Ant\.b_\S+ +[0-9]+ +[1-9][0-9]*$$'
-
-.PHONY: antenna-deck eco-antenna-deck antenna-deck-negative
-antenna-deck: $(RESULTS)/6_final.gds
-	$(PIN) $(ANTENNA_DECK) $< iguana_acf $(ANTENNA_DIR)/frozen
-
-eco-antenna-deck: $(ECO_DIR)/7_eco.gds
-	$(ECO_PIN) $(ANTENNA_DECK) $< iguana_acf $(ANTENNA_DIR)/eco
-
-antenna-deck-negative: $(ANTENNA_BARE)/6_final.gds
-	$(PIN) $(ANTENNA_BARE_DECK) > $(ANTENNA_BARE)/deck.log 2>&1; status=$$?; \
-	  $(call antenna_figures,$(ANTENNA_BARE)/deck.log); test $$status -ne 0
-	$(ANTENNA_BARE_CAUGHT) $(ANTENNA_BARE)/deck.log
