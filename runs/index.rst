@@ -33,6 +33,13 @@ partial sign-off t2     16a823a  sign-off      +1.033    0       +0.078    2,780
 full sign-off 6         0414e8f  sign-off      +1.033    0       +0.078    2,780     0      732,260 um2  `second_review.rst`
 ECO sign-off (eco2)     0414e8f  ECO sign-off  +0.945    0       +0.138    n/a       0      787,965 um2  `eco_signoff.rst`
 strict antenna deck     0414e8f  GDS           n/a       n/a     n/a       n/a       0      n/a          `second_review.rst`
+full sign-off b0        e7d7bdb  sign-off      +1.033    0       +0.078    2,780     0      732,256 um2  `closure.rst`
+ECO sign-off b0-eco     e7d7bdb  ECO sign-off  +0.945    0       +0.138    n/a       0      787,965 um2  `closure.rst`
+channel trial 1         e7d7bdb  global route  +1.43     0       n/a       2,029     n/a    n/a          `closure.rst`
+channel trial 2         e7d7bdb  GDS           +1.193    0       +0.053    74        n/a    n/a          `closure.rst`
+antenna deck by step    27505c5  GDS           n/a       n/a     n/a       n/a       0      n/a          `closure.rst`
+closure                 2de3152  sign-off      +1.033    0       +0.078    2,780     0      732,256 um2  `closure.rst`
+closure-eco             2de3152  ECO sign-off  +0.945    0       +0.138    n/a       0      787,965 um2  `closure.rst`
 ======================  =======  ============  ========  ======  ========  ========  =====  ===========  ==============================
 
 Overflow is the global router's count of tracks over capacity after its last incremental
@@ -41,6 +48,9 @@ capacity with free tracks left); detailed routing then ended with no violation i
 routed run. "n/a" marks a figure that was not read for that run. The synthesis row of the
 second review gives the logic cell area without the SRAMs. The route repair row is a partial
 sign-off (electrical, slack, routing) of the ``full5`` layout after the repair stage.
+Runs ``b0`` and ``b0-eco`` signed off the closure's layout before the closure commit. The channel trials moved the SRAMs apart (78 um channels, and
+84 um channels with 24 um between pairs), and trial 2's timing is the flow's own at GDS. The
+antenna row counts the markers of the deck by layer step on the ``b0`` GDS.
 
 The placement row's cell area is the placed design area less the six SRAMs
 (1,513,931 - 900,614 um2). Hold at placement is before the clock tree and its repair.
