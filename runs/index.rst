@@ -40,6 +40,8 @@ channel trial 2         e7d7bdb  GDS           +1.193    0       +0.053    74   
 antenna deck by step    27505c5  GDS           n/a       n/a     n/a       n/a       0      n/a          `closure.rst`
 closure                 2de3152  sign-off      +1.033    0       +0.078    2,780     0      732,256 um2  `closure.rst`
 closure-eco             2de3152  ECO sign-off  +0.945    0       +0.138    n/a       0      787,965 um2  `closure.rst`
+release                 2de3152  release       +1.033    0       +0.078    n/a       0      732,256 um2  `release.rst`
+release-eco             2de3152  release       +0.945    0       +0.138    n/a       0      787,965 um2  `release.rst`
 ======================  =======  ============  ========  ======  ========  ========  =====  ===========  ==============================
 
 Overflow is the global router's count of tracks over capacity after its last incremental
