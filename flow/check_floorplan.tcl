@@ -62,7 +62,7 @@ foreach row [$block getRows] {
     "row [$row getName] outside the core"
 }
 
-# keep-out: blocked for cells and on every layer
+# keep-out: blocked for cells and on every layer of the block, and open on the chip's layers
 set keepout [dict get $settings KEEPOUT]
 set keepout_x1 [expr {$core_x0 + $keepout}]
 set keepout_y1 [expr {$core_y0 + $keepout}]
@@ -88,9 +88,15 @@ foreach obstruction [$block getObstructions] {
 }
 # The routed DEF no longer carries the routing obstructions, so there the wires themselves are checked.
 if {!$routed} {
-  foreach layer [[[ord::get_db] getTech] getLayers] {
-    if {[$layer getType] eq "ROUTING"} {
-      expect {[lsearch $blocked_layers [$layer getName]] >= 0} "keep-out open on [$layer getName]"
+  set tech [[ord::get_db] getTech]
+  set top_number [[$tech findLayer [dict get $settings BLOCK_TOP_LAYER]] getNumber]
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ni {ROUTING CUT}} { continue }
+    set blocked [expr {[lsearch $blocked_layers [$layer getName]] >= 0}]
+    if {[$layer getNumber] <= $top_number} {
+      expect {$blocked} "keep-out open on [$layer getName]"
+    } else {
+      expect {!$blocked} "keep-out blocks [$layer getName], a layer of the chip"
     }
   }
 }
