@@ -61,6 +61,9 @@ Release 1.0 is the frozen design at `KEYS` = 29 and its kit-update ECO, both fro
 both levels (`make release`, runs `release` and `release-eco`, on the same build) ended
 SIGNOFF PASS with 30 and 31 checks, nothing open and no finding beyond the closure run's
 (runs/release.rst). The release notes are [doc/release_notes.rst](doc/release_notes.rst).
+The commits after `2de3152` change documents, run records and two checks only (the
+floorplan check of the placed layout, which now leaves TopMetal2 open over the keep-out, and
+the pin table's header), none of the flow or the design.
 
 | level | hand-off views | make target | sign-off runs |
 |---|---|---|---|
