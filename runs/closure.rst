@@ -55,7 +55,7 @@ to drain them. The new step derives a copy of the deck at run time from the inst
 which the protection is taken at each layer step from the diffusion joined up to that step,
 with the kit's own threshold of 0.16 um2. It runs on the GDS of both levels in ``make
 signoff``, beside the sign-off run, and fails on any marker, a missing or unread report, a
-crash or a time-out. A run takes about 16 to 18 minutes, on one thread as on four.
+crash or a time-out. A run takes 16 to 20 minutes, on one thread as on four.
 
 =====================================  ========  ===================  ===========
 layout                                 markers   on gates in SRAMs    time
