@@ -10,12 +10,14 @@ PIN = taskset -c $(CPUS)
 VIEWER ?= openroad
 
 STAMPS = $(FLOW_DIR)/stamps
+flow_setting = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
 SYNTH_NETLIST = $(FLOW_DIR)/synth/iguana_acf.v
 OUTLINE = flow/outline.mk
 OUTLINE_ESTIMATE = $(FLOW_DIR)/outline_estimate.mk
 RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/iguana_acf/base
 LOGS = $(FLOW_DIR)/logs/ihp-sg13g2/iguana_acf/base
 PLACED = $(RESULTS)/3_place.def
+FILL_RULES = $(FLOW_DIR)/fill_rules.json
 
 export FLOW_DIR := $(abspath $(FLOW_DIR))
 export FLOW_SDC := $(abspath $(FLOW_SDC))
@@ -119,9 +121,9 @@ HASH_cts_cells = flow/cell_report.tcl $(RESULTS)/4_cts.odb
 HASH_final_cells = flow/cell_report.tcl $(RESULTS)/6_final.def
 HASH_final_timing = flow/timing.tcl $(RESULTS)/6_final.def
 HASH_grt = flow/config.mk flow/fastroute.tcl flow/sram_antenna.tcl $(RESULTS)/4_cts.odb
-HASH_route = flow/config.mk flow/fastroute.tcl flow/route_repair.tcl flow/round.tcl $(ROUTE_REPAIR_COMMANDS) \
+HASH_route = flow/config.mk flow/fastroute.tcl flow/route_repair.tcl flow/round.tcl flow/fill.tcl $(FILL_RULES) $(ROUTE_REPAIR_COMMANDS) \
   $(FLOW_SDC) $(RESULTS)/5_1_grt.odb
-HASH_final = flow/config.mk $(RESULTS)/5_route.odb
+HASH_final = flow/config.mk flow/final.tcl flow/fill.tcl $(FILL_RULES) $(RESULTS)/5_route.odb
 HASH_route_image = flow/image.tcl $(RESULTS)/6_final.def
 $(STAMPS)/cts.hash: $(RESULTS)/3_place.odb
 $(STAMPS)/cts_timing.hash: $(RESULTS)/4_cts.odb
@@ -129,8 +131,8 @@ $(STAMPS)/cts_cells.hash: $(RESULTS)/4_cts.odb
 $(STAMPS)/final_cells.hash: $(RESULTS)/6_final.def
 $(STAMPS)/final_timing.hash: $(RESULTS)/6_final.def
 $(STAMPS)/grt.hash: $(RESULTS)/4_cts.odb
-$(STAMPS)/route.hash: $(RESULTS)/5_1_grt.odb
-$(STAMPS)/final.hash: $(RESULTS)/5_route.odb
+$(STAMPS)/route.hash: $(RESULTS)/5_1_grt.odb $(FILL_RULES)
+$(STAMPS)/final.hash: $(RESULTS)/5_route.odb $(FILL_RULES)
 $(STAMPS)/route_image.hash: $(RESULTS)/6_final.def
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.hash
@@ -165,6 +167,14 @@ $(FLOW_DIR)/final_timing.rpt: $(STAMPS)/final_timing.hash
 	grep -hv '^\[INFO' $@.slow $@.fast > $@
 	grep -E '^corner|^worst slack|^(wns|tns)' $@
 
+# metal fill rules of the block's layers, from the platform's fill file and the kit's rule values
+KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+$(FILL_RULES): scripts/fill_rules.py flow/config.mk
+	mkdir -p $(@D)
+	python3 scripts/fill_rules.py $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json \
+	  $(KIT_KLAYOUT)/python/sg13g2_pycell_lib/sg13g2_tech_mod.json $(KIT_KLAYOUT)/tech/drc/rule_decks/sg13g2_maximal.drc \
+	  $(call flow_setting,BLOCK_TOP_LAYER) $@
+
 # Global routing stops on overflow, and detailed routing starts only within 0.1 ns of setup.
 GRT_REPORT = $(FLOW_DIR)/reports/ihp-sg13g2/iguana_acf/base/5_global_route.rpt
 SETUP_GATE = awk '/^worst slack max/ { slack = $$4 } \
@@ -179,7 +189,9 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.hash
 # 5_2_route.odb for fill, or fails the stage.
 ROUTE_REPAIR_MARGIN ?= 5
 ROUTE_LAYERS = $(shell sed -n 's/^export \(M[AI][NX]_ROUTING_LAYER\) = /\1=/p' flow/config.mk)
-ROUTE_REPAIR = REPAIR_IN=$(RESULTS)/5_2_1_detail.odb REPAIR_OUT=$(RESULTS)/5_2_route.odb \
+METAL_FILL = KEEPOUT=$(call flow_setting,KEEPOUT) BLOCK_TOP_LAYER=$(call flow_setting,BLOCK_TOP_LAYER) \
+  KEEPOUT_ROUTE_LAYERS="$(call flow_setting,KEEPOUT_ROUTE_LAYERS)" METAL_FILL_RULES=$(FILL_RULES)
+ROUTE_REPAIR = $(METAL_FILL) REPAIR_IN=$(RESULTS)/5_2_1_detail.odb REPAIR_OUT=$(RESULTS)/5_2_route.odb \
   REPAIR_DIR=$(FLOW_DIR)/route_repair REPAIR_MARGIN=$(ROUTE_REPAIR_MARGIN) REPAIR_THREADS=$(NUM_CORES) \
   REPAIR_TOOL_COMMANDS=$(ROUTE_REPAIR_COMMANDS) SDC=$(FLOW_SDC) $(ROUTE_LAYERS) \
   $(PIN) $(OPENROAD_EXE) -exit flow/route_repair.tcl
@@ -318,7 +330,7 @@ doc/images/routed.png: $(FLOW_DIR)/route.png
 # hold-buffer share, so the floorplan check and the cell report are run on the routed DEF.
 FINAL_DEF = $(RESULTS)/6_final.def
 LAYOUT_CHECK_DIR ?= $(FLOW_DIR)/layout_check
-KEEPOUT = $(shell sed -n 's/^export KEEPOUT = //p' flow/config.mk)
+KEEPOUT = $(call flow_setting,KEEPOUT)
 HOLD_LIMIT = 8
 LAYOUT_CHECK = ROUTED=1 OUTLINE=$(OUTLINE) CONFIG=flow/config.mk $(PIN) $(OPENROAD_EXE) -exit flow/check_floorplan.tcl
 HOLD_CHECK = KEEPOUT=$(KEEPOUT) HOLD_LIMIT=$(HOLD_LIMIT) $(PIN) $(OPENROAD_EXE) -exit flow/cell_report.tcl
@@ -531,7 +543,7 @@ $(error the sign-off configuration reads build/flow, so make signoff runs only w
 endif
 endif
 SIGNOFF_CHECKS = scan-sim x-check layout-check layout-check-negative pictures pins handoff handoff-check-negative \
-  worst-paths worst-paths-negative
+  worst-paths worst-paths-negative power-table power-table-negative
 SIGNOFF_LOG = $(SIGNOFF_DIR)/iguana_acf.log
 CHECKS_FAILED = $(SIGNOFF_DIR)/iguana_acf.checks_failed
 
@@ -604,6 +616,36 @@ worst-paths-negative:
 	grep -q '^FAIL: .*/timing/shift/fast_1p32V_m40C/hold.rpt: missing report$$' $(WORST_PATHS_NEGATIVE)/run.log
 
 
+# what the metal fill adds to the extraction and the worst paths
+FILL_EFFECT_DIR ?= $(FLOW_DIR)/fill_effect
+.PHONY: fill-effect
+fill-effect: $(RESULTS)/6_final.gds
+	mkdir -p $(FILL_EFFECT_DIR)
+	FILL_EFFECT_DIR=$(FILL_EFFECT_DIR) FILL_EFFECT_THREADS=$(NUM_CORES) ODB=$(RESULTS)/6_final.odb SDC=$(FLOW_SDC) \
+	  $(PIN) $(OPENROAD_EXE) -exit flow/fill_effect.tcl > $(FILL_EFFECT_DIR)/run.log 2>&1 \
+	  || { tail $(FILL_EFFECT_DIR)/run.log; exit 1; }
+	grep -E '^(as_drawn|without_fill|grounded_fill|fill effect):' $(FILL_EFFECT_DIR)/run.log
+
+# power split of the workload, as a table for the documents
+POWER_TABLE = python3 scripts/power_table.py
+POWER_NEGATIVE = $(SIGNOFF_OUT)/power_negative
+
+.PHONY: power-table power-table-negative
+power-table:
+	rm -f $(SIGNOFF_OUT)/power.rst
+	$(POWER_TABLE) $(SIGNOFF_OUT) $(SIGNOFF_OUT)/power.rst
+
+# a copy of the run's report without the clock network's share must fail
+power-table-negative:
+	rm -rf $(POWER_NEGATIVE)
+	mkdir -p $(POWER_NEGATIVE)
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	  del report["checks"]["power"]["figures"]["clock_power_mw"]; json.dump(report, open(sys.argv[2], "w"))' \
+	  $(SIGNOFF_OUT)/report.json $(POWER_NEGATIVE)/report.json
+	$(POWER_TABLE) $(POWER_NEGATIVE) > $(POWER_NEGATIVE)/run.log 2>&1; status=$$?; cat $(POWER_NEGATIVE)/run.log; \
+	  test $$status -ne 0
+	grep -q '^FAIL: .*/report.json lacks clock_power_mw$$' $(POWER_NEGATIVE)/run.log
+
 # kit-update ECO
 # The ECO is a script on the routed database of the frozen design, so the frozen build is only
 # read. ECO_START names that database, to be moved to another one without touching the rules.
@@ -619,7 +661,7 @@ ECO_PIN = taskset -c $(ECO_CPUS)
 ECO_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 ECO_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 ECO_KIT_FILES = $(addprefix $(ECO_KIT)/,banned.txt IHP_rcx_patterns.rules setRC.tcl)
-ECO_FILL_CELLS = $(shell sed -n 's/^export FILL_CELLS = //p' flow/config.mk)
+ECO_FILL_CELLS = $(call flow_setting,FILL_CELLS)
 ECO_GDS_DIR = $(ECO_DIR)/flow/results/ihp-sg13g2/iguana_acf/base
 ECO_ORFS = $(ECO_PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(ECO_DIR)/flow) NUM_CORES=$(ECO_THREADS)
@@ -634,9 +676,9 @@ $(ECO_KIT_FILES) &: eco/kit.py $(ECO_LIBERTY) $(ECO_PLATFORM)/IHP_rcx_patterns.r
 	python3 eco/kit.py --liberty $(ECO_LIBERTY) --rules $(ECO_PLATFORM)/IHP_rcx_patterns.rules \
 	  --set-rc $(ECO_PLATFORM)/setRC.tcl --out $(ECO_KIT)
 
-$(ECO_DIR)/7_eco.odb $(ECO_DIR)/7_eco.def $(ECO_DIR)/7_eco.v &: eco/eco.tcl flow/round.tcl tools/eco_commands.tcl $(ECO_KIT_FILES) $(ECO_START) $(FLOW_SDC)
+$(ECO_DIR)/7_eco.odb $(ECO_DIR)/7_eco.def $(ECO_DIR)/7_eco.v &: eco/eco.tcl flow/round.tcl flow/fill.tcl $(FILL_RULES) tools/eco_commands.tcl $(ECO_KIT_FILES) $(ECO_START) $(FLOW_SDC)
 	mkdir -p $(ECO_DIR)
-	ECO_TOOL_COMMANDS=tools/eco_commands.tcl ECO_START=$(ECO_START) ECO_SDC=$(FLOW_SDC) ECO_KIT=$(ECO_KIT) ECO_OUT=$(ECO_DIR) ECO_THREADS=$(ECO_THREADS) \
+	$(METAL_FILL) ECO_TOOL_COMMANDS=tools/eco_commands.tcl ECO_START=$(ECO_START) ECO_SDC=$(FLOW_SDC) ECO_KIT=$(ECO_KIT) ECO_OUT=$(ECO_DIR) ECO_THREADS=$(ECO_THREADS) \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_LIMIT_MARGIN=$(ECO_LIMIT_MARGIN) ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
 	  $(ECO_PIN) $(OPENROAD_EXE) -exit eco/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail $(ECO_DIR)/eco.log; exit 1; }
 	grep -E '^(stage|corner|replaced|tie cells|banned)' $(ECO_DIR)/eco.log
@@ -694,7 +736,7 @@ eco-signoff: eco
 	  wait $$eco || touch $(ECO_CHECKS_FAILED); \
 	  echo "antenna deck, ECO layout:"; $(call antenna_figures,$(SIGNOFF_DIR)/antenna_eco.log)
 	$(MAKE) --no-print-directory -k eco-check eco-check-negative eco-sim eco-handoff eco-handoff-check-negative \
-	  worst-paths SIGNOFF_OUT=$(SIGNOFF_DIR)/iguana_acf_eco || touch $(ECO_CHECKS_FAILED)
+	  worst-paths power-table SIGNOFF_OUT=$(SIGNOFF_DIR)/iguana_acf_eco || touch $(ECO_CHECKS_FAILED)
 	@verdict=$$(tail -n 1 $(ECO_SIGNOFF_LOG)); echo "ECO sign-off verdict: $$verdict"; \
 	  if [ -e $(ECO_CHECKS_FAILED) ]; then echo "make eco-signoff failed: own checks failed"; exit 1; fi; \
 	  case "$$verdict" in \

@@ -4,6 +4,7 @@ set out $::env(ECO_OUT)
 set_thread_count $::env(ECO_THREADS)
 source $::env(ECO_TOOL_COMMANDS)
 source [file dirname [info script]]/../flow/round.tcl
+source [file dirname [info script]]/../flow/fill.tcl
 
 # libraries, the frozen routed design and its constraints
 open_routed $pdk/sg13g2_stdcell/lib $::env(ECO_START) $::env(ECO_SDC)
@@ -43,7 +44,10 @@ extract_wires $rules
 report_stage start
 puts "banned instances at start: [count_banned]"
 
+# Fill goes first and is placed again once the changes are routed. Each extraction in between
+# sees the fill that the layout will carry.
 remove_fillers
+remove_metal_fill
 set start [record]
 
 global_route -start_incremental
@@ -182,7 +186,7 @@ legalize
 reroute
 
 # a second round on extracted wires
-extract_wires $rules
+with_metal_fill {extract_wires $rules}
 report_stage routed
 if {[failing]} {
   set start [record]
@@ -190,13 +194,14 @@ if {[failing]} {
   repair
   legalize
   reroute
-  extract_wires $rules
+  with_metal_fill {extract_wires $rules}
   report_stage rerouted
 }
 
 # fill and results
 filler_placement $::env(ECO_FILL_CELLS)
 global_connect
+fill_metal
 check_placement
 extract_wires $rules
 report_stage final

@@ -27,6 +27,8 @@ export SRAM_PAIR_GAP = 30
 export EAST_STRIP = 40
 # the supply grid's top layer, the highest that the block draws on
 export BLOCK_TOP_LAYER = TopMetal1
+# the chip's route to its monitor across the ring margin, on layers that the ring doesn't use
+export KEEPOUT_ROUTE_LAYERS = Cont Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4
 # Pins are placed by script while the floorplan is made. The platform reads FOOTPRINT_TCL
 # as a pad ring and adds the pad views unless LOAD_ADDITIONAL_FILES is 0.
 export FOOTPRINT_TCL = $(CONFIG_DIR)pins.tcl
@@ -55,8 +57,9 @@ export SCAN_CORE_CHAINS = 8
 export POST_GLOBAL_PLACE_TCL = $(CONFIG_DIR)post_global_place.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
-# Decap cells placed by the filler break rule M1.b, so fill cells alone are used.
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+# Decap cells take the rows' gaps, because the fill cells alone leave Activ at 31.5% of the die
+# against the kit's global minimum of 35%.
+export FILL_CELLS = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
 
 # clock tree
 # Clusters of eight keep the tree inside the cells' fanout limit, and the skew bound keeps the
@@ -70,3 +73,8 @@ export POST_CTS_TCL = $(CONFIG_DIR)cts.tcl
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(CONFIG_DIR)sram_antenna.tcl
+
+# finishing
+# metal fill, with rules written from the platform's and the kit's at build time
+export METAL_FILL_RULES = $(FLOW_DIR)/fill_rules.json
+export PRE_FINAL_REPORT_TCL = $(CONFIG_DIR)final.tcl

@@ -21,7 +21,17 @@ foreach layer [$tech getLayers] {
   }
 }
 
-# rows start east of the keep-out, so no rail runs through it
+# The chip reaches its monitor across the ring margin on the lower layers, so those stay clear from
+# the die corner to the keep-out's far corner.
+set die [$block getDieArea]
+set route_box [list [$die xMin] [$die yMin] {*}[lrange $box 2 3]]
+foreach name $::env(KEEPOUT_ROUTE_LAYERS) {
+  odb::dbObstruction_create $block [$tech findLayer $name] {*}$route_box
+}
+
+# Rows start east of the keep-out, so no rail runs through it, and far enough east that no cell's
+# n-well, which reaches 0.24 um past its side, lies in it.
+set well_reach [ord::microns_to_dbu 0.24]
 set keepout_x1_dbu [lindex $box 2]
 set keepout_y1_dbu [lindex $box 3]
 foreach row [$block getRows] {
@@ -29,7 +39,7 @@ foreach row [$block getRows] {
   if {[$bbox yMin] >= $keepout_y1_dbu || [$bbox xMin] >= $keepout_x1_dbu} { continue }
   set site [$row getSite]
   set site_width [$site getWidth]
-  set skipped [expr {($keepout_x1_dbu - [$bbox xMin] + $site_width - 1) / $site_width}]
+  set skipped [expr {($keepout_x1_dbu + $well_reach - [$bbox xMin] + $site_width - 1) / $site_width}]
   set name [$row getName]
   set origin [$row getOrigin]
   set orient [$row getOrient]

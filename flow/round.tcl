@@ -57,3 +57,43 @@ proc changed_nets {} {
   }
   return [dict values $nets]
 }
+
+# extraction as sign-off does it
+# The rules hold no via resistance and the database holds the wire estimate's, so the cuts take
+# the technology LEF's values while the wires are extracted. Sign-off spreads the nominal rules
+# by 12% of capacitance to its slow and fast corners.
+set ::extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set ::cut_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set ::corner_spread {slow 1.12 fast 0.88}
+
+proc extract {folder name} {
+  set tech [ord::get_db_tech]
+  set held {}
+  dict for {layer ohms} $::cut_ohms {
+    set cut [$tech findLayer $layer]
+    lappend held $cut [$cut getResistance]
+    $cut setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::extraction_rules
+  foreach {cut ohms} $held {
+    $cut setResistance $ohms
+  }
+  set spef $folder/$name.spef
+  write_spef $spef
+  set stream [open $spef]
+  set text [read $stream]
+  close $stream
+  set at [string first "*C_UNIT 1 PF" $text]
+  if {$at < 0} {
+    error "$spef holds no *C_UNIT 1 PF line to scale"
+  }
+  dict for {corner scale} $::corner_spread {
+    set scaled $folder/${name}_$corner.spef
+    set stream [open $scaled w]
+    puts -nonewline $stream [string replace $text $at [expr {$at + 11}] "*C_UNIT $scale PF"]
+    close $stream
+    read_spef -corner $corner $scaled
+    file delete $scaled
+  }
+}

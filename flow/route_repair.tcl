@@ -5,6 +5,7 @@ file mkdir $out
 set_thread_count $::env(REPAIR_THREADS)
 source $::env(REPAIR_TOOL_COMMANDS)
 source [file dirname [info script]]/round.tcl
+source [file dirname [info script]]/fill.tcl
 
 # sign-off's corners
 # the platform's SRAM views give the read-data limit as a quoted value in farads, which the timer
@@ -37,46 +38,6 @@ foreach object $scan_tree {
 source $platform/setRC.tcl
 source [file dirname [info script]]/fastroute.tcl
 set_cmd_units -capacitance fF
-
-# extraction as sign-off does it
-# the rules hold no via resistance and the database holds the wire estimate's, so the cuts take
-# the technology LEF's values while the wires are extracted
-set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-set cuts {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
-
-# sign-off spreads the nominal rules by 12% of capacitance to its slow and fast corners
-set spread {slow 1.12 fast 0.88}
-
-proc extract {name} {
-  set held {}
-  dict for {layer ohms} $::cuts {
-    set cut [$::tech findLayer $layer]
-    lappend held $cut [$cut getResistance]
-    $cut setResistance $ohms
-  }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::rules
-  foreach {cut ohms} $held {
-    $cut setResistance $ohms
-  }
-  set spef $::out/$name.spef
-  write_spef $spef
-  set stream [open $spef]
-  set text [read $stream]
-  close $stream
-  set at [string first "*C_UNIT 1 PF" $text]
-  if {$at < 0} {
-    error "$spef holds no *C_UNIT 1 PF line to scale"
-  }
-  dict for {corner scale} $::spread {
-    set scaled $::out/${name}_$corner.spef
-    set stream [open $scaled w]
-    puts -nonewline $stream [string replace $text $at [expr {$at + 11}] "*C_UNIT $scale PF"]
-    close $stream
-    read_spef -corner $corner $scaled
-    file delete $scaled
-  }
-}
 
 proc report_stage {stage} {
   puts "stage $stage"
@@ -132,7 +93,8 @@ proc reroute {round} {
   return 1
 }
 
-extract start
+# Fill adds about 3% of wire capacitance, so each extraction sees it.
+with_metal_fill {extract $out start}
 report_stage start
 set first [record]
 set timing [dict create]
@@ -156,7 +118,7 @@ while {[failing] && $round < $rounds} {
     break
   }
   incr routed
-  extract round$round
+  with_metal_fill {extract $out round$round}
   report_stage "round $round"
 }
 

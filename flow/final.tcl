@@ -1,0 +1,2 @@
+source [file dirname [info script]]/fill.tcl
+fill_metal
