@@ -8,9 +8,11 @@ CPUS ?= 8-11
 NUM_CORES = 4
 PIN = taskset -c $(CPUS)
 VIEWER ?= openroad
+EXTRACTOR ?= openroad
 
 STAMPS = $(FLOW_DIR)/stamps
 flow_setting = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
+flow_setting_plain = $(shell sed -n 's/^$(1) = //p' flow/config.mk)
 SYNTH_NETLIST = $(FLOW_DIR)/synth/iguana_acf.v
 OUTLINE = flow/outline.mk
 OUTLINE_ESTIMATE = $(FLOW_DIR)/outline_estimate.mk
@@ -332,11 +334,25 @@ FINAL_DEF = $(RESULTS)/6_final.def
 LAYOUT_CHECK_DIR ?= $(FLOW_DIR)/layout_check
 KEEPOUT = $(call flow_setting,KEEPOUT)
 HOLD_LIMIT = 8
-LAYOUT_CHECK = ROUTED=1 OUTLINE=$(OUTLINE) CONFIG=flow/config.mk $(PIN) $(OPENROAD_EXE) -exit flow/check_floorplan.tcl
+
+# keep-out and the chip's route to it
+# The chip reaches its process monitor in the keep-out across the south and west margin on the
+# layers below the ring (Metal5 and TopMetal1), so the route box runs from the die corner to
+# the keep-out's far corner.
+CORE_ORIGIN = $(wordlist 1,2,$(shell sed -n 's/^export CORE_AREA = //p' $(OUTLINE)))
+KEEPOUT_BOX = $(shell echo $(CORE_ORIGIN) $(KEEPOUT) | awk '{ printf "%.10g %.10g %.10g %.10g", $$1, $$2, $$1 + $$3, $$2 + $$3 }')
+KEEPOUT_ROUTE_BOX = $(wordlist 1,2,$(shell sed -n 's/^export DIE_AREA = //p' $(OUTLINE))) $(wordlist 3,4,$(KEEPOUT_BOX))
+KEEPOUT_ROUTE_LAYERS = $(call flow_setting,KEEPOUT_ROUTE_LAYERS)
+KEEPOUT_ARGS = --keepout $(KEEPOUT_BOX) --route-box $(KEEPOUT_ROUTE_BOX) --route-layers $(KEEPOUT_ROUTE_LAYERS)
+KEEPOUT_ENV = KEEPOUT_BOX="$(KEEPOUT_BOX)" KEEPOUT_ROUTE_BOX="$(KEEPOUT_ROUTE_BOX)" \
+  KEEPOUT_ROUTE_LAYERS="$(KEEPOUT_ROUTE_LAYERS)"
+
+LAYOUT_CHECK = ROUTED=1 OUTLINE=$(OUTLINE) CONFIG=flow/config.mk KEEPOUT_ROUTE_LAYERS="$(KEEPOUT_ROUTE_LAYERS)" \
+  $(PIN) $(OPENROAD_EXE) -exit flow/check_floorplan.tcl
 HOLD_CHECK = KEEPOUT=$(KEEPOUT) HOLD_LIMIT=$(HOLD_LIMIT) $(PIN) $(OPENROAD_EXE) -exit flow/cell_report.tcl
 FIGURES = grep -hE '^FAIL|: (met|missed)$$|\(reported'
 CHIP_LAYERS = TopVia2 TopMetal2
-LEF_LAYERS = python3 scripts/lef_layers.py
+lef_layers = python3 scripts/lef_layers.py $(1) $(KEEPOUT_ARGS) --chip-layers $(CHIP_LAYERS)
 
 .PHONY: layout-check layout-check-negative pins handoff signoff signoff-frozen
 layout-check: $(FINAL_DEF) $(HANDOFF_DIR)/iguana_acf.lef
@@ -344,15 +360,16 @@ layout-check: $(FINAL_DEF) $(HANDOFF_DIR)/iguana_acf.lef
 	status=0; \
 	DEF=$< $(LAYOUT_CHECK) > $(LAYOUT_CHECK_DIR)/floorplan.log 2>&1 || status=1; \
 	LAYOUT=$< $(HOLD_CHECK) > $(LAYOUT_CHECK_DIR)/cells.log 2>&1 || status=1; \
-	$(LEF_LAYERS) $(HANDOFF_DIR)/iguana_acf.lef $(CHIP_LAYERS) > $(LAYOUT_CHECK_DIR)/abstract.log 2>&1 || status=1; \
+	$(call lef_layers,$(HANDOFF_DIR)/iguana_acf.lef) > $(LAYOUT_CHECK_DIR)/abstract.log 2>&1 || status=1; \
 	$(FIGURES) $(LAYOUT_CHECK_DIR)/floorplan.log $(LAYOUT_CHECK_DIR)/cells.log $(LAYOUT_CHECK_DIR)/abstract.log; \
 	grep -q '^floorplan check: passed' $(LAYOUT_CHECK_DIR)/floorplan.log || status=1; \
 	grep -q '^hold buffer share .*: met$$' $(LAYOUT_CHECK_DIR)/cells.log || status=1; \
 	exit $$status
 
 # Every buffer and delay cell renamed as a hold buffer must break the hold-buffer limit, a hit pin
-# moved beside the keep-out, with its first wire drawn into it, must break the clearance, and an
-# abstract with the keep-out's obstruction on TopMetal2 must break the chip's layers.
+# moved beside the keep-out, with its first wire drawn into it, and a fill shape in the keep-out
+# must break the clearance, and abstracts with an obstruction on TopMetal2 or one on Metal3 in the
+# keep-out must break the chip's layers and the keep-out.
 layout-check-negative: $(FINAL_DEF) $(HANDOFF_DIR)/iguana_acf.lef
 	mkdir -p $(LAYOUT_CHECK_DIR)
 	python3 scripts/rename_buffers.py $< $(LAYOUT_CHECK_DIR)/renamed.def
@@ -365,10 +382,19 @@ layout-check-negative: $(FINAL_DEF) $(HANDOFF_DIR)/iguana_acf.lef
 	DEF=$(LAYOUT_CHECK_DIR)/moved.def $(LAYOUT_CHECK) > $(LAYOUT_CHECK_DIR)/negative_keepout.log 2>&1; \
 	  status=$$?; $(FIGURES) $(LAYOUT_CHECK_DIR)/negative_keepout.log; test $$status -ne 0
 	grep -q '^keep-out clearance .* 1 signal wires, 1 pins inside: missed$$' $(LAYOUT_CHECK_DIR)/negative_keepout.log
-	sed '/^  OBS/a\    LAYER TopMetal2 ;\n      RECT  0 0 250 250 ;' $(HANDOFF_DIR)/iguana_acf.lef > $(LAYOUT_CHECK_DIR)/top_metal.lef
-	$(LEF_LAYERS) $(LAYOUT_CHECK_DIR)/top_metal.lef $(CHIP_LAYERS) > $(LAYOUT_CHECK_DIR)/negative_abstract.log 2>&1; \
+	sed '/^SPECIALNETS /i FILLS 1 ;\n    - LAYER Metal2 RECT ( 100000 100000 ) ( 110000 110000 ) ;\nEND FILLS\n' $< \
+	  > $(LAYOUT_CHECK_DIR)/fill.def
+	DEF=$(LAYOUT_CHECK_DIR)/fill.def $(LAYOUT_CHECK) > $(LAYOUT_CHECK_DIR)/negative_fill.log 2>&1; \
+	  status=$$?; $(FIGURES) $(LAYOUT_CHECK_DIR)/negative_fill.log; test $$status -ne 0
+	grep -q '^FAIL: fill on Metal2 in the keep-out at 100 100 110 110$$' $(LAYOUT_CHECK_DIR)/negative_fill.log
+	sed '/^  OBS/a\    LAYER TopMetal2 ;\n      RECT  1000 1000 1250 1250 ;' $(HANDOFF_DIR)/iguana_acf.lef > $(LAYOUT_CHECK_DIR)/top_metal.lef
+	$(call lef_layers,$(LAYOUT_CHECK_DIR)/top_metal.lef) > $(LAYOUT_CHECK_DIR)/negative_abstract.log 2>&1; \
 	  status=$$?; $(FIGURES) $(LAYOUT_CHECK_DIR)/negative_abstract.log; test $$status -ne 0
 	grep -q '^FAIL obstruction on TopMetal2' $(LAYOUT_CHECK_DIR)/negative_abstract.log
+	sed '/^  OBS/a\    LAYER Metal3 ;\n      RECT  100 100 110 110 ;' $(HANDOFF_DIR)/iguana_acf.lef > $(LAYOUT_CHECK_DIR)/keepout.lef
+	$(call lef_layers,$(LAYOUT_CHECK_DIR)/keepout.lef) > $(LAYOUT_CHECK_DIR)/negative_keepout_abstract.log 2>&1; \
+	  status=$$?; $(FIGURES) $(LAYOUT_CHECK_DIR)/negative_keepout_abstract.log; test $$status -ne 0
+	grep -q '^FAIL obstruction on Metal3 in the keep-out: 100 100 110 110$$' $(LAYOUT_CHECK_DIR)/negative_keepout_abstract.log
 
 # pin table of the chip floorplan
 pins: doc/pins.rst
@@ -377,21 +403,30 @@ doc/pins.rst: $(FINAL_DEF) scripts/pin_table.py
 	sed -n '/^Pin  /,$$p' $@ | head -n 5
 
 # hand-off views
-# One extraction serves every corner, because the platform has a single set of extraction rules.
-# Each corner's timing view is written in a session of its own, from constraints without the
-# input driving cell, which the model would otherwise count into every arc.
+# The kit's extraction rules hold a single model, so the one extraction is written once per
+# corner with the capacitance scaled in the SPEF header. The scales are those of the max, nominal
+# and min RC corners. Each corner's timing view is written in a session of its own, from its own
+# SPEF and from constraints without the input driving cell, which the model would otherwise
+# count into every arc.
+HANDOFF_CAP_SCALE = slow=1.12 typ=1 fast=0.88
+HANDOFF_CORNERS = $(foreach corner,$(HANDOFF_CAP_SCALE),$(firstword $(subst =, ,$(corner))))
 HANDOFF_MODES = func shift
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,iguana_acf.gds iguana_acf.v iguana_acf.spef iguana_acf.lef \
-  iguana_acf_slow.lib iguana_acf_typ.lib iguana_acf_fast.lib iguana_acf_pins.csv $(HANDOFF_MODES:=.sdc))
+HANDOFF_SPEFS = $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/iguana_acf_%.spef)
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,iguana_acf.gds iguana_acf.v iguana_acf.lef \
+  $(HANDOFF_CORNERS:%=iguana_acf_%.spef) $(HANDOFF_CORNERS:%=iguana_acf_%.lib) iguana_acf_pins.csv \
+  $(HANDOFF_MODES:=.sdc))
 HANDOFF_SOURCE ?= $(RESULTS)/6_final
 HANDOFF_RULES ?= $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 HANDOFF = HANDOFF_DIR=$(HANDOFF_DIR) ODB=$(HANDOFF_SOURCE).odb RULES=$(HANDOFF_RULES) $(PIN) $(OPENROAD_EXE) -exit flow/handoff.tcl
-HANDOFF_CHECK = MODES="$(HANDOFF_MODES)" $(PIN) $(OPENROAD_EXE) -exit flow/handoff_check.tcl
+HANDOFF_CHECK = MODES="$(HANDOFF_MODES)" $(KEEPOUT_ENV) \
+  $(PIN) $(OPENROAD_EXE) -exit flow/handoff_check.tcl
 HANDOFF_NEGATIVE = $(HANDOFF_DIR)_negative
+OPEN_KEEPOUT = python3 scripts/open_keepout.py $(KEEPOUT_ARGS) --tech $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+  --top-layer $(call flow_setting,BLOCK_TOP_LAYER)
 
 # the check reads only the hand-off folder and the kit
 handoff: $(HANDOFF_VIEWS)
-	for corner in slow typ fast; do echo "corner $$corner"; grep '^worst slack' $(HANDOFF_DIR)/logs/$$corner.log; done
+	for corner in $(HANDOFF_CORNERS); do echo "corner $$corner"; grep '^worst slack' $(HANDOFF_DIR)/logs/$$corner.log; done
 	ls -l $(HANDOFF_VIEWS)
 	HANDOFF_DIR=$(HANDOFF_DIR) $(HANDOFF_CHECK) > $(HANDOFF_DIR)/logs/check.log 2>&1; status=$$?; \
 	  grep -vE '^(\[|read /|generated-by)' $(HANDOFF_DIR)/logs/check.log; test $$status -eq 0
@@ -400,9 +435,24 @@ $(HANDOFF_DIR)/iguana_acf.gds: $(HANDOFF_SOURCE).gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/iguana_acf.v $(HANDOFF_DIR)/iguana_acf.spef $(HANDOFF_DIR)/iguana_acf.lef &: $(HANDOFF_SOURCE).gds flow/handoff.tcl
+# The abstract blocks every layer in use over the whole block, and the keep-out and the route box
+# are then cut out of its obstructions.
+$(HANDOFF_DIR)/iguana_acf.v $(HANDOFF_DIR)/iguana_acf.lef &: $(HANDOFF_SOURCE).gds flow/handoff.tcl scripts/open_keepout.py
 	mkdir -p $(HANDOFF_DIR)/logs
 	VIEW=layout $(HANDOFF) > $(HANDOFF_DIR)/logs/layout.log 2>&1 || { tail $(HANDOFF_DIR)/logs/layout.log; exit 1; }
+	$(OPEN_KEEPOUT) $(HANDOFF_DIR)/logs/abstract.lef $(HANDOFF_DIR)/iguana_acf.lef
+
+# The parasitics are extracted from the DEF by the program that sign-off extracts with. The
+# single SPEF of earlier hand-offs is removed.
+HANDOFF_LEFS = $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_tech.lef sg13g2_stdcell.lef) \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(call flow_setting_plain,SRAM).lef
+$(HANDOFF_SPEFS) &: $(HANDOFF_SOURCE).gds flow/handoff.tcl flow/round.tcl
+	mkdir -p $(HANDOFF_DIR)/logs
+	rm -f $(HANDOFF_DIR)/iguana_acf.spef
+	VIEW=parasitics CAP_SCALE="$(HANDOFF_CAP_SCALE)" HANDOFF_DIR=$(HANDOFF_DIR) DEF=$(HANDOFF_SOURCE).def \
+	  LEFS="$(HANDOFF_LEFS)" RULES=$(HANDOFF_RULES) $(PIN) $(EXTRACTOR) -exit flow/handoff.tcl \
+	  > $(HANDOFF_DIR)/logs/parasitics.log 2>&1 || { tail $(HANDOFF_DIR)/logs/parasitics.log; exit 1; }
+	grep '^iguana_acf_.*spef: ' $(HANDOFF_DIR)/logs/parasitics.log
 
 $(HANDOFF_DIR)/iguana_acf_pins.csv: $(HANDOFF_SOURCE).def scripts/pin_table.py
 	mkdir -p $(@D)
@@ -411,8 +461,8 @@ $(HANDOFF_DIR)/iguana_acf_pins.csv: $(HANDOFF_SOURCE).def scripts/pin_table.py
 # Each mode's constraints are written out flat, with the reference pins of this layout's tree,
 # and the generator fails unless they read back as the same constraints.
 $(HANDOFF_DIR)/%.sdc: $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl flow/handoff_sdc.tcl \
-  $(HANDOFF_DIR)/iguana_acf.spef $(HANDOFF_SOURCE).gds
-	SDC=constraints/$*.sdc ODB=$(HANDOFF_SOURCE).odb SPEF=$(HANDOFF_DIR)/iguana_acf.spef OUT=$@ LOG_DIR=$(HANDOFF_DIR)/logs \
+  $(HANDOFF_DIR)/iguana_acf_typ.spef $(HANDOFF_SOURCE).gds
+	SDC=constraints/$*.sdc ODB=$(HANDOFF_SOURCE).odb SPEF=$(HANDOFF_DIR)/iguana_acf_typ.spef OUT=$@ LOG_DIR=$(HANDOFF_DIR)/logs \
 	  $(PIN) $(OPENROAD_EXE) -exit flow/handoff_sdc.tcl > $(HANDOFF_DIR)/logs/$*_sdc.log 2>&1 \
 	  || { rm -f $@; grep -v '^\[INFO' $(HANDOFF_DIR)/logs/$*_sdc.log | tail; exit 1; }
 	grep '^$*.sdc:' $(HANDOFF_DIR)/logs/$*_sdc.log
@@ -422,29 +472,41 @@ $(HANDOFF_DIR)/logs/views.sdc: $(FLOW_SDC)
 	sed '/^set_driving_cell/d' $< > $@
 	! grep -q set_driving_cell $@
 
-$(HANDOFF_DIR)/iguana_acf_%.lib: $(HANDOFF_DIR)/iguana_acf.spef $(HANDOFF_DIR)/logs/views.sdc flow/handoff.tcl
+$(HANDOFF_DIR)/iguana_acf_%.lib: $(HANDOFF_DIR)/iguana_acf_%.spef $(HANDOFF_DIR)/logs/views.sdc flow/handoff.tcl
 	VIEW=$* SDC=$(HANDOFF_DIR)/logs/views.sdc $(HANDOFF) > $(HANDOFF_DIR)/logs/$*.log 2>&1 \
 	  || { tail $(HANDOFF_DIR)/logs/$*.log; exit 1; }
 	test -s $@
 
-# The check must fail on a copy of the hand-off folder without the parasitics, and on one whose
-# typical Liberty has lost the pin l1a.
+# The check must fail on copies of the hand-off folder without the slow corner's parasitics, with
+# the pin l1a lost from the typical Liberty, with a Metal2 rectangle added to the layout in the
+# keep-out, and with a Metal3 obstruction added to the abstract in the keep-out.
+HANDOFF_NEGATIVE_COPIES = no_slow_spef no_pin keepout_gds keepout_lef
 handoff-check-negative: $(HANDOFF_VIEWS)
 	rm -rf $(HANDOFF_NEGATIVE)
-	for copy in no_spef no_pin; do \
+	for copy in $(HANDOFF_NEGATIVE_COPIES); do \
 	  mkdir -p $(HANDOFF_NEGATIVE)/$$copy; \
 	  for view in $(notdir $(HANDOFF_VIEWS)); do ln -s $(abspath $(HANDOFF_DIR))/$$view $(HANDOFF_NEGATIVE)/$$copy/; done; \
 	done
-	rm $(HANDOFF_NEGATIVE)/no_spef/iguana_acf.spef $(HANDOFF_NEGATIVE)/no_pin/iguana_acf_typ.lib
+	rm $(HANDOFF_NEGATIVE)/no_slow_spef/iguana_acf_slow.spef $(HANDOFF_NEGATIVE)/no_pin/iguana_acf_typ.lib \
+	  $(HANDOFF_NEGATIVE)/keepout_gds/iguana_acf.gds $(HANDOFF_NEGATIVE)/keepout_lef/iguana_acf.lef
 	awk '/^ *pin\("l1a"\) *\{/ { skip = 1 } skip { depth += gsub(/\{/, "{") - gsub(/\}/, "}"); skip = depth > 0; next } { print }' \
 	  $(HANDOFF_DIR)/iguana_acf_typ.lib > $(HANDOFF_NEGATIVE)/no_pin/iguana_acf_typ.lib
 	! cmp -s $(HANDOFF_DIR)/iguana_acf_typ.lib $(HANDOFF_NEGATIVE)/no_pin/iguana_acf_typ.lib
-	for copy in no_spef no_pin; do \
+	$(PIN) $(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  layout.top_cell().shapes(layout.layer(10, 0)).insert(db.DBox(100, 100, 110, 110)); layout.write(sys.argv[2])' \
+	  $(HANDOFF_DIR)/iguana_acf.gds $(HANDOFF_NEGATIVE)/keepout_gds/iguana_acf.gds
+	sed '/^  OBS/a\    LAYER Metal3 ;\n      RECT  100 100 110 110 ;' $(HANDOFF_DIR)/iguana_acf.lef \
+	  > $(HANDOFF_NEGATIVE)/keepout_lef/iguana_acf.lef
+	for copy in $(HANDOFF_NEGATIVE_COPIES); do \
 	  HANDOFF_DIR=$(HANDOFF_NEGATIVE)/$$copy $(HANDOFF_CHECK) > $(HANDOFF_NEGATIVE)/$$copy.log 2>&1; status=$$?; \
 	  echo "$$copy:"; grep -E '^FAIL|^handoff check' $(HANDOFF_NEGATIVE)/$$copy.log; test $$status -ne 0 || exit 1; \
 	done
-	grep -q '^FAIL: missing view iguana_acf.spef$$' $(HANDOFF_NEGATIVE)/no_spef.log
+	grep -q '^FAIL: missing view iguana_acf_slow.spef$$' $(HANDOFF_NEGATIVE)/no_slow_spef.log
 	grep -q '^FAIL: iguana_acf_typ.lib lacks port l1a$$' $(HANDOFF_NEGATIVE)/no_pin.log
+	grep -q '^FAIL: iguana_acf.gds: Metal2 10/0 in the keep-out: (100.000 100.000 110.000 110.000), iguana_acf$$' \
+	  $(HANDOFF_NEGATIVE)/keepout_gds.log
+	grep -q '^FAIL: iguana_acf.lef: obstruction on Metal3 in the keep-out: 100 100 110 110$$' \
+	  $(HANDOFF_NEGATIVE)/keepout_lef.log
 
 # the same views of the ECO's layout, extracted with the kit update's raised capacitance
 ECO_HANDOFF_DIR ?= build/handoff_eco
@@ -459,7 +521,7 @@ eco-sim: eco
 
 eco-handoff: eco
 	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF)
-	$(LEF_LAYERS) $(ECO_HANDOFF_DIR)/iguana_acf.lef $(CHIP_LAYERS)
+	$(call lef_layers,$(ECO_HANDOFF_DIR)/iguana_acf.lef)
 
 eco-handoff-check-negative: eco
 	$(MAKE) --no-print-directory handoff-check-negative $(ECO_HANDOFF)
@@ -475,7 +537,7 @@ eco-handoff-check-negative: eco
 ANTENNA_DIR ?= build/antenna
 ANTENNA_TIMEOUT ?= 3600
 ANTENNA_THREADS ?= 1
-ANTENNA_MACRO = $(shell sed -n 's/^SRAM = //p' flow/config.mk)
+ANTENNA_MACRO = $(call flow_setting_plain,SRAM)
 ANTENNA_DECK = python3 scripts/antenna_deck.py --threads $(ANTENNA_THREADS) --timeout $(ANTENNA_TIMEOUT) \
   --macro $(ANTENNA_MACRO)
 antenna_figures = grep -E '^(Ant|total|antenna deck)' $(1) | grep -vE ' 0 +0$$'
@@ -616,13 +678,13 @@ worst-paths-negative:
 	grep -q '^FAIL: .*/timing/shift/fast_1p32V_m40C/hold.rpt: missing report$$' $(WORST_PATHS_NEGATIVE)/run.log
 
 
-# what the metal fill adds to the extraction and the worst paths
+# what the metal fill adds to sign-off's extraction and to the worst paths
 FILL_EFFECT_DIR ?= $(FLOW_DIR)/fill_effect
 .PHONY: fill-effect
 fill-effect: $(RESULTS)/6_final.gds
 	mkdir -p $(FILL_EFFECT_DIR)
-	FILL_EFFECT_DIR=$(FILL_EFFECT_DIR) FILL_EFFECT_THREADS=$(NUM_CORES) ODB=$(RESULTS)/6_final.odb SDC=$(FLOW_SDC) \
-	  $(PIN) $(OPENROAD_EXE) -exit flow/fill_effect.tcl > $(FILL_EFFECT_DIR)/run.log 2>&1 \
+	FILL_EFFECT_DIR=$(FILL_EFFECT_DIR) FILL_EFFECT_THREADS=$(NUM_CORES) DEF=$(RESULTS)/6_final.def LEFS="$(HANDOFF_LEFS)" \
+	  SDC=$(FLOW_SDC) $(PIN) $(EXTRACTOR) -exit flow/fill_effect.tcl > $(FILL_EFFECT_DIR)/run.log 2>&1 \
 	  || { tail $(FILL_EFFECT_DIR)/run.log; exit 1; }
 	grep -E '^(as_drawn|without_fill|grounded_fill|fill effect):' $(FILL_EFFECT_DIR)/run.log
 

@@ -100,7 +100,7 @@ if {!$routed} {
     }
   }
 }
-set intruders {cells 0 rows 0 wires 0 pins 0}
+set intruders {cells 0 rows 0 supply 0 fills 0 wires 0 pins 0}
 foreach inst [$block getInsts] {
   if {[overlaps [$inst getBBox] $core_x0 $core_y0 $keepout_x1 $keepout_y1]} {
     expect 0 "[$inst getName] lies in the keep-out"
@@ -113,8 +113,59 @@ foreach row [$block getRows] {
     dict incr intruders rows
   }
 }
-# Signal wires and pins are also kept from the strip between the keep-out and the die edge,
-# where only the supply straps run.
+# The chip routes to the keep-out on the lower layers across the strip between the keep-out and
+# the die edge, where only the ring runs, on Metal5 and TopMetal1.
+set route_layers {}
+if {$routed} {
+  expect {[info exists ::env(KEEPOUT_ROUTE_LAYERS)]} "no route layers given for the strip beside the keep-out"
+  if {[info exists ::env(KEEPOUT_ROUTE_LAYERS)]} { set route_layers $::env(KEEPOUT_ROUTE_LAYERS) }
+}
+proc box_layers {box} {
+  if {[$box getTechLayer] ne "NULL"} { return [[$box getTechLayer] getName] }
+  set via [$box getTechVia]
+  if {$via eq "NULL"} { set via [$box getBlockVia] }
+  if {$via eq "NULL"} { return {} }
+  lsort -unique [lmap cut [$via getBoxes] { [$cut getTechLayer] getName }]
+}
+proc on_route_layers {layers} {
+  foreach layer $layers {
+    if {$layer in $::route_layers} { return 1 }
+  }
+  return 0
+}
+
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} { continue }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layers [box_layers $box]
+      if {[overlaps $box $core_x0 $core_y0 $keepout_x1 $keepout_y1]} {
+        expect 0 "[$net getName] runs into the keep-out on [join $layers /]"
+        dict incr intruders supply
+      } elseif {[on_route_layers $layers] && [overlaps $box 0 0 $keepout_x1 $keepout_y1]} {
+        expect 0 "[$net getName] runs beside the keep-out on [join $layers /]"
+        dict incr intruders supply
+      }
+    }
+  }
+}
+
+foreach fill [$block getFills] {
+  set box [$fill getRect]
+  set layer [[$fill getTechLayer] getName]
+  if {[overlaps $box $core_x0 $core_y0 $keepout_x1 $keepout_y1]} {
+    set area "in the keep-out"
+  } elseif {$layer in $route_layers && [overlaps $box 0 0 $keepout_x1 $keepout_y1]} {
+    set area "beside the keep-out"
+  } else {
+    continue
+  }
+  set points [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { format %g [um $value] }]
+  expect 0 "fill on $layer $area at [join $points]"
+  dict incr intruders fills
+}
+
+# Signal wires and pins are kept from the whole strip, on every layer.
 set shape [odb::dbShape]
 set wire_iterator [odb::dbWireShapeItr]
 foreach net [$block getNets] {
@@ -132,10 +183,11 @@ foreach net [$block getNets] {
 }
 foreach bterm [$block getBTerms] {
   set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
-  set x0 [expr {$supply ? $core_x0 : 0}]
-  set y0 [expr {$supply ? $core_y0 : 0}]
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
+      set strip [expr {!$supply || [on_route_layers [box_layers $box]]}]
+      set x0 [expr {$strip ? 0 : $core_x0}]
+      set y0 [expr {$strip ? 0 : $core_y0}]
       if {[overlaps $box $x0 $y0 $keepout_x1 $keepout_y1]} {
         expect 0 "pin [$bterm getName] lies in the keep-out"
         dict incr intruders pins
@@ -148,7 +200,9 @@ if {$routed} {
 } else {
   set wire_count ""
 }
-figure "keep-out clearance [dict get $intruders cells] cells, [dict get $intruders rows] rows, ${wire_count}[dict get $intruders pins] pins inside" $since
+figure "keep-out clearance [dict get $intruders cells] cells, [dict get $intruders rows] rows,\
+  [dict get $intruders supply] supply wires, [dict get $intruders fills] fills, ${wire_count}[dict get $intruders pins] pins\
+  inside" $since
 
 # SRAM stack: facing pairs from south to north on the east side
 set srams {}
@@ -347,8 +401,6 @@ foreach net [$block getNets] {
       if {$layer ne "NULL"} {
         expect {[$layer getName] ne "TopMetal2"} "[$net getName] has a wire on TopMetal2"
       }
-      expect {![overlaps $box $core_x0 $core_y0 $keepout_x1 $keepout_y1]} \
-        "[$net getName] runs into the keep-out on [expr {$layer eq "NULL" ? "a via" : [$layer getName]}]"
     }
   }
   foreach bterm [$net getBTerms] {

@@ -1,10 +1,23 @@
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set out $::env(FILL_EFFECT_DIR)
 file mkdir $out
 set_thread_count $::env(FILL_EFFECT_THREADS)
 source [file dirname [info script]]/round.tcl
 
-open_routed $platform/lib $::env(ODB) $::env(SDC)
+# the layout's DEF, read as sign-off reads it, at sign-off's slow and fast corners
+set cells $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+set srams $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+define_corners slow fast
+foreach {corner cell_view sram_view} {slow slow_1p08V_125C slow_1p08V_125C fast fast_1p32V_m40C fast_1p32V_m55C} {
+  read_liberty -corner $corner $cells/sg13g2_stdcell_$cell_view.lib
+  read_liberty -corner $corner $srams/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram_view.lib
+}
+foreach lef $::env(LEFS) {
+  read_lef $lef
+}
+read_def $::env(DEF)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 proc measure {name} {

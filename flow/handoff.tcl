@@ -1,9 +1,9 @@
 set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set out $::env(HANDOFF_DIR)
 
-# layout views: netlist, parasitics and abstract
-# The netlist is written from the same database as the parasitics, so that the antenna diodes,
-# whose pins the extraction lists, stay in it. Only cells without signal pins are left out.
+# layout views: netlist and abstract
+# The netlist keeps the antenna diodes, whose pins the parasitics list. Only cells without signal
+# pins are left out.
 if {$::env(VIEW) eq "layout"} {
   read_db $::env(ODB)
   set physical {}
@@ -17,9 +17,44 @@ if {$::env(VIEW) eq "layout"} {
     }
   }
   write_verilog -remove_cells $physical $out/iguana_acf.v
+  write_abstract_lef -bloat_occupied_layers $out/logs/abstract.lef
+  exit
+}
+
+# parasitics, one SPEF per extraction corner
+# They are extracted from the layout's DEF as sign-off extracts them, with the cuts at the
+# technology LEF's resistance. The rules hold one model, so the corners differ only in the
+# capacitance unit of the header.
+if {$::env(VIEW) eq "parasitics"} {
+  source [file dirname [info script]]/round.tcl
+  foreach lef $::env(LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(DEF)
+  dict for {layer ohms} $::cut_ohms {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RULES)
-  write_spef $out/iguana_acf.spef
-  write_abstract_lef -bloat_occupied_layers $out/iguana_acf.lef
+  write_spef $out/logs/extracted.spef
+  foreach {corner scale} [string map {= " "} $::env(CAP_SCALE)] {
+    set source [open $out/logs/extracted.spef rb]
+    set target [open $out/iguana_acf_$corner.spef wb]
+    set scaled 0
+    while {!$scaled && [gets $source line] >= 0} {
+      if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)\s*$} $line -> value unit]} {
+        set line "*C_UNIT [format %g [expr {$value * $scale}]] $unit"
+        set scaled 1
+      }
+      puts $target $line
+    }
+    fcopy $source $target
+    close $source
+    close $target
+    if {!$scaled} { error "$out/logs/extracted.spef has no *C_UNIT line" }
+    puts "iguana_acf_$corner.spef: capacitance scaled by $scale"
+  }
+  file delete $out/logs/extracted.spef
   exit
 }
 
@@ -36,7 +71,7 @@ read_db $::env(ODB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-read_spef $out/iguana_acf.spef
+read_spef $out/iguana_acf_$corner.spef
 
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

@@ -2,6 +2,9 @@ set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set folder $::env(HANDOFF_DIR)
 set modes $::env(MODES)
 set corners {slow typ fast}
+set keepout $::env(KEEPOUT_BOX)
+set route_box $::env(KEEPOUT_ROUTE_BOX)
+set route_layers $::env(KEEPOUT_ROUTE_LAYERS)
 
 set complaint {^\s*(\[(ERROR|WARNING)|(Error|Warning):)}
 set failures 0
@@ -28,8 +31,8 @@ proc read_quietly {what command} {
 }
 
 # views
-set views {iguana_acf.gds iguana_acf.v iguana_acf.spef iguana_acf.lef iguana_acf_pins.csv}
-foreach corner $corners { lappend views iguana_acf_$corner.lib }
+set views {iguana_acf.gds iguana_acf.v iguana_acf.lef iguana_acf_pins.csv}
+foreach corner $corners { lappend views iguana_acf_$corner.spef iguana_acf_$corner.lib }
 foreach mode $modes { lappend views $mode.sdc }
 set present [dict create]
 foreach view $views {
@@ -41,15 +44,24 @@ foreach view $views {
   }
 }
 
-# The layout itself is not read here, only checked for a GDSII header.
+# layout: nothing in the keep-out, and nothing on the route layers in the route box
 if {[dict exists $present iguana_acf.gds]} {
-  set stream [open [dict get $present iguana_acf.gds] rb]
-  binary scan [read $stream 4] H8 header
-  close $stream
-  if {$header eq "00060002"} {
-    puts "read iguana_acf.gds: GDSII header, [file size [dict get $present iguana_acf.gds]] bytes"
-  } else {
-    fail "iguana_acf.gds has no GDSII header"
+  set script [file join [file dirname [file normalize [info script]]] .. scripts keepout_gds.py]
+  set status [catch {exec $::env(PYTHON_EXE) $script [dict get $present iguana_acf.gds] \
+    --layers $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp --keepout {*}$keepout \
+    --route-box {*}$route_box --route-layers {*}$route_layers 2>@1} output]
+  foreach line [split $output \n] {
+    if {$line eq "child process exited abnormally"} { continue }
+    if {[regsub {^FAIL:? } $line {} message]} {
+      fail "iguana_acf.gds: $message"
+    } elseif {[regexp {^read |: (met|missed)$} $line]} {
+      puts $line
+    } elseif {[string trim $line] ne ""} {
+      fail "iguana_acf.gds: $line"
+    }
+  }
+  if {$status ? ![regexp -line {^FAIL} $output] : ![regexp -line {: met$} $output]} {
+    fail "iguana_acf.gds: layout check stopped"
   }
 }
 
@@ -82,9 +94,27 @@ if {![dict exists $present iguana_acf.v]
 set block [ord::get_db_block]
 puts "read iguana_acf.v: [llength [$block getInsts]] instances, [llength [$block getBTerms]] ports"
 
-set parasitics 0
-if {[dict exists $present iguana_acf.spef]} {
-  set parasitics [read_quietly iguana_acf.spef [list read_spef -name handoff [dict get $present iguana_acf.spef]]]
+set parasitics 1
+foreach corner $corners {
+  set file iguana_acf_$corner.spef
+  if {![dict exists $present $file]} {
+    set parasitics 0
+    continue
+  }
+  set stream [open [dict get $present $file]]
+  set unit ""
+  for {set count 0} {$count < 100 && [gets $stream line] >= 0} {incr count} {
+    if {[regexp {^\*C_UNIT\s+(.*\S)} $line -> unit]} { break }
+  }
+  close $stream
+  if {$unit eq ""} {
+    fail "$file has no capacitance unit in its header"
+  } else {
+    puts "read $file: capacitance unit $unit"
+  }
+  if {![read_quietly $file [list read_spef -name handoff_$corner [dict get $present $file]]]} {
+    set parasitics 0
+  }
 }
 
 # constraints
@@ -212,6 +242,33 @@ if {[dict exists $present iguana_acf.lef]
     }
     puts "read iguana_acf.lef: [dict size $pins] signal pins,\
       [ord::dbu_to_microns $width] x [ord::dbu_to_microns $height] um"
+
+    # the keep-out open on every layer, and the route box on the route layers
+    lassign [lmap value $keepout { ord::microns_to_dbu $value }] x0 y0 x1 y1
+    lassign [lmap value $route_box { ord::microns_to_dbu $value }] route_x0 route_y0 route_x1 route_y1
+    set inside {}
+    set count 0
+    foreach box [$master getObstructions] {
+      incr count
+      set layer [expr {[$box getTechLayer] eq "NULL" ? "a via" : [[$box getTechLayer] getName]}]
+      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        set area keep-out
+      } elseif {$layer in $route_layers && [$box xMin] < $route_x1 && [$box xMax] > $route_x0
+          && [$box yMin] < $route_y1 && [$box yMax] > $route_y0} {
+        set area "route box"
+      } else {
+        continue
+      }
+      set points [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+        format %g [ord::dbu_to_microns $value]
+      }]
+      lappend inside "$layer in the $area: [join $points]"
+    }
+    if {!$count} { fail "iguana_acf.lef has no obstruction" }
+    fail_each "iguana_acf.lef: obstruction on" $inside
+    if {$count && ![llength $inside]} {
+      puts "read iguana_acf.lef: $count obstructions, none in the keep-out or on [join $route_layers /] in the route box"
+    }
     compare $ports [dict keys $pins] iguana_acf.lef
     set moved {}
     dict for {name place} $pins {
@@ -240,16 +297,35 @@ if {!$timed} {
 } elseif {[catch {
   foreach mode $constrained {
     foreach corner $corners {
-      define_scene ${mode}_$corner -mode $mode -liberty [dict get $kit_libraries $corner] -spef handoff
+      define_scene ${mode}_$corner -mode $mode -liberty [dict get $kit_libraries $corner] -spef handoff_$corner
     }
   }
-  set log ""
-  tee -quiet -variable log {report_parasitic_annotation}
-  if {[regexp {Found (\d+) unannotated drivers.*Found (\d+) partially} $log -> none partial]
-      && $none == 0 && $partial == 0} {
-    puts "read iguana_acf.spef: every driver annotated"
-  } else {
-    fail "iguana_acf.spef: [join [lsearch -all -inline -not [split [string trim $log] \n] {}]]"
+  foreach corner $corners {
+    set_scene [lindex $constrained 0]_$corner
+    # An input that nothing reads has no net in the parasitics.
+    set log ""
+    tee -quiet -variable log {report_parasitic_annotation -report_unannotated}
+    if {![regexp {Found (\d+) unannotated drivers\.(.*)Found (\d+) partially} $log -> none listed partial]} {
+      fail "iguana_acf_$corner.spef: annotation report not read: [string trim $log]"
+      continue
+    }
+    set unread {}
+    foreach item [lsearch -all -inline -not [lmap line [split $listed \n] {string trim $line}] {}] {
+      set bterm [$block findBTerm $item]
+      if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL"
+          && ![llength [[$bterm getNet] getITerms]]} {
+        lappend unread $item
+      } else {
+        fail "iguana_acf_$corner.spef: unannotated driver $item"
+      }
+    }
+    if {[llength $unread] != $none} {
+      fail "iguana_acf_$corner.spef: $none unannotated drivers, [llength $unread] of them listed as unread inputs"
+    } elseif {$partial != 0} {
+      fail "iguana_acf_$corner.spef: $partial partially unannotated drivers"
+    } else {
+      puts "read iguana_acf_$corner.spef: every driver annotated[expr {[llength $unread] ? ", but the unread input [join $unread {, }]" : ""}]"
+    }
   }
   foreach mode $constrained {
     foreach corner $corners {
