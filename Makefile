@@ -418,7 +418,7 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,iguana_acf.gds iguana_acf.v iguana_a
 HANDOFF_SOURCE ?= $(RESULTS)/6_final
 HANDOFF_RULES ?= $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 HANDOFF = HANDOFF_DIR=$(HANDOFF_DIR) ODB=$(HANDOFF_SOURCE).odb RULES=$(HANDOFF_RULES) $(PIN) $(OPENROAD_EXE) -exit flow/handoff.tcl
-HANDOFF_CHECK = MODES="$(HANDOFF_MODES)" $(KEEPOUT_ENV) \
+HANDOFF_CHECK = MODES="$(HANDOFF_MODES)" $(KEEPOUT_ENV) CHIP_LAYERS="$(CHIP_LAYERS)" \
   $(PIN) $(OPENROAD_EXE) -exit flow/handoff_check.tcl
 HANDOFF_NEGATIVE = $(HANDOFF_DIR)_negative
 OPEN_KEEPOUT = python3 scripts/open_keepout.py $(KEEPOUT_ARGS) --tech $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
@@ -479,8 +479,9 @@ $(HANDOFF_DIR)/iguana_acf_%.lib: $(HANDOFF_DIR)/iguana_acf_%.spef $(HANDOFF_DIR)
 
 # The check must fail on copies of the hand-off folder without the slow corner's parasitics, with
 # the pin l1a lost from the typical Liberty, with a Metal2 rectangle added to the layout in the
-# keep-out, and with a Metal3 obstruction added to the abstract in the keep-out.
-HANDOFF_NEGATIVE_COPIES = no_slow_spef no_pin keepout_gds keepout_lef
+# keep-out or a TopMetal2 rectangle anywhere, and with a Metal3 obstruction added to the abstract
+# in the keep-out.
+HANDOFF_NEGATIVE_COPIES = no_slow_spef no_pin keepout_gds top_metal_gds keepout_lef
 handoff-check-negative: $(HANDOFF_VIEWS)
 	rm -rf $(HANDOFF_NEGATIVE)
 	for copy in $(HANDOFF_NEGATIVE_COPIES); do \
@@ -488,13 +489,17 @@ handoff-check-negative: $(HANDOFF_VIEWS)
 	  for view in $(notdir $(HANDOFF_VIEWS)); do ln -s $(abspath $(HANDOFF_DIR))/$$view $(HANDOFF_NEGATIVE)/$$copy/; done; \
 	done
 	rm $(HANDOFF_NEGATIVE)/no_slow_spef/iguana_acf_slow.spef $(HANDOFF_NEGATIVE)/no_pin/iguana_acf_typ.lib \
-	  $(HANDOFF_NEGATIVE)/keepout_gds/iguana_acf.gds $(HANDOFF_NEGATIVE)/keepout_lef/iguana_acf.lef
+	  $(HANDOFF_NEGATIVE)/keepout_gds/iguana_acf.gds $(HANDOFF_NEGATIVE)/top_metal_gds/iguana_acf.gds \
+	  $(HANDOFF_NEGATIVE)/keepout_lef/iguana_acf.lef
 	awk '/^ *pin\("l1a"\) *\{/ { skip = 1 } skip { depth += gsub(/\{/, "{") - gsub(/\}/, "}"); skip = depth > 0; next } { print }' \
 	  $(HANDOFF_DIR)/iguana_acf_typ.lib > $(HANDOFF_NEGATIVE)/no_pin/iguana_acf_typ.lib
 	! cmp -s $(HANDOFF_DIR)/iguana_acf_typ.lib $(HANDOFF_NEGATIVE)/no_pin/iguana_acf_typ.lib
 	$(PIN) $(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
 	  layout.top_cell().shapes(layout.layer(10, 0)).insert(db.DBox(100, 100, 110, 110)); layout.write(sys.argv[2])' \
 	  $(HANDOFF_DIR)/iguana_acf.gds $(HANDOFF_NEGATIVE)/keepout_gds/iguana_acf.gds
+	$(PIN) $(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  layout.top_cell().shapes(layout.layer(134, 0)).insert(db.DBox(1000, 1000, 1010, 1010)); layout.write(sys.argv[2])' \
+	  $(HANDOFF_DIR)/iguana_acf.gds $(HANDOFF_NEGATIVE)/top_metal_gds/iguana_acf.gds
 	sed '/^  OBS/a\    LAYER Metal3 ;\n      RECT  100 100 110 110 ;' $(HANDOFF_DIR)/iguana_acf.lef \
 	  > $(HANDOFF_NEGATIVE)/keepout_lef/iguana_acf.lef
 	for copy in $(HANDOFF_NEGATIVE_COPIES); do \
@@ -505,6 +510,7 @@ handoff-check-negative: $(HANDOFF_VIEWS)
 	grep -q '^FAIL: iguana_acf_typ.lib lacks port l1a$$' $(HANDOFF_NEGATIVE)/no_pin.log
 	grep -q '^FAIL: iguana_acf.gds: Metal2 10/0 in the keep-out: (100.000 100.000 110.000 110.000), iguana_acf$$' \
 	  $(HANDOFF_NEGATIVE)/keepout_gds.log
+	grep -q '^FAIL: iguana_acf.gds: TopMetal2 134/0, a layer of the chip: 1 shapes$$' $(HANDOFF_NEGATIVE)/top_metal_gds.log
 	grep -q '^FAIL: iguana_acf.lef: obstruction on Metal3 in the keep-out: 100 100 110 110$$' \
 	  $(HANDOFF_NEGATIVE)/keepout_lef.log
 

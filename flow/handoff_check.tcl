@@ -44,12 +44,13 @@ foreach view $views {
   }
 }
 
-# layout: nothing in the keep-out, and nothing on the route layers in the route box
+# layout: nothing in the keep-out, nothing on the route layers in the route box, and nothing on the
+# chip's layers
 if {[dict exists $present iguana_acf.gds]} {
   set script [file join [file dirname [file normalize [info script]]] .. scripts keepout_gds.py]
   set status [catch {exec $::env(PYTHON_EXE) $script [dict get $present iguana_acf.gds] \
     --layers $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp --keepout {*}$keepout \
-    --route-box {*}$route_box --route-layers {*}$route_layers 2>@1} output]
+    --route-box {*}$route_box --route-layers {*}$route_layers --chip-layers {*}$::env(CHIP_LAYERS) 2>@1} output]
   foreach line [split $output \n] {
     if {$line eq "child process exited abnormally"} { continue }
     if {[regsub {^FAIL:? } $line {} message]} {
@@ -60,7 +61,7 @@ if {[dict exists $present iguana_acf.gds]} {
       fail "iguana_acf.gds: $line"
     }
   }
-  if {$status ? ![regexp -line {^FAIL} $output] : ![regexp -line {: met$} $output]} {
+  if {$status ? ![regexp -line {^FAIL} $output] : [llength [regexp -all -inline -line {: met$} $output]] != 2} {
     fail "iguana_acf.gds: layout check stopped"
   }
 }

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Fail on a GDS shape in the keep-out, or on a route layer in the chip's route to it."""
+"""Fail on a GDS shape in the keep-out, on a route layer in the chip's route to it, or on a layer of
+the chip."""
 import argparse
 import re
 import sys
@@ -25,11 +26,12 @@ def main():
     parser.add_argument("--keepout", nargs=4, type=float, required=True, metavar=("X0", "Y0", "X1", "Y1"))
     parser.add_argument("--route-box", nargs=4, type=float, required=True, metavar=("X0", "Y0", "X1", "Y1"))
     parser.add_argument("--route-layers", nargs="+", required=True)
+    parser.add_argument("--chip-layers", nargs="+", default=[])
     parser.add_argument("--marker", default="prBoundary")
     args = parser.parse_args()
 
     names = kit_layers(args.layers)
-    unknown = [layer for layer in args.route_layers if layer not in names.values()]
+    unknown = [layer for layer in args.route_layers + args.chip_layers if layer not in names.values()]
     if unknown:
         sys.exit(f"FAIL {args.layers}: no layer {' '.join(unknown)}")
 
@@ -76,7 +78,23 @@ def main():
     if found > 20:
         print(f"FAIL {found - 20} more shapes")
     print(f"keep-out and route box in the GDS: {found} shapes inside: {'missed' if found else 'met'}")
-    return 1 if found else 0
+
+    drawn = 0
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        name = names.get(info.layer)
+        if name in args.chip_layers:
+            shapes = top.begin_shapes_rec(index)
+            count = 0
+            while not shapes.at_end():
+                count += 1
+                shapes.next()
+            if count:
+                print(f"FAIL {name} {info.layer}/{info.datatype}, a layer of the chip: {count} shapes")
+                drawn += count
+    if args.chip_layers:
+        print(f"chip layers {' '.join(args.chip_layers)} in the GDS: {drawn} shapes: {'missed' if drawn else 'met'}")
+    return 1 if found or drawn else 0
 
 
 if __name__ == "__main__":
