@@ -605,13 +605,15 @@ antenna-deck-negative: $(ANTENNA_BARE)/6_final.gds
 # a failure among them fails the rule too. The recursive make stands on a line of its own,
 # because make -n runs such lines.
 SIGNOFF_RUN_JOBS ?= 12
+# SIGNOFF_FLAGS=--record renews the main figures in runs/signoff.csv after a change that moves them
+SIGNOFF_FLAGS ?=
 ifneq ($(filter signoff signoff-frozen,$(MAKECMDGOALS)),)
 ifneq ($(FLOW_DIR),$(abspath build/flow))
 $(error the sign-off configuration reads build/flow, so make signoff runs only with the default FLOW_DIR)
 endif
 endif
 SIGNOFF_CHECKS = scan-sim x-check layout-check layout-check-negative pictures pins handoff handoff-check-negative \
-  worst-paths worst-paths-negative power-table power-table-negative
+  worst-paths worst-paths-negative power-table power-table-negative fill-effect
 SIGNOFF_LOG = $(SIGNOFF_DIR)/iguana_acf.log
 CHECKS_FAILED = $(SIGNOFF_DIR)/iguana_acf.checks_failed
 
@@ -625,7 +627,7 @@ signoff-frozen: final $(ANTENNA_BARE)/6_final.gds
 	rm -f $(CHECKS_FAILED)
 	$(ANTENNA_DECK) $(RESULTS)/6_final.gds iguana_acf $(ANTENNA_DIR)/frozen > $(SIGNOFF_DIR)/antenna_frozen.log 2>&1 & \
 	  frozen=$$!; $(ANTENNA_BARE_DECK) > $(SIGNOFF_DIR)/antenna_no_diodes.log 2>&1 & \
-	  bare=$$!; signoff run signoff/iguana_acf.toml --out $(SIGNOFF_DIR)/iguana_acf -j $(SIGNOFF_RUN_JOBS) \
+	  bare=$$!; signoff run signoff/iguana_acf.toml --out $(SIGNOFF_DIR)/iguana_acf -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS) \
 	  > $(SIGNOFF_LOG) 2>&1; grep -vE '^PASS|^N/A' $(SIGNOFF_LOG); \
 	  wait $$frozen || touch $(CHECKS_FAILED); wait $$bare && touch $(CHECKS_FAILED); \
 	  echo "antenna deck, frozen layout:"; $(call antenna_figures,$(SIGNOFF_DIR)/antenna_frozen.log); \
@@ -799,7 +801,7 @@ eco-signoff: eco
 	mkdir -p $(SIGNOFF_DIR)
 	rm -f $(ECO_CHECKS_FAILED)
 	$(ANTENNA_DECK) $(ECO_DIR)/7_eco.gds iguana_acf $(ANTENNA_DIR)/eco > $(SIGNOFF_DIR)/antenna_eco.log 2>&1 & \
-	  eco=$$!; signoff run signoff/iguana_acf_eco.toml --out $(SIGNOFF_DIR)/iguana_acf_eco -j $(SIGNOFF_RUN_JOBS) \
+	  eco=$$!; signoff run signoff/iguana_acf_eco.toml --out $(SIGNOFF_DIR)/iguana_acf_eco -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS) \
 	  > $(ECO_SIGNOFF_LOG) 2>&1; grep -vE '^PASS|^N/A' $(ECO_SIGNOFF_LOG); \
 	  wait $$eco || touch $(ECO_CHECKS_FAILED); \
 	  echo "antenna deck, ECO layout:"; $(call antenna_figures,$(SIGNOFF_DIR)/antenna_eco.log)
