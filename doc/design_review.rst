@@ -212,4 +212,43 @@ RTL, so the layout was built again inside the frozen outline.
        it in its header, saturating at 65,535, which asks the receiver to
        resynchronize.
      - Bench run ``test=review``, case 6, with saturation.
-
+   * - DR-17
+     - high
+     - The keep-out was obstructed on Metal1 to TopMetal1, and the abstract,
+       written with bloated occupied layers, covered the whole block on each
+       of these layers with one rectangle. A process monitor placed by the
+       chip in the 250 um square overlapped the block's obstructions, and no
+       chip wire could reach it below TopMetal2.
+     - The abstract leaves the keep-out open on every layer and the margin
+       from the die corner to the keep-out open on Cont to Metal4, under the
+       ring, so the chip reaches the monitor from there or from TopMetal2.
+       The block draws nothing in the keep-out, and its rows start 0.24 um
+       further east, since a cell's n-well reached 0.16 um into it.
+     - Layout check and hand-off check, each with negatives (an obstruction
+       and a fill in the keep-out, a GDS shape in the keep-out or on
+       TopMetal2), run ``c11``.
+   * - DR-18
+     - high
+     - The block delivered no metal fill and covered Metal1 to TopMetal1 in
+       its abstract, so the chip could not fill inside it, and the kit's
+       density rules over the merged chip missed their minimum on Activ and
+       on Metal1 to TopMetal1 inside the block (Metal2 at 15.9% against
+       35%, TopMetal1 at 6.6% against 25%).
+     - Metal fill on Metal1 to TopMetal1 in the database, with rules written
+       from the platform's and the kit's at build time, and decap cells in
+       the rows' gaps for Activ. Sign-off runs the kit's density and extra
+       rules. TopMetal2 stays empty for the chip to fill.
+     - Sign-off's density rules in runs ``xr10`` (before) and ``c11`` (after);
+       TM2.c stands in the pending list; ``make fill-effect``.
+   * - DR-19
+     - medium
+     - The hand-off SPEF was extracted once with the nominal rules and served
+       all three corners, and by a different extractor than sign-off's,
+       while sign-off extracts with 12% more capacitance at slow and 12%
+       less at fast. A chip's flat timing at slow with the hand-off SPEF was
+       more optimistic than the block's own sign-off on the same paths.
+     - One SPEF per corner, extracted from the DEF as sign-off extracts it,
+       with each corner's Liberty model written from its own SPEF. The
+       files equal sign-off's apart from the date line.
+     - Hand-off check, which reads the matching pairs and fails on a missing
+       corner (negative without the slow SPEF), run ``c11``.

@@ -1,0 +1,91 @@
+Fill and density
+================
+
+Release 1.0 filled the rows with fill cells and left the metal unfilled, so the chip's density
+check saw the block as drawn. Run ``xr10`` ran sign-off's decks with the kit's extra and
+density rules on the release 1.0 layout (commit ``2de3152``, ``--only drc``, 37 minutes at
+three jobs). Every global density minimum below TopMetal2 failed, and so did most of the
+800 x 800 um windows:
+
+=========  ===============  =======  ===========================
+rule       layer            limit    release 1.0 (run ``xr10``)
+=========  ===============  =======  ===========================
+AFil.g     Activ            35%      31.50%
+M1.j       Metal1           35%      26.11%
+M2.j       Metal2           35%      15.93%
+M3.j       Metal3           35%      19.59%
+M4.j       Metal4           35%      20.49%
+M5.j       Metal5           35%      15.00%
+TM1.c      TopMetal1        25%      6.56%
+TM2.c      TopMetal2        25%      0.00%
+MnFil.h    Metal1 to 5      25%      3, 9, 8, 6 and 9 windows
+=========  ===============  =======  ===========================
+
+Metal fill
+----------
+
+The block now fills Metal1 to TopMetal1 in its database, after the fill cells and before the
+final extraction, so that the DEF, the GDS, the hand-off views and sign-off all see one
+layout. The fill rules are written at build time from the flow platform's fill file and the
+kit's rule values, and none is copied into the project. The platform's own rules (5 x 2 um
+shapes, 1.2 um between fills and 1.0 um to other shapes) were tried first on the new layout
+and left Metal2 at 25.4%, Metal3 at 28.5% and Metal4 at 31.4% (measured with KLayout on the
+GDS), because the lower metals have few gaps that wide. The rules now add 2 x 2 um squares and
+squares of the extra rules' least fill width (1 um, MnFil.a1), keep the larger of the kit's two
+fill spaces (0.6 um) and the main rules' space to other metal (0.42 um, MnFil.c). TopMetal1
+keeps the platform's 10 x 5 um shapes. The fill leaves out the keep-out and, on Cont to Metal4,
+the chip's route to it (record "Keep-out given to the chip").
+
+Activ
+-----
+
+The fill cells of the rows carry 24 to 28% Activ, and the rows, SRAMs and empty margin gave
+31.5%. Activ fill can go only outside every cell, and the rows cover the core, so the rows'
+gaps now take decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``, 44% and 39% Activ of
+their row area) before the fill cells of one and two sites. The design holds 84,453 decaps. They
+are placed after the electrical repair, like the fill cells, so the repair keeps its free
+sites, and they also add supply decoupling. Both levels then read 36.2% Activ.
+
+Extraction of the fill
+----------------------
+
+The flow's own extraction reads the fill, sign-off's does not. ``make fill-effect`` extracts the
+frozen layout's DEF with sign-off's program and rules three times (run ``b1``, commit
+``f8a1b7a``)::
+
+    as_drawn: wire and pin capacitance 519.35 pF, worst setup slow 1.235 ns, worst hold fast 0.061 ns
+    without_fill: wire and pin capacitance 519.35 pF, worst setup slow 1.235 ns, worst hold fast 0.061 ns
+    grounded_fill: wire and pin capacitance 576.30 pF, worst setup slow 0.912 ns, worst hold fast 0.059 ns
+
+So sign-off's extraction gives the same parasitics with and without the fill. With every fill
+shape joined to VSS, which bounds what floating fill can couple, the wires gain 56.96 pF (11%),
+the worst setup path at slow loses 0.32 ns and hold at fast 2 ps. The timing figures of sign-off
+therefore leave out up to 0.32 ns of setup at slow. The flow's own extraction sees the fill,
+so the electrical repair after routing and the ECO's repairs extract with the final fill in
+place, and take it out again before cells move or nets are rerouted.
+
+Result
+------
+
+The kit's density rules, run in sign-off on both levels of ``b1`` and of run ``c11``, now fail
+only TM2.c. TopMetal2 belongs to the chip and the block draws nothing on it, so the row stands
+in signoff/pending with the reason "tool:", and the chip fills TopMetal2 over the block. The
+densities measured with KLayout on the frozen GDS of ``b1``:
+
+=========  ========  =========
+layer      density   limits
+=========  ========  =========
+Activ      36.19%    35 to 55%
+GatPoly    24.00%    15%
+Metal1     46.02%    35 to 60%
+Metal2     37.84%    35 to 60%
+Metal3     37.61%    35 to 60%
+Metal4     42.38%    35 to 60%
+Metal5     51.79%    35 to 60%
+TopMetal1  35.92%    25 to 70%
+=========  ========  =========
+
+The extra rules and the main rules found no marker on the filled layouts of both levels of
+``b1``, and LVS passed on both.
+
+Not run: the density of the merged chip, which needs the chip's fill over the block.
