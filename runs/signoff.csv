@@ -1,31 +1,31 @@
 name,figure,value
 iguana_acf,bench_candidate_latency,18
 iguana_acf,bench_crossing_cycles,3
-iguana_acf,cell_area_um2,732256
+iguana_acf,cell_area_um2,744982
 iguana_acf,core_area_um2,2.84071e+06
 iguana_acf,die_area_um2,2.98925e+06
 iguana_acf,excepted_endpoints,7220
 iguana_acf,exceptions,13
-iguana_acf,hold_slack_ns,0.077987
+iguana_acf,hold_slack_ns,0.092139
 iguana_acf,max_delays_ns,8
 iguana_acf,period_ns,8.3166
-iguana_acf,power_mw,48.407
-iguana_acf,setup_slack_ns,1.03288
+iguana_acf,power_mw,48.4674
+iguana_acf,setup_slack_ns,1.31287
 iguana_acf,synth_cells,38187
 iguana_acf,timed_endpoints,33711
-iguana_acf,wire_length_um,3.20838e+06
+iguana_acf,wire_length_um,3.30152e+06
 iguana_acf_eco,bench_candidate_latency,18
 iguana_acf_eco,bench_crossing_cycles,3
-iguana_acf_eco,cell_area_um2,787965
+iguana_acf_eco,cell_area_um2,788662
 iguana_acf_eco,core_area_um2,2.84071e+06
 iguana_acf_eco,die_area_um2,2.98925e+06
 iguana_acf_eco,excepted_endpoints,7220
 iguana_acf_eco,exceptions,13
-iguana_acf_eco,hold_slack_ns,0.137553
+iguana_acf_eco,hold_slack_ns,0.063011
 iguana_acf_eco,max_delays_ns,8
 iguana_acf_eco,period_ns,8.3166
-iguana_acf_eco,power_mw,49.8865
-iguana_acf_eco,setup_slack_ns,0.944536
+iguana_acf_eco,power_mw,49.6787
+iguana_acf_eco,setup_slack_ns,0.676675
 iguana_acf_eco,synth_cells,38187
 iguana_acf_eco,timed_endpoints,33711
-iguana_acf_eco,wire_length_um,3.2763e+06
+iguana_acf_eco,wire_length_um,3.35998e+06
