@@ -1,6 +1,87 @@
-===========================
-Iguana-ACF release 1.0
-===========================
+=====================
+Iguana-ACF releases
+=====================
+
+Each release of ``iguana_acf`` gives chip integration both levels together: the frozen design on
+the kit as installed, and the kit-update ECO of its routed database on the updated kit. Both
+share the outline, the pins and the SRAM placements, so the chip floorplan takes either
+abstract.
+
+Release 1.1
+===========
+
+Release 1.1 answers what chip integration found in the views of release 1.0. The RTL, outline,
+pins and SRAM placements are unchanged. The release is commit ``495bb7d`` with the recorded
+figures of commit ``f857a8b``. Its figures come from ``make signoff`` on a clean checkout of
+``495bb7d`` (sign-off runs ``c11`` and ``c11-eco``) and from the release runs of both levels on
+the same build (``release11`` and ``release11-eco``, ``make release``).
+
+Changes for the chip
+--------------------
+
+- The abstract of both levels leaves the keep-out open on every layer, and the margin from the
+  die corner to the keep-out open on Cont to Metal4, under the supply ring. The chip places its
+  process monitor in the keep-out and reaches it from there or from TopMetal2. The block draws
+  nothing in the keep-out, and the rows start 0.24 um further east than in 1.0.
+- Both levels are delivered filled: metal fill on Metal1 to TopMetal1, decap cells in the rows'
+  gaps. The kit's density rules pass on the block for every layer it owns. The chip must not
+  fill inside the block below TopMetal2 and fills TopMetal2 over it.
+- Each hand-off folder holds one SPEF per corner (``iguana_acf_slow.spef``,
+  ``iguana_acf_typ.spef``, ``iguana_acf_fast.spef``) in place of the single nominal SPEF,
+  extracted as sign-off extracts, and each Liberty model is written from the SPEF of its corner.
+  The clock insertion delays of the integration notes come from these views.
+- The power of the workload at the typical corner is given for both levels, split by group and
+  by kind.
+- Sign-off now runs the kit's extra DRC rules and its density rules at both levels.
+
+Sign-off of 1.1
+---------------
+
+=============================  ===================  ===================
+figure                         frozen design        ECO
+=============================  ===================  ===================
+closure run                    ``c11``              ``c11-eco``
+verdict, checks passed         SIGNOFF OPEN, 28     SIGNOFF OPEN, 29
+release run                    ``release11``        ``release11-eco``
+release verdict, passed        SIGNOFF FAIL, 29     SIGNOFF FAIL, 30
+setup slack, func, slow        +1.313 ns            +0.677 ns
+setup slack, shift, slow       +1.392 ns            +1.309 ns
+hold slack, fast               +0.092 ns            +0.063 ns
+cell area                      744,982 um2          788,662 um2
+power on the workload, typ     48.47 mW             49.68 mW
+static drop, worst rail        0.078%               0.103%
+DRC (main, extra), LVS         0 markers, clean     0 markers, clean
+density                        TM2.c missed         TM2.c missed
+antenna deck by layer step     0 markers            0 markers
+=============================  ===================  ===================
+
+The open item of both levels is the kit's global TopMetal2 minimum (TM2.c, 25%), which the
+block's own GDS can't meet because TopMetal2 belongs to the chip. It stands in
+signoff/pending as a fault of the sign-off command, and the layout and hand-off checks of the
+chip's layers stand in for it. The release runs allow nothing open and end on that item
+alone.
+
+What stays open in 1.1
+----------------------
+
+- TM2.c, as above. The chip's own fill of TopMetal2 over the block meets it in the merged
+  chip, which was not run.
+- Sign-off's extraction, and so the hand-off SPEF, leaves the metal fill out. Joined to VSS
+  the fill takes up to 0.32 ns of setup at slow from the frozen design's worst path, which the
+  sign-off figures don't show; floating fill takes less.
+- The hold slack that the fast Liberty session prints on the functional constraints without
+  the input driving cell is -0.043 ns at ``scan_out[7]`` on the frozen layout, with the
+  session's own reference pin; sign-off and the hand-off check see no miss there.
+- Still open from 1.0: 35,888 logic cells against the planned 31,000; 55.6% starting
+  utilization of the second review's RTL in the frozen outline; global-route overflow against
+  the adjusted capacity (3,874 tracks, all with free tracks); the
+  SRAM's fast view at -55 C against the cells' -40 C; the mutant survivor and the slave branch
+  reached only with the core clock held; sign-off's equivalence resting 30 compare points on
+  random cycles; the DR-9 planning figures; and no flat timing run of the chip with the
+  block.
+
+Release 1.0
+===========
 
 Release 1.0 of ``iguana_acf`` is the trigger core at ``KEYS`` = 29 in its frozen outline,
 given to chip integration at two levels: the frozen design on the kit as installed, and the
@@ -11,8 +92,8 @@ The release is commit ``2de3152``. Its figures come from ``make signoff`` on a c
 checkout of that commit (sign-off runs ``closure`` and ``closure-eco``) and from the release
 runs of both levels on the same build (``release`` and ``release-eco``, ``make release``).
 
-Contents
-========
+Contents of 1.0
+---------------
 
 =======================  ===============================  ================================
 level                    make target                      folder
@@ -27,8 +108,8 @@ and the pin table as CSV. "Iguana-ACF integration" describes the views, the cloc
 delays that the port budgets count from, the layers left to the chip and the reset, clock
 and scan requirements.
 
-Sign-off
-========
+Sign-off of 1.0
+---------------
 
 =============================  ==================  ==================
 figure                         frozen design       ECO
@@ -49,8 +130,8 @@ The antenna row comes from ``make signoff``, which runs a copy of the kit's ante
 the GDS of both levels. It stands in for what sign-off's antenna check of the database can't
 see, and fails on the frozen layout without its SRAM diodes.
 
-Known limitations
-=================
+Known limitations of 1.0
+------------------------
 
 - The design holds 35,888 logic cells by sign-off's count, against the planned 31,000. The
   ghost filter's look-ahead of three windows, added after freeze by the second review, is
@@ -68,8 +149,8 @@ Known limitations
   takes the mean of each corner alone picks other pins, and the named pin lies within 1.3 ps
   of that mean at every corner.
 
-Listed misses
-=============
+Listed misses of 1.0
+--------------------
 
 - The kit's extra DRC rules and its density rules were not run. Sign-off leaves the extra
   rules out above 10,000 cells, at a release too.

@@ -592,9 +592,10 @@ stands at the east side next to the outputs.
 ===================== ========================================================
 region                place
 ===================== ========================================================
-keep-out              250 um square at the south-west corner, a placement
-                      and routing blockage on every layer, reserved for the
-                      process monitor of the chip
+keep-out              250 um square at the south-west corner of the core,
+                      a placement and routing blockage on every layer of the
+                      block, reserved for the process monitor of the chip and
+                      open to the chip in the abstract
 SRAM stack            east side, three facing pairs from south to north
                       (layers 0 and 1, 2 and 3, 4 and 5), lower SRAM of each
                       pair mirrored (MX) and upper SRAM in R0 so both pin edges
@@ -620,6 +621,15 @@ TopMetal1 straps, which are also the supply pins of the block, and Metal5
 straps over each SRAM that meet its Metal4 supply pins. TopMetal2 is left to
 the chip. The static drop must stay within 3% per rail, which is the share
 of this level.
+
+The chip reaches its monitor in the keep-out from TopMetal2, or across the
+south and west margin on Metal1 to Metal4, below the ring's Metal5 and
+TopMetal1. The block therefore keeps Cont to Metal4 clear from the die corner
+to the keep-out's far corner, and its rows start east of the keep-out by the
+0.24 um that a cell's n-well reaches past its side. The rows' gaps take decap
+cells before fill cells, and Metal1 to TopMetal1 are filled outside the
+keep-out and that margin, so that the block meets the kit's density
+minimums on the layers it owns.
 
 Clock plan
 ==========

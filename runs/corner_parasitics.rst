@@ -59,12 +59,12 @@ budgets count. With each corner timed on its own SPEF the slow figures grew and 
 shrank. On the release 1.0 layouts (``closure``, one nominal SPEF, against the same layouts
 with the place-and-route tool's extraction scaled per corner):
 
-===========  ======  ===================  ==================
+===========  ======  ====================  ==================
 clock        corner  frozen, 1.0 / scaled  ECO, 1.0 / scaled
-===========  ======  ===================  ==================
-core_clk     slow    1.915 / 2.000 ns     2.008 / 2.104 ns
-core_clk     fast    0.820 / 0.785 ns     0.859 / 0.821 ns
-===========  ======  ===================  ==================
+===========  ======  ====================  ==================
+core_clk     slow    1.915 / 2.000 ns      2.008 / 2.104 ns
+core_clk     fast    0.820 / 0.785 ns      0.859 / 0.821 ns
+===========  ======  ====================  ==================
 
 The figures of release 1.1, from sign-off's extraction on the layouts of run ``c11``, stand in
 the integration notes.

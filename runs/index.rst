@@ -42,6 +42,15 @@ closure                 2de3152  sign-off      +1.033    0       +0.078    2,780
 closure-eco             2de3152  ECO sign-off  +0.945    0       +0.138    n/a       0      787,965 um2  `closure.rst`
 release                 2de3152  release       +1.033    0       +0.078    n/a       0      732,256 um2  `release.rst`
 release-eco             2de3152  release       +0.945    0       +0.138    n/a       0      787,965 um2  `release.rst`
+density xr10            2de3152  DRC           n/a       n/a     n/a       n/a       13     n/a          `fill_density.rst`
+decks b1                58a2a63  DRC, LVS      n/a       n/a     n/a       3,874     1      n/a          `extra_rules.rst`
+decks b1-eco            58a2a63  DRC, LVS      n/a       n/a     n/a       n/a       1      n/a          `extra_rules.rst`
+partial b1              58a2a63  sign-off      +1.313    0       +0.092    3,874     n/a    744,982 um2  `fill_density.rst`
+partial b1-eco          58a2a63  ECO sign-off  +0.677    0       +0.063    n/a       n/a    788,662 um2  `fill_density.rst`
+c11                     495bb7d  sign-off      +1.313    0       +0.092    3,874     1      744,982 um2  `release_1_1.rst`
+c11-eco                 495bb7d  ECO sign-off  +0.677    0       +0.063    n/a       1      788,662 um2  `release_1_1.rst`
+release11               f857a8b  release       +1.313    0       +0.092    n/a       1      744,982 um2  `release_1_1.rst`
+release11-eco           f857a8b  release       +0.677    0       +0.063    n/a       1      788,662 um2  `release_1_1.rst`
 ======================  =======  ============  ========  ======  ========  ========  =====  ===========  ==============================
 
 Overflow is the global router's count of tracks over capacity after its last incremental
@@ -53,6 +62,12 @@ sign-off (electrical, slack, routing) of the ``full5`` layout after the repair s
 Runs ``b0`` and ``b0-eco`` signed off the closure's layout before the closure commit. The channel trials moved the SRAMs apart (78 um channels, and
 84 um channels with 24 um between pairs), and trial 2's timing is the flow's own at GDS. The
 antenna row counts the markers of the deck by layer step on the ``b0`` GDS.
+
+Run ``xr10`` read the release 1.0 layout with the kit's extra and density rules; its DRC
+column counts the failing density rules (the extra rules found no marker). The DRC column of
+``b1`` and of the runs after it counts TM2.c alone, which stands in the pending list. The
+partial ``b1`` runs left out the bench, coverage, mutants, DRC and LVS, which the ``decks``
+rows of the same layouts give.
 
 The placement row's cell area is the placed design area less the six SRAMs
 (1,513,931 - 900,614 um2). Hold at placement is before the clock tree and its repair.
