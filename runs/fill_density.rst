@@ -44,14 +44,15 @@ The fill cells of the rows carry 24 to 28% Activ, and the rows, SRAMs and empty 
 gaps now take decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``, 44% and 39% Activ of
 their row area) before the fill cells of one and two sites. The design holds 84,453 decaps. They
 are placed after the electrical repair, like the fill cells, so the repair keeps its free
-sites, and they also add supply decoupling. Both levels then read 36.2% Activ.
+sites, and they also add supply decoupling. The frozen design then reads 36.19% Activ and the
+ECO 36.29%.
 
 Extraction of the fill
 ----------------------
 
 The flow's own extraction reads the fill, sign-off's does not. ``make fill-effect`` extracts the
-frozen layout's DEF with sign-off's program and rules three times (run ``b1``, commit
-``f8a1b7a``)::
+frozen layout's DEF with sign-off's program and rules three times (the layout of run ``b1``, with
+the script of commit ``f8a1b7a``; the closure run ``c11`` gave the same lines)::
 
     as_drawn: wire and pin capacitance 519.35 pF, worst setup slow 1.235 ns, worst hold fast 0.061 ns
     without_fill: wire and pin capacitance 519.35 pF, worst setup slow 1.235 ns, worst hold fast 0.061 ns
