@@ -688,13 +688,20 @@ worst-paths-negative:
 
 # what the metal fill adds to sign-off's extraction and to the worst paths
 FILL_EFFECT_DIR ?= $(FLOW_DIR)/fill_effect
-.PHONY: fill-effect
+FILL_EFFECT_DEF ?= $(RESULTS)/6_final.def
+FILL_EFFECT_RULES ?=
+.PHONY: fill-effect eco-fill-effect
 fill-effect: $(RESULTS)/6_final.gds
 	mkdir -p $(FILL_EFFECT_DIR)
-	FILL_EFFECT_DIR=$(FILL_EFFECT_DIR) FILL_EFFECT_THREADS=$(NUM_CORES) DEF=$(RESULTS)/6_final.def LEFS="$(HANDOFF_LEFS)" \
-	  SDC=$(FLOW_SDC) $(PIN) $(EXTRACTOR) -exit flow/fill_effect.tcl > $(FILL_EFFECT_DIR)/run.log 2>&1 \
+	FILL_EFFECT_DIR=$(FILL_EFFECT_DIR) FILL_EFFECT_THREADS=$(NUM_CORES) DEF=$(FILL_EFFECT_DEF) LEFS="$(HANDOFF_LEFS)" \
+	  $(FILL_EFFECT_RULES) SDC=$(FLOW_SDC) $(PIN) $(EXTRACTOR) -exit flow/fill_effect.tcl > $(FILL_EFFECT_DIR)/run.log 2>&1 \
 	  || { tail $(FILL_EFFECT_DIR)/run.log; exit 1; }
 	grep -E '^(as_drawn|without_fill|grounded_fill|fill effect):' $(FILL_EFFECT_DIR)/run.log
+
+# the same on the ECO's layout, extracted with the kit update's rules
+eco-fill-effect: eco
+	$(MAKE) --no-print-directory fill-effect FILL_EFFECT_DEF=$(abspath $(ECO_DIR))/7_eco.def \
+	  FILL_EFFECT_DIR=$(abspath $(ECO_DIR))/fill_effect FILL_EFFECT_RULES=RULES=$(abspath $(ECO_KIT))/IHP_rcx_patterns.rules
 
 # power split of the workload, as a table for the documents
 POWER_TABLE = python3 scripts/power_table.py
@@ -806,7 +813,7 @@ eco-signoff: eco
 	  wait $$eco || touch $(ECO_CHECKS_FAILED); \
 	  echo "antenna deck, ECO layout:"; $(call antenna_figures,$(SIGNOFF_DIR)/antenna_eco.log)
 	$(MAKE) --no-print-directory -k eco-check eco-check-negative eco-sim eco-handoff eco-handoff-check-negative \
-	  worst-paths power-table SIGNOFF_OUT=$(SIGNOFF_DIR)/iguana_acf_eco || touch $(ECO_CHECKS_FAILED)
+	  worst-paths power-table eco-fill-effect SIGNOFF_OUT=$(SIGNOFF_DIR)/iguana_acf_eco || touch $(ECO_CHECKS_FAILED)
 	@verdict=$$(tail -n 1 $(ECO_SIGNOFF_LOG)); echo "ECO sign-off verdict: $$verdict"; \
 	  if [ -e $(ECO_CHECKS_FAILED) ]; then echo "make eco-signoff failed: own checks failed"; exit 1; fi; \
 	  case "$$verdict" in \

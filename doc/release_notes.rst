@@ -67,8 +67,9 @@ What stays open in 1.1
 - TM2.c, as above. The chip's own fill of TopMetal2 over the block meets it in the merged
   chip, which was not run.
 - Sign-off's extraction, and so the hand-off SPEF, leaves the metal fill out. Joined to VSS
-  the fill takes up to 0.32 ns of setup at slow from the frozen design's worst path, which the
-  sign-off figures don't show; floating fill takes less.
+  the fill takes up to 0.32 ns of setup at slow from the frozen design's worst path and up to
+  0.43 ns from the ECO's, which then keeps +0.077 ns; the sign-off figures don't show this, and
+  floating fill takes less.
 - The hold slack that the fast Liberty session prints on the functional constraints without
   the input driving cell is -0.043 ns at ``scan_out[7]`` on the frozen layout, with the
   session's own reference pin; sign-off and the hand-off check see no miss there.

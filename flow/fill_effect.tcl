@@ -2,6 +2,9 @@ set out $::env(FILL_EFFECT_DIR)
 file mkdir $out
 set_thread_count $::env(FILL_EFFECT_THREADS)
 source [file dirname [info script]]/round.tcl
+if {[info exists ::env(RULES)]} {
+  set ::extraction_rules $::env(RULES)
+}
 
 # the layout's DEF, read as sign-off reads it, at sign-off's slow and fast corners
 set cells $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib

@@ -60,8 +60,17 @@ the script of commit ``f8a1b7a``; the closure run ``c11`` gave the same lines)::
 
 So sign-off's extraction gives the same parasitics with and without the fill. With every fill
 shape joined to VSS, which bounds what floating fill can couple, the wires gain 56.96 pF (11%),
-the worst setup path at slow loses 0.32 ns and hold at fast 2 ps. The timing figures of sign-off
-therefore leave out up to 0.32 ns of setup at slow. The flow's own extraction sees the fill,
+the worst setup path at slow loses 0.32 ns and hold at fast 2 ps. ``make eco-fill-effect`` on
+the ECO's layout of run ``c11-eco``, with the updated kit's rules::
+
+    as_drawn: wire and pin capacitance 593.40 pF, worst setup slow 0.509 ns, worst hold fast 0.042 ns
+    without_fill: wire and pin capacitance 593.40 pF, worst setup slow 0.509 ns, worst hold fast 0.042 ns
+    grounded_fill: wire and pin capacitance 655.47 pF, worst setup slow 0.077 ns, worst hold fast 0.019 ns
+
+The timing figures of sign-off therefore leave out up to 0.32 ns of setup at slow on the frozen
+design and 0.43 ns on the ECO, whose worst path still keeps +0.077 ns with the fill grounded. The
+measurement times without sign-off's derates, so its slacks are below sign-off's; the
+differences are what it gives. The flow's own extraction sees the fill,
 so the electrical repair after routing and the ECO's repairs extract with the final fill in
 place, and take it out again before cells move or nets are rerouted.
 

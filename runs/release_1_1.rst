@@ -72,9 +72,12 @@ the SRAM diodes, all on SRAM gates (16 in release 1.0), as its negative requires
 
 and none on the ECO's layout (1,248 s).
 
-The fill measurement of the frozen layout (``make fill-effect``)::
+The fill measurement of the frozen layout (``make fill-effect``), and of the ECO's layout
+(``make eco-fill-effect``, run after ``make release`` on the same build, with the target of a
+later commit)::
 
     fill effect: 590936 shapes; as drawn +0.00 pF against no fill, grounded +56.96 pF
+    fill effect: 586496 shapes; as drawn +0.00 pF against no fill, grounded +62.08 pF
 
 The hand-off check of each level passed, with every driver annotated at every corner but the
 unread input ``ahb_htrans[0]``, no shape in the keep-out or on the chip's layers, and these

@@ -30,7 +30,7 @@ another source took its figure there.
 |---|---|---|---|---|
 | core clock setup, both modes | 8.3166 ns, 0.25 ns uncertainty, 5% OCV, slow corner | +1.313 ns (func), +1.392 ns (shift) | +0.677 ns (func), +1.309 ns (shift) | sign-off |
 | hold, both modes | not negative, 0.05 ns uncertainty, every corner | +0.092 ns (fast) | +0.063 ns (fast) | sign-off |
-| setup lost to the metal fill, slow | none set | at most 0.32 ns (sign-off's extraction leaves the fill out; fill joined to VSS takes the worst path from +1.235 to +0.912 ns) | not measured | `make fill-effect` |
+| setup lost to the metal fill, slow | none set | at most 0.32 ns (sign-off's extraction leaves the fill out; fill joined to VSS takes the worst path from +1.235 to +0.912 ns) | at most 0.43 ns (+0.509 to +0.077 ns) | `make fill-effect`, `make eco-fill-effect` on the layouts of `c11` |
 | placed timing, slow corner (before the tree) | WNS within 0.42 ns | func WNS 0 (worst +0.367), TNS 0 (run placement, review 2, commit `16a823a`) | n/a | flow, placed database |
 | cycles per crossing | 3.0 at most | 3.000 | same RTL | bench workload run |
 | candidate latency | 18 cycles at most | 18 | same RTL | bench workload run |
@@ -84,7 +84,9 @@ The five worst setup and hold paths of each mode are in [runs/release_1_1.rst](r
 | 1.0 | `2de3152` (documents up to `1f7e4a5`) | both levels signed off, hand-off views with one nominal SPEF | `closure`, `release` | [runs/release.rst](runs/release.rst) |
 | 1.1 | `495bb7d`, figures recorded in `f857a8b` | keep-out open to the chip, filled layers, one SPEF per corner, power | `c11`, `release11` | [runs/release_1_1.rst](runs/release_1_1.rst) |
 
-Release 1.0 is rebuilt as released by `make signoff` and `make release` on a checkout of
+The commits after `f857a8b` change documents and run records, and add the ECO's fill
+measurement (`make eco-fill-effect`, which `make eco-signoff` now runs), none of the flow or the
+design. Release 1.0 is rebuilt as released by `make signoff` and `make release` on a checkout of
 `2de3152`, whose configurations leave the extra and density rules out. Release 1.1's release runs (`make release` on the closure build at commit `f857a8b`) ended SIGNOFF FAIL at both levels on the density rule TM2.c alone (`release11`, 29 checks passed; `release11-eco`, 30 passed), because a release run allows nothing open (runs/release_1_1.rst). The release
 notes are [doc/release_notes.rst](doc/release_notes.rst).
 
@@ -144,8 +146,9 @@ Open:
   hand-off checks of the chip's layers in its place, so the sign-off runs end SIGNOFF OPEN and
   the release runs, which allow nothing open, end SIGNOFF FAIL on that item alone.
 - Sign-off's extraction leaves the metal fill out, so its timing misses up to 0.32 ns of setup
-  at slow on the frozen design (fill joined to VSS, `make fill-effect`); the ECO's was not
-  measured.
+  at slow on the frozen design and up to 0.43 ns on the ECO, where the worst path keeps
+  +0.077 ns with every fill shape joined to VSS (`make fill-effect`, `make eco-fill-effect`).
+  Floating fill takes less.
 - The design holds 35,888 logic cells by sign-off's count against the requirements' "about
   31,000". The second review's ghost filter added about 5,100 of them, and `KEYS` stays at 29
   because the pins are frozen. The locked size, `cells = 62000`, is twice the requirements'
@@ -183,7 +186,7 @@ names with their versions and the step each one runs.
 | `make signoff` | rebuilds both levels from a clean checkout and runs their full sign-off, the antenna deck by layer step and the project's own checks, with the worst-path and power tables and the fill measurement; `SIGNOFF_FLAGS=--record` renews the recorded figures |
 | `make release` | the release runs of both levels on what `make signoff` built |
 | `make handoff eco-handoff` | GDS, LEF, Liberty and SPEF per corner, netlist, stand-alone constraints and pin table of both levels, each read back by the hand-off check |
-| `make fill-effect` | what the metal fill adds to sign-off's extraction and to the worst paths of the frozen design |
+| `make fill-effect eco-fill-effect` | what the metal fill adds to sign-off's extraction and to the worst paths of each level |
 | `make bench-sim` | every bench run in the team's four-state simulator |
 | `make pins pictures` | the pin table and the layout pictures under doc/ |
 
