@@ -77,9 +77,9 @@ What stays open in 1.1
   utilization of the second review's RTL in the frozen outline; global-route overflow against
   the adjusted capacity (3,874 tracks, all with free tracks); the
   SRAM's fast view at -55 C against the cells' -40 C; the mutant survivor and the slave branch
-  reached only with the core clock held; sign-off's equivalence resting 30 compare points on
-  random cycles; the DR-9 planning figures; and no flat timing run of the chip with the
-  block.
+  reached only with the core clock held; the DR-9 planning figures; and no flat timing run
+  of the chip with the block. Sign-off's equivalence now proves every compare point of both
+  levels, where 1.0 rested 30 on random cycles.
 
 Release 1.0
 ===========

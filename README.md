@@ -135,6 +135,9 @@ Closed:
 - An antenna deck by layer step on the GDS of both levels, which stands in for what
   sign-off's check of the database can't see. It fails on the frozen layout without its SRAM
   diodes.
+- Sign-off's equivalence check proved every output, register and SRAM input of both levels
+  equal to the synthesized netlist in runs `c11` and `c11-eco` (in release 1.0, 30 of 18,154
+  compare points rested on random cycles).
 - The kit-update ECO, a scripted stage on the frozen routed database, which takes the fill
   out, makes its changes and fills again, with no banned instance left and the outline, pins
   and SRAM placements kept.
@@ -166,8 +169,10 @@ Open:
   the core clock held still, because at the stated clocks the acknowledge always falls first.
 - The SRAM's fast timing view is characterized at -55 C against the cells' -40 C, and the kit
   has no SRAM view at -40 C.
-- Sign-off's equivalence check rests 30 of 18,154 compare points (`u_builder.current[130]`
-  and 29 more bits) on 20,000 random cycles rather than a proof, at both levels.
+- The fast Liberty session of the hand-off, which times the functional constraints without
+  the input driving cell and picks its own reference pin, prints -0.043 ns of hold at
+  `scan_out[7]` on the frozen layout; sign-off (+0.092 ns) and the hand-off check on the flat
+  constraints (+0.066 ns) see no miss there.
 - The failing-case figures of review item DR-9 are planning estimates that no run made.
 - No flat timing run of the chip with the block, and no density run over the merged chip.
 
