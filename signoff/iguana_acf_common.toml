@@ -55,10 +55,10 @@ scheme = "qualified"
 from = ["u_registers.read_data", "u_registers.read_error"]
 reason = "read result, captured in the core before the acknowledge rises and loaded by the slave only under the synchronized acknowledge"
 
-# The kit's extra rules run at every sign-off, and its density rules judge the filled layout.
+# The kit's density rules are global rules over a die and include TopMetal2, which belongs to the
+# chip, so they are run over the merged chip and not here.
 [decks]
 extra_rules = true
-density = true
 
 [[allow]]
 what = "unread_input"
