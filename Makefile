@@ -472,10 +472,30 @@ $(HANDOFF_DIR)/logs/views.sdc: $(FLOW_SDC)
 	sed '/^set_driving_cell/d' $< > $@
 	! grep -q set_driving_cell $@
 
-$(HANDOFF_DIR)/iguana_acf_%.lib: $(HANDOFF_DIR)/iguana_acf_%.spef $(HANDOFF_DIR)/logs/views.sdc flow/handoff.tcl
+$(HANDOFF_DIR)/iguana_acf_%.lib $(HANDOFF_DIR)/logs/%.arrivals.tsv: $(HANDOFF_DIR)/iguana_acf_%.spef \
+  $(HANDOFF_DIR)/logs/views.sdc flow/handoff.tcl
 	VIEW=$* SDC=$(HANDOFF_DIR)/logs/views.sdc $(HANDOFF) > $(HANDOFF_DIR)/logs/$*.log 2>&1 \
 	  || { tail $(HANDOFF_DIR)/logs/$*.log; exit 1; }
-	test -s $@
+	test -s $(HANDOFF_DIR)/iguana_acf_$*.lib
+
+# Each corner's model, instantiated in a top of its own, must give the clock-to-output arrival of
+# every output that flat timing gave when the model was written.
+MODEL_TOLERANCE = 0.005
+MODEL_CHECK = HANDOFF_DIR=$(HANDOFF_DIR) LOG_DIR=$(HANDOFF_DIR)/logs SDC=$(HANDOFF_DIR)/logs/views.sdc \
+  TOLERANCE=$(MODEL_TOLERANCE) $(PIN) $(OPENROAD_EXE) -exit flow/model_check.tcl
+model-check: $(HANDOFF_VIEWS) $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/logs/%.arrivals.tsv) flow/model_check.tcl
+	status=0; for corner in $(HANDOFF_CORNERS); do \
+	  CORNER=$$corner MODEL=$(HANDOFF_DIR)/iguana_acf_$$corner.lib ARRIVALS=$(HANDOFF_DIR)/logs/$$corner.arrivals.tsv \
+	    $(MODEL_CHECK) > $(HANDOFF_DIR)/logs/model_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(FAIL|model check|scan output)' $(HANDOFF_DIR)/logs/model_$$corner.log; \
+	done; exit $$status
+
+# The check must fail when the fast corner's arrivals meet the typical model.
+model-check-negative: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/logs/fast.arrivals.tsv flow/model_check.tcl
+	CORNER=fast MODEL=$(HANDOFF_DIR)/iguana_acf_typ.lib ARRIVALS=$(HANDOFF_DIR)/logs/fast.arrivals.tsv \
+	  $(MODEL_CHECK) > $(HANDOFF_DIR)/logs/model_negative.log 2>&1; status=$$?; \
+	  grep -E '^model check' $(HANDOFF_DIR)/logs/model_negative.log; test $$status -ne 0
+	grep -q '^FAIL: fast min scan_out\[7\]: the model gives ' $(HANDOFF_DIR)/logs/model_negative.log
 
 # The check must fail on copies of the hand-off folder without the slow corner's parasitics, with
 # the pin l1a lost from the typical Liberty, with a Metal2 rectangle added to the layout in the
@@ -531,7 +551,10 @@ eco-handoff: eco
 
 eco-handoff-check-negative: eco
 	$(MAKE) --no-print-directory handoff-check-negative $(ECO_HANDOFF)
-.PHONY: eco-handoff eco-handoff-check-negative handoff-check-negative
+
+eco-model-check: eco
+	$(MAKE) --no-print-directory model-check model-check-negative $(ECO_HANDOFF)
+.PHONY: eco-handoff eco-handoff-check-negative handoff-check-negative model-check model-check-negative eco-model-check
 
 # antenna deck by layer step
 # The kit's antenna deck takes a net's diode from the finished net, so a gate whose driver or
@@ -613,6 +636,7 @@ $(error the sign-off configuration reads build/flow, so make signoff runs only w
 endif
 endif
 SIGNOFF_CHECKS = scan-sim x-check layout-check layout-check-negative pictures pins handoff handoff-check-negative \
+  model-check model-check-negative \
   worst-paths worst-paths-negative power-table power-table-negative fill-effect
 SIGNOFF_LOG = $(SIGNOFF_DIR)/iguana_acf.log
 CHECKS_FAILED = $(SIGNOFF_DIR)/iguana_acf.checks_failed
@@ -812,7 +836,7 @@ eco-signoff: eco
 	  > $(ECO_SIGNOFF_LOG) 2>&1; grep -vE '^PASS|^N/A' $(ECO_SIGNOFF_LOG); \
 	  wait $$eco || touch $(ECO_CHECKS_FAILED); \
 	  echo "antenna deck, ECO layout:"; $(call antenna_figures,$(SIGNOFF_DIR)/antenna_eco.log)
-	$(MAKE) --no-print-directory -k eco-check eco-check-negative eco-sim eco-handoff eco-handoff-check-negative \
+	$(MAKE) --no-print-directory -k eco-check eco-check-negative eco-sim eco-handoff eco-handoff-check-negative eco-model-check \
 	  worst-paths power-table eco-fill-effect SIGNOFF_OUT=$(SIGNOFF_DIR)/iguana_acf_eco || touch $(ECO_CHECKS_FAILED)
 	@verdict=$$(tail -n 1 $(ECO_SIGNOFF_LOG)); echo "ECO sign-off verdict: $$verdict"; \
 	  if [ -e $(ECO_CHECKS_FAILED) ]; then echo "make eco-signoff failed: own checks failed"; exit 1; fi; \

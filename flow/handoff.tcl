@@ -68,11 +68,31 @@ read_liberty $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
 read_liberty $pdk/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram.lib
 read_db $::env(ODB)
 
+# The parasitics come before the constraints, because the port budgets pick their reference
+# register by its clock arrival when the constraints are read, as sign-off does.
+read_spef $out/iguana_acf_$corner.spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-read_spef $out/iguana_acf_$corner.spef
 
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 write_timing_model -library_name iguana_acf_$corner -cell_name iguana_acf $out/iguana_acf_$corner.lib
+
+# clock-to-output of every output and the mean register arrival of each clock, without derates as
+# in the model, for the model check
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+set arrivals [open $out/logs/$corner.arrivals.tsv w]
+foreach clock [all_clocks] {
+  puts $arrivals "mean\t[get_name $clock]\t[format %.4f [mean_clock_arrival $clock]]"
+}
+foreach port [all_outputs] {
+  foreach side {min max} {
+    set path [find_timing_paths -path_delay $side -to $port]
+    if {![llength $path]} { continue }
+    puts $arrivals [join [list $side [get_full_name $port] [get_name [get_property $path startpoint_clock]] \
+      [format %.4f [get_property $path arrival]]] \t]
+  }
+}
+close $arrivals
