@@ -336,6 +336,15 @@ if {!$timed} {
     }
   }
 
+  # hold at the scan outputs
+  foreach mode $constrained {
+    set_scene ${mode}_fast
+    set slacks [lmap port [lsort -dictionary [lmap port [get_ports scan_out*] { get_full_name $port }]] {
+      format "%s %.3f" $port [get_property [get_ports $port] slack_min]
+    }]
+    puts "hold at the scan outputs, $mode fast: [join $slacks {, }] ns"
+  }
+
   # An input that nothing reads is no unconstrained endpoint of the block.
   foreach mode $constrained {
     set_mode $mode
