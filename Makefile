@@ -318,13 +318,22 @@ test:
 
 # small copies of the layout pictures for the documents
 PICTURE_WIDTH = 640
-pictures: doc/images/placed.png doc/images/routed.png
+pictures: doc/images/placed.png doc/images/routed.png doc/images/congestion.png
 doc/images/placed.png: $(FLOW_DIR)/place.png
 	mkdir -p $(@D)
 	convert $< -resize $(PICTURE_WIDTH)x -colors 32 -strip $@
 doc/images/routed.png: $(FLOW_DIR)/route.png
 	mkdir -p $(@D)
 	convert $< -resize $(PICTURE_WIDTH)x -colors 32 -strip $@
+
+# the final global route's overflow over the die, with its clusters listed in the log
+FLOW_REPORTS = $(FLOW_DIR)/reports/ihp-sg13g2/iguana_acf/base
+SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(call flow_setting_plain,SRAM).lef
+doc/images/congestion.png: $(FLOW_REPORTS)/congestion.rpt $(RESULTS)/6_final.def scripts/congestion_map.py
+	mkdir -p $(@D)
+	$(PIN) $(PYTHON_EXE) scripts/congestion_map.py $< $(RESULTS)/6_final.def $@ --lef $(SRAM_LEF) --keepout $(KEEPOUT_BOX) \
+	  > $(FLOW_DIR)/congestion_map.log
+	cat $(FLOW_DIR)/congestion_map.log
 .PHONY: pictures
 
 # final layout checks
@@ -445,7 +454,7 @@ $(HANDOFF_DIR)/iguana_acf.v $(HANDOFF_DIR)/iguana_acf.lef &: $(HANDOFF_SOURCE).g
 # The parasitics are extracted from the DEF by the program that sign-off extracts with. The
 # single SPEF of earlier hand-offs is removed.
 HANDOFF_LEFS = $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_tech.lef sg13g2_stdcell.lef) \
-  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(call flow_setting_plain,SRAM).lef
+  $(SRAM_LEF)
 $(HANDOFF_SPEFS) &: $(HANDOFF_SOURCE).gds flow/handoff.tcl flow/round.tcl
 	mkdir -p $(HANDOFF_DIR)/logs
 	rm -f $(HANDOFF_DIR)/iguana_acf.spef
