@@ -236,10 +236,12 @@ RTL, so the layout was built again inside the frozen outline.
        35%, TopMetal1 at 6.6% against 25%).
      - Metal fill on Metal1 to TopMetal1 in the database, with rules written
        from the platform's and the kit's at build time, and decap cells in
-       the rows' gaps for Activ. Sign-off runs the kit's density and extra
-       rules. TopMetal2 stays empty for the chip to fill.
-     - Sign-off's density rules in runs ``xr10`` (before) and ``c11`` (after);
-       TM2.c stands in the pending list; ``make fill-effect``.
+       the rows' gaps for Activ. TopMetal2 stays empty for the chip to fill.
+       The density rules, which include TopMetal2, are the merged chip's
+       check, and the block's sign-off runs the extra rules.
+     - Sign-off's density rules in runs ``xr10`` (before), ``c11`` and
+       ``c11-eco`` (after), every rule of the block's own layers met;
+       ``make fill-effect``.
    * - DR-19
      - medium
      - The hand-off SPEF was extracted once with the nominal rules and served
@@ -252,3 +254,16 @@ RTL, so the layout was built again inside the frozen outline.
        files equal sign-off's apart from the date line.
      - Hand-off check, which reads the matching pairs and fails on a missing
        corner (negative without the slow SPEF), run ``c11``.
+   * - DR-20
+     - medium
+     - The session that writes each corner's Liberty model read the
+       constraints before the SPEF, so the port budgets took a reference
+       register chosen by arrivals without wires, and the fast session
+       printed -0.043 ns of hold at ``scan_out[7]``. Nothing showed whether
+       the model gave the chip the block's real output timing.
+     - The session reads the SPEF first, as sign-off does. Each corner's
+       model is placed alone in a top and its clock-to-output arrivals are
+       compared with flat timing, and the integration notes give the hold
+       margin that a chip register sees at the scan outputs.
+     - ``make model-check`` at both levels, with a negative (the fast
+       arrivals against the typical model), run ``c111``.

@@ -121,6 +121,43 @@ inputs close hold without hold buffers, which trial 2 broke with 57. The overflo
 frozen floorplan is against the adjusted capacity only and detailed routing is clean, so the
 frozen floorplan stays. Trial 1 was run to global route only.
 
+The layout of release 1.1 (rows from x 270.72 um, fill, decaps) ends its final global route
+with 1,416 gcell edges over the adjusted capacity by 3,874 tracks, all with free tracks left
+(closure run ``c11``, commit ``495bb7d``). ``make pictures`` now draws the flow's congestion
+report of that route over the die (``doc/images/congestion.png``) and lists its clusters. The
+report holds 979 gcells, 3,361 tracks horizontal and 513 vertical:
+
+.. image:: ../doc/images/congestion.png
+   :width: 480
+
+=====================================================  =================  ======  ==========
+region (um)                                            direction          tracks  nets
+=====================================================  =================  ======  ==========
+pin channel of SRAMs 2 and 3, x 1,073 to 1,289         horizontal          1,043  423
+pin channel of SRAMs 0 and 1, x 1,080 to 1,289         horizontal          1,025  417
+pin channel of SRAMs 4 and 5, x 1,094 to 1,282         horizontal          1,018  392
+east strip, x 1,915 to 1,957, y 346 to 1,195           vertical              397  185
+east ends of the three channels, x 1,764 to 1,908      horizontal            363  217 to 298
+13 small clusters                                      both                   28
+=====================================================  =================  ======  ==========
+
+So it lies where release 1.0's did: 80% at the west mouths of the three 60 um SRAM pin
+channels, from 40 um west of the SRAMs' edge to about 176 um inside, and the vertical part in
+the strip between the SRAMs and the east edge, where the readout data runs to its pins. Each
+mouth carries about 400 nets: about 300 nets of repair buffers, 60 to 69 capture-register
+inputs and the SRAM pin nets west to the logic. Its gcells hold 30 to 32 wires
+against an adjusted capacity of 19 to 22. The flow lowers the capacity of Metal2 by 65%,
+Metal3 by 50% and Metal4 and Metal5 by 15% to speed up detailed routing, and every overflowing
+edge still has free tracks at the full capacity. The tightest area, (1,108.8, 259.2) to
+(1,137.6, 288.0) um, lies in the channel of SRAMs 0 and 1 at 128% of what detailed routing can
+fill. After the repairs at global route, 4 and then 1 gcell edge held more wires than free
+tracks.
+
+Detailed routing closes there. It starts from 2,830 violations and ends with none, and its
+marker snapshot with 19 left holds 13 of them in these channels on Metal5. The route repair on
+the extracted database ends its second round with no routing or antenna violation. The growth
+from 2,780 tracks in release 1.0 was not traced. The floorplan stays for the reasons above.
+
 Worst paths
 -----------
 

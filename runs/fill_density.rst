@@ -77,25 +77,33 @@ place, and take it out again before cells move or nets are rerouted.
 Result
 ------
 
-The kit's density rules, run in sign-off on both levels of ``b1`` and of run ``c11``, now fail
-only TM2.c. TopMetal2 belongs to the chip and the block draws nothing on it, so the row stands
-in signoff/pending with the reason "tool:", and the chip fills TopMetal2 over the block. The
-densities measured with KLayout on the frozen GDS of ``b1``:
+The kit's density rules ran in sign-off on both levels of ``b1`` and of the closure run ``c11``
+(``c11`` and ``c11-eco``). Every density rule of the block's own layers passed in those runs,
+the global minimums and maximums of Activ, GatPoly and Metal1 to TopMetal1 and the 800 x 800 um
+window rules of Metal1 to Metal5. The only failing rule was TM2.c, the global TopMetal2 minimum,
+at 0%. The deck's density table of each level (``drc/density.log`` of the run)::
 
-=========  ========  =========
-layer      density   limits
-=========  ========  =========
-Activ      36.19%    35 to 55%
-GatPoly    24.00%    15%
-Metal1     46.02%    35 to 60%
-Metal2     37.84%    35 to 60%
-Metal3     37.61%    35 to 60%
-Metal4     42.38%    35 to 60%
-Metal5     51.79%    35 to 60%
-TopMetal1  35.92%    25 to 70%
-=========  ========  =========
+    frozen design (b1 and c11)      ECO (b1-eco and c11-eco)
+    Activ      36.19% [35 to 55%]   36.29%
+    GatPoly    24.00% [min 15%]     23.55%
+    Metal1     38.75% [35 to 60%]   38.63%
+    Metal2     37.41% [35 to 60%]   37.00%
+    Metal3     37.31% [35 to 60%]   37.08%
+    Metal4     42.30% [35 to 60%]   42.16%
+    Metal5     49.38% [35 to 60%]   48.94%
+    TopMetal1  34.88% [25 to 70%]   34.88%
+    TopMetal2   0.00% [25 to 70%]    0.00%
 
-The extra rules and the main rules found no marker on the filled layouts of both levels of
-``b1``, and LVS passed on both.
+An earlier measurement of ``b1`` with a KLayout script of its own, outside sign-off, read
+Metal1 at 46.02%, Metal5 at 51.79% and TopMetal1 at 35.92%. Its cause was not examined. The
+deck's figures above are the ones that its rules judge.
+
+The density rules are global rules over a die, and TopMetal2 belongs to the chip, so they are
+the chip's check. Release 1.1 ran them in the block's sign-off and listed TM2.c as pending;
+release 1.1.1 leaves them out of both configurations (run record "Release 1.1.1"). The layout
+is unchanged, so the figures above stand. A release that changes the layout measures them again
+with the same rules, TopMetal2 included as the chip's layer, as a record and not as the block's
+verdict. The extra rules and the main rules found no marker on the filled layouts of both
+levels of ``b1``, and LVS passed on both.
 
 Not run: the density of the merged chip, which needs the chip's fill over the block.
