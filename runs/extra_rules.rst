@@ -2,9 +2,9 @@ The kit's extra DRC rules
 =========================
 
 Sign-off leaves the kit's extra rules out above 10,000 cells unless the configuration asks for
-them, and release 1.0 never ran them. Both configurations now set ``extra_rules = true`` and
-``density = true`` in ``[decks]``, so every sign-off and release run reads the main, extra and
-density rules. Sign-off splits the extra rules into six parts, each a single KLayout process,
+them, and release 1.0 never ran them. Release 1.1 set ``extra_rules = true`` and
+``density = true`` in ``[decks]`` of both configurations, so every sign-off run read the main,
+extra and density rules. Sign-off splits the extra rules into six parts, each a single KLayout process,
 beside the main rules' front-end, back-end and well tables.
 
 The first run, ``xr10``, read the release 1.0 layout (commit ``2de3152``, ``--only drc`` at
@@ -36,3 +36,10 @@ LVS passed on both levels of ``b1`` (10 of 10 items), with fill and decap cells 
 
 The fill shapes stand in the GDS in a cell of their own, ``iguana_acf_DEF_FILL``, as the
 flow's GDS merge writes them, and sign-off's comparison of GDS and database accepted it.
+
+Release 1.1.1 keeps ``extra_rules = true`` and takes ``density = true`` out of both
+configurations, since the density rules include the chip's TopMetal2 (runs/release_1_1_1.rst).
+A release run of a design over 10,000 cells leaves the extra rules out whatever the
+configuration sets, and says so in a note of its DRC check ("the kit's extra rules were not
+run: this is a release of over 10,000 cells", run ``release111``), so the extra rules of a
+release are those of its closure runs (``c111`` and ``c111-eco``: no marker).

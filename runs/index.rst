@@ -51,6 +51,10 @@ c11                     495bb7d  sign-off      +1.313    0       +0.092    3,874
 c11-eco                 495bb7d  ECO sign-off  +0.677    0       +0.063    n/a       1      788,662 um2  `release_1_1.rst`
 release11               f857a8b  release       +1.313    0       +0.092    n/a       1      744,982 um2  `release_1_1.rst`
 release11-eco           f857a8b  release       +0.677    0       +0.063    n/a       1      788,662 um2  `release_1_1.rst`
+c111                    132eea0  sign-off      +1.313    0       +0.092    3,874     0      744,982 um2  `release_1_1_1.rst`
+c111-eco                132eea0  ECO sign-off  +0.677    0       +0.063    n/a       0      788,662 um2  `release_1_1_1.rst`
+release111              132eea0  release       +1.313    0       +0.092    n/a       0      744,982 um2  `release_1_1_1.rst`
+release111-eco          132eea0  release       +0.677    0       +0.063    n/a       0      788,662 um2  `release_1_1_1.rst`
 ======================  =======  ============  ========  ======  ========  ========  =====  ===========  ==============================
 
 Overflow is the global router's count of tracks over capacity after its last incremental
@@ -65,7 +69,8 @@ antenna row counts the markers of the deck by layer step on the ``b0`` GDS.
 
 Run ``xr10`` read the release 1.0 layout with the kit's extra and density rules; its DRC
 column counts the failing density rules (the extra rules found no marker). The DRC column of
-``b1`` and of the runs after it counts TM2.c alone, which stands in the pending list. The
+``b1`` to ``release11-eco`` counts TM2.c alone, the density rule of the chip's TopMetal2; from
+``c111`` on, the configurations leave the density rules to the merged chip. The
 partial ``b1`` runs left out the bench, coverage, mutants, DRC and LVS, which the ``decks``
 rows of the same layouts give.
 
