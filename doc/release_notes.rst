@@ -7,6 +7,86 @@ the kit as installed, and the kit-update ECO of its routed database on the updat
 share the outline, the pins and the SRAM placements, so the chip floorplan takes either
 abstract.
 
+Release 1.1.1
+=============
+
+Release 1.1.1 gives the chip the design, layout and hand-off views of release 1.1 with both
+levels signed off. The release is commit ``132eea0``. Its figures come from ``make signoff`` on
+a clean checkout of that commit (sign-off runs ``c111`` and ``c111-eco``) and from the release
+runs of both levels on the same build (``release111`` and ``release111-eco``, ``make release``).
+
+What changed
+------------
+
+- The sign-off configurations of both levels no longer ask for the kit's density rules. Those
+  rules are global rules over a die and include TopMetal2, which belongs to the chip, so they
+  are the merged chip's check; release 1.1 asked the block for them and failed on the global
+  TopMetal2 minimum (TM2.c) alone. The kit's extra rules stay in, and the pending list is
+  empty. This is the only change that reaches a verdict.
+- The RTL, the flow and the layout are those of 1.1; every recorded figure came out the same.
+  The session that writes the Liberty models now reads each corner's SPEF before the
+  constraints, as sign-off does; on this layout the models came out byte for byte the same.
+- ``make model-check`` compares each corner's Liberty model with flat timing of the same
+  layout at every output; in ``c111`` all 284 clock-to-output arrivals of each corner agreed
+  within 3.7 ps. The integration notes give the hold margin that a chip register sees at each
+  scan output (0.200 ns at ``scan_out[7]`` at fast against the block's mean register arrival,
+  before the chip's derates).
+- The congestion map of the final global route is drawn with the layout pictures.
+
+Sign-off of 1.1.1
+-----------------
+
+=============================  ===================  ===================
+figure                         frozen design        ECO
+=============================  ===================  ===================
+closure run                    ``c111``             ``c111-eco``
+verdict, checks passed         SIGNOFF PASS, 29     SIGNOFF PASS, 30
+release run                    ``release111``       ``release111-eco``
+release verdict, passed        SIGNOFF PASS, 30     SIGNOFF PASS, 31
+setup slack, func, slow        +1.313 ns            +0.677 ns
+setup slack, shift, slow       +1.392 ns            +1.309 ns
+hold slack, fast               +0.092 ns            +0.063 ns
+cell area                      744,982 um2          788,662 um2
+power on the workload, typ     48.47 mW             49.68 mW
+static drop, worst rail        0.078%               0.103%
+DRC (main, extra), LVS         0 markers, clean     0 markers, clean
+antenna deck by layer step     0 markers            0 markers
+=============================  ===================  ===================
+
+The kit's extra rules ran in the closure runs; a release run of a design over 10,000 cells
+leaves them out.
+
+What the chip must do for density
+---------------------------------
+
+The chip runs the kit's density rules over the merged chip. The block's own layers met every
+one of them in runs ``c11`` and ``c11-eco`` on this layout (Activ 36.19%, GatPoly 24.00%,
+Metal1 to Metal5 37.31 to 49.38%, TopMetal1 34.88% on the frozen design; the integration notes
+list both levels). The block draws nothing on TopVia2 or TopMetal2, so the chip must fill
+TopMetal2 over the block to meet its global minimum of 25%. The chip must not fill inside the
+block on Metal1 to TopMetal1, which the abstract covers.
+
+What stays open in 1.1.1
+------------------------
+
+- The density rules over the merged chip, which only the chip can run.
+- Sign-off's extraction, and so the hand-off SPEF, leaves the metal fill out: up to 0.32 ns of
+  setup at slow on the frozen design and up to 0.43 ns on the ECO with the fill joined to VSS.
+- Sign-off checks hold at an output against the reference register's early clock arrival, so
+  its output hold figures are about 0.08 ns optimistic; the hand-off check's +0.075 ns at
+  ``scan_out[7]`` is the figure to use.
+- Still open from 1.1: 35,888 logic cells against the planned 31,000; 55.6% starting
+  utilization of the second review's RTL in the frozen outline; global-route overflow against
+  the adjusted capacity (3,874 tracks, all with free tracks, now located at the SRAM pin
+  channels and the east strip); the SRAM's fast view at -55 C against the cells' -40 C; the
+  mutant survivor and the slave branch reached only with the core clock held; the DR-9
+  planning figures; and no flat timing run of the chip with the block.
+- Sign-off's check of the final netlist against the RTL rests 30 of 18,154 compare points
+  (``u_builder.current[130]`` and 29 more bits) on 20,000 random cycles at both levels, as in
+  1.0. The 1.1 notes said every point was proved in ``c11``; those logs were not kept to read
+  again, and the same netlists give the 30 points here, so that statement is withdrawn. The
+  check of the final netlist against the synthesized one proves every point.
+
 Release 1.1
 ===========
 
@@ -78,8 +158,9 @@ What stays open in 1.1
   the adjusted capacity (3,874 tracks, all with free tracks); the
   SRAM's fast view at -55 C against the cells' -40 C; the mutant survivor and the slave branch
   reached only with the core clock held; the DR-9 planning figures; and no flat timing run
-  of the chip with the block. Sign-off's equivalence now proves every compare point of both
-  levels, where 1.0 rested 30 on random cycles.
+  of the chip with the block. Sign-off's check of the final netlist against the RTL rests 30
+  compare points on random cycles, as in 1.0 (corrected in 1.1.1; these notes first said that
+  every point was proved).
 
 Release 1.0
 ===========

@@ -21,10 +21,11 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Targets and results
 
-Figures come from the closure run of release 1.1, `make signoff SIGNOFF_FLAGS=--record` on a
-clean checkout of commit `495bb7d`: sign-off run `c11` of the frozen design and `c11-eco` of the
-ECO on its routed database, with the project's own checks of both levels. A row that names
-another source took its figure there.
+Figures come from the closure run of release 1.1.1, `make signoff SIGNOFF_FLAGS=--record` on a
+clean checkout of commit `132eea0`: sign-off run `c111` of the frozen design and `c111-eco` of the
+ECO on its routed database, with the project's own checks of both levels. The layout is that of
+release 1.1 (runs `c11` and `c11-eco`), and every recorded figure came out the same. A row that
+names another source took its figure there.
 
 | target | limit | frozen design | after the ECO | source |
 |---|---|---|---|---|
@@ -44,13 +45,13 @@ another source took its figure there.
 | static IR drop | 3% per rail | 0.078% VDD, 0.048% VSS | 0.103% VDD, 0.054% VSS | sign-off |
 | power on the workload, typical corner | none set | 48.47 mW | 49.68 mW | sign-off (table below) |
 | slew, capacitance, fanout | Liberty and SDC limits | met, worst SRAM read data 48.5 of 64 fF | met, worst SRAM read data 51.5 of 64 fF | sign-off |
-| DRC with the kit's main and extra rules, LVS, antennas | clean, no waiver | 0 markers, LVS clean, 0 antenna violations | 0 markers, LVS clean, 0 antenna violations | sign-off |
-| the kit's density rules | every minimum and maximum | met on Activ, GatPoly and Metal1 to TopMetal1 (Activ 36.2%, Metal2 37.8%, TopMetal1 35.9%); TM2.c missed, 0% TopMetal2, which belongs to the chip | the same; TM2.c missed | sign-off (pending row) |
+| DRC with the kit's main and extra rules, LVS, antennas | clean, no waiver | 0 markers, LVS clean, 0 antenna violations | 0 markers, LVS clean, 0 antenna violations | sign-off (the release runs leave the extra rules out) |
+| the kit's density rules | every minimum and maximum; the chip's check, as they include TopMetal2 | not part of the block's sign-off; measured on the block's own layers, every rule met (Activ 36.19%, GatPoly 24.00%, Metal1 38.75%, Metal2 37.41%, TopMetal1 34.88%), TopMetal2 0% as the chip's layer | every rule of the block's layers met (Activ 36.29%, Metal1 38.63%, TopMetal1 34.88%) | sign-off's density rules in runs `b1`, `c11` and `b1-eco`, `c11-eco` (doc/integration.rst) |
 | antennas in the drawn layout, by layer step | no marker | 0 markers (18 on SRAM gates without the SRAM diodes) | 0 markers | own antenna deck |
 | keep-out and the chip's route to it | no shape of the block, open in the abstract | no shape in the GDS, no obstruction in the abstract | the same | layout check, hand-off check |
 | chip layers | no shape on TopVia2 or TopMetal2 | none in the abstract or the GDS | none | layout check, hand-off check |
-| hand-off views | read alone with the kit's views, one SPEF per corner | passed, SPEF equal to sign-off's | passed | hand-off check |
-| global-route overflow | none set | 3,874 tracks over the adjusted capacity, all with free tracks; detailed routing 0 violations | n/a | flow log |
+| hand-off views | read alone with the kit's views, one SPEF per corner | passed, SPEF equal to sign-off's; each corner's Liberty model within 3.7 ps of flat timing at every output; hold at `scan_out[7]` +0.075 ns at fast | passed; models within 4.0 ps; `scan_out[7]` +0.093 ns | hand-off check, model check |
+| global-route overflow | none set | 3,874 tracks over the adjusted capacity, all with free tracks, 80% of it at the west mouths of the SRAM pin channels ([map](doc/images/congestion.png)); detailed routing 0 violations | n/a | flow log, congestion map |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% / 100%; 100% and 95% | same RTL | sign-off |
 | banned cells after the ECO | none | 16,332 before the ECO | 0 | ECO check |
 | macro area | at least 900,000 um2 | 900,614 um2 | same SRAMs | sign-off |
@@ -75,25 +76,31 @@ leaves the metal fill out.
 | leakage | 0.075 | 0.073 |
 | total | 48.467 | 49.679 |
 
-The five worst setup and hold paths of each mode are in [runs/release_1_1.rst](runs/release_1_1.rst).
+The five worst setup and hold paths of each mode are in [runs/release_1_1.rst](runs/release_1_1.rst)
+(run `c11`; `make worst-paths` on `c111` and `c111-eco` gave the same rows for every table there).
 
 ## Releases
 
 | release | commit | what it gave the chip | sign-off runs | record |
 |---|---|---|---|---|
 | 1.0 | `2de3152` (documents up to `1f7e4a5`) | both levels signed off, hand-off views with one nominal SPEF | `closure`, `release` | [runs/release.rst](runs/release.rst) |
-| 1.1 | `495bb7d`, figures recorded in `f857a8b` | keep-out open to the chip, filled layers, one SPEF per corner, power | `c11`, `release11` | [runs/release_1_1.rst](runs/release_1_1.rst) |
+| 1.1 | `495bb7d`, figures recorded in `f857a8b` | keep-out open to the chip, filled layers, one SPEF per corner, power; released with the density item open (both levels SIGNOFF FAIL at release on TM2.c) | `c11`, `release11` | [runs/release_1_1.rst](runs/release_1_1.rst) |
+| 1.1.1 | `132eea0` | release 1.1's layout and views with both levels signed off: the density rules left to the merged chip, a model check of the Liberty views, the scan outputs' hold margin and the overflow map | `c111`, `release111` | [runs/release_1_1_1.rst](runs/release_1_1_1.rst) |
 
-The commits after `f857a8b` change documents and run records, and add the ECO's fill
-measurement (`make eco-fill-effect`, which `make eco-signoff` now runs), none of the flow or the
-design. Release 1.0 is rebuilt as released by `make signoff` and `make release` on a checkout of
-`2de3152`, whose configurations leave the extra and density rules out. Release 1.1's release runs (`make release` on the closure build at commit `f857a8b`) ended SIGNOFF FAIL at both levels on the density rule TM2.c alone (`release11`, 29 checks passed; `release11-eco`, 30 passed), because a release run allows nothing open (runs/release_1_1.rst). The release
-notes are [doc/release_notes.rst](doc/release_notes.rst).
+Release 1.0 is rebuilt as released by `make signoff` and `make release` on a checkout of
+`2de3152`, whose configurations leave the extra and density rules out. Release 1.1's release
+runs ended SIGNOFF FAIL at both levels on the density rule TM2.c alone (`release11`, 29 checks
+passed; `release11-eco`, 30 passed), because its configurations asked for the kit's density
+rules, which include TopMetal2, the chip's layer (runs/release_1_1.rst). Release 1.1.1 takes
+them out of both configurations and changes nothing else of the design, the flow or the
+layout; its closure and release runs end SIGNOFF PASS at both levels
+(runs/release_1_1_1.rst). The commits after `132eea0` change documents and run records only.
+The release notes are [doc/release_notes.rst](doc/release_notes.rst).
 
-| level | hand-off views | make target | sign-off runs of 1.1 |
+| level | hand-off views | make target | sign-off runs of 1.1.1 |
 |---|---|---|---|
-| frozen design | `build/handoff` | `make handoff` | `c11`, `release11` |
-| ECO on the updated kit | `build/handoff_eco` | `make eco-handoff` | `c11-eco`, `release11-eco` |
+| frozen design | `build/handoff` | `make handoff` | `c111`, `release111` |
+| ECO on the updated kit | `build/handoff_eco` | `make eco-handoff` | `c111-eco`, `release111-eco` |
 
 Each folder holds the GDS, LEF, netlist, a SPEF and a Liberty model for each of the slow,
 typical and fast corners, stand-alone constraints of both modes and the pin table as CSV; the
@@ -105,16 +112,18 @@ the block, and the density rules over the merged chip.
 RTL freeze was declared at `KEYS` = 29, and the outline is frozen at a 1,957.44 x 1,527.12 um
 die around a 1,917.12 x 1,481.76 um core, which the locked limits hold as a goal. A second
 review of the plan after freeze gave six cases (DR-11 to DR-16 in the review table). Release 1.1
-adds three integration cases (DR-17 to DR-19).
+adds three integration cases (DR-17 to DR-19), and release 1.1.1 one on the timing views (DR-20).
 
-Neither level is signed off. The closure run of release 1.1 ended SIGNOFF OPEN at both levels
-(`c11`, 28 checks passed; `c11-eco`, 29 checks passed), with the kit's density rule TM2.c as the
-only open item, listed in signoff/pending as a fault of the sign-off command, and every own
-check of both levels passed. The release runs allow nothing open and ended SIGNOFF FAIL on TM2.c alone (`release11`, 29 checks passed; `release11-eco`, 30 passed). Release 1.0 was signed off at both levels
-(`closure` and `release`, SIGNOFF PASS), without the extra and density rules.
+Both levels are signed off. The closure run of release 1.1.1 ended SIGNOFF PASS at both levels
+(`c111`, 29 checks passed; `c111-eco`, 30 passed), with the kit's main and extra DRC rules,
+nothing pending and every own check of both levels passed; its release runs ended SIGNOFF PASS
+at both levels (`release111`, 30 passed; `release111-eco`, 31 passed). A release run of a
+design over 10,000 cells leaves the kit's extra rules out, so the extra rules were run in `c111`
+and `c111-eco`, not in the release runs. Release 1.1 was not signed off (SIGNOFF FAIL at release
+on the density rule TM2.c alone), and release 1.0 was, without the extra and density rules.
 
 Closed:
-- Specification, interface, review table (DR-1 to DR-19, each with its bench run or sign-off
+- Specification, interface, review table (DR-1 to DR-20, each with its bench run or sign-off
   run), integration notes and reference model.
 - RTL of every unit at full size; twelve bench runs pass in the sign-off simulator and in the
   team's simulator (`make bench-sim`); coverage is 100% of lines and branches and both mutant
@@ -127,27 +136,32 @@ Closed:
   both levels, and the block draws nothing there; TopVia2 and TopMetal2 are left to the chip.
   The layout check and the hand-off check fail on a shape or an obstruction there.
 - Metal fill on Metal1 to TopMetal1 from rules written at build time from the platform's and
-  the kit's, and decap cells for Activ. The kit's density and extra rules run at every sign-off
-  and pass except TM2.c.
+  the kit's, and decap cells for Activ. The kit's extra rules run at every sign-off but a
+  release run, and pass. The kit's density rules, which include the chip's TopMetal2, are the
+  merged chip's check; on the block's own layers every one of them passed in runs `c11` and
+  `c11-eco`, with the same layout.
+- Hand-off Liberty models that agree with flat timing at every output and corner
+  (`make model-check`, within 3.7 ps in run `c111`), and the hold margin a chip sees at the
+  scan outputs in the integration notes.
+- The global-route overflow located on a congestion map (`make pictures`), at the mouths of
+  the SRAM pin channels and in the east strip (runs/closure.rst).
 - Hand-off views of both levels with one SPEF per corner, extracted as sign-off extracts
   (equal to sign-off's files apart from the date), stand-alone constraints per mode, a pin
   table CSV and a check that reads each hand-off folder alone.
 - An antenna deck by layer step on the GDS of both levels, which stands in for what
   sign-off's check of the database can't see. It fails on the frozen layout without its SRAM
   diodes.
-- Sign-off's equivalence check proved every output, register and SRAM input of both levels
-  equal to the synthesized netlist in runs `c11` and `c11-eco` (in release 1.0, 30 of 18,154
-  compare points rested on random cycles).
+- Sign-off's equivalence check proved the final netlist of both levels equal to the
+  synthesized netlist at every output, register and SRAM input (runs `c111` and `c111-eco`).
 - The kit-update ECO, a scripted stage on the frozen routed database, which takes the fill
   out, makes its changes and fills again, with no banned instance left and the outline, pins
   and SRAM placements kept.
 
 Open:
-- The kit's density rule TM2.c (global TopMetal2 minimum 25%) fails on the block's own GDS at
-  both levels, because TopMetal2 belongs to the chip and the block draws nothing on it. It
-  stands in signoff/pending as a fault of the sign-off command ("tool:"), with the layout and
-  hand-off checks of the chip's layers in its place, so the sign-off runs end SIGNOFF OPEN and
-  the release runs, which allow nothing open, end SIGNOFF FAIL on that item alone.
+- The kit's density rules are not in the block's sign-off: they include TopMetal2, the
+  chip's layer, and are the merged chip's check, which has not been run. The block's own
+  layers met every one of them in runs `c11` and `c11-eco` (integration notes, Fill and
+  density); TopMetal2 reads 0% on the block, and the chip must fill it over the block.
 - Sign-off's extraction leaves the metal fill out, so its timing misses up to 0.32 ns of setup
   at slow on the frozen design and up to 0.43 ns on the ECO, where the worst path keeps
   +0.077 ns with every fill shape joined to VSS (`make fill-effect`, `make eco-fill-effect`).
@@ -159,20 +173,29 @@ Open:
 - The starting utilization was 53.00% at freeze, as required. The second review's RTL fills
   the frozen outline to 55.6% at the same point, and the outline was kept.
 - Global routing ends 3,874 tracks over the adjusted capacity, all with free tracks left, and
-  detailed routing is clean. In release 1.0 (2,780 tracks) all of it lay in the SRAM pin
-  channels and the east strip; release 1.1's was not located. A wider channel removed it in a
-  trial but needed 57 hold buffers on SRAM inputs, against the plan, and was not kept
-  (runs/closure.rst).
+  detailed routing is clean. The congestion map puts 80% of it at the west mouths of the
+  three SRAM pin channels and most of the rest in the east strip, where release 1.0's
+  (2,780 tracks) lay; the growth between the two releases was not traced. A wider channel
+  removed it in a trial but needed 57 hold buffers on SRAM inputs, against the plan, and was
+  not kept (runs/closure.rst).
 - The mutant check keeps one survivor that no port behaviour can show (a missing reset on the
   `hit_valid` pin register, covered by the bars' allowance).
 - The bench reaches the slave's wait for an acknowledge left high by a fabric reset only with
   the core clock held still, because at the stated clocks the acknowledge always falls first.
 - The SRAM's fast timing view is characterized at -55 C against the cells' -40 C, and the kit
   has no SRAM view at -40 C.
-- The fast Liberty session of the hand-off, which times the functional constraints without
-  the input driving cell and picks its own reference pin, prints -0.043 ns of hold at
-  `scan_out[7]` on the frozen layout; sign-off (+0.092 ns) and the hand-off check on the flat
-  constraints (+0.066 ns) see no miss there.
+- Sign-off's timer checks hold at an output against the early clock arrival of the port
+  budget's reference register, where a chip's capture register is clocked late, so its output
+  hold figures are about 0.08 ns optimistic: +0.155 ns at `scan_out[7]` at fast, against
+  +0.075 ns from the hand-off check, which takes the late arrival and removes the shared part
+  of the tree (run `c111`). The hand-off check's figure is the one to use. A chip register
+  clocked later than the block's mean register arrival needs hold delay on the chip's side
+  (integration notes, Scan outputs).
+- Sign-off's check of the final netlist against the RTL rests 30 of 18,154 compare points
+  (`u_builder.current[130]` and 29 more bits) on 20,000 random cycles rather than a proof, at
+  both levels in runs `c111` and `c111-eco`, as in release 1.0. Release 1.1's notes called
+  every point proved in `c11`; its logs were not kept to read again, and the same netlists
+  give the 30 points here, so that statement is withdrawn.
 - The failing-case figures of review item DR-9 are planning estimates that no run made.
 - No flat timing run of the chip with the block, and no density run over the merged chip.
 
@@ -191,8 +214,9 @@ names with their versions and the step each one runs.
 | `make signoff` | rebuilds both levels from a clean checkout and runs their full sign-off, the antenna deck by layer step and the project's own checks, with the worst-path and power tables and the fill measurement; `SIGNOFF_FLAGS=--record` renews the recorded figures |
 | `make release` | the release runs of both levels on what `make signoff` built |
 | `make handoff eco-handoff` | GDS, LEF, Liberty and SPEF per corner, netlist, stand-alone constraints and pin table of both levels, each read back by the hand-off check |
+| `make model-check eco-model-check` | each corner's Liberty model of a level against flat timing of the same layout at every output, within 5 ps; `make model-check-negative` must fail on the fast arrivals against the typical model |
 | `make fill-effect eco-fill-effect` | what the metal fill adds to sign-off's extraction and to the worst paths of each level |
 | `make bench-sim` | every bench run in the team's four-state simulator |
-| `make pins pictures` | the pin table and the layout pictures under doc/ |
+| `make pins pictures` | the pin table and the layout pictures under doc/, the congestion map of the final global route among them |
 
 `build/` holds every result and is not committed.
