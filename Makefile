@@ -646,7 +646,7 @@ endif
 endif
 SIGNOFF_CHECKS = scan-sim x-check layout-check layout-check-negative pictures pins handoff handoff-check-negative \
   model-check model-check-negative \
-  worst-paths worst-paths-negative power-table power-table-negative fill-effect
+  worst-paths worst-paths-negative power-table power-table-negative power-breakdown power-breakdown-negative fill-effect
 SIGNOFF_LOG = $(SIGNOFF_DIR)/iguana_acf.log
 CHECKS_FAILED = $(SIGNOFF_DIR)/iguana_acf.checks_failed
 
@@ -735,6 +735,26 @@ fill-effect: $(RESULTS)/6_final.gds
 eco-fill-effect: eco
 	$(MAKE) --no-print-directory fill-effect FILL_EFFECT_DEF=$(abspath $(ECO_DIR))/7_eco.def \
 	  FILL_EFFECT_DIR=$(abspath $(ECO_DIR))/fill_effect FILL_EFFECT_RULES=RULES=$(abspath $(ECO_KIT))/IHP_rcx_patterns.rules
+
+# power by kind of cell and by unit, and the activity of the large register groups
+POWER_BREAKDOWN = python3 scripts/power_breakdown.py
+POWER_BREAKDOWN_NEGATIVE = $(SIGNOFF_OUT)/power_breakdown_negative
+
+.PHONY: power-breakdown power-breakdown-negative
+power-breakdown:
+	rm -f $(SIGNOFF_OUT)/power_breakdown.rst
+	$(POWER_BREAKDOWN) $(SIGNOFF_OUT) $(SIGNOFF_OUT)/power_breakdown.rst | head -n 12
+
+# a copy of the run whose activity lacks core_clk must fail
+power-breakdown-negative:
+	rm -rf $(POWER_BREAKDOWN_NEGATIVE)
+	mkdir -p $(POWER_BREAKDOWN_NEGATIVE)/power $(POWER_BREAKDOWN_NEGATIVE)/activity $(POWER_BREAKDOWN_NEGATIVE)/layout
+	ln -s $(abspath $(SIGNOFF_OUT))/power/instances.tsv $(POWER_BREAKDOWN_NEGATIVE)/power/
+	ln -s $(abspath $(SIGNOFF_OUT))/layout/final.v $(POWER_BREAKDOWN_NEGATIVE)/layout/
+	grep -v '::so::activity(core_clk)' $(SIGNOFF_OUT)/activity/activity.tcl > $(POWER_BREAKDOWN_NEGATIVE)/activity/activity.tcl
+	$(POWER_BREAKDOWN) $(POWER_BREAKDOWN_NEGATIVE) > $(POWER_BREAKDOWN_NEGATIVE)/run.log 2>&1; status=$$?; \
+	  cat $(POWER_BREAKDOWN_NEGATIVE)/run.log; test $$status -ne 0
+	grep -q '^FAIL: activity lacks a clock port$$' $(POWER_BREAKDOWN_NEGATIVE)/run.log
 
 # power split of the workload, as a table for the documents
 POWER_TABLE = python3 scripts/power_table.py
@@ -846,7 +866,7 @@ eco-signoff: eco
 	  wait $$eco || touch $(ECO_CHECKS_FAILED); \
 	  echo "antenna deck, ECO layout:"; $(call antenna_figures,$(SIGNOFF_DIR)/antenna_eco.log)
 	$(MAKE) --no-print-directory -k eco-check eco-check-negative eco-sim eco-handoff eco-handoff-check-negative eco-model-check \
-	  worst-paths power-table eco-fill-effect SIGNOFF_OUT=$(SIGNOFF_DIR)/iguana_acf_eco || touch $(ECO_CHECKS_FAILED)
+	  worst-paths power-table power-breakdown eco-fill-effect SIGNOFF_OUT=$(SIGNOFF_DIR)/iguana_acf_eco || touch $(ECO_CHECKS_FAILED)
 	@verdict=$$(tail -n 1 $(ECO_SIGNOFF_LOG)); echo "ECO sign-off verdict: $$verdict"; \
 	  if [ -e $(ECO_CHECKS_FAILED) ]; then echo "make eco-signoff failed: own checks failed"; exit 1; fi; \
 	  case "$$verdict" in \
