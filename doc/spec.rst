@@ -115,8 +115,15 @@ channels never start a record, and a record that was live when its mask bit
 was set runs out normally.
 
 The window of crossing n is the set of live records after the beats of
-crossing n have been taken. The history of layers 2b and 2b + 1 is clocked by
-a gate that opens for beat b alone.
+crossing n have been taken. The fine time is taken only when a record starts,
+and it means nothing while the record is not valid.
+
+Each layer's wire groups are cut into three slices, and each slice has two
+clock gates. For layers 2b and 2b + 1, the age gate opens at beat 0 when a
+channel of the slice holds a record, and at beat b when a channel starts one.
+The fine-time gate opens at beat b only when a channel of the slice starts a
+record. A channel without a record has age 0, so a shut gate never holds back
+a change.
 
 Pattern coincidence and quality
 -------------------------------
@@ -579,8 +586,14 @@ ports are on the north edge with 10 ns of budget in shift, and they stand in
 the RTL with ``scan_out`` tied low until scan is inserted.
 
 Clock gates are sg13g2_slgcp_1 behind a wrapper whose test enable is
-``scan_en``. They gate the history by beat, the per-crossing stages by phase,
-the register file by write and the readout engine while it is idle.
+``scan_en``. They gate the history by beat and slice, the per-crossing stages
+by phase, the register file by write and the readout engine while it is
+idle. The vote registers of a key are gated by
+phase and by what the key holds: its window registers load only when the new
+window or the held one has a hit (and once after reset), and its step registers count only while
+the key has a hit, a vote or a used layer. A gate that stays shut therefore
+changes no register, and the candidates and the stream are the same as with
+an open one.
 
 Floorplan
 =========

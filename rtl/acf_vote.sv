@@ -57,8 +57,6 @@ module acf_vote #(
   logic [7:0]  votes [KEYS];
   logic [5:0]  next_used [KEYS];
   logic [7:0]  next_votes [KEYS];
-  logic        window_clock;
-  logic        step_clock;
 
   // corrected time per channel as a thermometer of its bin
   always_comb begin
@@ -88,25 +86,60 @@ module acf_vote #(
     end
   end
 
-  acf_clock_gate u_window_gate (
-    .clk        (core_clk),
-    .enable     (window_load),
-    .test_enable(scan_en),
-    .gated_clk  (window_clock)
-  );
+  // gates per key
+  // A window without hits gives every bin 3, so a shut window gate changes nothing once the bins
+  // have left their reset value. Without a hit, a vote or a used layer a step changes nothing.
+  for (genvar k = 0; k < KEYS; k++) begin : g_key
+    logic window_clock;
+    logic step_clock;
+    logic window_active;
+    logic step_active;
+    logic [11:0] held_bin;
+    logic [5:0]  held_hit;
+    logic [5:0]  held_used;
+    logic [7:0]  held_votes;
 
-  always_ff @(posedge window_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int k = 0; k < KEYS; k++) begin
-        layer_bin[k] <= '0;
-        layer_hit[k] <= '0;
-      end
-    end else begin
-      for (int k = 0; k < KEYS; k++) begin
-        layer_bin[k] <= window_bin[k];
-        layer_hit[k] <= window_hit[k];
+    assign window_active = |window_hit[k] | |held_hit | ~&held_bin;
+    assign step_active = |held_hit | |held_used | |held_votes;
+
+    acf_clock_gate u_window_gate (
+      .clk        (core_clk),
+      .enable     (window_load & window_active),
+      .test_enable(scan_en),
+      .gated_clk  (window_clock)
+    );
+
+    always_ff @(posedge window_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        held_bin <= '0;
+        held_hit <= '0;
+      end else begin
+        held_bin <= window_bin[k];
+        held_hit <= window_hit[k];
       end
     end
+
+    acf_clock_gate u_step_gate (
+      .clk        (core_clk),
+      .enable     ((step_first | step_next) & step_active),
+      .test_enable(scan_en),
+      .gated_clk  (step_clock)
+    );
+
+    always_ff @(posedge step_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        held_used <= '0;
+        held_votes <= '0;
+      end else begin
+        held_used <= next_used[k];
+        held_votes <= next_votes[k];
+      end
+    end
+
+    assign layer_bin[k] = held_bin;
+    assign layer_hit[k] = held_hit;
+    assign used[k] = held_used;
+    assign votes[k] = held_votes;
   end
 
   // accumulate steps
@@ -121,27 +154,6 @@ module acf_vote #(
       next_used[k] = step_last ? 6'd0 : used[k] | first_layer(available, layer_bin[k], vote);
       for (int b = 0; b < 4; b++) begin
         next_votes[k][2*b+:2] = (step_first ? 2'd0 : votes[k][2*b+:2]) + {1'b0, vote[b]};
-      end
-    end
-  end
-
-  acf_clock_gate u_step_gate (
-    .clk        (core_clk),
-    .enable     (step_first | step_next),
-    .test_enable(scan_en),
-    .gated_clk  (step_clock)
-  );
-
-  always_ff @(posedge step_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int k = 0; k < KEYS; k++) begin
-        used[k] <= '0;
-        votes[k] <= '0;
-      end
-    end else begin
-      for (int k = 0; k < KEYS; k++) begin
-        used[k] <= next_used[k];
-        votes[k] <= next_votes[k];
       end
     end
   end
