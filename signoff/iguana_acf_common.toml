@@ -55,6 +55,12 @@ scheme = "qualified"
 from = ["u_registers.read_data", "u_registers.read_error"]
 reason = "read result, captured in the core before the acknowledge rises and loaded by the slave only under the synchronized acknowledge"
 
+# a record held in the history while its slice neighbours start records, for the gated hold path
+[[extra_bench]]
+top = "slice_hold_tb"
+files = ["tests/acf_bench_pkg.sv", "tests/slice_hold_tb.sv"]
+plusargs = ["+pass=0", "+pass=1"]
+
 # The kit's density rules are global rules over a die and include TopMetal2, which belongs to the
 # chip, so they are run over the merged chip and not here.
 [decks]
