@@ -36,3 +36,16 @@ equiv-negative: $(RESULTS)/3_place.v
 .PHONY: bench-sim
 bench-sim:
 	tools/bench_sim.sh build/bench_sim
+
+# ports of the current RTL against release 1.1.1's, side by side in the simulator
+.PHONY: compare-sim compare-sim-negative
+COMPARE_REVISION ?= 132eea0
+compare-sim:
+	$(PIN) tools/compare_sim.sh build/compare_sim $(COMPARE_REVISION)
+
+# the 1.1.1 copy with one candidate bit inverted must fail every run
+compare-sim-negative:
+	mkdir -p build
+	$(PIN) tools/compare_sim.sh build/compare_sim_negative $(COMPARE_REVISION) --negative \
+	  > build/compare_sim_negative.log 2>&1; status=$$?; cat build/compare_sim_negative.log; test $$status -eq 1
+	grep -q '^release comparison against $(COMPARE_REVISION): 0 passed, 4 failed$$' build/compare_sim_negative.log
