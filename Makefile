@@ -314,7 +314,7 @@ function:
 # continuous integration
 test:
 	scripts/run_checks.sh function place check check-negative flow-check flow-check-negative \
-	  equiv equiv-negative early scan-sim scan-sim-negative x-check x-check-negative
+	  equiv equiv-negative early scan-sim scan-sim-negative x-check x-check-negative compare-sim compare-sim-negative
 
 # small copies of the layout pictures for the documents
 PICTURE_WIDTH = 640
