@@ -27,3 +27,8 @@ rcx = "$eco/kit/IHP_rcx_patterns.rules"
 [frozen]
 start = "$frozen/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
+
+# workload power at the typical corner, 10% below release 1.1.1 (49.68 mW in c111-eco)
+[[goal]]
+figure = "power_mw"
+max = 44.7
