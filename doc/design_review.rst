@@ -6,6 +6,11 @@ The plan was reviewed against the requirements by reviewers who had no part
 in it. Every fault below was shown with a concrete case, accepted and fixed
 in the plan before design work started.
 
+Rows DR-21 to DR-28 come from the review of the clock gates of release 1.2.
+The reviewer had the requirements, the specification and the change alone,
+and ran the old and new history, vote and skid buffer side by side on
+concrete cases.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 8 32 30 24
@@ -267,3 +272,72 @@ RTL, so the layout was built again inside the frozen outline.
        margin that a chip register sees at the scan outputs.
      - ``make model-check`` at both levels, with a negative (the fast
        arrivals against the typical model), run ``c111``.
+   * - DR-21
+     - medium
+     - A hit flag on a beat with ``hit_valid`` low would start a record
+       without loading its fine time, and the old and new history would then
+       hold different stale fine times (the vote's bin differed in 1,005 of
+       20,000 cycles when the flags were left on invalid beats).
+     - None needed: the input stage clears the hit bus of a beat with
+       ``hit_valid`` low, so no record starts on such a beat. The fine-time
+       gate keeps ``beat_valid`` in its enable.
+     - The bench's runs with ``hit_valid`` low (``test=workload``) and the
+       comparison with release 1.1.1, whose stimulus has invalid beats with
+       random hit flags on them.
+   * - DR-22
+     - medium
+     - Section Hit history said that a layer pair's history is clocked by a
+       gate that opens for its beat alone, which the gates per slice and the
+       fine time loaded only at a record start made wrong.
+     - Section Hit history rewritten for the slices, their age and fine-time
+       gates and the fine time.
+     - Document.
+   * - DR-23
+     - medium
+     - Section Scan and clock gating listed the gates without the ones per
+       history slice and per vote key, and the cell count and utilization
+       figures came from before the change.
+     - Gate list rewritten; the cell count in section Key count taken from
+       the release 1.2 sign-off run.
+     - Run ``c12``.
+   * - DR-24
+     - medium
+     - The change cannot be proved against release 1.1.1 register by
+       register: the fine time of a channel without a record differs, and a
+       shut age gate is right only because such a channel has age 0, which a
+       scan load can break until the next core reset.
+     - Each netlist is proved against its own RTL as before. The ports are
+       compared with release 1.1.1 by simulation side by side, and the vote,
+       the only reader of the fine times, masks them with the valid bits.
+     - The comparison with release 1.1.1, the bench, the extra bench of the
+       history slices, and the equivalence checks of run ``c12``.
+   * - DR-25
+     - low
+     - The age gate of layers 2 to 5 also opened on the layer's own beat
+       when the slice only held records, an edge that changes nothing.
+     - The age gate opens at beat 0 for a held record and at the layer's
+       beat for a start.
+     - Power of run ``c12``; the comparison with release 1.1.1.
+   * - DR-26
+     - low
+     - With ``scan_en`` high in RTL simulation, the gated skid buffer
+       entries took the pushed data in every cycle.
+     - No longer applies: the skid buffer gates were withdrawn after their
+       path failed the ECO's fill-effect bound (run record "Power of release
+       1.1.1 and the fixes of release 1.2").
+     - Run ``p12-eco-fill``.
+   * - DR-27
+     - low
+     - The new enables depend on data (the window hits of a key, the starts
+       of a slice), and ``scan_en`` drives 86 more gates, so new setup paths
+       end at gate enables.
+     - None needed: an enable that comes from the registers that its gate
+       clocks changes only while the clock is high and the gate's latch is
+       closed. Sign-off times the gate enables in both modes.
+     - Sign-off timing of run ``c12`` at every corner, both modes.
+   * - DR-28
+     - low
+     - The new comments were long paragraphs, and the comment on ``SLICES``
+       named wire groups where the parameter counts slices.
+     - Comments shortened and the ``SLICES`` comment corrected.
+     - Document.

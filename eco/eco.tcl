@@ -110,6 +110,19 @@ dict for {key names} $groups {
     $tie_inst setPlacementStatus PLACED
   }
 }
+# input port buffers
+# Setup repair takes out buffers on the paths that it rebuilds, which in one trial left ro_ready
+# on logic with no buffer. The buffer behind each input port is kept.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} { continue }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1} {
+    set inst [[lindex $iterms 0] getInst]
+    if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} { $inst setDoNotTouch 1 }
+  }
+}
+
 # output ports that logic drives directly
 # The scan chains end on register outputs that also feed logic. Each such port gets a buffer of
 # its own, placed at the core's edge beside its pin.

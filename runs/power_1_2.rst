@@ -131,3 +131,63 @@ Not changed, with the reason:
 - Clock tree: 1,177 buffers, 72 of them sg13g2_buf_16 (1.0 mW) and 381 sg13g2_buf_8 (2.8 mW).
   The tree below the new gates shrinks with them, so the tree's settings are kept and its
   share is judged again after the RTL change.
+
+Attempt 1: the five fixes
+-------------------------
+
+The five fixes were built from synthesis to the ECO in the working tree (not committed). The
+power check alone (run ``p12a``) gave 40.58 mW for the frozen design, 16% below ``c111``:
+
+===========================  ========  ========
+part (mW)                    ``c111``  ``p12a``
+===========================  ========  ========
+SRAMs                        21.109    21.115
+register clock pins          13.402    8.973
+register data                2.431     1.084
+clock-tree buffers           7.069     5.289
+clock gates                  0.171     0.399
+combinational logic          4.222     3.659
+fill, tie and antenna        0.064     0.064
+total                        48.467    40.584
+===========================  ========  ========
+
+A sign-off run of the same layout without the decks, the routing check and the bench checks
+(``p12b``) passed every check it ran, with setup +0.884 ns and hold +0.079 ns. The ECO and
+the fill-effect bound then failed: ``make eco-fill-effect`` (run ``p12-eco-fill``) read setup
++0.091 ns at slow without fill and -0.488 ns with the fill joined to VSS, on the skid buffer
+entries::
+
+    u_readout.u_skid.g_entry[0].held[9]$_DFF_PP0_/D (sg13g2_sdfrbpq_1)    9.84   10.33   -0.49 (VIOLATED)
+
+The same endpoint had 1.009 ns in the frozen layout and 1.497 ns in ``c111-eco``. Without its
+load-enable multiplexer, synthesis ended the path from the capture registers in an
+sg13g2_a22oi_1 and an sg13g2_nand3_1 with a buffer driving 0.17 pF to the entry, and the ECO
+replaced the banned sg13g2_a22oi_1 with a slower cell on a path that had lost its margin. The
+skid buffer fix saved 0.45 mW by its estimate, the least of the five, so it was withdrawn and
+the entries keep their load enable and the free clock of 1.1.1.
+
+The review of the change (design review, DR-21 to DR-28) found that the age gate of layers 2
+to 5 also opened on the layer's own beat while the slice only held records, where nothing can
+change. Its enable now opens at beat 0 for held records and at the layer's beat for starts.
+
+Attempt 2: four fixes and the tighter age gate
+----------------------------------------------
+
+With the skid buffer as in 1.1.1 and the age gate of finding DR-25, the trial runs of the new
+layout (same thread counts as the closure run) gave:
+
+=============================  ===============  ===============
+figure                         frozen (``p12c``)  ECO (``p12d-eco``)
+=============================  ===============  ===============
+power on the workload          41.194 mW        42.061 mW
+setup, worst of both modes     +0.575 ns        +0.923 ns
+hold, worst of both modes      +0.100 ns        +0.024 ns
+setup at slow, fill to VSS     +0.338 ns        see below
+=============================  ===============  ===============
+
+The first ECO of this layout (``p12c-eco``) failed sign-off's port-buffer rule at ``ro_ready``:
+the frozen layout's only load on that port is a hold buffer, which the ECO replaced with a
+plain buffer, and the ECO's setup repair, which ran because the replaced cells left -0.284 ns
+at slow, then took out 1,106 buffers on the paths that it rebuilt, that one among them. The ECO
+script now keeps the buffer behind each input port (eco/eco.tcl), and ``p12d-eco`` passed the
+electrical and timing checks with it.
