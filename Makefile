@@ -736,6 +736,32 @@ eco-fill-effect: eco
 	$(MAKE) --no-print-directory fill-effect FILL_EFFECT_DEF=$(abspath $(ECO_DIR))/7_eco.def \
 	  FILL_EFFECT_DIR=$(abspath $(ECO_DIR))/fill_effect FILL_EFFECT_RULES=RULES=$(abspath $(ECO_KIT))/IHP_rcx_patterns.rules
 
+# layer densities by the kit's density rules, as a record
+# The rules are global rules over a die and TopMetal2 is the chip's layer, so the deck always
+# names TM2.c and exits with an error on the block alone; the table judges every other rule.
+DENSITY_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+DENSITY_GDS ?= $(RESULTS)/6_final.gds
+DENSITY_DIR ?= $(FLOW_DIR)/density
+DENSITY_TABLE = python3 scripts/density_table.py
+
+.PHONY: density eco-density density-negative
+density: $(DENSITY_GDS)
+	rm -rf $(DENSITY_DIR)
+	mkdir -p $(DENSITY_DIR)
+	-$(PIN) $(PYTHON_EXE) $(DENSITY_DECK) --path=$(abspath $(DENSITY_GDS)) --topcell=iguana_acf \
+	  --run_dir=$(abspath $(DENSITY_DIR)) --density_only --density_thr=$(NUM_CORES) > $(DENSITY_DIR)/run.log 2>&1
+	$(DENSITY_TABLE) $(DENSITY_DIR)/run.log $(DENSITY_DIR)/density.rst
+
+eco-density: eco
+	$(MAKE) --no-print-directory density DENSITY_GDS=$(abspath $(ECO_DIR))/7_eco.gds DENSITY_DIR=$(abspath $(ECO_DIR))/density
+
+# a copy of the log without the Activ figure must fail
+density-negative:
+	grep -v 'Activ  *Density %' $(DENSITY_DIR)/run.log > $(DENSITY_DIR)/negative.log
+	$(DENSITY_TABLE) $(DENSITY_DIR)/negative.log > $(DENSITY_DIR)/negative.out 2>&1; \
+	  status=$$?; cat $(DENSITY_DIR)/negative.out; test $$status -ne 0
+	grep -q '^FAIL: .*no density figure for Activ$$' $(DENSITY_DIR)/negative.out
+
 # power by kind of cell and by unit, and the activity of the large register groups
 POWER_BREAKDOWN = python3 scripts/power_breakdown.py
 POWER_BREAKDOWN_NEGATIVE = $(SIGNOFF_OUT)/power_breakdown_negative
