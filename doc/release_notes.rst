@@ -7,6 +7,95 @@ the kit as installed, and the kit-update ECO of its routed database on the updat
 share the outline, the pins and the SRAM placements, so the chip floorplan takes either
 abstract.
 
+Release 1.2
+===========
+
+Release 1.2 lowers the block's power on the sustained workload by 15% at the frozen level and
+15.3% after the ECO, with the outline, pins, SRAM placements and port behaviour of release
+1.1.1, so the chip takes the new views without a floorplan change. The release is commit
+``a42d814``. Its figures come from ``make signoff`` on a clean checkout of that commit
+(sign-off runs ``c12`` and ``c12-eco``) and from the release runs of both levels on the same
+build (``release12`` and ``release12-eco``, ``make release``).
+
+What changed
+------------
+
+- Each vote key has its own window and step gates, which open only while the key has a hit,
+  a vote or a used layer. Each layer's wire groups in the hit history are cut into three
+  slices with their own age and fine-time gates, which open only for a slice that holds or
+  starts a record. A shut gate changes no register that a port can show.
+- The fine time of a history channel is loaded only when a record starts. It used to follow
+  the random fine bits of empty channels, which only the valid bit kept from the vote.
+- The ECO keeps the buffer behind each input port, which its setup repair had taken from
+  ``ro_ready`` in a trial.
+- Each level's sign-off configuration holds a goal on its workload power: 43.6 mW frozen and
+  44.7 mW after the ECO, 10% below 1.1.1.
+- New checks: a side-by-side simulation against 1.1.1's RTL in the CI checks, an extra bench of
+  the gated history, a power breakdown by unit and kind of cell, and the layer densities by the
+  kit's density deck as a record.
+
+What the chip gains
+-------------------
+
+=============================  ===================  ===================
+figure                         frozen design        ECO
+=============================  ===================  ===================
+power on the workload, typ     41.19 mW (48.47)     42.06 mW (49.68)
+clock network                  5.90 mW (7.24)       6.11 mW (7.48)
+registers                      10.33 mW (15.83)     10.37 mW (15.90)
+SRAMs                          21.11 mW (21.11)     21.11 mW (21.11)
+=============================  ===================  ===================
+
+The figures in brackets are release 1.1.1's. The SRAM writes, once per crossing as the
+specification requires, are about 19 mW of what is left.
+
+Sign-off of 1.2
+---------------
+
+=============================  ===================  ===================
+figure                         frozen design        ECO
+=============================  ===================  ===================
+closure run                    ``c12``              ``c12-eco``
+verdict, checks passed         SIGNOFF PASS, 29     SIGNOFF PASS, 30
+release run                    ``release12``        ``release12-eco``
+release verdict, passed        SIGNOFF PASS, 30     SIGNOFF PASS, 31
+setup slack, func, slow        +0.745 ns            +0.923 ns
+setup slack, shift, slow       +0.575 ns            +1.053 ns
+hold slack, fast               +0.100 ns            +0.024 ns
+setup at slow, fill to VSS     +0.338 ns            +0.265 ns
+cell area                      759,247 um2          794,747 um2
+static drop, worst rail        0.100%               0.129%
+DRC (main, extra), LVS         0 markers, clean     0 markers, LVS clean, 0 antenna violations
+antenna deck by layer step     0 markers            0 markers
+=============================  ===================  ===================
+
+The kit's extra rules ran in the closure runs; a release run of a design over 10,000 cells
+leaves them out.
+
+What stays open in 1.2
+----------------------
+
+- The ECO's Liberty model at the slow corner lies 5.9 ps later than flat timing at
+  ``ro_data[17]``, over the model check's 5 ps bar (run ``c12-eco``), so ``make signoff`` ends
+  with its own check of that level failed. The error is pessimistic for the chip's setup at that
+  output; the cause was not traced.
+- Setup margin is lower than in 1.1.1 (+0.575 ns frozen, on a shift-mode reset path), and
+  hold after the ECO is +0.024 ns at fast.
+- The density rules over the merged chip, which only the chip can run; the block's own layers
+  met every one of them on both levels (runs/release_1_2.rst).
+- Sign-off's extraction, and so the hand-off SPEF, leaves the metal fill out: up to 0.31 ns of
+  setup at slow on the frozen design and up to 0.50 ns on the ECO with the fill joined to VSS.
+- Sign-off checks hold at an output against the reference register's early clock arrival; the
+  hand-off check's figures (+0.111 ns at ``scan_out[6]`` at fast) are the ones to use.
+- The change from 1.1.1 is compared by simulation, not proved register by register (DR-24).
+- Still open from 1.1.1: 37,116 logic cells against the planned 31,000; 55.6% starting
+  utilization of the second review's RTL in the frozen outline; global-route overflow against
+  the adjusted capacity (now 4,697 tracks, all with free tracks); the SRAM's fast view at
+  -55 C against the cells' -40 C; the mutant survivor and the slave branch reached only with
+  the core clock held; the DR-9 planning figures; sign-off's check of the final netlist against
+  the RTL resting 30 compare points on random cycles; and no flat timing run of the chip with
+  the block.
+
 Release 1.1.1
 =============
 

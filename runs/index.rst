@@ -55,6 +55,18 @@ c111                    132eea0  sign-off      +1.313    0       +0.092    3,874
 c111-eco                132eea0  ECO sign-off  +0.677    0       +0.063    n/a       0      788,662 um2  `release_1_1_1.rst`
 release111              132eea0  release       +1.313    0       +0.092    n/a       0      744,982 um2  `release_1_1_1.rst`
 release111-eco          132eea0  release       +0.677    0       +0.063    n/a       0      788,662 um2  `release_1_1_1.rst`
+power trial p12a        5b24277  power         n/a       n/a     n/a       n/a       n/a    n/a          `power_1_2.rst`
+partial p12b            5b24277  sign-off      +0.884    0       +0.079    2,388     n/a    743,924 um2  `power_1_2.rst`
+p12-eco-fill            5b24277  fill effect   -0.488    -1.850  n/a       n/a       n/a    n/a          `power_1_2.rst`
+partial p12c            e3320f1  sign-off      +0.745    0       +0.100    4,697     n/a    n/a          `power_1_2.rst`
+partial p12c-eco        e3320f1  ECO sign-off  +0.672    0       +0.027    n/a       n/a    n/a          `power_1_2.rst`
+partial p12d-eco        1376d64  ECO sign-off  +0.923    0       +0.024    n/a       n/a    n/a          `power_1_2.rst`
+c12                     a42d814  sign-off      +0.745    0       +0.100    4,697     0      759,247 um2  `release_1_2.rst`
+c12-eco                 a42d814  ECO sign-off  +0.923    0       +0.024    n/a       0      794,747 um2  `release_1_2.rst`
+release12               a42d814  release       +0.745    0       +0.100    n/a       0      759,247 um2  `release_1_2.rst`
+release12-eco           a42d814  release       +0.923    0       +0.024    n/a       0      794,747 um2  `release_1_2.rst`
+density12               a42d814  density       n/a       n/a     n/a       n/a       1      n/a          `release_1_2.rst`
+density12-eco           a42d814  density       n/a       n/a     n/a       n/a       1      n/a          `release_1_2.rst`
 ======================  =======  ============  ========  ======  ========  ========  =====  ===========  ==============================
 
 Overflow is the global router's count of tracks over capacity after its last incremental
@@ -76,3 +88,12 @@ rows of the same layouts give.
 
 The placement row's cell area is the placed design area less the six SRAMs
 (1,513,931 - 900,614 um2). Hold at placement is before the clock tree and its repair.
+
+The trials ``p12a``, ``p12b`` and ``p12-eco-fill`` ran on the working tree ahead of
+``5b24277``, with the RTL of attempt 1 (the gates of release 1.2 and a skid buffer gate);
+``p12c``, ``p12c-eco`` and ``p12d-eco`` had exactly the RTL, flow and ECO script of the
+commit they name. The partial runs left out the decks, the routing
+check and the bench checks, and ``p12a`` ran the power check alone. The ``p12-eco-fill`` row is
+``make eco-fill-effect`` with the fill joined to VSS. The density rows count the rules that the
+kit's deck named as violated, TM2.c alone, which is the chip's TopMetal2.
+

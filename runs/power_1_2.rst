@@ -176,18 +176,26 @@ Attempt 2: four fixes and the tighter age gate
 With the skid buffer as in 1.1.1 and the age gate of finding DR-25, the trial runs of the new
 layout (same thread counts as the closure run) gave:
 
-=============================  ===============  ===============
-figure                         frozen (``p12c``)  ECO (``p12d-eco``)
-=============================  ===============  ===============
-power on the workload          41.194 mW        42.061 mW
-setup, worst of both modes     +0.575 ns        +0.923 ns
-hold, worst of both modes      +0.100 ns        +0.024 ns
-setup at slow, fill to VSS     +0.338 ns        see below
-=============================  ===============  ===============
+=============================  ==================  ====================
+figure                         frozen (``p12c``)   ECO (``p12d-eco``)
+=============================  ==================  ====================
+power on the workload          41.194 mW           42.061 mW
+setup, worst of both modes     +0.575 ns           +0.923 ns
+hold, worst of both modes      +0.100 ns           +0.024 ns
+setup at slow, fill to VSS     +0.338 ns           +0.265 ns
+=============================  ==================  ====================
 
 The first ECO of this layout (``p12c-eco``) failed sign-off's port-buffer rule at ``ro_ready``:
 the frozen layout's only load on that port is a hold buffer, which the ECO replaced with a
 plain buffer, and the ECO's setup repair, which ran because the replaced cells left -0.284 ns
-at slow, then took out 1,106 buffers on the paths that it rebuilt, that one among them. The ECO
+at slow, then took out 1,107 buffers on the paths that it rebuilt, that one among them. The ECO
 script now keeps the buffer behind each input port (eco/eco.tcl), and ``p12d-eco`` passed the
-electrical and timing checks with it.
+electrical and timing checks with it. With the fill joined to VSS its worst setup path at slow
+kept +0.265 ns (+0.766 ns without the fill).
+
+The closure build of release 1.2 repeated these layouts at the same thread counts: ``c12``
+gave the figures of ``p12c`` exactly, and the release record gives both levels' final figures.
+Two attempts reached the target, so no third was made. Not tried: gates for the per-crossing
+stages of the pattern unit and the ghost filter, for the accept queue, and smaller clock-tree
+buffers; they remain the next steps if a later release needs more.
+
