@@ -117,7 +117,7 @@ final: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(FLOW
   $(FLOW_DIR)/final_timing.rpt
 route-image: $(FLOW_DIR)/route.png
 
-HASH_cts = flow/config.mk flow/sram_clock.tcl flow/cts.tcl $(FLOW_SDC) $(RESULTS)/3_place.odb
+HASH_cts = flow/config.mk flow/sram_clock.tcl flow/cts.tcl flow/port_drivers.tcl $(FLOW_SDC) $(RESULTS)/3_place.odb
 HASH_cts_timing = flow/timing.tcl $(RESULTS)/4_cts.odb
 HASH_cts_cells = flow/cell_report.tcl $(RESULTS)/4_cts.odb
 HASH_final_cells = flow/cell_report.tcl $(RESULTS)/6_final.def
@@ -832,10 +832,10 @@ $(ECO_KIT_FILES) &: eco/kit.py $(ECO_LIBERTY) $(ECO_PLATFORM)/IHP_rcx_patterns.r
 	python3 eco/kit.py --liberty $(ECO_LIBERTY) --rules $(ECO_PLATFORM)/IHP_rcx_patterns.rules \
 	  --set-rc $(ECO_PLATFORM)/setRC.tcl --out $(ECO_KIT)
 
-$(ECO_DIR)/7_eco.odb $(ECO_DIR)/7_eco.def $(ECO_DIR)/7_eco.v &: eco/eco.tcl flow/round.tcl flow/fill.tcl $(FILL_RULES) tools/eco_commands.tcl $(ECO_KIT_FILES) $(ECO_START) $(FLOW_SDC)
+$(ECO_DIR)/7_eco.odb $(ECO_DIR)/7_eco.def $(ECO_DIR)/7_eco.v &: eco/eco.tcl flow/round.tcl flow/fill.tcl flow/port_drivers.tcl flow/config.mk $(FILL_RULES) tools/eco_commands.tcl $(ECO_KIT_FILES) $(ECO_START) $(FLOW_SDC)
 	mkdir -p $(ECO_DIR)
 	$(METAL_FILL) ECO_TOOL_COMMANDS=tools/eco_commands.tcl ECO_START=$(ECO_START) ECO_SDC=$(FLOW_SDC) ECO_KIT=$(ECO_KIT) ECO_OUT=$(ECO_DIR) ECO_THREADS=$(ECO_THREADS) \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_LIMIT_MARGIN=$(ECO_LIMIT_MARGIN) ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_LIMIT_MARGIN=$(ECO_LIMIT_MARGIN) PORT_DRIVER_SLEW=$(call flow_setting,PORT_DRIVER_SLEW) ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
 	  $(ECO_PIN) $(OPENROAD_EXE) -exit eco/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail $(ECO_DIR)/eco.log; exit 1; }
 	grep -E '^(stage|corner|replaced|tie cells|banned)' $(ECO_DIR)/eco.log
 

@@ -194,6 +194,8 @@ proc reroute {} {
 
 estimate_parasitics -placement
 report_stage replaced
+source [file dirname [info script]]/../flow/port_drivers.tcl
+buffer_port_drivers $::env(PORT_DRIVER_SLEW) eco_port_driver
 repair
 legalize
 reroute

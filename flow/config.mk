@@ -70,6 +70,7 @@ export SRAM_CLOCK_ADVANCE = 0.95
 export SRAM_CLOCK_ADVANCE_FAST = 0.4
 export PRE_CTS_TCL = $(CONFIG_DIR)sram_clock.tcl
 export POST_CTS_TCL = $(CONFIG_DIR)cts.tcl
+export PORT_DRIVER_SLEW = 0.5
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(CONFIG_DIR)sram_antenna.tcl

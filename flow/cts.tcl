@@ -44,7 +44,10 @@ proc pin_center {iterm} {
   list $x $y
 }
 
-# setup first, on the tree as built
+# port drivers, then setup on the tree as built
+source [file dirname [info script]]/port_drivers.tcl
+estimate_parasitics -placement
+buffer_port_drivers $::env(PORT_DRIVER_SLEW) port_driver
 repair_timing_helper -setup
 
 # SRAM clock taps
