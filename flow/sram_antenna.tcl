@@ -45,6 +45,11 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
     if {[$iterm isInputSignal]} {
       add_diode $block $diode $iterm sram_diode_[incr count]
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+          lappend ::capture_cells [$driver getInst]
+        }
+      }
     } elseif {[$iterm isOutputSignal]} {
       foreach load [$net getITerms] {
         if {[$load isInputSignal] && [$load getInst] ne $inst} {
@@ -57,9 +62,19 @@ foreach inst [$block getInsts] {
 }
 puts "sram antenna: $count diodes"
 
-# The capture registers, and the buffers ahead of them, keep their place in the pin channel
-# while the diodes are legalized. Otherwise the diodes push them hundreds of microns out of it.
+# The capture registers, the buffers ahead of them and the tie cells of the SRAM inputs keep
+# their place in the pin channel while the diodes are legalized. Otherwise the diodes push them
+# hundreds of microns out of it, and the tie nets crowd the channel mouths.
 global_connect
+# The clock tree's cells stay too, as the tree's hold repair saw them.
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} { lappend ::capture_cells $inst }
+  }
+}
+set ::capture_cells [lsort -unique $::capture_cells]
+puts "sram antenna: [llength $::capture_cells] cells held while the diodes are legalized"
 foreach inst $::capture_cells { $inst setPlacementStatus FIRM }
 detailed_placement
 foreach inst $::capture_cells { $inst setPlacementStatus PLACED }
