@@ -76,6 +76,13 @@ block has nine chains: chains 0 to 7 on ``core_clk`` with 668 or 669
 registers each, and chain 8 on ``fabric_clk`` with 92. Every scan port has a
 budget of 10 ns in shift and is timed to the clock of its chain.
 
+A scan load can leave the history in a state that functional operation never
+reaches (a channel without a record at a nonzero age, behind a shut clock
+gate). After scan test the chip must lower ``test_mode`` and then assert
+``core_rst_n`` for at least 100 ns before the block's candidates and stream
+are used. The reason is given in "Iguana-ACF specification", section Scan
+and clock gating.
+
 Pins
 ====
 

@@ -597,6 +597,13 @@ the key has a hit, a vote or a used layer. A gate that stays shut therefore
 changes no register, and the candidates and the stream are the same as with
 an open one.
 
+This holds in every state that a core reset and functional operation can
+reach. The age gate of a history slice stays shut while its channels hold no
+record, which is right only because such a channel then has age 0. A scan
+load can leave a channel without a record at another age, and its age would
+then stay wrong until a record starts there. Functional operation after a
+scan load must therefore begin with a core reset, with ``test_mode`` low.
+
 Floorplan
 =========
 
