@@ -45,6 +45,19 @@ module acf_record_builder #(
     end
   end
 
+  // hit count sums
+  // Each pairwise sum is written bit by bit. Synthesis then keeps the pairs' partial counts
+  // instead of merging the tree into one compressor, and the check of the netlist against the
+  // RTL can match them, where it could not prove the low count bits of a merged tree.
+  function automatic logic [5:0] count_sum(input logic [5:0] left, input logic [5:0] right);
+    logic carry;
+    carry = 1'b0;
+    for (int position = 0; position < 6; position++) begin
+      count_sum[position] = left[position] ^ right[position] ^ carry;
+      carry = (left[position] & right[position]) | (carry & (left[position] ^ right[position]));
+    end
+  endfunction
+
   // lowest two hits and hit count per lane
   hit_t       first_node  [2][LEVELS+1][LEAVES];
   hit_t       second_node [2][LEVELS+1][LEAVES];
@@ -80,7 +93,7 @@ module acf_record_builder #(
           end else begin
             second_node[lane][level][node] = second_node[lane][level-1][2*node+1];
           end
-          count_node[lane][level][node] = count_node[lane][level-1][2*node] + count_node[lane][level-1][2*node+1];
+          count_node[lane][level][node] = count_sum(count_node[lane][level-1][2*node], count_node[lane][level-1][2*node+1]);
         end
         for (int node = LEAVES >> level; node < LEAVES; node++) begin
           first_node[lane][level][node] = '0;
