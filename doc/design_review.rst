@@ -309,6 +309,9 @@ RTL, so the layout was built again inside the frozen outline.
      - Each netlist is proved against its own RTL as before. The ports are
        compared with release 1.1.1 by simulation side by side, and the vote,
        the only reader of the fine times, masks them with the valid bits.
+       Since release 1.2.1 the specification (section Scan and clock gating)
+       and the integration notes require a core reset after a scan load,
+       before functional operation.
      - The comparison with release 1.1.1, the bench, the extra bench of the
        history slices, and the equivalence checks of run ``c12``.
    * - DR-25
