@@ -7,3 +7,6 @@ source $hook_dir/scan_stitch.tcl
 foreach register $::capture_registers {
   $register setDoNotTouch 1
 }
+
+# reset trees from the placed loads, ahead of the repair of the placement
+source $hook_dir/reset_tree.tcl
