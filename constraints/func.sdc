@@ -70,7 +70,11 @@ port_budget output $fabric 3.5 [get_ports {scan_out[8]}]
 set crossing_bound 8.0
 
 # resets
-# both resets are asynchronous, and their release is timed at the synchronizers behind the pins
+# Both resets are asynchronous, and their release is timed at the synchronizers behind the pins.
+# In shift mode the pins reach every register's reset through the bypass muxes. The tester holds
+# them deasserted while the chains shift and moves them only between shifts, on an edge of its own
+# 50 ns cycle. The bound of one core period is kept in that mode as well, which is tighter than the
+# tester needs but leaves the reset trees a single target in both modes.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
 
 # core reset into the fabric domain
