@@ -55,7 +55,9 @@ export CAP_MARGIN = 30
 export SLEW_MARGIN = 30
 export SCAN_CORE_CHAINS = 8
 export POST_GLOBAL_PLACE_TCL = $(CONFIG_DIR)post_global_place.tcl
-export HOLD_SLACK_MARGIN = 0.1
+# Hold is repaired to 0.15 ns. Sign-off's extraction took up to 0.05 ns from input-port hold paths
+# that the flow's estimates had left at 0.1 ns.
+export HOLD_SLACK_MARGIN = 0.15
 
 # Decap cells take the rows' gaps, because the fill cells alone leave Activ at 31.5% of the die
 # against the kit's global minimum of 35%.
