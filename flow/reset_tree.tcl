@@ -8,7 +8,7 @@ proc member_point {member} {
   list $x $y
 }
 
-# loads of a net, followed through the buffers that synthesis left on it
+# loads of a net, followed through the buffers already on it
 proc tree_loads {net buffers_name} {
   upvar $buffers_name buffers
   set loads {}
@@ -109,11 +109,11 @@ proc build_level {prefix net items level} {
     lassign [group_center $group] x y
     lassign [nearest_point $group $x $y] x y
     set length 0.0
-      foreach item $group {
+    foreach item $group {
       set length [expr {$length + abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
     }
     set length [ord::dbu_to_microns [expr {int($length)}]]
-    # the star length overstates a routed group of eight or more by about half
+    # a group of three or more routes in about 0.6 of its star length
     if {[llength $group] > 2} { set length [expr {$length * 0.6}] }
     set load_cap [expr {$length * $wire_cap + 5.0 * [llength $group]}]
     lassign [new_buffer $prefix [pick_buffer $load_cap] $x $y] inst child
@@ -125,8 +125,8 @@ proc build_level {prefix net items level} {
 }
 
 # reset trees
-# The synthesized buffers behind each synchronizer's mux are replaced by a tree planned from
-# the placed loads. Every level splits its loads into at most eight groups of equal size.
+# The buffers that the floorplan's repair put behind each synchronizer's mux are replaced by a
+# tree planned from the placed loads. Every level splits its loads into at most eight groups of equal size.
 foreach {domain sync} {core u_core_reset fabric u_fabric_reset} {
   set released [$block findNet $sync.released]
   if {$released eq "NULL"} { error "reset tree: no net $sync.released" }
@@ -184,7 +184,7 @@ foreach {domain sync} {core u_core_reset fabric u_fabric_reset} {
     }
   }
   dict incr cells sg13g2_buf_16
-  puts [format "reset tree %s: %d loads (%d reset pins), %d synthesized buffers removed, %d buffers in %d levels %s, cells %s" \
+  puts [format "reset tree %s: %d loads (%d reset pins), %d buffers removed, %d buffers in %d levels %s, cells %s" \
     $domain [llength $loads] $reset_pins [llength $old_buffers] [llength $built] \
     [expr {[dict size $levels] + 1}] [list $levels] [list $cells]]
 }
