@@ -665,6 +665,42 @@ derived under SRAM clock advance, and the capture and input registers in the
 pin channels are ordinary leaves. The ``fabric_clk`` tree is local to the
 north-west region.
 
+Reset distribution
+==================
+
+Each reset synchronizer's bypass mux drives the asynchronous reset pin of
+every register in its domain: 5,350 registers spread over the whole core for
+``core_rst_n`` and 38 in the north-west region for ``fabric_rst_n``. The
+standard cell Liberty limits every net to a fanout of eight, so each net is
+built as a buffer tree after global placement, from the places of its loads,
+and before the placement is repaired. A buffer beside the mux drives the
+first level. At each level the loads are cut across the longer side of their
+box into groups of equal size, as many as the remaining depth needs, and each
+group's buffer is placed on the member nearest its centroid, which keeps
+every buffer off the SRAMs and out of the keep-out. Every reset pin is then
+the same number of buffers from its mux. The tree's buffers and nets are kept
+from later repair and hold fixing. The flow repairs in the functional mode
+only, where the pins reach the synchronizers alone, so the shift-mode paths
+through the trees are never seen by repair and are met by the tree as built.
+
+===== ======================= ================ ===================================
+level cells                   fanout           group of loads
+===== ======================= ================ ===================================
+0     1 x ``sg13g2_buf_16``   2                whole core, 5,350 pins
+1     2 x ``sg13g2_buf_16``   6                west and east part, 2,675 pins
+2     12 x ``sg13g2_buf_16``  7                about 430 x 400 um, 446 pins
+3     84 x ``sg13g2_buf_16``  8                about 150 x 120 um, 64 pins
+4     665 x ``sg13g2_buf_4``, 7 or 8            about 35 x 35 um, 8 reset pins
+      7 x ``sg13g2_buf_8``
+===== ======================= ================ ===================================
+
+The ``fabric_rst_n`` tree has one ``sg13g2_buf_16`` beside its mux and five
+``sg13g2_buf_4`` of at most eight pins each. Every buffer is sized by the
+estimated wire and pin load of its group. The insertion delay from the mux to the
+reset pins is expected to be 0.86 to 1.42 ns at the slow corner and 0.37 to
+0.74 ns at the fast corner, so the shift-mode path from ``core_rst_n`` to
+the farthest pin takes about 2.3 ns against its 8.0 ns bound.
+
 Kit-update ECO
 ==============
 

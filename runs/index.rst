@@ -67,6 +67,10 @@ release12               a42d814  release       +0.745    0       +0.100    n/a  
 release12-eco           a42d814  release       +0.923    0       +0.024    n/a       0      794,747 um2  `release_1_2.rst`
 density12               a42d814  density       n/a       n/a     n/a       n/a       1      n/a          `release_1_2.rst`
 density12-eco           a42d814  density       n/a       n/a     n/a       n/a       1      n/a          `release_1_2.rst`
+reset tree              417dcda  sign-off      +1.340    0       +0.054    n/a       n/a    n/a          `reset_tree.rst`
+reset tree, ECO         417dcda  ECO sign-off  +1.116    0       +0.081    n/a       n/a    n/a          `reset_tree.rst`
+reset tree, hold 0.15   d2c0cf4  sign-off      +1.493    0       +0.085    n/a       n/a    n/a          `reset_tree.rst`
+reset tree, hold 0.15   d2c0cf4  ECO sign-off  +1.029    0       +0.094    n/a       n/a    n/a          `reset_tree.rst`
 ======================  =======  ============  ========  ======  ========  ========  =====  ===========  ==============================
 
 Overflow is the global router's count of tracks over capacity after its last incremental
