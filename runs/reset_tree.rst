@@ -45,7 +45,8 @@ run                  hold repair (ns)  func      shift     hold      reset, shif
 ``eco_slack3``       0.20              +1.112    +1.380    +0.073    +5.223
 ===================  ================  ========  ========  ========  ================
 
-With the tree alone, the shift-mode worst moved to the AHB-Lite crossing into
+A rebuild of the committed configuration (``frozen_slack4``, ``eco_slack4``) gave the figures
+of ``frozen_slack2`` and ``eco_slack2`` to the last digit. With the tree alone, the shift-mode worst moved to the AHB-Lite crossing into
 ``u_registers.read_data``, which is timed the same in both modes, and the frozen design's fast
 hold at ``hit_first`` fell to +0.054 ns. The hold repair margin of 0.15 ns is kept. It meets
 every setup figure of ``c12`` at both levels. The flow's final cell report gives 732,898 um2 of
