@@ -55,6 +55,10 @@ and 2.47%). A margin of 0.2 ns took 3.96% and lost shift setup after the ECO.
 
 Not met: the frozen design's fast hold, +0.085 ns at ``scan_in[2]`` against +0.100 ns in
 ``c12``. The flow's own timing gives that port +0.117 ns or more, so the gap lies between its
-estimates and sign-off's extraction on the port paths. Not run: the full sign-off of either
-level, so power, the electrical limits, equivalence, DRC and LVS were not checked on the new
-layout.
+estimates and sign-off's extraction on the port paths.
+
+The equivalence checker proved the placed netlist equal to the RTL (``make equiv``). The flow's
+route repair ended with no limit broken and at least 32% of the slew and 36.8% of the
+capacitance limits in hand, against 11% and 20.8% in ``c12``. Not run: the full sign-off of
+either level, so power, sign-off's electrical, equivalence and bench checks, DRC and LVS were
+not run on the new layouts.
