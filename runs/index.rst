@@ -67,10 +67,18 @@ release12               a42d814  release       +0.745    0       +0.100    n/a  
 release12-eco           a42d814  release       +0.923    0       +0.024    n/a       0      794,747 um2  `release_1_2.rst`
 density12               a42d814  density       n/a       n/a     n/a       n/a       1      n/a          `release_1_2.rst`
 density12-eco           a42d814  density       n/a       n/a     n/a       n/a       1      n/a          `release_1_2.rst`
-reset tree              417dcda  sign-off      +1.340    0       +0.054    n/a       n/a    n/a          `reset_tree.rst`
-reset tree, ECO         417dcda  ECO sign-off  +1.116    0       +0.081    n/a       n/a    n/a          `reset_tree.rst`
-reset tree, hold 0.15   d2c0cf4  sign-off      +1.493    0       +0.085    n/a       n/a    n/a          `reset_tree.rst`
-reset tree, hold 0.15   d2c0cf4  ECO sign-off  +1.029    0       +0.094    n/a       n/a    n/a          `reset_tree.rst`
+reset tree              b295893  sign-off      +1.340    0       +0.054    n/a       n/a    n/a          `reset_tree.rst`
+reset tree, ECO         b295893  ECO sign-off  +1.116    0       +0.081    n/a       n/a    n/a          `reset_tree.rst`
+reset tree, hold 0.15   f36c214  sign-off      +1.493    0       +0.085    n/a       n/a    n/a          `reset_tree.rst`
+reset tree, hold 0.15   f36c214  ECO sign-off  +1.029    0       +0.094    n/a       n/a    n/a          `reset_tree.rst`
+builder count proof     a893833  sign-off      +1.065    0       +0.072    n/a       n/a    n/a          `builder_count_proof.rst`
+v121a                   f885cfe  model check   n/a       n/a     n/a       n/a       n/a    n/a          `view_ramps.rst`
+v121b                   edfa0fe  GDS           n/a       n/a     -0.044    n/a       n/a    n/a          `channel_mouths.rst`
+v121c                   edfa0fe  GDS           n/a       n/a     +0.027    899       0      n/a          `view_ramps.rst`
+t121a                   ed7320a  sign-off      +1.476    0       +0.060    n/a       n/a    n/a          `release_1_2_1.rst`
+t121a-eco               ed7320a  ECO sign-off  +0.915    0       +0.075    n/a       n/a    n/a          `release_1_2_1.rst`
+t121b                   bd74790  sign-off      +1.289    0       +0.098    599       n/a    n/a          `release_1_2_1.rst`
+t121b-eco               bd74790  ECO sign-off  +1.136    0       +0.126    n/a       n/a    n/a          `release_1_2_1.rst`
 ======================  =======  ============  ========  ======  ========  ========  =====  ===========  ==============================
 
 Overflow is the global router's count of tracks over capacity after its last incremental
@@ -92,6 +100,12 @@ rows of the same layouts give.
 
 The placement row's cell area is the placed design area less the six SRAMs
 (1,513,931 - 900,614 um2). Hold at placement is before the clock tree and its repair.
+
+The reset tree rows and the builder count proof ran on release 1.2's design (``a42d814``) with
+that one change applied, as the commit named carries it. The ``v121`` trials ran the flow and
+the ECO in one working tree with the changes of the commit named and the RTL of release 1.2,
+and ``t121a`` and ``t121b`` are partial sign-offs (slack, with power on ``t121b``) of the
+commits named. Their setup figure is the worse of the two modes.
 
 The trials ``p12a``, ``p12b`` and ``p12-eco-fill`` ran on the working tree ahead of
 ``5b24277``, with the RTL of attempt 1 (the gates of release 1.2 and a skid buffer gate);

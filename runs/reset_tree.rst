@@ -25,7 +25,8 @@ deepest pin at GDS                29 buffers             40 buffers             
 buffer area at GDS                13,389 um2             14,132 um2             14,308 um2
 ================================  =====================  =====================  ==========
 
-The fix replaces those buffers after global placement with the tree planned in the
+The trials below ran on the design of release 1.2 with the tree alone, ahead of the other
+changes of release 1.2.1. The fix replaces those buffers after global placement with the tree planned in the
 specification, section Reset distribution, and keeps the tree from later repair. The frozen
 netlist from synthesis is unchanged. Runs are ``--only slack`` sign-offs of the frozen design
 and the ECO on the build of each configuration, against ``c12`` and ``c12-eco``. Setup is the
