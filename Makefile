@@ -44,7 +44,7 @@ HASH_outline = flow/floorplan.tcl $(SYNTH_NETLIST)
 HASH_floorplan = flow/config.mk flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl \
   flow/tracks.tcl flow/fastroute.tcl flow/tapcell.tcl $(FLOW_SDC) $(SYNTH_NETLIST) $(OUTLINE)
 HASH_place = flow/config.mk flow/post_global_place.tcl flow/sram_capture.tcl flow/scan_stitch.tcl flow/reset_tree.tcl flow/clock_root.tcl $(RESULTS)/2_floorplan.odb
-HASH_timing = flow/timing.tcl $(FLOW_SDC) $(RESULTS)/3_place.odb
+HASH_timing = flow/timing.tcl flow/corner_libs.tcl $(FLOW_SDC) $(RESULTS)/3_place.odb
 HASH_image = flow/image.tcl $(PLACED)
 $(STAMPS)/%.hash: FORCE
 	@mkdir -p $(@D)
@@ -118,10 +118,10 @@ final: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(FLOW
 route-image: $(FLOW_DIR)/route.png
 
 HASH_cts = flow/config.mk flow/sram_clock.tcl flow/cts.tcl flow/port_drivers.tcl $(FLOW_SDC) $(RESULTS)/3_place.odb
-HASH_cts_timing = flow/timing.tcl $(RESULTS)/4_cts.odb
+HASH_cts_timing = flow/timing.tcl flow/corner_libs.tcl $(RESULTS)/4_cts.odb
 HASH_cts_cells = flow/cell_report.tcl $(RESULTS)/4_cts.odb
 HASH_final_cells = flow/cell_report.tcl $(RESULTS)/6_final.def
-HASH_final_timing = flow/timing.tcl $(RESULTS)/6_final.def
+HASH_final_timing = flow/timing.tcl flow/corner_libs.tcl $(RESULTS)/6_final.def
 HASH_grt = flow/config.mk flow/fastroute.tcl flow/sram_antenna.tcl $(RESULTS)/4_cts.odb
 HASH_route = flow/config.mk flow/fastroute.tcl flow/route_repair.tcl flow/round.tcl flow/fill.tcl $(FILL_RULES) $(ROUTE_REPAIR_COMMANDS) \
   $(FLOW_SDC) $(RESULTS)/5_1_grt.odb
@@ -689,6 +689,18 @@ release:
 	  grep -vE '^PASS|^N/A' $(SIGNOFF_DIR)/release_$$config.log; \
 	  tail -n 1 $(SIGNOFF_DIR)/release_$$config.log | grep -q '^SIGNOFF PASS ' || status=1; \
 	done; exit $$status
+
+# lateness of each clock gate's registers against the clock's mean at fast, on sign-off's
+# parasitics of each level, as a record
+CLOCK_BRANCHES = CORNER=fast SDC=$(FLOW_SDC) $(PIN) $(OPENROAD_EXE) -exit flow/clock_branches.tcl
+.PHONY: clock-branches
+clock-branches:
+	for level in iguana_acf:$(RESULTS)/6_final.odb iguana_acf_eco:$(ECO_DIR)/7_eco.odb; do \
+	  out=$(SIGNOFF_DIR)/$${level%%:*}; \
+	  ODB=$${level#*:} SPEF=$$out/parasitics/fast_1p32V_m40C.spef $(CLOCK_BRANCHES) > $$out/clock_branches.log 2>&1 \
+	    || { tail $$out/clock_branches.log; exit 1; }; \
+	  grep -m 6 -E '^(clock branches|branch)' $$out/clock_branches.log; \
+	done
 
 # worst setup paths at the slow corner and worst hold paths at the fast corner, as tables for
 # the run record
