@@ -189,6 +189,8 @@ foreach {domain sync} {core u_core_reset fabric u_fabric_reset} {
     [expr {[dict size $levels] + 1}] [list $levels] [list $cells]]
 }
 
+global_connect
+
 # Repair and hold fixing leave the trees as planned. Their nets are short enough for the cells'
 # slew and capacitance limits, and a buffer added by repair would unbalance the levels.
 foreach inst $::reset_buffers {
