@@ -21,6 +21,11 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Targets and results
 
+Release 1.2.1's changes are on this branch (output-path buffers for the timing views, SRAM tie
+cells kept in the pin channels, planned reset trees, the builder's count sums; records in
+[runs/](runs/index.rst)), and their closure run has not ended yet, so the figures below are still
+release 1.2's. The trial figures of the changes are in the run table.
+
 Figures come from the closure run of release 1.2, `make signoff SIGNOFF_FLAGS=--record` on a
 clean checkout of commit `a42d814`: sign-off run `c12` of the frozen design and `c12-eco` of the
 ECO on its routed database, with the project's own checks of both levels. A row that names
