@@ -26,24 +26,24 @@ chip must launch and capture at the block's ports as if its clock reached
 the block one insertion delay late. The insertion delay below runs from the
 clock pin to the clock pins of the registers that have a path from or to a
 port. It was measured by the hand-off checks (``make handoff`` and ``make
-eco-handoff``) of the closure run of release 1.2 (runs ``c12`` and
-``c12-eco``, commit a42d814), with each corner timed on the SPEF of that
-corner, as the mean arrival at the 376 core and 84 fabric port registers.
+eco-handoff``) of the closure run of release 1.2.1 (runs ``c121`` and
+``c121-eco``, commit 32ac964), with each corner timed on the SPEF of that
+corner, as the mean arrival at the 375 core and 84 fabric port registers.
 
 ===========  ======  ===================  ==========
 clock        corner  frozen design (ns)   ECO (ns)
 ===========  ======  ===================  ==========
-core_clk     slow    2.242                2.363
-core_clk     fast    0.943                0.991
-fabric_clk   slow    0.507                0.525
-fabric_clk   fast    0.213                0.219
+core_clk     slow    1.919                2.023
+core_clk     fast    0.820                0.864
+fabric_clk   slow    0.410                0.433
+fabric_clk   fast    0.168                0.175
 ===========  ======  ===================  ==========
 
-These are mean values. The 377 ``core_clk`` port registers lie within
-1.978 to 2.235 ns at slow and 0.805 to 0.958 ns at fast in the frozen design,
-and the 84 ``fabric_clk`` port registers within 0.549 to 0.559 ns and 0.232
-to 0.237 ns. The ECO's lie within 2.043 to 2.274 and 0.833 to 0.953 ns for ``core_clk``
-and 0.571 to 0.582 and 0.240 to 0.245 ns for ``fabric_clk``, 2 to 4% longer with the
+These are mean values. The 375 ``core_clk`` port registers lie within
+1.850 to 2.041 ns at slow and 0.797 to 0.852 ns at fast in the frozen design,
+and the 84 ``fabric_clk`` port registers within 0.402 to 0.415 ns and 0.165
+to 0.180 ns. The ECO's lie within 1.949 to 2.168 and 0.836 to 0.916 ns for ``core_clk``
+and 0.425 to 0.438 and 0.171 to 0.188 ns for ``fabric_clk``, a little longer with the
 updated kit's 12% higher wire capacitance. The hand-off constraints name one register
 clock pin per clock (``-reference_pin``) whose arrival is nearest this mean,
 chosen on the typical SPEF at every corner.
@@ -163,20 +163,20 @@ merged chip. The block's sign-off does not run them. The block's own layers
 are measured with the same rules on its filled layouts (``make density`` and
 ``make eco-density``), and every density rule of Activ, GatPoly and Metal1
 to TopMetal1 passed there, globally and in every window. TopMetal2 reads 0%,
-as the block leaves it empty. The figures of release 1.2 (runs
-``density12`` and ``density12-eco``, on the layouts of ``c12`` and
-``c12-eco``):
+as the block leaves it empty. The figures of release 1.2.1 (runs
+``density121`` and ``density121-eco``, on the layouts of ``c121`` and
+``c121-eco``):
 
 ==========  ==========  ================  ================
 layer       limits      frozen design     ECO
 ==========  ==========  ================  ================
-Activ       35 to 55%   36.17%            36.29%
-GatPoly     15%         23.89%            23.50%
-Metal1      35 to 60%   38.69%            38.60%
-Metal2      35 to 60%   37.24%            36.96%
-Metal3      35 to 60%   37.43%            37.27%
-Metal4      35 to 60%   42.96%            42.43%
-Metal5      35 to 60%   50.97%            50.54%
+Activ       35 to 55%   36.24%            36.31%
+GatPoly     15%         24.03%            23.51%
+Metal1      35 to 60%   38.76%            38.62%
+Metal2      35 to 60%   37.51%            37.18%
+Metal3      35 to 60%   37.73%            37.46%
+Metal4      35 to 60%   42.65%            42.44%
+Metal5      35 to 60%   49.18%            48.94%
 TopMetal1   25 to 70%   34.88%            34.88%
 TopMetal2   25 to 70%   0% (the chip's)   0% (the chip's)
 ==========  ==========  ================  ================
@@ -191,9 +191,10 @@ wiring.
 
 Sign-off's extraction, and the hand-off parasitics with it, does not read the
 metal fill. Joined to VSS, the fill adds 11% of wire capacitance to the frozen
-design and takes up to 0.32 ns from its worst setup path at slow, and up to
-0.43 ns from the ECO's, which sign-off's figures leave out
-(runs/fill_density.rst). Floating fill adds less.
+design, and its worst setup path at slow keeps +1.016 ns against +1.163 ns
+without it (``make fill-effect``, run ``c121``). The ECO's keeps +0.617 ns
+against +0.935 ns (``make eco-fill-effect``, run ``c121-eco``). Sign-off's
+figures leave this out. Floating fill adds less.
 
 Timing views
 ============
@@ -236,13 +237,12 @@ tree paths (``core_clk`` 0.311 to 0.870 ns at fast in release 1.1, from its
 earliest to its latest clock pin). ``make model-check`` (and ``make eco-model-check``) places each
 corner's model in a top of its own and compares its clock-to-output arrival
 at every output with flat timing of the same layout and corner. In run
-``c12`` the 284 arrivals of each corner agreed within 4.3 ps at slow, 2.7 ps
-at typical and 1.2 ps at fast (5.9, 2.4 and 1.2 ps on the ECO, run
-``c12-eco``), so a chip that times the block with the model
-sees the same output timing as flat timing does. The ECO's slow model is the
-exception at one output: ``ro_data[17]`` arrives 5.9 ps later in the model
-than in flat timing, over the check's 5 ps bar, which is pessimistic for the
-chip's setup at that output.
+``c121`` the 284 arrivals of each corner agreed within 3.8 ps at slow, 1.6 ps
+at typical and 0.9 ps at fast (4.2, 1.4 and 0.9 ps on the ECO, run ``c121-eco``),
+so a chip that times the block with the model sees the same output timing as
+flat timing does. The model's arcs come out a few ps late where a cell near
+the port has a slow input ramp, so no output path of the block has a port
+driver whose input ramps over 0.5 ns.
 
 Scan outputs
 ------------
@@ -251,36 +251,35 @@ The scan outputs have the shortest clock-to-output paths of the block, so
 they set the hold margin at the chip's capture registers. Each is driven by
 the last register of its chain through one buffer. At fast, the earliest
 change after the clock pin and the mean clock arrival at the block's
-registers, both from an ideal edge and without derates (run ``c12``):
+registers, both from an ideal edge and without derates (run ``c121``):
 
 =================  ====================  =======================  ==========
 port               clock-to-output (ns)  mean register arrival    difference
 =================  ====================  =======================  ==========
-``scan_out[6]``    1.059                 0.817 (``core_clk``)     0.242
-``scan_out[7]``    1.087                 0.817                    0.270
-``scan_out[2]``    1.130                 0.817                    0.313
-``scan_out[3]``    1.234                 0.817                    0.417
-``scan_out[1]``    1.322                 0.817                    0.505
-``scan_out[5]``    1.352                 0.817                    0.535
-``scan_out[4]``    1.379                 0.817                    0.562
-``scan_out[0]``    1.421                 0.817                    0.604
-``scan_out[8]``    0.408                 0.178 (``fabric_clk``)   0.230
+``scan_out[7]``    0.990                 0.721 (``core_clk``)     0.269
+``scan_out[6]``    1.028                 0.721                    0.307
+``scan_out[4]``    1.047                 0.721                    0.326
+``scan_out[2]``    1.079                 0.721                    0.358
+``scan_out[0]``    1.183                 0.721                    0.462
+``scan_out[3]``    1.219                 0.721                    0.498
+``scan_out[1]``    1.312                 0.721                    0.591
+``scan_out[5]``    1.342                 0.721                    0.621
+``scan_out[8]``    0.356                 0.124 (``fabric_clk``)   0.232
 =================  ====================  =======================  ==========
 
-A chip register that captures ``scan_out[6]`` with its clock at the block's
-mean register arrival therefore has 0.242 ns of hold margin at fast before
+A chip register that captures ``scan_out[7]`` with its clock at the block's
+mean register arrival therefore has 0.269 ns of hold margin at fast before
 its own derates and uncertainty. With the 5% early and late derates and the
 0.05 ns hold uncertainty of the block's constraints, the margin is
-0.95 x 1.059 - 1.05 x 0.817 - 0.05 = +0.098 ns. The budgets of the port
+0.95 x 0.990 - 1.05 x 0.721 - 0.05 = +0.134 ns. The budgets of the port
 table state the same requirement as a minimum output delay of 0 ns from the
 mean arrival. Sign-off's timer checks hold at an output against the early
 clock arrival of the reference register, where a chip register's clock
-counts late, so its figures are higher (by about 0.08 ns at ``scan_out[7]``
-in run ``c111``). The hand-off check, whose timer takes the late arrival and
-removes the part of the tree that the two registers share, gives +0.111 ns
-at ``scan_out[6]`` and +0.138 ns at ``scan_out[7]`` on the hand-off
-constraints (run ``c12``), and +0.055 ns at ``scan_out[7]`` on the ECO's
-(run ``c12-eco``). A chip that clocks its capture registers later
+counts late, so its figures are higher. The hand-off check, whose timer takes
+the late arrival and removes the part of the tree that the two registers
+share, gives +0.166 ns at ``scan_out[8]`` and +0.172 ns at ``scan_out[7]`` on
+the hand-off constraints (run ``c121``), and +0.140 ns at ``scan_out[7]`` on the ECO's
+(run ``c121-eco``). A chip that clocks its capture registers later
 than the block's mean arrival must add hold delay on its side.
 
 Power
@@ -292,26 +291,26 @@ in the functional mode at the typical corner (1.20 V, 25 C),
 from the activity of that run on the routed netlist and sign-off's typical
 extraction. The activity comes from a simulation without cell delays, so
 glitch power is left out, and the metal fill is not extracted. The figures of
-the closure run of release 1.2, with release 1.1.1's (runs ``c111`` and
-``c111-eco``) for comparison:
+the closure run of release 1.2.1, with release 1.2's (runs ``c12`` and
+``c12-eco``) for comparison:
 
 =====================  ==========  ==========  ==========  ==========
-part (mW)              1.1.1       1.2         1.1.1 ECO   1.2 ECO
+part (mW)              1.2         1.2.1       1.2 ECO     1.2.1 ECO
 =====================  ==========  ==========  ==========  ==========
-clock network          7.240       5.896       7.483       6.105
-registers              15.833      10.325      15.899      10.371
-combinational logic    4.286       3.863       5.186       4.474
-SRAMs                  21.109      21.109      21.111      21.110
-total                  48.467      41.194      49.679      42.061
+clock network          5.896       5.493       6.105       5.679
+registers              10.325      10.316      10.371      10.373
+combinational logic    3.863       3.876       4.474       4.819
+SRAMs                  21.109      21.114      21.110      21.115
+total                  41.194      40.799      42.061      41.986
 =====================  ==========  ==========  ==========  ==========
 
 =====================  ===================  ==========
 kind                   frozen design (mW)   ECO (mW)
 =====================  ===================  ==========
-internal               35.053               35.330
-switching              6.067                6.658
+internal               34.748               35.238
+switching              5.976                6.675
 leakage                0.075                0.072
-total                  41.194               42.061
+total                  40.799               41.986
 =====================  ===================  ==========
 
 The SRAMs take about half of the total, and their writes, once per crossing,

@@ -7,6 +7,82 @@ the kit as installed, and the kit-update ECO of its routed database on the updat
 share the outline, the pins and the SRAM placements, so the chip floorplan takes either
 abstract.
 
+Release 1.2.1
+=============
+
+Release 1.2.1 gives the chip release 1.2's function and power with its margins restored and
+every check of the project passing. The outline, the pins (the pin table is byte for byte
+release 1.2's), the SRAM placements, the supply grid and the port behaviour are unchanged, so
+the chip takes the new views without a floorplan change. The release is commit ``32ac964``.
+Its figures come from ``make signoff`` on a clean checkout of that commit (sign-off runs
+``c121`` and ``c121-eco``), which exited 0, and from the release runs of both levels on the same
+build (``release121`` and ``release121-eco``, ``make release``).
+
+What changed
+------------
+
+- Each reset is distributed by a buffer tree planned from the placed loads, every reset pin
+  five buffers from its bypass mux. The worst reset path in shift mode runs through 10 cells
+  instead of 47, and shift-mode setup is back above release 1.1.1's.
+- Every output path whose port driver ramped over 0.5 ns has a buffer beside its source. The
+  Liberty views then agree with flat timing within the model check's 5 ps bar at every output
+  and corner of both levels; release 1.2's ECO view missed it by 0.9 ps at one output. The scan
+  outputs' hold margin at a chip register grew as well.
+- The SRAM input tie cells stay in the pin channels and the clock tree's cells keep their
+  places while the SRAM diodes are legalized. Global-route overflow fell from 4,588 to 565
+  tracks, and the gated clock branches that a crowded channel mouth made late in release 1.2
+  are on time, so hold after the ECO no longer rests on a thin margin.
+- The record builder's hit counts are written as ripple sums, so sign-off's check of the final
+  netlist against the RTL proves every compare point instead of resting 30 on random cycles.
+- The flow repairs hold to 0.15 ns, since sign-off's extraction took up to 0.05 ns from input
+  port hold paths that the flow had left at 0.1 ns.
+- The specification and the integration notes require a core reset after a scan load before
+  functional operation (review item DR-24).
+- ``make clock-branches`` gives each clock gate's registers against the clock's mean.
+
+Sign-off of 1.2.1
+-----------------
+
+===========================  ==================  ==================
+figure                       frozen design       ECO
+===========================  ==================  ==================
+closure run                  ``c121``            ``c121-eco``
+verdict, checks passed       SIGNOFF PASS, 29    SIGNOFF PASS, 30
+release run                  ``release121``      ``release121-eco``
+release verdict, passed      not in yet          not in yet
+setup slack, func, slow      +1.362 ns (+0.745)  +1.073 ns (+0.923)
+setup slack, shift, slow     +1.634 ns (+0.575)  +1.429 ns (+1.053)
+hold slack, fast             +0.105 ns (+0.100)  +0.120 ns (+0.024)
+setup at slow, fill to VSS   +1.016 ns (+0.338)  +0.617 ns (+0.265)
+power on the workload, typ   40.80 mW (41.19)    41.99 mW (42.06)
+cell area                    745,210 um2         794,760 um2
+static drop, worst rail      0.105%              0.071%
+model check slow, typ, fast  3.8, 1.6, 0.9 ps    4.2, 1.4, 0.9 ps
+DRC (main, extra), LVS       0 markers, clean    0 markers, clean
+antenna deck by layer step   0 markers           0 markers
+===========================  ==================  ==================
+
+The figures in brackets are release 1.2's. The kit's extra rules ran in the closure runs; a
+release run of a design over 10,000 cells leaves them out.
+
+What stays open in 1.2.1
+------------------------
+
+- The density rules over the merged chip, which only the chip can run; the block's own layers
+  met every one of them on both levels.
+- Sign-off's extraction, and so the hand-off SPEF, leaves the metal fill out; with the fill
+  joined to VSS the worst setup paths keep +1.016 ns (frozen) and +0.617 ns (ECO).
+- Sign-off checks hold at an output against the reference register's early clock arrival; the
+  hand-off check's figures are the ones to use.
+- Six hold buffers stand on SRAM inputs, where the specification plans none.
+- The readout's output registers are not held in the east strip that the floorplan gives them,
+  so about half of the east outputs have long port nets over the SRAMs.
+- The change from 1.1.1 is compared by simulation, not proved register by register (DR-24).
+- Still open from 1.2: 37,064 logic cells against the planned 31,000; 55.6% starting
+  utilization of the second review's RTL in the frozen outline; the SRAM's fast view at -55 C
+  against the cells' -40 C; the mutant survivor and the slave branch reached only with the core
+  clock held; the DR-9 planning figures; and no flat timing run of the chip with the block.
+
 Release 1.2
 ===========
 

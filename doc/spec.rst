@@ -56,7 +56,9 @@ freeze with the second review, raised the design to 38,193 cells at synthesis
 (commit 6d0f099) and 35,888 by sign-off's count (run full6, commit 0414e8f),
 about 5,100 more than the frozen design had in run full5 (commit 8da3b8f).
 The clock gates of release 1.2 (section Scan and clock gating) raised it to
-39,425 cells at synthesis and 37,116 by sign-off's count (run c12).
+39,425 cells at synthesis and 37,116 by sign-off's count (run c12). Release
+1.2.1 writes the record builder's hit counts as ripple sums, which gives
+39,367 cells at synthesis and 37,064 by sign-off's count (run c121).
 ``KEYS`` stays at 29 because the pins are frozen, and no function was added
 or removed to meet the estimate. The hit bus is then 264 bits wide. A chip
 that needs 32 keys per section sets ``KEYS`` = 32 at the cost of about

@@ -43,8 +43,11 @@ largest cell move at the diodes    142.0 um    133.8 um    194.8 um
 cells held at the diodes           n/a         n/a         3,244
 =================================  ==========  ==========  ==========
 
-``v121c`` is described in "Timing views and slow ramps at the outputs". The figures of release
-1.2.1 are in the release record. The larger move in ``v121c`` is a logic cell pushed aside by a
+``v121c`` is described in "Timing views and slow ramps at the outputs". In the closure run of
+release 1.2.1 (``c121``, with the reset trees as well) the final table read 565 tracks, 475 of
+them on Metal3 against 3,441 in ``c12``. Its Metal4 capacity came out at 429,590 tracks against
+509,458 in ``c12``, with the same layer adjustments in the flow's script, so the totals of the
+two tables do not compare exactly; the Metal3 capacity is the same (309,354 tracks). The larger move in ``v121c`` is a logic cell pushed aside by a
 diode. Not tried: reset and scan-enable leaf buffers placed inside each channel, and a region
 for the readout output registers in the east strip, which the floorplan gives them and which
 would shorten 66 long output nets (they cross the SRAMs on Metal5, not the mouths).

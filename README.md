@@ -21,69 +21,68 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Targets and results
 
-Release 1.2.1's changes are on this branch (output-path buffers for the timing views, SRAM tie
-cells kept in the pin channels, planned reset trees, the builder's count sums; records in
-[runs/](runs/index.rst)), and their closure run has not ended yet, so the figures below are still
-release 1.2's. The trial figures of the changes are in the run table.
-
-Figures come from the closure run of release 1.2, `make signoff SIGNOFF_FLAGS=--record` on a
-clean checkout of commit `a42d814`: sign-off run `c12` of the frozen design and `c12-eco` of the
-ECO on its routed database, with the project's own checks of both levels. A row that names
+Figures come from the closure run of release 1.2.1, `make signoff SIGNOFF_FLAGS=--record` on a
+clean checkout of commit `32ac964`: sign-off run `c121` of the frozen design and `c121-eco` of
+the ECO on its routed database, with the project's own checks of both levels. A row that names
 another source took its figure there.
 
 | target | limit | frozen design | after the ECO | source |
 |---|---|---|---|---|
-| power on the workload, typical corner | at most 43.6 mW frozen, 44.7 mW after the ECO (10% below release 1.1.1's 48.47 and 49.68 mW) | 41.19 mW (-15.0%) | 42.06 mW (-15.3%) | sign-off goal (tables below) |
-| core clock setup, both modes | 8.3166 ns, 0.25 ns uncertainty, 5% OCV, slow corner | +0.745 ns (func), +0.575 ns (shift) | +0.923 ns (func), +1.053 ns (shift) | sign-off |
-| hold, both modes | not negative, 0.05 ns uncertainty, every corner | +0.100 ns (fast) | +0.024 ns (fast) | sign-off |
-| setup with the metal fill joined to VSS, slow | not negative | +0.338 ns (+0.651 ns without the fill; sign-off's extraction leaves the fill out) | +0.265 ns (+0.766 ns without the fill) | `make fill-effect`, `make eco-fill-effect` |
+| power on the workload, typical corner | at most 43.6 mW frozen, 44.7 mW after the ECO (10% below release 1.1.1's 48.47 and 49.68 mW) | 40.80 mW (-15.8%) | 41.99 mW (-15.5%) | sign-off goal (tables below) |
+| core clock setup, both modes | 8.3166 ns, 0.25 ns uncertainty, 5% OCV, slow corner | +1.362 ns (func), +1.634 ns (shift) | +1.073 ns (func), +1.429 ns (shift) | sign-off |
+| shift-mode setup, release 1.2.1's goal | at least +1.392 ns (release 1.1.1's) at both levels | +1.634 ns; the worst reset path +4.630 ns through 10 cells (+0.575 ns and 47 cells in `c12`) | +1.429 ns; the worst reset path +4.627 ns through 10 cells (44 cells in `c12-eco`) | sign-off; reset path by a query on sign-off's slow parasitics |
+| hold, both modes | not negative, 0.05 ns uncertainty, every corner; release 1.2.1's goal at least +0.063 ns at both levels | +0.105 ns (fast) | +0.120 ns (fast) | sign-off |
+| setup with the metal fill joined to VSS, slow | not negative | +1.016 ns (+1.163 ns without the fill; sign-off's extraction leaves the fill out) | +0.617 ns (+0.935 ns without the fill) | `make fill-effect`, `make eco-fill-effect` |
 | placed timing, slow corner (before the tree) | WNS within 0.42 ns | func WNS 0 (worst +0.367), TNS 0 (run placement, review 2, commit `16a823a`) | n/a | flow, placed database |
 | cycles per crossing | 3.0 at most | 3.000 | same RTL | bench workload run |
 | candidate latency | 18 cycles at most | 18 | same RTL | bench workload run |
-| logic cells | about 31,000 (`KEYS` 24 to 40 nearest it) | 37,116 by sign-off's count (39,425 by its count of the synthesized netlist), `KEYS` = 29 | same netlist | sign-off |
+| logic cells | about 31,000 (`KEYS` 24 to 40 nearest it) | 37,064 by sign-off's count (39,367 by its count of the synthesized netlist), `KEYS` = 29 | same netlist | sign-off |
 | die area | 2,989,245.0 to 2,989,246.5 um2 (locked goal) | 2,989,245.8 um2, die 1,957.44 x 1,527.12 um | same outline | sign-off goal |
-| starting utilization | 53% of the core less the keep-out, at RTL freeze | 53.00% at freeze (commit `b0f472a`); 55.6% for the second review's RTL in the frozen outline (commit `16a823a`); the design area at the floorplan grew 1.06% with the release 1.2 gates (1,466,183 to 1,481,701 um2, `c111` and `c12` flow logs) | frozen outline | layout check, floorplan |
-| final utilization | none | 58.4% of the core with the SRAMs | 59.7% of the core with the SRAMs | sign-off |
-| outline, pins, SRAM placements, grid | as in release 1.1.1 | same die, pin table CSV byte for byte that of `c111`, same SRAM places and orientations, same supply wires by layer and width | the same, and the frozen check passed | `cmp` and `diff` against `c111`, frozen check |
-| hold buffers | under 8% of cell area | 2.47% | 1.90% | layout check, ECO check |
-| SRAM clock advance | about 0.9 ns slow, 0.4 ns fast | 0.88 to 0.99 ns slow, 0.42 to 0.46 ns fast; one hold buffer on an SRAM input | the frozen tree (the ECO builds none) | clock-tree step |
-| static IR drop | 3% per rail | 0.100% VDD, 0.048% VSS | 0.129% VDD, 0.053% VSS | sign-off |
-| slew, capacitance, fanout | Liberty and SDC limits | met, worst SRAM read data 49.8 of 64 fF | met, worst SRAM read data 54.4 of 64 fF | sign-off |
+| starting utilization | 53% of the core less the keep-out, at RTL freeze | 53.00% at freeze (commit `b0f472a`); 55.6% for the second review's RTL in the frozen outline (commit `16a823a`); the release 1.2 gates added 1.06% of design area | frozen outline | layout check, floorplan |
+| final utilization | none | 57.9% of the core with the SRAMs | 59.7% of the core with the SRAMs | sign-off, cell report |
+| outline, pins, SRAM placements, grid | as in release 1.2 | same die, pin table CSV byte for byte that of `c12`, same SRAM places and orientations, same supply wires (the DEF's special nets equal) | the same, and the frozen check passed | `cmp` and `diff` against `c12`, frozen check |
+| hold buffers | under 8% of cell area | 1.00% (641 cells) | 2.16% | layout check, ECO check |
+| SRAM clock advance | about 0.9 ns slow, 0.4 ns fast | 0.96 to 1.02 ns slow, 0.43 to 0.46 ns fast; six hold buffers on SRAM inputs (one in `c12`) | the frozen tree (the ECO builds none) | clock-tree step |
+| gated clock branches | none set; release 1.2.1 traces the late ones of 1.2 | every gate's registers within +0.033 ns of the clock's mean at fast (+0.215 ns in `c12`) | within +0.053 ns (+0.246 ns in `c12-eco`) | `make clock-branches` on sign-off's fast parasitics |
+| static IR drop | 3% per rail | 0.105% VDD, 0.044% VSS | 0.071% VDD, 0.047% VSS | sign-off |
+| slew, capacitance, fanout | Liberty and SDC limits | met, worst SRAM read data 54.1 of 64 fF | met, worst SRAM read data 54.6 of 64 fF | sign-off |
 | DRC with the kit's main and extra rules, LVS, antennas | clean, no waiver | 0 markers, LVS clean, 0 antenna violations | 0 markers, LVS clean, 0 antenna violations | sign-off (the release runs leave the extra rules out) |
-| the kit's density rules | every minimum and maximum; the chip's check, as they include TopMetal2 | not part of the block's sign-off; measured on the block's own layers, every rule met (Activ 36.17%, GatPoly 23.89%, Metal1 38.69%, Metal5 50.97%, TopMetal1 34.88%), TopMetal2 0% as the chip's layer | every rule of the block's layers met (Activ 36.29%, GatPoly 23.50%, Metal1 38.60%, Metal5 50.54%, TopMetal1 34.88%) | `make density`, `make eco-density` (runs/release_1_2.rst) |
-| antennas in the drawn layout, by layer step | no marker | 0 markers (36 on SRAM gates without the SRAM diodes) | 0 markers | own antenna deck |
+| the kit's density rules | every minimum and maximum; the chip's check, as they include TopMetal2 | not part of the block's sign-off; measured on the block's own layers, every rule met (Activ 36.24%, GatPoly 24.03%, Metal1 38.76%, Metal5 49.18%, TopMetal1 34.88%), TopMetal2 0% as the chip's layer | every rule of the block's layers met (Activ 36.31%, GatPoly 23.51%, Metal1 38.62%, Metal5 48.94%, TopMetal1 34.88%) | `make density`, `make eco-density` on the layouts of `c121` (runs `density121`, `density121-eco`) |
+| antennas in the drawn layout, by layer step | no marker | 0 markers (16 on SRAM gates without the SRAM diodes) | 0 markers | own antenna deck |
 | keep-out and the chip's route to it | no shape of the block, open in the abstract | no shape in the GDS, no obstruction in the abstract | the same | layout check, hand-off check |
 | chip layers | no shape on TopVia2 or TopMetal2 | none in the abstract or the GDS | none | layout check, hand-off check |
-| hand-off views | read alone with the kit's views, one SPEF per corner | passed, SPEF equal to sign-off's; each corner's Liberty model within 4.3 ps of flat timing at every output; hold at the scan outputs +0.111 ns or more at fast | passed; models within 2.4 ps at typical and 1.2 ps at fast, 5.9 ps at slow at `ro_data[17]`, over the 5 ps bar (a listed miss); hold at the scan outputs +0.055 ns or more at fast | hand-off check, model check |
+| hand-off views | read alone with the kit's views, one SPEF per corner; each corner's Liberty model within 5 ps of flat timing at every output | passed; models within 3.8, 1.6 and 0.9 ps at slow, typical and fast; hold at the scan outputs +0.172 ns or more at fast | passed; models within 4.2, 1.4 and 0.9 ps at slow, typical and fast; hold at the scan outputs +0.140 ns or more at fast | hand-off check, model check |
+| proof of the final netlist against the RTL | every compare point | 18,154 of 18,154 proved (30 on random cycles in `c12`) | 18,154 of 18,154 proved | sign-off's RTL check |
 | ports against release 1.1.1 | the same behaviour | no difference on any output in four runs of 30,000 to 40,000 crossings | same RTL | `make compare-sim` |
-| global-route overflow | none set | 4,697 tracks over the adjusted capacity, all with free tracks, most at the west mouths of the SRAM pin channels ([map](doc/images/congestion.png)); detailed routing 0 violations | n/a | flow log, congestion map |
+| global-route overflow | none set | 565 tracks over the adjusted capacity, all with free tracks (4,588 in `c12`; [map](doc/images/congestion.png)); detailed routing 0 violations | n/a | flow log, congestion map |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% / 100%; 100% and 95% with the extra bench (96.7% and 95% by the bench alone) | same RTL | sign-off |
-| banned cells after the ECO | none | 17,284 before the ECO | 0 | ECO check |
+| banned cells after the ECO | none | 15,078 before the ECO | 0 | ECO check |
 | macro area | at least 900,000 um2 | 900,614 um2 | same SRAMs | sign-off |
 
 The tables below give the power on the bench's workload run (`test=workload`, seed 1) in the
 functional mode at the typical corner (1.20 V, 25 C), from sign-off's power check, against
-release 1.1.1. The activity comes from a run without cell delays, so glitch power is left out,
-and sign-off's extraction leaves the metal fill out. The split by unit and by kind of cell is in
+release 1.2 (1.1.1's, on which the goals rest, are in the release notes). The activity comes
+from a run without cell delays, so glitch power is left out, and sign-off's extraction leaves
+the metal fill out. The split by unit and by kind of cell of release 1.2 is in
 [runs/release_1_2.rst](runs/release_1_2.rst).
 
-| part | 1.1.1 frozen (mW) | 1.2 frozen (mW) | 1.1.1 ECO (mW) | 1.2 ECO (mW) |
+| part | 1.2 frozen (mW) | 1.2.1 frozen (mW) | 1.2 ECO (mW) | 1.2.1 ECO (mW) |
 |---|---|---|---|---|
-| clock network | 7.240 | 5.896 | 7.483 | 6.105 |
-| registers | 15.833 | 10.325 | 15.899 | 10.371 |
-| combinational logic | 4.286 | 3.863 | 5.186 | 4.474 |
-| SRAMs | 21.109 | 21.109 | 21.111 | 21.110 |
-| total | 48.467 | 41.194 | 49.679 | 42.061 |
+| clock network | 5.896 | 5.493 | 6.105 | 5.679 |
+| registers | 10.325 | 10.316 | 10.371 | 10.373 |
+| combinational logic | 3.863 | 3.876 | 4.474 | 4.819 |
+| SRAMs | 21.109 | 21.114 | 21.110 | 21.115 |
+| total | 41.194 | 40.799 | 42.061 | 41.986 |
 
-| kind | 1.2 frozen (mW) | 1.2 ECO (mW) |
+| kind | 1.2.1 frozen (mW) | 1.2.1 ECO (mW) |
 |---|---|---|
-| internal | 35.053 | 35.330 |
-| switching | 6.067 | 6.658 |
+| internal | 34.748 | 35.238 |
+| switching | 5.976 | 6.675 |
 | leakage | 0.075 | 0.072 |
-| total | 41.194 | 42.061 |
+| total | 40.799 | 41.986 |
 
 The worst setup and hold paths of each mode of both levels are in
-[runs/release_1_2.rst](runs/release_1_2.rst) (`make worst-paths` on `c12` and `c12-eco`).
+[runs/release_1_2_1.rst](runs/release_1_2_1.rst) (`make worst-paths` on `c121` and `c121-eco`).
 
 ## Releases
 
@@ -93,6 +92,7 @@ The worst setup and hold paths of each mode of both levels are in
 | 1.1 | `495bb7d`, figures recorded in `f857a8b` | keep-out open to the chip, filled layers, one SPEF per corner, power; released with the density item open (both levels SIGNOFF FAIL at release on TM2.c) | `c11`, `release11` | [runs/release_1_1.rst](runs/release_1_1.rst) |
 | 1.1.1 | `132eea0` | release 1.1's layout and views with both levels signed off: the density rules left to the merged chip, a model check of the Liberty views, the scan outputs' hold margin and the overflow map | `c111`, `release111` | [runs/release_1_1_1.rst](runs/release_1_1_1.rst) |
 | 1.2 | `a42d814` | workload power 15.0% lower at the frozen level and 15.3% after the ECO, by clock gates in the history and the vote, with the same outline, pins, SRAM placements and port behaviour | `c12`, `release12` | [runs/release_1_2.rst](runs/release_1_2.rst) |
+| 1.2.1 | `32ac964` | release 1.2 with every own check passing: planned reset trees (shift setup back above 1.1.1's), output paths that keep the Liberty views within 5 ps, SRAM tie cells kept in the pin channels (overflow 4,588 to 565 tracks), gated branches on time, every compare point of the RTL check proved | `c121`, `release121` | [runs/release_1_2_1.rst](runs/release_1_2_1.rst) |
 
 Release 1.0 is rebuilt as released by `make signoff` and `make release` on a checkout of
 `2de3152`, whose configurations leave the extra and density rules out. Release 1.1's release
@@ -100,15 +100,15 @@ runs ended SIGNOFF FAIL at both levels on the density rule TM2.c alone (`release
 passed; `release11-eco`, 30 passed), because its configurations asked for the kit's density
 rules, which include TopMetal2, the chip's layer (runs/release_1_1.rst). Release 1.1.1 took
 them out and is rebuilt as released by `make signoff` and `make release` on a checkout of
-`132eea0`; its closure and release runs ended SIGNOFF PASS at both levels
-(runs/release_1_1_1.rst). Release 1.2 is commit `a42d814`: the clock gates, the ECO's kept
-port buffers, the power goals and the new checks; the commits after it change documents and
-run records only. The release notes are [doc/release_notes.rst](doc/release_notes.rst).
+`132eea0`. Release 1.2 is rebuilt as released by `make signoff` and `make release` on a
+checkout of `a42d814`; there `make signoff` ends with the ECO's slow model check failed after
+both SIGNOFF PASS verdicts (runs/release_1_2.rst). Release 1.2.1 is commit `32ac964`; the commits
+after it change documents and run records only. The release notes are [doc/release_notes.rst](doc/release_notes.rst).
 
-| level | hand-off views | make target | sign-off runs of 1.2 |
+| level | hand-off views | make target | sign-off runs of 1.2.1 |
 |---|---|---|---|
-| frozen design | `build/handoff` | `make handoff` | `c12`, `release12` |
-| ECO on the updated kit | `build/handoff_eco` | `make eco-handoff` | `c12-eco`, `release12-eco` |
+| frozen design | `build/handoff` | `make handoff` | `c121`, `release121` |
+| ECO on the updated kit | `build/handoff_eco` | `make eco-handoff` | `c121-eco`, `release121-eco` |
 
 Each folder holds the GDS, LEF, netlist, a SPEF and a Liberty model for each of the slow,
 typical and fast corners, stand-alone constraints of both modes and the pin table as CSV; the
@@ -123,16 +123,15 @@ review of the plan after freeze gave six cases (DR-11 to DR-16 in the review tab
 adds three integration cases (DR-17 to DR-19), release 1.1.1 one on the timing views (DR-20),
 and release 1.2 eight from the review of its clock gates (DR-21 to DR-28).
 
-Both levels are signed off. The closure run of release 1.2 ended SIGNOFF PASS at both levels
-(`c12`, 29 checks passed; `c12-eco`, 30 passed), with the kit's main and extra DRC rules, the
-power goals in and nothing pending; its release runs ended SIGNOFF PASS at both levels
-(`release12`, 30 passed; `release12-eco`, 31 passed). One own check missed its bar: the ECO's
-model check at the slow corner (5.9 ps at one output against 5 ps), so `make signoff` ended
-with an error after both verdicts; every other own check of both levels passed. A release run
-of a design over 10,000 cells leaves the kit's extra rules out, so the extra rules were run in
-`c12` and `c12-eco`, not in the release runs. Release 1.1.1 was signed off at both levels,
-release 1.1 was not (SIGNOFF FAIL at release on the density rule TM2.c alone), and release 1.0
-was, without the extra and density rules.
+Both levels are signed off by the project's rule. The closure run of release 1.2.1, `make
+signoff SIGNOFF_FLAGS=--record` on a clean checkout of `32ac964`, exited 0: SIGNOFF PASS at both
+levels (`c121`, 29 checks passed; `c121-eco`, 30 passed), with the kit's main and extra DRC
+rules, the power goals in and nothing pending, and every own check of both levels passing.
+`make release` on the same build was started after the closure run, and its verdicts are not in yet. A release run of a design over 10,000 cells leaves the kit's extra rules
+out, so the extra rules were run in `c121` and `c121-eco`, not in the release runs. Release 1.2
+met its verdicts but its `make signoff` ended with a failed own check (the ECO's slow model);
+release 1.1.1 was signed off at both levels, release 1.1 was not (SIGNOFF FAIL at release on the
+density rule TM2.c alone), and release 1.0 was, without the extra and density rules.
 
 Closed:
 - Specification, interface, review table (DR-1 to DR-28, each with its bench run or sign-off
@@ -145,10 +144,26 @@ Closed:
   team's simulator (`make bench-sim`), and an extra bench holds records in the history while
   their slice neighbours start; coverage is 100% of lines and branches and both mutant bars are
   met.
+- Sign-off's check of the final netlist against the RTL proves every one of its 18,154 compare
+  points at both levels (runs `c121` and `c121-eco`), since the record builder's hit counts are
+  written as ripple sums (runs/builder_count_proof.rst). Until release 1.2 it rested 30 of them
+  on random cycles.
 - Layout from synthesis to GDS on a designed floorplan: SRAM stack, keep-out, pins by side,
-  power grid on Metal1, Metal5 and TopMetal1, nine scan chains, a clock tree with the SRAMs
-  tapped early, routing, an electrical repair on the extracted routed database, decap and fill
-  cells, metal fill and the GDS merge.
+  power grid on Metal1, Metal5 and TopMetal1, nine scan chains, planned reset trees, a clock tree
+  with the SRAMs tapped early, routing, an electrical repair on the extracted routed database,
+  decap and fill cells, metal fill and the GDS merge.
+- Reset distribution planned from the placed loads (specification, section Reset
+  distribution): every reset pin five buffers from its bypass mux, the worst reset path 10 cells
+  with +4.630 ns in shift mode (47 cells and +0.575 ns in `c12`; runs/reset_tree.rst).
+- The gated clock branches that came out of routing 0.17 to 0.25 ns late in release 1.2 lie
+  within +0.053 ns of the clock's mean at fast on both levels (`make clock-branches`,
+  runs/clock_branches.rst).
+- Hand-off Liberty models of both levels that agree with flat timing at every output and
+  corner within the 5 ps bar (`make model-check`, `make eco-model-check`: 3.8, 1.6 and 0.9 ps frozen and
+  4.2 / 1.4 / 0.9 ps after the ECO at slow, typical and fast), since every output path whose driver
+  ramped over 0.5 ns has a buffer beside its source (runs/view_ramps.rst).
+- Global-route overflow down to 565 tracks (4,588 in `c12`): the SRAM tie cells stay in
+  the pin channels (runs/channel_mouths.rst), and the congestion map is drawn by `make pictures`.
 - The keep-out and the chip's route to it across the ring margin are open in the abstract of
   both levels, and the block draws nothing there; TopVia2 and TopMetal2 are left to the chip.
   The layout check and the hand-off check fail on a shape or an obstruction there.
@@ -156,44 +171,28 @@ Closed:
   the kit's, and decap cells for Activ. The kit's extra rules run at every sign-off but a
   release run, and pass. The kit's density rules, which include the chip's TopMetal2, are the
   merged chip's check; on the block's own layers every one of them passed on the layouts of
-  `c12` and `c12-eco` (`make density`, `make eco-density`).
-- Hand-off Liberty models of the frozen design that agree with flat timing at every output
-  and corner (`make model-check`, within 4.3 ps in run `c12`; the ECO's slow model is a listed
-  miss below), and the hold margin a chip sees at the scan outputs in the integration notes.
-- The global-route overflow located on a congestion map (`make pictures`), at the mouths of
-  the SRAM pin channels and in the east strip (runs/closure.rst).
-- Hand-off views of both levels with one SPEF per corner, extracted as sign-off extracts
-  (equal to sign-off's files apart from the date), stand-alone constraints per mode, a pin
-  table CSV and a check that reads each hand-off folder alone.
+  `c121` and `c121-eco` (runs `density121` and `density121-eco`).
+- Hand-off views of both levels with one SPEF per corner, extracted as sign-off extracts,
+  stand-alone constraints per mode, a pin table CSV and a check that reads each hand-off folder
+  alone.
 - An antenna deck by layer step on the GDS of both levels, which stands in for what
   sign-off's check of the database can't see. It fails on the frozen layout without its SRAM
   diodes.
-- Sign-off's equivalence check proved the final netlist of both levels equal to the
-  synthesized netlist at every output, register and SRAM input (runs `c12` and `c12-eco`).
 - The kit-update ECO, a scripted stage on the frozen routed database, which takes the fill
   out, makes its changes and fills again, with no banned instance left, the buffer behind each
   input port kept, and the outline, pins and SRAM placements kept.
+- Functional operation after a scan load begins with a core reset, as the specification and
+  the integration notes now require (DR-24).
 
 Open:
-- The ECO's hand-off Liberty model at the slow corner lies 5.9 ps later than flat timing at
-  `ro_data[17]` (3.8205 against 3.8146 ns), over the model check's 5 ps bar, so
-  `make eco-signoff` reports a failed own check and `make signoff` ends with an error after both
-  sign-off verdicts (run `c12-eco`). The other 283 slow arrivals and every typical and fast one
-  are within the bar, and the model errs late, on the side that is pessimistic for the chip's
-  setup. The cause was not traced in this release, and the bar was not changed.
 - The kit's density rules are not in the block's sign-off: they include TopMetal2, the
   chip's layer, and are the merged chip's check, which has not been run. The block's own
-  layers met every one of them on the layouts of `c12` and `c12-eco` (runs/release_1_2.rst);
-  TopMetal2 reads 0% on the block, and the chip must fill it over the block.
-- Sign-off's extraction leaves the metal fill out, so its timing misses up to 0.31 ns of setup
-  at slow on the frozen design and up to 0.50 ns on the ECO with every fill shape joined to VSS
-  (`make fill-effect`, `make eco-fill-effect`); the worst paths keep +0.338 ns and
-  +0.265 ns. Floating fill takes less.
-- Setup margin is lower than in 1.1.1: +0.575 ns at the frozen level, on a shift-mode reset
-  path of 47 stages from `core_rst_n` (+1.313 ns func and +1.392 ns shift in `c111`), and
-  +0.923 ns after the ECO. Hold after the ECO is +0.024 ns at fast (+0.063 ns in
-  `c111-eco`).
-- The design holds 37,116 logic cells by sign-off's count against the requirements' "about
+  layers met every one of them on the layouts of `c121` and `c121-eco`; TopMetal2 reads 0% on
+  the block, and the chip must fill it over the block.
+- Sign-off's extraction leaves the metal fill out. With every fill shape joined to VSS the worst
+  setup paths at slow keep +1.016 ns (frozen) and +0.617 ns (ECO) (`make fill-effect`,
+  `make eco-fill-effect`). Floating fill takes less.
+- The design holds 37,064 logic cells by sign-off's count against the requirements' "about
   31,000". The second review's ghost filter added about 5,100 of them and the release 1.2
   gates about 1,200, and `KEYS` stays at 29 because the pins are frozen. The locked size,
   `cells = 62000`, is twice the requirements' figure; the size check allows the design either
@@ -201,11 +200,18 @@ Open:
 - The starting utilization was 53.00% at freeze, as required. The second review's RTL fills
   the frozen outline to 55.6% at the same point, the release 1.2 gates add 1.06% of design
   area, and the outline was kept.
-- Global routing ends 4,697 tracks over the adjusted capacity (3,874 in 1.1.1, 2,780 in 1.0),
-  all with free tracks left, and detailed routing is clean. The congestion map puts most of it
-  at the west mouths of the three SRAM pin channels; the growth between the releases was not
-  traced. A wider channel removed it in a trial but needed 57 hold buffers on SRAM inputs,
-  against the plan, and was not kept (runs/closure.rst).
+- The flow repairs hold to 0.15 ns since release 1.2.1, and six hold buffers now stand on SRAM
+  inputs (one in `c12`), where the specification plans none. The SRAM clock advance is as
+  planned (0.96 to 1.02 ns at slow and 0.43 to 0.46 ns at fast).
+- In `c12`, 59 of the 99 east-edge output ports had their port buffer west of the SRAM stack,
+  and 66 of their source registers stood west of it too, where the floorplan plans the readout's
+  output registers in the east strip. Their long port nets run over the SRAMs on Metal5 and take
+  no channel mouth. No region holds those registers, and the count was not repeated on `c121`,
+  whose placement of them follows the same rules.
+- The router's Metal4 capacity differed between the final global routes of `c12` (509,458
+  tracks) and `c121` (429,590) with the same layer adjustments in the flow's script; the Metal3
+  figures, where the overflow lies, compare like for like (3,441 and 475 tracks over
+  309,354).
 - The mutant check keeps one survivor that no port behaviour can show (a missing reset on the
   `hit_valid` pin register, covered by the bars' allowance). With the main bench alone, the
   draw also keeps a fine-time bit of the history's gated hold path; the extra bench catches it,
@@ -218,19 +224,16 @@ Open:
   has no SRAM view at -40 C.
 - Sign-off's timer checks hold at an output against the early clock arrival of the port
   budget's reference register, where a chip's capture register is clocked late, so its output
-  hold figures are optimistic (by about 0.08 ns at `scan_out[7]` in run `c111`). The hand-off
-  check takes the late arrival and removes the shared part of the tree; its figures are the
-  ones to use, +0.111 ns at `scan_out[6]` at fast in run `c12` and +0.055 ns at `scan_out[7]`
-  in run `c12-eco`.
-  A chip register clocked later than the block's mean register arrival needs hold delay on the
-  chip's side (integration notes, Scan outputs).
-- Sign-off's check of the final netlist against the RTL rests 30 of 18,154 compare points
-  (`u_builder.current[130]` and 29 more bits) on 20,000 random cycles rather than a proof, at
-  both levels in runs `c12` and `c12-eco`, as in every release since 1.0; the check of the
-  final netlist against the synthesized one proves every point.
+  hold figures are optimistic. The hand-off check takes the late arrival and removes the shared
+  part of the tree; its figures are the ones to use, +0.166 ns at `scan_out[8]` at fast in run `c121` and
+  +0.140 ns in run `c121-eco`. A chip register clocked later than the block's mean register
+  arrival needs hold delay on the chip's side (integration notes, Scan outputs).
+- The view writer's late arcs at slow input ramps were traced to the ramps but not inside the
+  writer; the models stay within the bar because the layout keeps those ramps short.
 - The change from 1.1.1 is not proved register by register: the fine time of a channel without
-  a record now differs, and a shut age gate relies on such a channel having age 0, which a
-  scan load can break until the next core reset (DR-24). The ports are compared by simulation.
+  a record now differs, and a shut age gate relies on such a channel having age 0 (DR-24). The
+  ports are compared by simulation, and a core reset after a scan load is now a stated
+  requirement.
 - The failing-case figures of review item DR-9 are planning estimates that no run made.
 - No flat timing run of the chip with the block, and no density run over the merged chip.
 
@@ -255,6 +258,7 @@ names with their versions and the step each one runs.
 | `make compare-sim` | the current RTL and release 1.1.1's side by side in the simulator, every output compared on every clock edge |
 | `make power-breakdown` | sign-off's power of a run by kind of cell and by unit, and the clock and load rates of the large register groups |
 | `make density eco-density` | the block's layer densities by the kit's density deck, as a record |
+| `make clock-branches` | after `make signoff`, each clock gate's registers against the clock's mean at fast on sign-off's parasitics, for both levels |
 | `make pins pictures` | the pin table and the layout pictures under doc/, the congestion map of the final global route among them |
 
 `build/` holds every result and is not committed.
