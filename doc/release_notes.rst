@@ -49,7 +49,7 @@ figure                       frozen design       ECO
 closure run                  ``c121``            ``c121-eco``
 verdict, checks passed       SIGNOFF PASS, 29    SIGNOFF PASS, 30
 release run                  ``release121``      ``release121-eco``
-release verdict, passed      not in yet          not in yet
+release verdict, passed      SIGNOFF PASS, 30    SIGNOFF PASS, 31
 setup slack, func, slow      +1.362 ns (+0.745)  +1.073 ns (+0.923)
 setup slack, shift, slow     +1.634 ns (+0.575)  +1.429 ns (+1.053)
 hold slack, fast             +0.105 ns (+0.100)  +0.120 ns (+0.024)

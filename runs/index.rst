@@ -81,6 +81,8 @@ t121b                   bd74790  sign-off      +1.289    0       +0.098    599  
 t121b-eco               bd74790  ECO sign-off  +1.136    0       +0.126    n/a       n/a    n/a          `release_1_2_1.rst`
 c121                    32ac964  sign-off      +1.362    0       +0.105    565       0      745,210 um2  `release_1_2_1.rst`
 c121-eco                32ac964  ECO sign-off  +1.073    0       +0.120    n/a       0      794,760 um2  `release_1_2_1.rst`
+release121              32ac964  release       +1.362    0       +0.105    n/a       0      745,210 um2  `release_1_2_1.rst`
+release121-eco          32ac964  release       +1.073    0       +0.120    n/a       0      794,760 um2  `release_1_2_1.rst`
 density121              32ac964  density       n/a       n/a     n/a       n/a       1      n/a          `release_1_2_1.rst`
 density121-eco          32ac964  density       n/a       n/a     n/a       n/a       1      n/a          `release_1_2_1.rst`
 ======================  =======  ============  ========  ======  ========  ========  =====  ===========  ==============================

@@ -81,7 +81,13 @@ levels. The kit's density deck on both layouts (runs ``density121`` and ``densit
 ``make density`` on the closure build's GDS) met every rule of the block's layers and named
 TM2.c alone, the chip's TopMetal2.
 
-``make release`` on the same build was started after the closure run; its verdicts are not in yet.
+The release runs, ``make release`` on the same build, which exited 0::
+
+    SIGNOFF PASS iguana_acf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS iguana_acf_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Both compared the 17 recorded figures with runs/signoff.csv and passed. A release of over
+10,000 cells leaves the kit's extra rules out, so they ran in the closure runs only.
 
 Kept
 ----
