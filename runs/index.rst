@@ -71,6 +71,8 @@ reset tree              b295893  sign-off      +1.340    0       +0.054    n/a  
 reset tree, ECO         b295893  ECO sign-off  +1.116    0       +0.081    n/a       n/a    n/a          `reset_tree.rst`
 reset tree, hold 0.15   f36c214  sign-off      +1.493    0       +0.085    n/a       n/a    n/a          `reset_tree.rst`
 reset tree, hold 0.15   f36c214  ECO sign-off  +1.029    0       +0.094    n/a       n/a    n/a          `reset_tree.rst`
+clock re-feed attempt   a42d814  sign-off      +0.686    0       +0.067    n/a       n/a    n/a          `clock_branches.rst`
+clock re-feed, ECO      a42d814  ECO sign-off  +0.553    0       +0.088    n/a       n/a    n/a          `clock_branches.rst`
 builder count proof     a893833  sign-off      +1.065    0       +0.072    n/a       n/a    n/a          `builder_count_proof.rst`
 v121a                   f885cfe  model check   n/a       n/a     n/a       n/a       n/a    n/a          `view_ramps.rst`
 v121b                   edfa0fe  GDS           n/a       n/a     -0.044    n/a       n/a    n/a          `channel_mouths.rst`
@@ -108,7 +110,8 @@ The placement row's cell area is the placed design area less the six SRAMs
 (1,513,931 - 900,614 um2). Hold at placement is before the clock tree and its repair.
 
 The reset tree rows and the builder count proof ran on release 1.2's design (``a42d814``) with
-that one change applied, as the commit named carries it. The ``v121`` trials ran the flow and
+that one change applied, as the commit named carries it. The clock re-feed rows ran on the
+placement of ``c12`` with a clock-tree script that was not kept (runs/clock_branches.rst). The ``v121`` trials ran the flow and
 the ECO in one working tree with the changes of the commit named and the RTL of release 1.2,
 and ``t121a`` and ``t121b`` are partial sign-offs (slack, with power on ``t121b``) of the
 commits named. Their setup figure is the worse of the two modes.
