@@ -5,6 +5,7 @@
     "rtl/acf_reset_sync.sv",
     "rtl/acf_clock_gate.sv",
     "rtl/acf_sram.sv",
+    "rtl/acf_revision.sv",
     "rtl/acf_input.sv",
     "rtl/acf_history.sv",
     "rtl/acf_pattern.sv",

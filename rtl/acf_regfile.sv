@@ -30,7 +30,6 @@ module acf_regfile #(
   localparam int GROUPS = KEYS + 4;
   localparam int LOW_BITS = GROUPS < 32 ? GROUPS : 32;
   localparam int HIGH_BITS = GROUPS > 32 ? GROUPS - 32 : 0;
-  localparam logic [31:0] IDENTITY = {16'h1ACF, 8'(KEYS), 8'h01};
   localparam logic [14:0] ENVELOPE_RESET [6] = '{
     {5'b00111, 5'b00110, 5'b00111},
     {5'b00110, 5'b00100, 5'b00110},
@@ -42,6 +41,11 @@ module acf_regfile #(
 
   logic       request_sync;
   logic       access;
+  logic [7:0] revision;
+
+  acf_revision u_revision (
+    .revision(revision)
+  );
 
   acf_sync #(
     .WIDTH(1)
@@ -226,7 +230,7 @@ module acf_regfile #(
     read_value = '0;
     mapped = 1'b1;
     case (held_word)
-      10'h000: read_value = IDENTITY;
+      10'h000: read_value = {16'h1ACF, 8'(KEYS), revision};
       10'h001: read_value = {26'd0, busy, occupancy, filled, aligned};
       10'h002: read_value = {20'd0, crossing};
       10'h003: read_value = {accepts_dropped, accepts_taken};
