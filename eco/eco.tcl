@@ -92,6 +92,14 @@ dict for {key names} $groups {
       foreach pin {A1 A2 B1 B2 Y} {
         dict set nets $pin [[$old findITerm $pin] getNet]
       }
+      # the revision field's nets are dont_touch, which would refuse the swap
+      set held {}
+      dict for {pin net} $nets {
+        if {$net ne "NULL" && [$net isDoNotTouch]} {
+          $net setDoNotTouch 0
+          lappend held $net
+        }
+      }
       lassign [$old getLocation] x y
       set orient [$old getOrient]
       odb::dbInst_destroy $old
@@ -103,6 +111,7 @@ dict for {key names} $groups {
         if {$net ne "NULL"} { [$new findITerm $pin] connect $net }
       }
       [$new findITerm C1] connect $tie_net
+      foreach net $held { $net setDoNotTouch 1 }
       dict incr replaced sg13g2_a22oi_1
     }
     $tie_inst setOrient [$new getOrient]

@@ -37,6 +37,7 @@ export MAKE_TRACKS = $(CONFIG_DIR)tracks.tcl
 export FASTROUTE_TCL = $(CONFIG_DIR)fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_FLOORPLAN_TCL = $(CONFIG_DIR)revision.tcl
 export POST_FLOORPLAN_TCL = $(CONFIG_DIR)scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(CONFIG_DIR)macros.tcl
 export PDN_TCL = $(CONFIG_DIR)pdn.tcl

@@ -1,5 +1,10 @@
 set block [ord::get_db_block]
 
+# spare flip-flops join the other spares once they are sinks of the tree
+foreach inst [$block getInsts] {
+  if {[string match spare_*_flop_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+
 # port budgets from the tree
 # The flow has dropped SDC_FILE by now, so the constraints come under a name of their own.
 set ::clock_tree_built 1

@@ -10,3 +10,6 @@ foreach register $::capture_registers {
 
 # reset trees from the placed loads, ahead of the repair of the placement
 source $hook_dir/reset_tree.tcl
+
+# spare cells at their planned places, held from here on
+source $hook_dir/spares.tcl

@@ -33,8 +33,12 @@ proc unchanged {inst places} {
 
 proc legalize {} {
   set locked {}
+  set spares {}
   foreach inst [$::block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [unchanged $inst $::start]} {
+    if {[string match spare_* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend spares $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED" && [unchanged $inst $::start]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -42,6 +46,9 @@ proc legalize {} {
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+  foreach inst $spares {
+    $inst setPlacementStatus FIRM
   }
   check_placement
 }
