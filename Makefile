@@ -94,10 +94,11 @@ $(FLOW_DIR)/place.png: $(STAMPS)/image.hash
 	  > $(FLOW_DIR)/image.log 2>&1 || { tail $(FLOW_DIR)/image.log; exit 1; }
 
 # floorplan and scan rules
-CHECK = OUTLINE=$(OUTLINE) CONFIG=flow/config.mk $(PIN) $(OPENROAD_EXE) -exit flow/check_floorplan.tcl
+SPARE_PLAN = flow/spare_plan.tcl
+CHECK = OUTLINE=$(OUTLINE) CONFIG=flow/config.mk SPARE_PLAN=$(SPARE_PLAN) $(PIN) $(OPENROAD_EXE) -exit flow/check_floorplan.tcl
 check: $(PLACED)
 	DEF=$(PLACED) $(CHECK) > $(FLOW_DIR)/check.log 2>&1; status=$$?; \
-	  grep -E '^FAIL|^scan chain|^floorplan check' $(FLOW_DIR)/check.log; exit $$status
+	  grep -E '^FAIL|^scan chain|^spare|^floorplan check' $(FLOW_DIR)/check.log; exit $$status
 
 # the check must refuse a stack whose lowest SRAM is flipped
 check-negative: $(PLACED)
@@ -356,7 +357,7 @@ KEEPOUT_ARGS = --keepout $(KEEPOUT_BOX) --route-box $(KEEPOUT_ROUTE_BOX) --route
 KEEPOUT_ENV = KEEPOUT_BOX="$(KEEPOUT_BOX)" KEEPOUT_ROUTE_BOX="$(KEEPOUT_ROUTE_BOX)" \
   KEEPOUT_ROUTE_LAYERS="$(KEEPOUT_ROUTE_LAYERS)"
 
-LAYOUT_CHECK = ROUTED=1 OUTLINE=$(OUTLINE) CONFIG=flow/config.mk KEEPOUT_ROUTE_LAYERS="$(KEEPOUT_ROUTE_LAYERS)" \
+LAYOUT_CHECK = ROUTED=1 OUTLINE=$(OUTLINE) CONFIG=flow/config.mk SPARE_PLAN=$(SPARE_PLAN) KEEPOUT_ROUTE_LAYERS="$(KEEPOUT_ROUTE_LAYERS)" \
   $(PIN) $(OPENROAD_EXE) -exit flow/check_floorplan.tcl
 HOLD_CHECK = KEEPOUT=$(KEEPOUT) HOLD_LIMIT=$(HOLD_LIMIT) $(PIN) $(OPENROAD_EXE) -exit flow/cell_report.tcl
 FIGURES = grep -hE '^FAIL|: (met|missed)$$|\(reported'

@@ -351,8 +351,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 set longest [tcl::mathfunc::max {*}$core_sizes]
 set shortest [tcl::mathfunc::min {*}$core_sizes]
 expect {$shortest > 0 && $longest <= 1.05 * $shortest} "core chains range from $shortest to $longest flops"
+# Spare flip-flops hold their scan inputs on tie cells and stay out of the chains.
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} { continue }
   if {[regexp {^sg13g2_(s?df|dl[hl])} $master]} {
     expect {[string match sg13g2_sdf* $master]} "[$inst getName] is a plain $master"
     expect {[dict exists $chained [$inst getName]]} "[$inst getName] is in no chain"
@@ -387,6 +389,7 @@ while {[llength $nets]} {
 }
 set scan_cells 0
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} { continue }
   if {[regexp {^sg13g2_(sdf|slgcp)} [[$inst getMaster] getName]]} { incr scan_cells }
 }
 expect {$enabled == $scan_cells} "scan_en reaches $enabled of $scan_cells scan enables"
@@ -407,6 +410,257 @@ foreach net [$block getNets] {
     set place [pin_place $bterm]
     expect {[lindex $place 2] eq "TopMetal1"} "supply pin [$bterm getName] on [lindex $place 2]"
   }
+}
+
+# spare cells against the plan
+if {[info exists ::env(SPARE_PLAN)]} {
+  source $::env(SPARE_PLAN)
+} else {
+  source [file join [file dirname [info script]] spare_plan.tcl]
+}
+set spare_kinds {flop inv nand2 nor2 mux2 aoi21 ao21}
+set planned {}
+set planned_counts {}
+dict for {region centres} $spare_centres {
+  set cells [concat {*}$spare_rows]
+  if {[dict exists $spare_extra $region]} { lappend cells {*}[dict get $spare_extra $region] }
+  for {set cluster 0} {$cluster < [llength $centres]} {incr cluster} {
+    set index {}
+    foreach cell $cells {
+      lassign $cell kind master clock
+      dict incr index $kind
+      set name spare_${region}_${cluster}_${kind}_[expr {[dict get $index $kind] - 1}]
+      dict set planned $name [list $region $cluster $kind $master $clock]
+      dict incr planned_counts "$region $kind"
+    }
+  }
+}
+
+set spares {}
+set ties {}
+set clusters {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} { continue }
+  if {![regexp {^spare_([a-z]+)_([0-9]+)_([a-z0-9]+)_([0-9]+)$} $name -> region cluster kind]} {
+    expect 0 {$name does not follow the spare naming}
+    continue
+  }
+  if {$kind in {tielo tiehi}} {
+    dict lappend ties "$region $cluster $kind" $inst
+  } elseif {![dict exists $planned $name]} {
+    expect 0 {$name is not in the spare plan}
+    continue
+  } else {
+    dict set spares $name $inst
+  }
+  dict lappend clusters "$region $cluster" $inst
+}
+
+# count and masters
+# The kit update bans drive-1 inverters and buffers, delay cells and four-input and-or-invert
+# gates, so no spare may be one of them.
+set found_counts {}
+dict for {name plan} $planned {
+  lassign $plan region cluster kind master
+  if {![dict exists $spares $name]} {
+    expect 0 {$name is missing}
+    continue
+  }
+  dict incr found_counts "$region $kind"
+  set actual [[[dict get $spares $name] getMaster] getName]
+  expect {$actual eq $master} {$name is $actual, not $master}
+}
+foreach inst [concat {*}[dict values $clusters]] {
+  set master [[$inst getMaster] getName]
+  expect {![regexp {^sg13g2_(inv_1|buf_1)$|^sg13g2_(dlygate|a22oi_)} $master]} \
+    {[$inst getName] is $master, which the kit update bans}
+}
+dict for {region centres} $spare_centres {
+  set since $failures
+  set built 0
+  for {set cluster 0} {$cluster < [llength $centres]} {incr cluster} {
+    if {[dict exists $clusters "$region $cluster"]} { incr built }
+  }
+  set counts {}
+  foreach kind $spare_kinds {
+    set wanted [expr {[dict exists $planned_counts "$region $kind"] ? [dict get $planned_counts "$region $kind"] : 0}]
+    set have [expr {[dict exists $found_counts "$region $kind"] ? [dict get $found_counts "$region $kind"] : 0}]
+    expect {$have == $wanted} {$region holds $have spare $kind cells, not $wanted}
+    lappend counts "$kind $have of $wanted"
+  }
+  set low 0
+  set high 0
+  for {set cluster 0} {$cluster < [llength $centres]} {incr cluster} {
+    foreach {kind variable} {tielo low tiehi high} {
+      set key "$region $cluster $kind"
+      incr $variable [expr {[dict exists $ties $key] ? [llength [dict get $ties $key]] : 0}]
+    }
+    set key "$region $cluster tiehi"
+    expect {[dict exists $ties $key] && [llength [dict get $ties $key]] == 1} \
+      {spare cluster $region $cluster has [expr {[dict exists $ties $key] ? [llength [dict get $ties $key]] : 0}] high ties, not 1}
+    expect {[dict exists $ties "$region $cluster tielo"]} {spare cluster $region $cluster has no low tie}
+  }
+  figure "spares in $region: $built of [llength $centres] clusters, [join $counts {, }], ties $low low and $high high" $since
+}
+
+# placement: inside the region and near the planned centre
+set spare_offset 40
+set since $failures
+set worst_offset 0.0
+set worst_cell none
+set cluster_centres {}
+dict for {key cells} $clusters {
+  lassign $key region cluster
+  set centres [dict get $spare_centres $region]
+  if {$cluster >= [llength $centres]} {
+    expect 0 {spare cluster $region $cluster is not in the plan}
+    continue
+  }
+  lassign [lindex $centres $cluster] centre_x centre_y
+  set x0 Inf
+  set y0 Inf
+  set x1 -Inf
+  set y1 -Inf
+  foreach inst $cells {
+    set name [$inst getName]
+    if {![$inst isPlaced]} { expect 0 {$name is not placed}; continue }
+    set box [$inst getBBox]
+    lassign [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] left bottom right top
+    set inside 0
+    foreach area [dict get $spare_regions $region] {
+      lassign $area ax0 ay0 ax1 ay1
+      if {$left >= $ax0 - 0.01 && $bottom >= $ay0 - 0.01 && $right <= $ax1 + 0.01 && $top <= $ay1 + 0.01} { set inside 1 }
+    }
+    expect {$inside} {$name lies outside the spare region $region at [format {%.2f %.2f} $left $bottom]}
+    set offset [expr {abs(($left + $right) / 2 - $centre_x) + abs(($bottom + $top) / 2 - $centre_y)}]
+    expect {$offset <= $spare_offset} {$name lies [format %.1f $offset] um from its planned centre}
+    if {$offset > $worst_offset} {
+      set worst_offset $offset
+      set worst_cell $name
+    }
+    set x0 [expr {min($x0, $left)}]
+    set y0 [expr {min($y0, $bottom)}]
+    set x1 [expr {max($x1, $right)}]
+    set y1 [expr {max($y1, $top)}]
+  }
+  if {$x1 >= $x0} { dict set cluster_centres $key [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] }
+}
+figure "spare placement [llength [concat {*}[dict values $clusters]]] cells in their regions,\
+  worst [format %.1f $worst_offset] um from the planned centre ($worst_cell, $spare_offset um)" $since
+
+# connections
+# Every input but a flip-flop's clock is held by a low tie of the cell's own cluster, and no
+# output may drive anything until a patch connects it.
+proc open_output {iterm} {
+  set net [$iterm getNet]
+  expr {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)}
+}
+set since $failures
+set tied 0
+set clocked 0
+dict for {name inst} $spares {
+  lassign [dict get $planned $name] region cluster kind master clock
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isOutputSignal]} {
+      if {![open_output $iterm]} { expect 0 {$name $pin drives net [[$iterm getNet] getName]} }
+      continue
+    }
+    if {![$iterm isInputSignal]} { continue }
+    if {$kind eq "flop" && $pin eq "CLK"} {
+      set root [clock_root $iterm]
+      expect {$root eq $clock} {$name CLK is on '$root', not $clock}
+      incr clocked
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { expect 0 {$name $pin is unconnected}; continue }
+    set drivers [lmap candidate [$net getITerms] {
+      if {![$candidate isOutputSignal]} { continue }
+      [$candidate getInst] getName
+    }]
+    expect {[regexp "^spare_${region}_${cluster}_low_\[0-9\]+\$" [$net getName]] && [llength $drivers] == 1 \
+      && [regexp "^spare_${region}_${cluster}_tielo_\[0-9\]+\$" [lindex $drivers 0]] \
+      && [llength [$net getBTerms]] == 0} \
+      {$name $pin is on [$net getName] ([join $drivers { }]), not a low tie of its cluster}
+    incr tied
+  }
+}
+dict for {key cells} $ties {
+  lassign $key region cluster kind
+  foreach inst $cells {
+    set name [$inst getName]
+    set master [expr {$kind eq "tielo" ? $spare_tie_low : $spare_tie_high}]
+    expect {[[$inst getMaster] getName] eq $master} {$name is [[$inst getMaster] getName], not $master}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} { continue }
+      if {$kind eq "tiehi"} {
+        if {![open_output $iterm]} { expect 0 {$name drives net [[$iterm getNet] getName]} }
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} { expect 0 {$name drives nothing}; continue }
+      set loads [lmap load [$net getITerms] {
+        if {[$load isOutputSignal]} { continue }
+        [$load getInst] getName
+      }]
+      expect {[llength $loads] <= $spare_tie_fanout} {$name drives [llength $loads] inputs, over $spare_tie_fanout}
+      foreach load $loads {
+        expect {[string match spare_${region}_${cluster}_* $load]} {$name also drives $load}
+      }
+      expect {[llength [$net getBTerms]] == 0} {$name drives a port}
+    }
+  }
+}
+figure "spare connections $tied inputs on low ties of their cluster, $clocked clocks, outputs open" $since
+
+# reach: the nearest cluster from every register of the standard-cell area
+set since $failures
+set worst_reach 0.0
+set worst_register none
+set within {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match spare_* $name] || ![regexp {^sg13g2_(s?df|dl[hl])} [[$inst getMaster] getName]]} { continue }
+  set box [$inst getBBox]
+  set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+  set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
+  set nearest Inf
+  set count 0
+  foreach centre [dict values $cluster_centres] {
+    set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+    set nearest [expr {min($nearest, $distance)}]
+    if {$distance <= $spare_reach} { incr count }
+  }
+  lappend within $count
+  if {$nearest > $worst_reach} {
+    set worst_reach $nearest
+    set worst_register $name
+  }
+}
+expect {[llength $within] > 0} {no registers found for the spare reach}
+expect {$worst_reach <= $spare_reach} {$worst_register lies [format %.1f $worst_reach] um from the nearest spare cluster}
+figure "spare reach [llength $within] registers, worst $worst_register at [format %.1f $worst_reach] um\
+  from a cluster centre ($spare_reach um)" $since
+
+# capacity
+dict for {region centres} $spare_centres {
+  set counts [lmap kind $spare_kinds {
+    format "%d %s" [expr {[dict exists $found_counts "$region $kind"] ? [dict get $found_counts "$region $kind"] : 0}] $kind
+  }]
+  set built [llength [lsearch -all -index 0 [dict keys $cluster_centres] $region]]
+  puts "spare capacity in $region: $built clusters, [join $counts {, }] (reported, no limit)"
+}
+if {[llength $within]} {
+  set within [lsort -integer $within]
+  set middle [expr {[llength $within] / 2}]
+  if {[llength $within] % 2} {
+    set median [lindex $within $middle]
+  } else {
+    set median [expr {([lindex $within [expr {$middle - 1}]] + [lindex $within $middle]) / 2.0}]
+  }
+  puts "spare clusters within $spare_reach um of a register: fewest [lindex $within 0], median $median (reported, no limit)"
 }
 
 if {$failures} {
