@@ -100,11 +100,23 @@ check: $(PLACED)
 	DEF=$(PLACED) $(CHECK) > $(FLOW_DIR)/check.log 2>&1; status=$$?; \
 	  grep -E '^FAIL|^scan chain|^spare|^floorplan check' $(FLOW_DIR)/check.log; exit $$status
 
-# the check must refuse a stack whose lowest SRAM is flipped
+# The check must refuse a stack whose lowest SRAM is flipped, a layout that lacks one spare cell
+# and one with that spare moved into the readout region.
+SPARE_NEGATIVE = spare_middle_0_inv_1
 check-negative: $(PLACED)
 	sed -E '/u_sram_0\.u_macro /s/ FS ;/ N ;/' $(PLACED) > $(FLOW_DIR)/flipped.def
 	DEF=$(FLOW_DIR)/flipped.def $(CHECK) > $(FLOW_DIR)/check_negative.log 2>&1; status=$$?; \
 	  grep -E '^FAIL|^floorplan check' $(FLOW_DIR)/check_negative.log; test $$status -ne 0
+	grep -q '^ *- $(SPARE_NEGATIVE) ' $(PLACED)
+	sed -E -e '/^ *- $(SPARE_NEGATIVE) /d' -e 's/ \( $(SPARE_NEGATIVE) [A-Z0-9_]+ \)//g' $(PLACED) \
+	  > $(FLOW_DIR)/spare_removed.def
+	DEF=$(FLOW_DIR)/spare_removed.def $(CHECK) > $(FLOW_DIR)/check_spare_removed.log 2>&1; status=$$?; \
+	  grep -E '^FAIL|^floorplan check' $(FLOW_DIR)/check_spare_removed.log; test $$status -ne 0
+	grep -q '^FAIL: $(SPARE_NEGATIVE) is missing$$' $(FLOW_DIR)/check_spare_removed.log
+	sed -E '/^ *- $(SPARE_NEGATIVE) /s/\( [0-9]+ ([0-9]+) \)/( 1500000 \1 )/' $(PLACED) > $(FLOW_DIR)/spare_moved.def
+	DEF=$(FLOW_DIR)/spare_moved.def $(CHECK) > $(FLOW_DIR)/check_spare_moved.log 2>&1; status=$$?; \
+	  grep -E '^FAIL|^floorplan check' $(FLOW_DIR)/check_spare_moved.log; test $$status -ne 0
+	grep -q '^FAIL: $(SPARE_NEGATIVE) lies outside the spare region middle ' $(FLOW_DIR)/check_spare_moved.log
 
 clean:
 	rm -rf $(FLOW_DIR)
