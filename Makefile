@@ -872,8 +872,8 @@ $(ECO_DIR)/7_eco.gds: $(ECO_DIR)/7_eco.def
 	$(ECO_ORFS) do-gds > $(ECO_DIR)/gds.log 2>&1 || { tail $(ECO_DIR)/gds.log; exit 1; }
 	cp $(ECO_GDS_DIR)/6_final.gds $@
 
-# no banned cell, the SRAMs where the frozen layout has them, and the hold-buffer share before
-# and after the ECO
+# no banned cell, the SRAMs and spare cells where the frozen layout has them, and the hold-buffer
+# share before and after the ECO
 eco-check: $(ECO_DIR)/7_eco.def $(ECO_KIT)/banned.txt
 	mkdir -p $(ECO_DIR)/check
 	status=0; \
@@ -886,8 +886,9 @@ eco-check: $(ECO_DIR)/7_eco.def $(ECO_KIT)/banned.txt
 	  grep -q '^hold buffer share .*: met$$' $$log || status=1; \
 	done; exit $$status
 
-# The frozen layout holds thousands of banned cells, and a copy of the ECO's layout with one SRAM
-# moved must fail the placement check.
+# The frozen layout holds thousands of banned cells, a copy of the ECO's layout with one SRAM
+# moved must fail the placement check, and one with a spare inverter of another drive must fail
+# the spare comparison.
 eco-check-negative: $(ECO_DIR)/7_eco.def $(ECO_KIT)/banned.txt
 	mkdir -p $(ECO_DIR)/check
 	$(ECO_CHECK) $(ECO_FROZEN_DEF) $(ECO_KIT)/banned.txt $(ECO_FROZEN_DEF) > $(ECO_DIR)/check/negative_banned.log; \
@@ -898,6 +899,11 @@ eco-check-negative: $(ECO_DIR)/7_eco.def $(ECO_KIT)/banned.txt
 	$(ECO_CHECK) $(ECO_DIR)/check/moved.def $(ECO_KIT)/banned.txt $(ECO_FROZEN_DEF) > $(ECO_DIR)/check/negative_moved.log; \
 	  status=$$?; grep -E '^(FAIL|PASS)' $(ECO_DIR)/check/negative_moved.log; test $$status -eq 1
 	grep -q '^FAIL SRAM u_readout.u_sram_0.u_macro moved' $(ECO_DIR)/check/negative_moved.log
+	grep -q '^ *- $(SPARE_NEGATIVE) sg13g2_inv_2 ' $(ECO_DIR)/7_eco.def
+	sed -E '/^ *- $(SPARE_NEGATIVE) /s/ sg13g2_inv_2 / sg13g2_inv_4 /' $(ECO_DIR)/7_eco.def > $(ECO_DIR)/check/spare_master.def
+	$(ECO_CHECK) $(ECO_DIR)/check/spare_master.def $(ECO_KIT)/banned.txt $(ECO_FROZEN_DEF) > $(ECO_DIR)/check/negative_spare.log; \
+	  status=$$?; grep -E '^(FAIL|PASS)' $(ECO_DIR)/check/negative_spare.log; test $$status -eq 1
+	grep -q '^FAIL spare $(SPARE_NEGATIVE) changed' $(ECO_DIR)/check/negative_spare.log
 
 # sign-off of the ECO, in the form of make signoff
 ECO_SIGNOFF_LOG = $(SIGNOFF_DIR)/iguana_acf_eco.log

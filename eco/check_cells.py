@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Fail on any banned cell in a layout, or on an SRAM that is not where the frozen layout has it."""
+"""Fail on any banned cell in a layout, on an SRAM that is not where the frozen layout has it, or
+on a spare cell that is not exactly as the frozen layout has it."""
 
 import argparse
 import collections
@@ -57,7 +58,28 @@ def main():
         print(f"FAIL SRAM {name} moved: {srams[name]} before, {layout.get(name)} now")
     print(f"{'FAIL' if moved or not srams else 'PASS'} SRAM placements: {len(srams) - len(moved)} of {len(srams)} kept")
 
-    if counts or moved or not srams:
+    # Spare cells are what a metal-only patch builds on, so the ECO must leave each one as it was.
+    # The placement status may differ.
+    def spares(found):
+        return {name: (master, place[1:] if place else None)
+                for name, (master, place) in found.items() if name.startswith("spare_")}
+
+    kept_spares = spares(frozen)
+    spares_now = spares(layout)
+    missing = sorted(set(kept_spares) - set(spares_now))
+    added = sorted(set(spares_now) - set(kept_spares))
+    changed = sorted(name for name in kept_spares if name in spares_now and spares_now[name] != kept_spares[name])
+    for name in missing:
+        print(f"FAIL spare {name} missing")
+    for name in added:
+        print(f"FAIL spare {name} added")
+    for name in changed:
+        print(f"FAIL spare {name} changed: {kept_spares[name]} before, {spares_now[name]} now")
+    spare_failed = bool(missing or added or changed or not kept_spares)
+    print(f"{'FAIL' if spare_failed else 'PASS'} spare cells: {len(kept_spares) - len(missing) - len(changed)} of "
+          f"{len(kept_spares)} kept, {len(missing)} missing, {len(added)} added, {len(changed)} changed")
+
+    if counts or moved or not srams or spare_failed:
         sys.exit(1)
 
 
