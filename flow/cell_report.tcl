@@ -14,7 +14,7 @@ proc um2 {master} {
 }
 
 # cells by kind
-set kinds {cells 0 buffers 0 inverters 0 clock 0 hold 0 diodes 0 fill 0 taps 0}
+set kinds {cells 0 buffers 0 inverters 0 clock 0 hold 0 spares 0 ties 0 diodes 0 fill 0 taps 0}
 set areas $kinds
 set sram_area 0.0
 foreach inst [$block getInsts] {
@@ -22,6 +22,12 @@ foreach inst [$block getInsts] {
   set name [$master getName]
   set area [um2 $master]
   if {[$master isBlock]} { set sram_area [expr {$sram_area + $area}]; continue }
+  if {[string match spare_* [$inst getName]]} {
+    dict incr kinds spares
+    dict set areas spares [expr {[dict get $areas spares] + $area}]
+    if {[string match sg13g2_tie* $name]} { dict incr kinds ties }
+    continue
+  }
   if {[regexp {^sg13g2_(fill|decap)} $name]} { set kind fill } \
   elseif {[regexp {tap} $name]} { set kind taps } \
   elseif {$name eq "sg13g2_antennanp"} { set kind diodes } \
@@ -63,23 +69,25 @@ set logic [dict get $areas cells]
 puts [format "cells %d (%.0f um2), of them buffers %d (%.0f um2), inverters %d, clock buffers %d, hold buffers %d" \
   [dict get $kinds cells] $logic [dict get $kinds buffers] [dict get $areas buffers] [dict get $kinds inverters] \
   [dict get $kinds clock] [dict get $kinds hold]]
-puts [format "hold buffer area %.0f um2, %.2f %% of cell area" [dict get $areas hold] \
+puts [format "spare cells %d (%.0f um2), of them tie cells %d, apart from cells" [dict get $kinds spares] \
+  [dict get $areas spares] [dict get $kinds ties]]
+puts [format "hold buffer area %.0f um2, %.2f %% of cell area without spares" [dict get $areas hold] \
   [expr {100.0 * [dict get $areas hold] / $logic}]]
 puts "hold buffers on SRAM inputs $sram_hold"
 puts [format "diodes %d, taps %d, fill %d" [dict get $kinds diodes] [dict get $kinds taps] [dict get $kinds fill]]
-puts [format "utilization %.1f %% (cells, diodes, taps and SRAMs over the core)" \
-  [expr {100.0 * ($logic + [dict get $areas diodes] + [dict get $areas taps] + $sram_area) / $core_area}]]
+set placed [expr {$logic + [dict get $areas spares] + [dict get $areas diodes] + [dict get $areas taps] + $sram_area}]
+puts [format "utilization %.1f %% (cells, spares, diodes, taps and SRAMs over the core)" [expr {100.0 * $placed / $core_area}]]
 
 # against the keep-out and the hold-buffer limit, when asked
 if {[info exists ::env(KEEPOUT)]} {
   set free [expr {$core_area - $::env(KEEPOUT) ** 2}]
   puts [format "final utilization %.1f %% of the core less the keep-out (reported, no limit)" \
-    [expr {100.0 * ($logic + [dict get $areas diodes] + [dict get $areas taps] + $sram_area) / $free}]]
+    [expr {100.0 * $placed / $free}]]
 }
 if {[info exists ::env(HOLD_LIMIT)]} {
   set share [expr {100.0 * [dict get $areas hold] / $logic}]
   set met [expr {$share < $::env(HOLD_LIMIT)}]
-  puts [format "hold buffer share %.2f %% of cell area (below %s %%): %s" $share $::env(HOLD_LIMIT) \
+  puts [format "hold buffer share %.2f %% of cell area without spares (below %s %%): %s" $share $::env(HOLD_LIMIT) \
     [expr {$met ? "met" : "missed"}]]
   if {!$met} { exit 1 }
 }
