@@ -95,16 +95,29 @@ $(FLOW_DIR)/place.png: $(STAMPS)/image.hash
 	  > $(FLOW_DIR)/image.log 2>&1 || { tail $(FLOW_DIR)/image.log; exit 1; }
 
 # floorplan and scan rules
-CHECK = OUTLINE=$(OUTLINE) CONFIG=flow/config.mk $(PIN) $(OPENROAD_EXE) -exit flow/check_floorplan.tcl
+SPARE_PLAN = flow/spare_plan.tcl
+CHECK = OUTLINE=$(OUTLINE) CONFIG=flow/config.mk SPARE_PLAN=$(SPARE_PLAN) $(PIN) $(OPENROAD_EXE) -exit flow/check_floorplan.tcl
 check: $(PLACED)
 	DEF=$(PLACED) $(CHECK) > $(FLOW_DIR)/check.log 2>&1; status=$$?; \
-	  grep -E '^FAIL|^scan chain|^floorplan check' $(FLOW_DIR)/check.log; exit $$status
+	  grep -E '^FAIL|^scan chain|^spare|^floorplan check' $(FLOW_DIR)/check.log; exit $$status
 
-# the check must refuse a stack whose lowest SRAM is flipped
+# The check must refuse a stack whose lowest SRAM is flipped, a layout that lacks one spare cell
+# and one with that spare moved into the readout region.
+SPARE_NEGATIVE = spare_middle_0_inv_1
 check-negative: $(PLACED)
 	sed -E '/u_sram_0\.u_macro /s/ FS ;/ N ;/' $(PLACED) > $(FLOW_DIR)/flipped.def
 	DEF=$(FLOW_DIR)/flipped.def $(CHECK) > $(FLOW_DIR)/check_negative.log 2>&1; status=$$?; \
 	  grep -E '^FAIL|^floorplan check' $(FLOW_DIR)/check_negative.log; test $$status -ne 0
+	grep -q '^ *- $(SPARE_NEGATIVE) ' $(PLACED)
+	sed -E -e '/^ *- $(SPARE_NEGATIVE) /d' -e 's/ \( $(SPARE_NEGATIVE) [A-Z0-9_]+ \)//g' $(PLACED) \
+	  > $(FLOW_DIR)/spare_removed.def
+	DEF=$(FLOW_DIR)/spare_removed.def $(CHECK) > $(FLOW_DIR)/check_spare_removed.log 2>&1; status=$$?; \
+	  grep -E '^FAIL|^floorplan check' $(FLOW_DIR)/check_spare_removed.log; test $$status -ne 0
+	grep -q '^FAIL: $(SPARE_NEGATIVE) is missing$$' $(FLOW_DIR)/check_spare_removed.log
+	sed -E '/^ *- $(SPARE_NEGATIVE) /s/\( [0-9]+ ([0-9]+) \)/( 1500000 \1 )/' $(PLACED) > $(FLOW_DIR)/spare_moved.def
+	DEF=$(FLOW_DIR)/spare_moved.def $(CHECK) > $(FLOW_DIR)/check_spare_moved.log 2>&1; status=$$?; \
+	  grep -E '^FAIL|^floorplan check' $(FLOW_DIR)/check_spare_moved.log; test $$status -ne 0
+	grep -q '^FAIL: $(SPARE_NEGATIVE) lies outside the spare region middle ' $(FLOW_DIR)/check_spare_moved.log
 
 clean:
 	rm -rf $(FLOW_DIR)
@@ -357,7 +370,7 @@ KEEPOUT_ARGS = --keepout $(KEEPOUT_BOX) --route-box $(KEEPOUT_ROUTE_BOX) --route
 KEEPOUT_ENV = KEEPOUT_BOX="$(KEEPOUT_BOX)" KEEPOUT_ROUTE_BOX="$(KEEPOUT_ROUTE_BOX)" \
   KEEPOUT_ROUTE_LAYERS="$(KEEPOUT_ROUTE_LAYERS)"
 
-LAYOUT_CHECK = ROUTED=1 OUTLINE=$(OUTLINE) CONFIG=flow/config.mk KEEPOUT_ROUTE_LAYERS="$(KEEPOUT_ROUTE_LAYERS)" \
+LAYOUT_CHECK = ROUTED=1 OUTLINE=$(OUTLINE) CONFIG=flow/config.mk SPARE_PLAN=$(SPARE_PLAN) KEEPOUT_ROUTE_LAYERS="$(KEEPOUT_ROUTE_LAYERS)" \
   $(PIN) $(OPENROAD_EXE) -exit flow/check_floorplan.tcl
 HOLD_CHECK = KEEPOUT=$(KEEPOUT) HOLD_LIMIT=$(HOLD_LIMIT) $(PIN) $(OPENROAD_EXE) -exit flow/cell_report.tcl
 FIGURES = grep -hE '^FAIL|: (met|missed)$$|\(reported'
@@ -860,8 +873,8 @@ $(ECO_DIR)/7_eco.gds: $(ECO_DIR)/7_eco.def
 	$(ECO_ORFS) do-gds > $(ECO_DIR)/gds.log 2>&1 || { tail $(ECO_DIR)/gds.log; exit 1; }
 	cp $(ECO_GDS_DIR)/6_final.gds $@
 
-# no banned cell, the SRAMs where the frozen layout has them, and the hold-buffer share before
-# and after the ECO
+# no banned cell, the SRAMs and spare cells where the frozen layout has them, and the hold-buffer
+# share before and after the ECO
 eco-check: $(ECO_DIR)/7_eco.def $(ECO_KIT)/banned.txt
 	mkdir -p $(ECO_DIR)/check
 	status=0; \
@@ -874,8 +887,9 @@ eco-check: $(ECO_DIR)/7_eco.def $(ECO_KIT)/banned.txt
 	  grep -q '^hold buffer share .*: met$$' $$log || status=1; \
 	done; exit $$status
 
-# The frozen layout holds thousands of banned cells, and a copy of the ECO's layout with one SRAM
-# moved must fail the placement check.
+# The frozen layout holds thousands of banned cells, a copy of the ECO's layout with one SRAM
+# moved must fail the placement check, and one with a spare inverter of another drive must fail
+# the spare comparison.
 eco-check-negative: $(ECO_DIR)/7_eco.def $(ECO_KIT)/banned.txt
 	mkdir -p $(ECO_DIR)/check
 	$(ECO_CHECK) $(ECO_FROZEN_DEF) $(ECO_KIT)/banned.txt $(ECO_FROZEN_DEF) > $(ECO_DIR)/check/negative_banned.log; \
@@ -886,6 +900,11 @@ eco-check-negative: $(ECO_DIR)/7_eco.def $(ECO_KIT)/banned.txt
 	$(ECO_CHECK) $(ECO_DIR)/check/moved.def $(ECO_KIT)/banned.txt $(ECO_FROZEN_DEF) > $(ECO_DIR)/check/negative_moved.log; \
 	  status=$$?; grep -E '^(FAIL|PASS)' $(ECO_DIR)/check/negative_moved.log; test $$status -eq 1
 	grep -q '^FAIL SRAM u_readout.u_sram_0.u_macro moved' $(ECO_DIR)/check/negative_moved.log
+	grep -q '^ *- $(SPARE_NEGATIVE) sg13g2_inv_2 ' $(ECO_DIR)/7_eco.def
+	sed -E '/^ *- $(SPARE_NEGATIVE) /s/ sg13g2_inv_2 / sg13g2_inv_4 /' $(ECO_DIR)/7_eco.def > $(ECO_DIR)/check/spare_master.def
+	$(ECO_CHECK) $(ECO_DIR)/check/spare_master.def $(ECO_KIT)/banned.txt $(ECO_FROZEN_DEF) > $(ECO_DIR)/check/negative_spare.log; \
+	  status=$$?; grep -E '^(FAIL|PASS)' $(ECO_DIR)/check/negative_spare.log; test $$status -eq 1
+	grep -q '^FAIL spare $(SPARE_NEGATIVE) changed' $(ECO_DIR)/check/negative_spare.log
 
 # sign-off of the ECO, in the form of make signoff
 ECO_SIGNOFF_LOG = $(SIGNOFF_DIR)/iguana_acf_eco.log
