@@ -48,10 +48,11 @@ latest gated branch at fast       +0.215              +0.033              +0.246
 model check slow / typ / fast     4.3 / 2.7 / 1.2 ps  3.8 / 1.6 / 0.9 ps  5.9 / 2.4 / 1.2 ps  4.2 / 1.4 / 0.9 ps
 RTL check, points proved          18,124 of 18,154    18,154 of 18,154    18,124 of 18,154    18,154 of 18,154
 global-route overflow             4,588 tracks        565 tracks          n/a                 n/a
-hold buffers, share of cell area  2.47%               1.00%               1.90%               2.16%
+hold buffers, share of cell area  2.47%               1.00% (641 cells)   1.90%               2.16%
 cell area                         759,247 um2         745,210 um2         794,747 um2         794,760 um2
 power on the workload, typ        41.19 mW            40.80 mW            42.06 mW            41.99 mW
 setup, fill joined to VSS         +0.338              +1.016              +0.265              +0.617
+setup, without the fill           +0.651              +1.163              +0.766              +0.935
 ================================  ==================  ==================  ==================  ==================
 
 The reset path figures are a query of the worst path from ``core_rst_n`` on sign-off's slow
@@ -60,6 +61,9 @@ parasitics in shift mode (the same query gives +0.518 ns on ``c12`` and +1.007 n
 path is now the AHB-Lite crossing into ``u_registers.read_data``. The gated branch row is ``make
 clock-branches`` on sign-off's fast parasitics. The overflow is the final table of the global
 route. The model check row is the largest difference over the 284 arrivals of each corner.
+The two fill rows are the worst setup path at slow from ``make fill-effect`` and ``make
+eco-fill-effect``, which extract each layout once with the fill left out, as sign-off does,
+and once with every fill shape joined to VSS.
 
 Verdicts
 --------
@@ -99,6 +103,78 @@ equal. The keep-out and its route box hold no shape (layout check, hand-off chec
 passed sign-off's frozen check against the new frozen database with no banned instance left.
 Every target that release 1.2 met is met again at both levels, the power goals included, and
 setup with the fill joined to VSS stays positive.
+
+Power
+-----
+
+Sign-off's power check on the bench's workload run (``test=workload``, seed 1) in the
+functional mode at the typical corner (1.20 V, 25 C). The activity comes from a run without
+cell delays, so glitch power is left out, and the extraction leaves the metal fill out. The
+split by unit and by kind of cell of release 1.2 is in the run record "Release 1.2".
+
+=====================  =========  ==========  =============  ==============
+part (mW)              ``c12``    ``c121``    ``c12-eco``    ``c121-eco``
+=====================  =========  ==========  =============  ==============
+clock network          5.896      5.493       6.105          5.679
+registers              10.325     10.316      10.371         10.373
+combinational logic    3.863      3.876       4.474          4.819
+SRAMs                  21.109     21.114      21.110         21.115
+total                  41.194     40.799      42.061         41.986
+=====================  =========  ==========  =============  ==============
+
+=====================  ==========  ==============
+kind (mW)              ``c121``    ``c121-eco``
+=====================  ==========  ==============
+internal               34.748      35.238
+switching              5.976       6.675
+leakage                0.075       0.072
+total                  40.799      41.986
+=====================  ==========  ==============
+
+Against release 1.1.1 (48.47 and 49.68 mW in ``c111`` and ``c111-eco``) the workload power is
+15.8% lower at the frozen level and 15.5% lower after the ECO. The goals of the two sign-off
+configurations, 43.6 and 44.7 mW, are 10% below those figures.
+
+Layer densities and scan outputs
+--------------------------------
+
+The kit's density deck on the closure build's layouts (runs ``density121`` and
+``density121-eco``):
+
+==========  ==========  ========  ========
+layer       limits      frozen    ECO
+==========  ==========  ========  ========
+Activ       35 to 55%   36.24%    36.31%
+GatPoly     15%         24.03%    23.51%
+Metal1      35 to 60%   38.76%    38.62%
+Metal2      35 to 60%   37.51%    37.18%
+Metal3      35 to 60%   37.73%    37.46%
+Metal4      35 to 60%   42.65%    42.44%
+Metal5      35 to 60%   49.18%    48.94%
+TopMetal1   25 to 70%   34.88%    34.88%
+TopMetal2   25 to 70%   0.00%     0.00%
+==========  ==========  ========  ========
+
+Hold at the scan outputs at fast from the hand-off check of ``c121`` and ``c121-eco``, the same
+in both modes (ns):
+
+============  ======  ======
+port          frozen  ECO
+============  ======  ======
+scan_out[0]   0.327   0.390
+scan_out[1]   0.449   0.520
+scan_out[2]   0.229   0.243
+scan_out[3]   0.380   0.335
+scan_out[4]   0.198   0.227
+scan_out[5]   0.478   0.534
+scan_out[6]   0.208   0.183
+scan_out[7]   0.172   0.140
+scan_out[8]   0.166   0.173
+============  ======  ======
+
+The least margin is +0.166 ns at ``scan_out[8]`` on the frozen design and +0.140 ns at
+``scan_out[7]`` on the ECO. The README first gave the frozen figure as +0.172 ns, which is
+``scan_out[7]``'s.
 
 Not run or open
 ---------------
