@@ -13,10 +13,13 @@ Release 1.2.1
 Release 1.2.1 gives the chip release 1.2's function and power with its margins restored and
 every check of the project passing. The outline, the pins (the pin table is byte for byte
 release 1.2's), the SRAM placements, the supply grid and the port behaviour are unchanged, so
-the chip takes the new views without a floorplan change. The release is commit ``32ac964``.
-Its figures come from ``make signoff`` on a clean checkout of that commit (sign-off runs
-``c121`` and ``c121-eco``), which exited 0, and from the release runs of both levels on the same
-build (``release121`` and ``release121-eco``, ``make release``).
+the chip takes the new views without a floorplan change. The release is commit ``32ac964``,
+and the commits after it change documents, run records, the recorded figures and the layout
+pictures only. Its figures come from ``make signoff SIGNOFF_FLAGS=--record`` on a clean
+checkout of that commit (sign-off runs ``c121`` and ``c121-eco``), which exited 0, and from the
+release runs of both levels on the same build (``release121`` and ``release121-eco``, ``make
+release``). The run record "Release 1.2.1" gives the verdicts, the power by part, the
+comparison with release 1.2 and the worst paths of each mode.
 
 What changed
 ------------
@@ -26,8 +29,8 @@ What changed
   instead of 47, and shift-mode setup is back above release 1.1.1's.
 - Every output path whose port driver ramped over 0.5 ns has a buffer beside its source. The
   Liberty views then agree with flat timing within the model check's 5 ps bar at every output
-  and corner of both levels; release 1.2's ECO view missed it by 0.9 ps at one output. The scan
-  outputs' hold margin at a chip register grew as well.
+  and corner of both levels. Release 1.2's ECO view missed it by 0.9 ps at one output. The
+  scan outputs' hold margin at a chip register grew as well.
 - The SRAM input tie cells stay in the pin channels and the clock tree's cells keep their
   places while the SRAM diodes are legalized. Global-route overflow fell from 4,588 to 565
   tracks, and the gated clock branches that a crowded channel mouth made late in release 1.2
@@ -40,48 +43,170 @@ What changed
   functional operation (review item DR-24).
 - ``make clock-branches`` gives each clock gate's registers against the clock's mean.
 
+Contents of 1.2.1
+-----------------
+
+=======================  ======================  =======================  ==================================
+level                    make target             folder                   sign-off runs
+=======================  ======================  =======================  ==================================
+frozen design            ``make handoff``        ``build/handoff``        ``c121``, ``release121``
+ECO on the updated kit   ``make eco-handoff``    ``build/handoff_eco``    ``c121-eco``, ``release121-eco``
+=======================  ======================  =======================  ==================================
+
+Each folder holds the GDS, the LEF abstract, the netlist, a SPEF and a Liberty model for each
+of the slow, typical and fast corners, stand-alone constraints of the functional and shift
+modes, and the pin table as CSV. "Iguana-ACF integration", section Hand-off views, describes
+them.
+
 Sign-off of 1.2.1
 -----------------
 
-===========================  ==================  ==================
-figure                       frozen design       ECO
-===========================  ==================  ==================
-closure run                  ``c121``            ``c121-eco``
-verdict, checks passed       SIGNOFF PASS, 29    SIGNOFF PASS, 30
-release run                  ``release121``      ``release121-eco``
-release verdict, passed      SIGNOFF PASS, 30    SIGNOFF PASS, 31
-setup slack, func, slow      +1.362 ns (+0.745)  +1.073 ns (+0.923)
-setup slack, shift, slow     +1.634 ns (+0.575)  +1.429 ns (+1.053)
-hold slack, fast             +0.105 ns (+0.100)  +0.120 ns (+0.024)
-setup at slow, fill to VSS   +1.016 ns (+0.338)  +0.617 ns (+0.265)
-power on the workload, typ   40.80 mW (41.19)    41.99 mW (42.06)
-cell area                    745,210 um2         794,760 um2
-static drop, worst rail      0.105%              0.071%
-model check slow, typ, fast  3.8, 1.6, 0.9 ps    4.2, 1.4, 0.9 ps
-DRC (main, extra), LVS       0 markers, clean    0 markers, clean
-antenna deck by layer step   0 markers           0 markers
-===========================  ==================  ==================
+===========================  ============================  ============================
+figure                       frozen design                 ECO
+===========================  ============================  ============================
+closure run                  ``c121``                      ``c121-eco``
+verdict, checks passed       SIGNOFF PASS, 29              SIGNOFF PASS, 30
+release run                  ``release121``                ``release121-eco``
+release verdict, passed      SIGNOFF PASS, 30              SIGNOFF PASS, 31
+setup slack, func, slow      +1.362 ns (+0.745)            +1.073 ns (+0.923)
+setup slack, shift, slow     +1.634 ns (+0.575)            +1.429 ns (+1.053)
+worst reset path, shift      +4.630 ns, 10 cells (47)      +4.627 ns, 10 cells (44)
+hold slack, fast             +0.105 ns (+0.100)            +0.120 ns (+0.024)
+setup at slow, fill to VSS   +1.016 ns (+0.338)            +0.617 ns (+0.265)
+power on the workload, typ   40.80 mW (41.19)              41.99 mW (42.06)
+cell area                    745,210 um2                   794,760 um2
+static drop, worst rail      0.105%                        0.071%
+model check slow, typ, fast  3.8, 1.6, 0.9 ps              4.2, 1.4, 0.9 ps
+RTL check, points proved     18,154 of 18,154 (18,124)     18,154 of 18,154 (18,124)
+global-route overflow        565 tracks (4,588)            n/a
+DRC (main, extra), LVS       0 markers, clean              0 markers, clean
+antenna deck by layer step   0 markers                     0 markers
+===========================  ============================  ============================
 
-The figures in brackets are release 1.2's. The kit's extra rules ran in the closure runs; a
-release run of a design over 10,000 cells leaves them out.
+The figures in brackets are release 1.2's (``c12`` and ``c12-eco``). The closure runs ran the
+kit's main and extra DRC rules, with the power goals in and nothing pending, and every own check
+of both levels passed. A release run of a design over 10,000 cells leaves the extra rules out.
+The worst reset path is a query of sign-off's slow parasitics. The workload power is 15.8%
+below release 1.1.1's at the frozen level and 15.5% after the ECO, against the goals' 10%.
+
+Release 1.2.1 set two goals of its own at both levels, and met both: setup in the shift mode
+at least release 1.1.1's +1.392 ns, and hold at least its +0.063 ns.
+
+State of the design
+-------------------
+
+These items are closed at release 1.2.1.
+
+- The specification, the interface, the review table (DR-1 to DR-28, each with its bench run
+  or sign-off run), the integration notes and the reference model.
+- Workload power 10% or more below release 1.1.1 at both levels, as goals of each level's
+  sign-off configuration. Clock gates per history slice and per vote key, and a fine time
+  loaded only when a record starts, give it (run records "Power of release 1.1.1 and the fixes
+  of release 1.2" and "Release 1.2"). The ports behave as in 1.1.1, by the bench and by a
+  side-by-side simulation against 1.1.1's RTL.
+- The RTL of every unit at full size. Twelve bench runs pass in the sign-off simulator and in
+  the team's simulator (``make bench-sim``), and an extra bench holds records in the history
+  while their slice neighbours start. Coverage is 100% of lines and branches, and both mutant
+  bars are met.
+- Sign-off's check of the final netlist against the RTL proves every one of its 18,154 compare
+  points at both levels (runs ``c121`` and ``c121-eco``), since the record builder's hit counts
+  are written as ripple sums (run record "Proof of the record builder's hit counts"). Until
+  release 1.2 it rested 30 of them on random cycles.
+- The layout from synthesis to GDS on a designed floorplan: SRAM stack, keep-out, pins by side,
+  power grid on Metal1, Metal5 and TopMetal1, nine scan chains, planned reset trees, a clock
+  tree with the SRAMs tapped early, routing, an electrical repair on the extracted routed
+  database, decap and fill cells, metal fill and the GDS merge.
+- Reset distribution planned from the placed loads (specification, section Reset
+  distribution). Every reset pin is five buffers from its bypass mux, and the worst reset path
+  in shift mode has 10 cells and +4.630 ns (47 cells and +0.575 ns in ``c12``, run record
+  "Reset trees").
+- The gated clock branches that came out of routing 0.17 to 0.25 ns late in release 1.2 lie
+  within +0.053 ns of the clock's mean at fast on both levels (``make clock-branches``, run
+  record "Gated clock branches").
+- Hand-off Liberty models of both levels agree with flat timing at every output and corner
+  within the 5 ps bar (``make model-check`` and ``make eco-model-check``, 3.8, 1.6 and 0.9 ps
+  frozen and 4.2, 1.4 and 0.9 ps after the ECO at slow, typical and fast). Every output path
+  whose driver ramped over 0.5 ns has a buffer beside its source (run record "Timing views and
+  slow ramps at the outputs").
+- Global-route overflow is down to 565 tracks (4,588 in ``c12``), because the SRAM tie cells
+  stay in the pin channels (run record "SRAM channel mouths"). ``make pictures`` draws the
+  congestion map.
+- The keep-out and the chip's route to it across the ring margin are open in the abstract of
+  both levels, and the block draws nothing there. TopVia2 and TopMetal2 are left to the chip.
+  The layout check and the hand-off check fail on a shape or an obstruction there.
+- Metal fill on Metal1 to TopMetal1, from rules written at build time from the platform's and
+  the kit's, and decap cells for Activ. The kit's extra rules run at every sign-off but a
+  release run, and pass. The kit's density rules, which include the chip's TopMetal2, are the
+  merged chip's check. On the block's own layers every one of them passed on the layouts of
+  ``c121`` and ``c121-eco`` (runs ``density121`` and ``density121-eco``).
+- Hand-off views of both levels with one SPEF per corner, extracted as sign-off extracts,
+  stand-alone constraints per mode, a pin table CSV and a check that reads each hand-off folder
+  alone.
+- An antenna deck by layer step on the GDS of both levels, which stands in for what sign-off's
+  check of the database can't see. It fails on the frozen layout without its SRAM diodes.
+- The kit-update ECO, a scripted stage on the frozen routed database. It takes the fill out,
+  makes its changes and fills again, with no banned instance left, the buffer behind each
+  input port kept, and the outline, pins and SRAM placements kept.
+- Functional operation after a scan load begins with a core reset, as the specification and
+  the integration notes now require (DR-24).
 
 What stays open in 1.2.1
 ------------------------
 
-- The density rules over the merged chip, which only the chip can run; the block's own layers
-  met every one of them on both levels.
-- Sign-off's extraction, and so the hand-off SPEF, leaves the metal fill out; with the fill
-  joined to VSS the worst setup paths keep +1.016 ns (frozen) and +0.617 ns (ECO).
-- Sign-off checks hold at an output against the reference register's early clock arrival; the
-  hand-off check's figures are the ones to use.
-- Six hold buffers stand on SRAM inputs, where the specification plans none.
-- The readout's output registers are not held in the east strip that the floorplan gives them,
-  so about half of the east outputs have long port nets over the SRAMs.
-- The change from 1.1.1 is compared by simulation, not proved register by register (DR-24).
-- Still open from 1.2: 37,064 logic cells against the planned 31,000; 55.6% starting
-  utilization of the second review's RTL in the frozen outline; the SRAM's fast view at -55 C
-  against the cells' -40 C; the mutant survivor and the slave branch reached only with the core
-  clock held; the DR-9 planning figures; and no flat timing run of the chip with the block.
+- The kit's density rules are not in the block's sign-off. They include TopMetal2, the chip's
+  layer, and are the merged chip's check, which has not been run. The block's own layers met
+  every one of them on the layouts of ``c121`` and ``c121-eco``. TopMetal2 reads 0% on the
+  block, and the chip must fill it over the block.
+- Sign-off's extraction, and so the hand-off SPEF, leaves the metal fill out. With every fill
+  shape joined to VSS the worst setup paths at slow keep +1.016 ns (frozen) and +0.617 ns
+  (ECO), against +1.163 and +0.935 ns without the fill (``make fill-effect`` and ``make
+  eco-fill-effect``). Floating fill takes less.
+- The design holds 37,064 logic cells by sign-off's count (39,367 in the synthesized netlist)
+  against the requirements' "about 31,000". The second review's ghost filter added about
+  5,100 of them and the release 1.2 gates about 1,200, and ``KEYS`` stays at 29 because the
+  pins are frozen. The locked size, ``cells = 62000``, is twice the requirements' figure, and
+  the size check allows the design either way.
+- The starting utilization was 53.00% at freeze, as required (commit ``b0f472a``). The second
+  review's RTL fills the frozen outline to 55.6% at the same point (commit ``16a823a``), the
+  release 1.2 gates add 1.06% of design area, and the outline was kept.
+- The flow repairs hold to 0.15 ns since release 1.2.1, and six hold buffers now stand on SRAM
+  inputs (one in ``c12``), where the specification plans none. The SRAM clock advance is as
+  planned (0.96 to 1.02 ns at slow and 0.43 to 0.46 ns at fast).
+- In ``c12``, 59 of the 99 east-edge output ports had their port buffer west of the SRAM stack,
+  and 66 of their source registers stood west of it too, where the floorplan plans the
+  readout's output registers in the east strip. Their long port nets run over the SRAMs on
+  Metal5 and take no channel mouth. No region holds those registers, and the count was not
+  repeated on ``c121``, whose placement of them follows the same rules.
+- The router's Metal4 capacity differed between the final global routes of ``c12`` (509,458
+  tracks) and ``c121`` (429,590) with the same layer adjustments in the flow's script. The
+  Metal3 figures, where the overflow lies, compare like for like (3,441 and 475 tracks over
+  309,354).
+- The mutant check keeps one survivor that no port behaviour can show (a missing reset on the
+  ``hit_valid`` pin register, covered by the bars' allowance). With the main bench alone, the
+  draw also keeps a fine-time bit of the history's gated hold path. The extra bench catches
+  it, but sign-off counts extra benches only outside a release, where the main bench's 96.7%
+  still meets the 85% bar. The term of the vote's window gate for the bins' reset value seems
+  to reach no output, because a copy without it passed the comparison with 1.1.1. That was not
+  proved.
+- The bench reaches the slave's wait for an acknowledge left high by a fabric reset only with
+  the core clock held still, because at the stated clocks the acknowledge always falls first.
+- The SRAM's fast timing view is characterized at -55 C against the cells' -40 C, and the kit
+  has no SRAM view at -40 C.
+- Sign-off's timer checks hold at an output against the early clock arrival of the port
+  budget's reference register, where a chip's capture register is clocked late, so its output
+  hold figures are optimistic. The hand-off check takes the late arrival and removes the shared
+  part of the tree. Its figures are the ones to use, +0.166 ns at ``scan_out[8]`` at fast in
+  run ``c121`` and +0.140 ns at ``scan_out[7]`` in run ``c121-eco``. A chip register clocked
+  later than the block's mean register arrival needs hold delay on the chip's side
+  ("Iguana-ACF integration", section Scan outputs).
+- The view writer's late arcs at slow input ramps were traced to the ramps but not inside the
+  writer. The models stay within the bar because the layout keeps those ramps short.
+- The change from 1.1.1 is not proved register by register. The fine time of a channel without
+  a record now differs, and a shut age gate relies on such a channel having age 0 (DR-24). The
+  ports are compared by simulation, and a core reset after a scan load is now a stated
+  requirement.
+- The failing-case figures of review item DR-9 are planning estimates that no run made.
+- No flat timing run of the chip with the block, and no density run over the merged chip.
 
 Release 1.2
 ===========
@@ -91,7 +216,8 @@ Release 1.2 lowers the block's power on the sustained workload by 15% at the fro
 1.1.1, so the chip takes the new views without a floorplan change. The release is commit
 ``a42d814``. Its figures come from ``make signoff`` on a clean checkout of that commit
 (sign-off runs ``c12`` and ``c12-eco``) and from the release runs of both levels on the same
-build (``release12`` and ``release12-eco``, ``make release``).
+build (``release12`` and ``release12-eco``, ``make release``). The review of its clock gates
+added eight cases to the review table (DR-21 to DR-28).
 
 What changed
 ------------
@@ -158,7 +284,7 @@ What stays open in 1.2
 - Setup margin is lower than in 1.1.1 (+0.575 ns frozen, on a shift-mode reset path), and
   hold after the ECO is +0.024 ns at fast.
 - The density rules over the merged chip, which only the chip can run; the block's own layers
-  met every one of them on both levels (runs/release_1_2.rst).
+  met every one of them on both levels (run record "Release 1.2").
 - Sign-off's extraction, and so the hand-off SPEF, leaves the metal fill out: up to 0.31 ns of
   setup at slow on the frozen design and up to 0.50 ns on the ECO with the fill joined to VSS.
 - Sign-off checks hold at an output against the reference register's early clock arrival; the
@@ -179,6 +305,7 @@ Release 1.1.1 gives the chip the design, layout and hand-off views of release 1.
 levels signed off. The release is commit ``132eea0``. Its figures come from ``make signoff`` on
 a clean checkout of that commit (sign-off runs ``c111`` and ``c111-eco``) and from the release
 runs of both levels on the same build (``release111`` and ``release111-eco``, ``make release``).
+It adds one case on the timing views to the review table (DR-20).
 
 What changed
 ------------
@@ -259,7 +386,8 @@ Release 1.1 answers what chip integration found in the views of release 1.0. The
 pins and SRAM placements are unchanged. The release is commit ``495bb7d`` with the recorded
 figures of commit ``f857a8b``. Its figures come from ``make signoff`` on a clean checkout of
 ``495bb7d`` (sign-off runs ``c11`` and ``c11-eco``) and from the release runs of both levels on
-the same build (``release11`` and ``release11-eco``, ``make release``).
+the same build (``release11`` and ``release11-eco``, ``make release``). It adds three
+integration cases to the review table (DR-17 to DR-19).
 
 Changes for the chip
 --------------------
@@ -335,9 +463,16 @@ given to chip integration at two levels: the frozen design on the kit as install
 kit-update ECO of its routed database on the updated kit. Both share the outline, the pins
 and the SRAM placements, so the chip floorplan takes either abstract.
 
-The release is commit ``2de3152``. Its figures come from ``make signoff`` on a clean
-checkout of that commit (sign-off runs ``closure`` and ``closure-eco``) and from the release
-runs of both levels on the same build (``release`` and ``release-eco``, ``make release``).
+RTL freeze was declared at ``KEYS`` = 29, and the outline is frozen at a 1,957.44 x
+1,527.12 um die around a 1,917.12 x 1,481.76 um core, which the locked limits hold as a goal.
+A second review of the plan after freeze gave six cases (DR-11 to DR-16 in the review table),
+whose fixes are in this release.
+
+The release is commit ``2de3152``, and its documents were completed up to commit
+``1f7e4a5``. Its figures come from ``make signoff`` on a clean checkout of that commit
+(sign-off runs ``closure`` and ``closure-eco``) and from the release runs of both levels on the
+same build (``release`` and ``release-eco``, ``make release``). The configurations of that
+commit leave the kit's extra and density rules out, so a rebuild gives the release as it was.
 
 Contents of 1.0
 ---------------
