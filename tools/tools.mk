@@ -1,5 +1,8 @@
 GATESYN ?= gatesyn
 export OPENROAD_EXE ?= /usr/local/bin/laypnr
+# Global routes stay on the flow's tracks. On an overfull die laypnr otherwise routes Metal4 at
+# its least pitch, off the tracks, as release 1.2's layout was.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -keep_to_tracks
 SYNTH_THREADS ?= 4
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.hash
