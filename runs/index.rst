@@ -87,6 +87,7 @@ release121              32ac964  release       +1.362    0       +0.105    n/a  
 release121-eco          32ac964  release       +1.073    0       +0.120    n/a       0      794,760 um2  `release_1_2_1.rst`
 density121              32ac964  density       n/a       n/a     n/a       n/a       1      n/a          `release_1_2_1.rst`
 density121-eco          32ac964  density       n/a       n/a     n/a       n/a       1      n/a          `release_1_2_1.rst`
+m4e                     74715f2  GDS           n/a       n/a     n/a       565       0      n/a          `metal4_capacity.rst`
 ======================  =======  ============  ========  ======  ========  ========  =====  ===========  ==============================
 
 Overflow is the global router's count of tracks over capacity after its last incremental
