@@ -8,8 +8,8 @@ foreach register $::capture_registers {
   $register setDoNotTouch 1
 }
 
-# reset trees from the placed loads, ahead of the repair of the placement
-source $hook_dir/reset_tree.tcl
-
 # spare cells at their planned places, held from here on
 source $hook_dir/spares.tcl
+
+# reset trees from the placed loads, spare flip-flops included, ahead of the repair of the placement
+source $hook_dir/reset_tree.tcl

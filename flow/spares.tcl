@@ -2,6 +2,8 @@ source [file dirname [info script]]/spare_plan.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+global spare_rows spare_resets spare_tie_low spare_tie_high spare_tie_fanout spare_centres spare_clocks
+spare_layout $block
 set ::site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set ::search_limit [ord::microns_to_dbu 40]
 
@@ -87,14 +89,24 @@ proc place_row {cells row left} {
   }
 }
 
+# reset net of each clock's registers, behind its synchronizer's bypass mux
+# The spare flip-flops join it ahead of the reset tree, so a patch finds their reset in place.
+set reset_nets [dict create]
+dict for {clock sync} $spare_resets {
+  foreach iterm [[$block findNet $sync.released] getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_mux2_} [[$inst getMaster] getName]]} {
+      dict set reset_nets $clock [[$inst findITerm X] getNet]
+    }
+  }
+  if {![dict exists $reset_nets $clock]} { error "spares: no reset mux behind $sync" }
+}
+
 # clusters
 set clusters 0
 set spares 0
 dict for {region centres} $spare_centres {
-  set rows $spare_rows
-  if {[dict exists $spare_extra $region]} {
-    lset rows 1 [concat [lindex $rows 1] [dict get $spare_extra $region]]
-  }
+  set clock [dict get $spare_clocks $region]
   set index 0
   foreach centre $centres {
     set prefix spare_${region}_$index
@@ -105,10 +117,10 @@ dict for {region centres} $spare_centres {
     set placed_rows {}
     set inputs {}
     set counts [dict create]
-    foreach row $rows {
+    foreach row $spare_rows {
       set cells {}
       foreach cell $row {
-        lassign $cell kind master clock
+        lassign $cell kind master
         set number [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
         dict set counts $kind [expr {$number + 1}]
         set inst [odb::dbInst_create $block [$db findMaster $master] ${prefix}_${kind}_$number]
@@ -116,10 +128,10 @@ dict for {region centres} $spare_centres {
         foreach iterm [$inst getITerms] {
           set mterm [$iterm getMTerm]
           if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} { continue }
-          if {[$mterm getName] eq "CLK"} {
-            $iterm connect [[$block findBTerm $clock] getNet]
-          } else {
-            lappend inputs $iterm
+          switch [$mterm getName] {
+            CLK { $iterm connect [[$block findBTerm $clock] getNet] }
+            RESET_B { $iterm connect [dict get $reset_nets $clock] }
+            default { lappend inputs $iterm }
           }
         }
         lappend cells $inst
