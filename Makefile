@@ -102,7 +102,8 @@ check: $(PLACED)
 	  grep -E '^FAIL|^scan chain|^spare|^floorplan check' $(FLOW_DIR)/check.log; exit $$status
 
 # The check must refuse a stack whose lowest SRAM is flipped, a layout that lacks one spare cell
-# and one with that spare moved into the readout region.
+# and one with that spare moved into the readout region, and one whose revision bit 1 has its
+# low tie cell moved away.
 SPARE_NEGATIVE = spare_middle_0_inv_1
 check-negative: $(PLACED)
 	sed -E '/u_sram_0\.u_macro /s/ FS ;/ N ;/' $(PLACED) > $(FLOW_DIR)/flipped.def
@@ -118,6 +119,12 @@ check-negative: $(PLACED)
 	DEF=$(FLOW_DIR)/spare_moved.def $(CHECK) > $(FLOW_DIR)/check_spare_moved.log 2>&1; status=$$?; \
 	  grep -E '^FAIL|^floorplan check' $(FLOW_DIR)/check_spare_moved.log; test $$status -ne 0
 	grep -q '^FAIL: $(SPARE_NEGATIVE) lies outside the spare region middle ' $(FLOW_DIR)/check_spare_moved.log
+	sed -E '/^ *- u_registers\.u_revision\.g_bit\\\[1\\\]\.u_low /s/\( [0-9]+ ([0-9]+) \)/( 600000 \1 )/' $(PLACED) \
+	  > $(FLOW_DIR)/revision_moved.def
+	! cmp -s $(PLACED) $(FLOW_DIR)/revision_moved.def
+	DEF=$(FLOW_DIR)/revision_moved.def $(CHECK) > $(FLOW_DIR)/check_revision_moved.log 2>&1; status=$$?; \
+	  grep -E '^FAIL|^floorplan check' $(FLOW_DIR)/check_revision_moved.log; test $$status -ne 0
+	grep -q '^FAIL: revision bit 1 has its tie cells apart$$' $(FLOW_DIR)/check_revision_moved.log
 
 clean:
 	rm -rf $(FLOW_DIR)
@@ -136,7 +143,7 @@ HASH_cts_timing = flow/timing.tcl flow/corner_libs.tcl $(RESULTS)/4_cts.odb
 HASH_cts_cells = flow/cell_report.tcl $(RESULTS)/4_cts.odb
 HASH_final_cells = flow/cell_report.tcl $(RESULTS)/6_final.def
 HASH_final_timing = flow/timing.tcl flow/corner_libs.tcl $(RESULTS)/6_final.def
-HASH_grt = flow/config.mk flow/fastroute.tcl flow/sram_antenna.tcl $(RESULTS)/4_cts.odb
+HASH_grt = flow/config.mk flow/fastroute.tcl flow/sram_antenna.tcl tools/tools.mk $(RESULTS)/4_cts.odb
 HASH_route = flow/config.mk flow/fastroute.tcl flow/route_repair.tcl flow/round.tcl flow/fill.tcl $(FILL_RULES) $(ROUTE_REPAIR_COMMANDS) \
   $(FLOW_SDC) $(RESULTS)/5_1_grt.odb
 HASH_final = flow/config.mk flow/final.tcl flow/fill.tcl $(FILL_RULES) $(RESULTS)/5_route.odb

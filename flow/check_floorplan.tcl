@@ -418,16 +418,17 @@ if {[info exists ::env(SPARE_PLAN)]} {
 } else {
   source [file join [file dirname [info script]] spare_plan.tcl]
 }
+spare_layout $block
 set spare_kinds {flop inv nand2 nor2 mux2 aoi21 ao21}
 set planned {}
 set planned_counts {}
 dict for {region centres} $spare_centres {
   set cells [concat {*}$spare_rows]
-  if {[dict exists $spare_extra $region]} { lappend cells {*}[dict get $spare_extra $region] }
+  set clock [dict get $spare_clocks $region]
   for {set cluster 0} {$cluster < [llength $centres]} {incr cluster} {
     set index {}
     foreach cell $cells {
-      lassign $cell kind master clock
+      lassign $cell kind master
       dict incr index $kind
       set name spare_${region}_${cluster}_${kind}_[expr {[dict get $index $kind] - 1}]
       dict set planned $name [list $region $cluster $kind $master $clock]
@@ -550,8 +551,35 @@ figure "spare placement [llength [concat {*}[dict values $clusters]]] cells in t
   worst [format %.1f $worst_offset] um from the planned centre ($worst_cell, $spare_offset um)" $since
 
 # connections
-# Every input but a flip-flop's clock is held by a low tie of the cell's own cluster, and no
-# output may drive anything until a patch connects it.
+# Every input but a flip-flop's clock and reset is held by a low tie of the cell's own cluster,
+# and no output may drive anything until a patch connects it. The reset pin is a load of its
+# domain's reset tree.
+proc reset_mux {iterm} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_mux2_* $master]} { return [$driver getName] }
+    if {![string match sg13g2_buf_* $master]} { return "" }
+    set iterm [$driver findITerm A]
+  }
+  return ""
+}
+set reset_muxes [dict create]
+dict for {clock sync} $spare_resets {
+  set net [$block findNet $sync.released]
+  if {$net eq "NULL"} { expect 0 {no net $sync.released}; continue }
+  foreach iterm [$net getITerms] {
+    if {[string match sg13g2_mux2_* [[[$iterm getInst] getMaster] getName]]} {
+      dict set reset_muxes $clock [[$iterm getInst] getName]
+    }
+  }
+}
 proc open_output {iterm} {
   set net [$iterm getNet]
   expr {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)}
@@ -559,6 +587,7 @@ proc open_output {iterm} {
 set since $failures
 set tied 0
 set clocked 0
+set reset 0
 dict for {name inst} $spares {
   lassign [dict get $planned $name] region cluster kind master clock
   foreach iterm [$inst getITerms] {
@@ -572,6 +601,13 @@ dict for {name inst} $spares {
       set root [clock_root $iterm]
       expect {$root eq $clock} {$name CLK is on '$root', not $clock}
       incr clocked
+      continue
+    }
+    if {$kind eq "flop" && $pin eq "RESET_B"} {
+      set mux [reset_mux $iterm]
+      expect {[dict exists $reset_muxes $clock] && $mux eq [dict get $reset_muxes $clock]} \
+        {$name RESET_B comes from '$mux', not the reset tree of $clock}
+      incr reset
       continue
     }
     set net [$iterm getNet]
@@ -613,7 +649,8 @@ dict for {key cells} $ties {
     }
   }
 }
-figure "spare connections $tied inputs on low ties of their cluster, $clocked clocks, outputs open" $since
+figure "spare connections $tied inputs on low ties of their cluster, $clocked clocks, $reset resets\
+  on their domain's tree, outputs open" $since
 
 # reach: the nearest cluster from every register of the standard-cell area
 set since $failures
@@ -644,6 +681,43 @@ expect {$worst_reach <= $spare_reach} {$worst_register lies [format %.1f $worst_
 figure "spare reach [llength $within] registers, worst $worst_register at [format %.1f $worst_reach] um\
   from a cluster centre ($spare_reach um)" $since
 
+# reach of a spare flip-flop on the register's own clock
+set spare_flops {}
+dict for {name inst} $spares {
+  if {[lindex [dict get $planned $name] 2] ne "flop"} { continue }
+  set box [$inst getBBox]
+  dict lappend spare_flops [clock_root [$inst findITerm CLK]] \
+    [list [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}] [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]]
+}
+foreach clock [lsort -unique [dict values $spare_clocks]] {
+  set since $failures
+  set worst 0.0
+  set worst_name none
+  set registers 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set clock_pin [$inst findITerm CLK]
+    if {[string match spare_* $name] || $clock_pin eq "NULL" \
+        || ![regexp {^sg13g2_s?df} [[$inst getMaster] getName]] || [clock_root $clock_pin] ne $clock} { continue }
+    incr registers
+    set box [$inst getBBox]
+    set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+    set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
+    set nearest Inf
+    foreach point [expr {[dict exists $spare_flops $clock] ? [dict get $spare_flops $clock] : {}}] {
+      set nearest [expr {min($nearest, abs($x - [lindex $point 0]) + abs($y - [lindex $point 1]))}]
+    }
+    if {$nearest > $worst} {
+      set worst $nearest
+      set worst_name $name
+    }
+  }
+  expect {$registers > 0} {no registers on $clock}
+  expect {$worst <= $spare_reach} {$worst_name lies [format %.1f $worst] um from a spare flip-flop of $clock}
+  figure "spare flip-flop reach on $clock: $registers registers, worst $worst_name at [format %.1f $worst] um\
+    ($spare_reach um)" $since
+}
+
 # capacity
 dict for {region centres} $spare_centres {
   set counts [lmap kind $spare_kinds {
@@ -662,6 +736,33 @@ if {[llength $within]} {
   }
   puts "spare clusters within $spare_reach um of a register: fewest [lindex $within 0], median $median (reported, no limit)"
 }
+
+# revision field: both tie polarities beside every bit, one of them driving the read logic
+set since $failures
+set revision 0
+for {set bit 0} {$bit < 8} {incr bit} {
+  set cells {}
+  foreach polarity {high low} {
+    set inst [$block findInst "u_registers.u_revision.g_bit\[$bit\].u_$polarity"]
+    if {$inst eq "NULL"} { set inst [$block findInst "u_registers.u_revision.g_bit\\\[$bit\\\].u_$polarity"] }
+    expect {$inst ne "NULL"} "revision bit $bit has no $polarity tie cell"
+    if {$inst ne "NULL"} { lappend cells $inst }
+  }
+  if {[llength $cells] != 2} { continue }
+  set driving 0
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 1} { incr driving }
+    }
+  }
+  expect {$driving == 1} "revision bit $bit drives the read logic from $driving tie cells"
+  lassign [lmap inst $cells { $inst getBBox }] first second
+  set gap [expr {max([$first xMin], [$second xMin]) - min([$first xMax], [$second xMax])}]
+  expect {$gap <= 0 && [$first yMin] == [$second yMin]} "revision bit $bit has its tie cells apart"
+  incr revision
+}
+figure "revision field $revision of 8 bits with both tie cells abutting, one driving" $since
 
 if {$failures} {
   puts "floorplan check: $failures failures"
