@@ -11,6 +11,11 @@ The reviewer had the requirements, the specification and the change alone,
 and ran the old and new history, vote and skid buffer side by side on
 concrete cases.
 
+Rows DR-29 to DR-38 come from the review of the spare-cell plan of release
+1.3. The reviewer had the requirements, the specification with the plan,
+the insertion scripts and one trial placement of them (run b13), and broke
+the plan with concrete cases on that layout and on release 1.2.1's.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 8 32 30 24
@@ -344,3 +349,105 @@ RTL, so the layout was built again inside the frozen outline.
        named wire groups where the parameter counts slices.
      - Comments shortened and the ``SLICES`` comment corrected.
      - Document.
+   * - DR-29
+     - high
+     - The kit-update ECO stopped on the first trial layout with spares. Its
+       replacement of ``sg13g2_a22oi_1`` destroys the old gate, and six of
+       the revision bits' loads are such gates on dont_touch nets
+       (ODB-0372 on ``_38900_``).
+     - The replacement clears the mark of a gate's dont_touch nets while it
+       rebuilds the gate and sets it again afterwards. The specification
+       asks the same of a patch script.
+     - ``make eco`` on run b13 and the ECO level of the release's closure
+       run, with the ECO check comparing every spare with the frozen layout.
+   * - DR-30
+     - high
+     - The first plan gave the register file and the slave a region along
+       the north edge, where the placer had put few of their registers. Only
+       34 of the register file's 390 registers and 72 of the slave's 88 were
+       within 200 um of that region's clusters, and a slave register could
+       be 636 um from a ``fabric_clk`` spare flip-flop.
+     - The register file and the slave get regions over the box of their
+       placed registers, found by query at insertion, with four
+       ``core_clk`` and three ``fabric_clk`` clusters. The north strip goes
+       to the west and middle bands.
+     - The floorplan check measures every register's distance to a spare
+       flip-flop of its own clock (200 um) on every placed and routed
+       layout.
+   * - DR-31
+     - medium
+     - A patched flip-flop could not get its reset. 653 of the 683 leaf nets
+       of the core reset tree already drive eight pins, the fanout limit,
+       and the nearest leaf with room was a median of 150 um away.
+     - The spares are inserted before the reset trees are planned, and the
+       reset pin of each spare flip-flop is a load of its domain's tree. Its
+       data input stays tied low, so it holds 0.
+     - The floorplan check traces each spare flip-flop's reset pin to its
+       domain's synchronizer mux.
+   * - DR-32
+     - medium
+     - The cost of a patch gate at the reach (0.45 ns) assumed a register
+       output as the driver of the patched net. Behind a drive-1 complex
+       gate it is about 1.2 ns, more than the ECO level's worst setup slack.
+     - The specification gives the cost for both drivers at 100 and 200 um,
+       and a patch on a path with less than about 1.3 ns of slack takes the
+       nearest cluster.
+     - Static timing of the slow Liberty with lumped wire loads. A trial
+       patch through spare cells is run on the frozen layout (run record
+       "Metal-only trial with spare cells").
+   * - DR-33
+     - medium
+     - On the output side the ``ro_*`` and ``cand_*`` output registers stood
+       about 850 um west of their pins, so the east-strip clusters served
+       almost none of them, and one trigger cluster was nearest to 42 of
+       the 99.
+     - The east-strip clusters stand beside the middle of each SRAM, and the
+       output registers are counted on the new layout (run record
+       "East-edge outputs").
+     - The floorplan check's reach on every register, and the count of the
+       east-edge outputs on the release's layout.
+   * - DR-34
+     - medium
+     - A patch that adds a register between the clocks, such as a new
+       setting behind the register handshake, would be timed as a
+       synchronous path, because the constraints name the crossing
+       registers.
+     - The specification requires such a patch to add the register to the
+       constraints' lists and to run the crossing check again.
+     - Document. No such patch has been drawn.
+   * - DR-35
+     - low
+     - The revision field was said to stand beside the register file's read
+       logic. It stands at the centroid of the bits' loads, up to about
+       300 um from them.
+     - The text says where the field stands.
+     - The floorplan check finds both tie cells of every bit abutting, one
+       of them driving, and must fail on a layout with one moved away.
+   * - DR-36
+     - low
+     - The plan took 1.9% of sign-off's count but summed its regions'
+       logic cells by another rule, gave the register clusters three low
+       ties where they had four, and said an ``sg13g2_o21ai`` needs one
+       inverter where it needs a NOR, an inverter and a NAND.
+     - Figures and the cluster table corrected. Every cluster now has 22
+       tied inputs and three low ties.
+     - The floorplan check's counts of cells and ties by region.
+   * - DR-37
+     - low
+     - One east-strip cluster stood at the east end of the middle pin
+       channel. Every cluster's box meets one or two Metal5 shapes of the
+       grid.
+     - The east-strip clusters moved beside the middle of each SRAM. The
+       Metal5 shapes are the grid's via stacks to the rails, which leave the
+       cells' Metal1 pins open.
+     - Detailed routing and DRC of the release's layout. No route to a
+       cluster's pins is drawn until a patch.
+   * - DR-38
+     - low
+     - The reach check measured only the distance from registers to
+       cluster centres, so the faults of DR-30 to DR-33 passed it.
+     - The check also measures each register's distance to a spare
+       flip-flop of its own clock, checks the reset of the spare
+       flip-flops, and a scripted trial patch routes through spares in
+       metal alone.
+     - The floorplan check, its negatives, and the trial patch.

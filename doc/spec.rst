@@ -737,43 +737,60 @@ Spare cell regions
 ------------------
 
 The spares are planned by region, from the floorplan's units as they are
-placed in release 1.2.1 (run c121). A region's logic cells are its placed
-cells less buffers, inverters and tie cells, and a region gets one cluster
-of ten spares for every 1.5% of its logic cells, rounded up. Where that
-leaves a register farther than the reach (200 um, section Spare cell reach)
-from a cluster, the region gets as many clusters as the reach needs, on a
-regular grid. The record builder and the accept queue stand at the west
-face of the SRAM stack, next to the SRAM inputs that they drive, so they
-share the trigger region with the ghost filter and best two rather than the
-west region with the history.
+placed in release 1.2.1 (run c121). Four regions are bands of the floorplan
+from west to east. A band's logic cells are its placed cells less buffers,
+inverters and tie cells, and a band gets one cluster of ten spares for every
+1.5% of its logic cells, rounded up. Where that leaves a register farther
+than the reach (200 um, section Spare cell reach) from a cluster, the band
+gets as many clusters as the reach needs. Clusters stand on a regular grid
+over the band.
 
-=========== =============================== ============ ====== ======= ===== ========
-region      units                           box (um)     logic  regis-  by    clusters
-                                                         cells  ters    count
-=========== =============================== ============ ====== ======= ===== ========
-registers   AHB-Lite slave, register file,  x 20 to 640, 940    244     2     3
-            synchronizers                   y 1340 up
-west        hit input, hit history          x 20 to 330, 8,192  1,487   13    14
-                                            y 273 to
-                                            1340
-middle      pattern and vote of the keys    x 330 to 640 10,937 1,362   17    18
-trigger     ghost filter, best two, trigger x 640 to     11,355 1,755   18    21
-            output, record builder, accept  1108
-            queue
-readout     pin channels and east strip:    x 1108 up    940    592     2     14
-            SRAM capture, readout, skid
-            buffer, output registers
-=========== =============================== ============ ====== ======= ===== ========
+The record builder and the accept queue stand at the west face of the SRAM
+stack, next to the SRAM inputs that they drive, so they share the trigger
+band with the ghost filter and best two rather than the west band with the
+history. The register file and the AHB-Lite slave have no band of their
+own: the placer spreads the register file's 390 registers over x 70 to
+656 um and y 563 to 1,433 um, among the history and the keys, because its
+settings go to every key. Two more regions therefore follow these units'
+registers. Each is the box of the unit's placed registers from the 5th to
+the 95th percentile, found by query when the spares are inserted, and its
+clusters stand on a grid over that box. The register file's clusters hold
+``core_clk`` flip-flops for a patch behind the register handshake, and the
+slave's hold ``fabric_clk`` flip-flops.
 
-The west region also takes the 60 um strip east of the keep-out. The 70
-clusters hold 703 spare cells, 1.9% of the 37,064 logic cells by sign-off's
-count. Their places are:
+========= ============================= =================== ====== ======= ===== ========
+region    units                         place (um)          logic  regis-  by    clusters
+                                                            cells  ters    count
+========= ============================= =================== ====== ======= ===== ========
+west      hit input, hit history        x 20 to 330,        8,682  1,649   14    14
+                                        y 273 up, and the
+                                        strip east of the
+                                        keep-out
+middle    pattern and vote of the keys  x 330 to 640        11,387 1,444   18    18
+trigger   ghost filter, best two,       x 640 to 1,108      11,355 1,755   18    21
+          trigger output, record
+          builder, accept queue
+readout   pin channels and east strip:  x 1,108 up          940    592     2     15
+          SRAM capture, readout, skid
+          buffer, output registers
+registers register file                 box of its          (in    390     n/a   4
+                                        registers           bands)
+slave     AHB-Lite slave                box of its          (in    88      n/a   3
+                                        registers           bands)
+========= ============================= =================== ====== ======= ===== ========
 
-- registers: one row of three clusters at mid-height of the region.
-- west and middle: two columns, seven and nine rows.
-- trigger: three columns, seven rows.
+The logic cells and registers are those of run c121. The 75 clusters hold 750
+spare cells, 2.0% of the 37,064 logic cells by sign-off's count. Their
+places are:
+
+- west: two columns and seven rows.
+- middle: two columns and nine rows.
+- trigger: three columns and seven rows.
 - readout: three clusters in each pin channel, at the middle of each third
-  of the channel's length, and five along the east strip.
+  of the channel's length, and six in the east strip, one beside the middle
+  of each SRAM, clear of the channels' ends.
+- registers: two columns and two rows over the register file's box.
+- slave: one column of three over the slave's box.
 
 Spare cluster
 -------------
@@ -783,35 +800,37 @@ A cluster holds the gates that the synthesized netlist uses most, at drive
 Kit-update ECO). Two-input NAND and NOR make up most of the netlist's logic
 and build the three- and four-input forms in pairs. The AND-OR-invert and
 AND-OR gates stand for the netlist's 2,637 ``sg13g2_a21oi`` and 397
-``sg13g2_a21o``. With inverted inputs the AND-OR gate also stands for the
-3,015 ``sg13g2_o21ai``, which have no drive-2 form. The kit has XOR and XNOR only at drive 1, so a patch builds
-them from the multiplexer and an inverter.
+``sg13g2_a21o``. The 3,015 ``sg13g2_o21ai`` have no drive-2 form, and a
+patch builds one from a NOR, an inverter and a NAND of the cluster. The kit
+has XOR and XNOR only at drive 1, so a patch builds them from the
+multiplexer and an inverter.
 
 ===================== ====== ===================================================
 cell                  count  use in a patch
 ===================== ====== ===================================================
-``sg13g2_nand2_2``    2      NAND, AND with an inverter, three-input forms
-``sg13g2_nor2_2``     2      NOR, OR with an inverter
+``sg13g2_nand2_2``    2      NAND, AND with an inverter, OR-AND-invert
+``sg13g2_nor2_2``     2      NOR, OR with an inverter, OR-AND-invert
 ``sg13g2_inv_2``      2      inversion, XOR with the multiplexer
 ``sg13g2_mux2_2``     1      select, enable of a gated register, XOR
-``sg13g2_a21oi_2``    1      AND-OR-invert, OR-AND-invert with inverters
+``sg13g2_a21oi_2``    1      AND-OR-invert
 ``sg13g2_a21o_2``     1      AND-OR
-``sg13g2_sdfrbpq_2``  1      register of ``core_clk``
-``sg13g2_tielo``      3      holds the spares' inputs low, eight each
+``sg13g2_sdfrbpq_2``  1      register of the region's clock
+``sg13g2_tielo``      3      holds the spares' 22 tied inputs low, eight each
 ``sg13g2_tiehi``      1      open, a constant 1 for a patch
 ===================== ====== ===================================================
 
-The clusters of the registers region hold a second flip-flop, on
-``fabric_clk``, for the slave. A cluster is two abutting rows about 30 um
-long: the flip-flop, the inverters and the tie cells in one and the gates
-in the other.
+A cluster is two abutting rows about 30 um long: the flip-flop, the
+inverters and the tie cells in one and the gates in the other.
 
-Every input of a spare is on a low tie of its own cluster, and every output
-is open. The spares, their tie cells and the tie nets are dont_touch and
-fixed in place from insertion on, so repair, resizing, buffering and
-dead-logic removal leave them alone and legalization moves cells around
-them. The router's repair and the kit-update ECO lock them while they
-legalize.
+Every input of a spare but a flip-flop's clock and reset is on a low tie of
+its own cluster, and every output is open. The spares, their tie cells and
+the tie nets are dont_touch and fixed in place from insertion on, so
+repair, resizing, buffering and dead-logic removal leave them alone and
+legalization moves cells around them. The spare flip-flops become
+dont_touch once the clock tree is built, because the tree builder refuses a
+dont_touch sink. The router's repair and the kit-update ECO lock every
+spare while they legalize, and the ECO's check compares each spare's master
+and place with the frozen layout.
 
 Spare flip-flops
 ----------------
@@ -819,61 +838,84 @@ Spare flip-flops
 Each spare flip-flop has its clock pin on the ungated tree of its clock in
 the base layers. A patch that uses it then leaves the tree, its balance and
 its timing as signed off, and needs no new clock wiring, which is the part
-of a metal-only fix that is hardest to time. The cost is 73 more sinks on
+of a metal-only fix that is hardest to time. The cost is 75 more sinks on
 trees of 5,440 registers, which the tree builder balances with the rest. A
 register behind one of the clock gates is built from a spare flip-flop and
 the cluster's multiplexer as its enable.
 
-Its reset pin is tied low, so the flip-flop holds 0 from power-up and never
-toggles, and its scan input and scan enable are tied low, so it is in no
-chain. A patch connects its reset pin to the nearest leaf net of the reset
-tree of its domain. A patched register is therefore not scanned. The faults
-of the patch between scanned registers and the spare are then tested only
-through the functional path to the next scanned register, about 50 fault
-sites for a patch of ten gates, under 0.05% of the block's stuck-at faults.
-Where that matters, the patch also moves the spare into the nearest chain by
-connecting its scan input and enable, which makes that chain one register
-longer (0.15% of a core chain) and keeps the balance within 5%.
+The reset pin of each spare flip-flop is a load of its domain's reset tree,
+inserted before the tree is planned, so a patched register has its reset
+in place. The reset leaf nets are full at the fanout limit of eight, and a
+later connection would need a new buffer. Data, scan input and scan enable
+are tied low, so the flip-flop holds 0 after reset and never toggles, and
+it is in no scan chain. A patched register is therefore not scanned. The
+faults of the patch between scanned registers and the spare are then
+tested only through the functional path to the next scanned register,
+about 50 fault sites for a patch of ten gates, under 0.05% of the block's
+stuck-at faults. Where that matters, the patch also moves the spare into
+the nearest chain by connecting its scan input and enable, which makes that
+chain one register longer (0.15% of a core chain) and keeps the balance
+within 5%.
+
+A patch that adds a register between the two clocks, such as a new setting
+behind the register handshake, must also add that register to the lists of
+crossing registers in the constraints, which name the held registers of the
+slave and the read results of the register file, and the crossing check
+must be run again.
 
 Spare cell reach
 ----------------
 
 Every register of the standard-cell area must lie within 200 um, measured
-in x plus y, of the centre of a cluster. The grids above give at most
-185 um, and the registers of run c121 stood at most 179 um from the nearest
-planned centre. A median register has three clusters within the reach, and
-every register has at least one.
+in x plus y, of the centre of a cluster, and within 200 um of a spare
+flip-flop of its own clock. The grids above give at most 185 um between
+clusters of one band. The floorplan check measures both on every placed
+and routed layout.
 
-A patch gate at the reach costs about 0.45 ns at the slow corner with the
-kit update's 12% more capacitance, against the same gate beside its driver.
-The 200 um to the gate add 39 fF to the driving pin, which slows an
-``sg13g2_sdfrbpq_1`` output by 0.18 ns, and the 200 um back load the
-``sg13g2_nand2_2`` with 42 fF, 0.25 ns more than at no wire (static timing
-of the slow Liberty with the wires as lumped loads, 0.02 ns of wire
-resistance added). Every path of the ECO level has at least 1.07 ns of setup
-slack in release 1.2.1, so a single patch gate fits on any path.
+Distance, not the spare gate, sets the cost of a patch, because the
+wire to and from the cluster loads the driver of the patched net. The
+figures below come from static timing of the slow Liberty with each 200 um
+or 100 um of wire as a lumped load of 0.194 fF/um, which includes the kit
+update's 12%, plus the spare's pin. The ECO level's worst setup path keeps
+1.07 ns in release 1.2.1.
+
+======================================= ========== ==========
+patch, against the same net unpatched   at 200 um  at 100 um
+======================================= ========== ==========
+NAND behind a register output           0.43 ns    0.2 ns
+NAND behind ``sg13g2_a221oi_1``         1.22 ns    0.66 ns
+XOR (inverter and multiplexer) behind   1.27 ns    0.80 ns
+``sg13g2_a221oi_1``
+======================================= ========== ==========
+
+A patch on a path with less than about 1.3 ns of slack therefore takes the
+nearest cluster, which lies within 100 um of most registers, or places its
+gate where the weak driver's wire is short. Its timing is signed off like
+any ECO.
 
 ECO capacity and spare choice
 -----------------------------
 
-============ ======== ======= ====== ======= ====== ======= ====== ===========
-region       clusters NAND2   NOR2   INV     MUX2   AOI21   AO21   flip-flops
-============ ======== ======= ====== ======= ====== ======= ====== ===========
-registers    3        6       6      6       3      3       3      3 + 3 fabric
-west         14       28      28     28      14     14      14     14
-middle       18       36      36     36      18     18      18     18
-trigger      21       42      42     42      21     21      21     21
-readout      14       28      28     28      14     14      14     14
-============ ======== ======= ====== ======= ====== ======= ====== ===========
+========= ======== ===== ===== ===== ===== ====== ===== ===========
+region    clusters NAND2 NOR2  INV   MUX2  AOI21  AO21  flip-flops
+========= ======== ===== ===== ===== ===== ====== ===== ===========
+west      14       28    28    28    14    14     14    14
+middle    18       36    36    36    18    18     18    18
+trigger   21       42    42    42    21    21     21    21
+readout   15       30    30    30    15    15     15    15
+registers 4        8     8     8     4     4      4     4
+slave     3        6     6     6     3     3      3     3 fabric
+========= ======== ===== ===== ===== ===== ====== ===== ===========
 
 A patch takes its cells from the cluster nearest the centre of the pins
-that it connects. A spare is free while every input is on its cluster's tie
-net and its output is open. If that cluster lacks a free cell of the type,
-the next nearest within the reach serves. The patch moves each input it uses
-from the tie net to its signal, connects the output, and leaves unused
-inputs of a cell on the tie. A patch larger than one region's share, or one
-that needs a register of a gated branch, is planned against this table
-before it is drawn.
+that it connects. A spare is free while every tied input is on its
+cluster's tie net and its output is open. If that cluster lacks a free cell
+of the type, the next nearest within the reach serves. The patch moves each
+input it uses from the tie net to its signal, connects the output, and
+leaves unused inputs of a cell on the tie. The tie nets are dont_touch, so a
+patch script clears and restores that mark around each change. A patch
+larger than one region's share is planned against this table before it is
+drawn.
 
 Revision field
 --------------
@@ -888,9 +930,13 @@ testbench are unchanged.
 
 This RTL change came after freeze because a metal-only fix must be visible
 to the software that reads ``ID``, and a constant in the read logic can only
-change in the base layers. Synthesis keeps both cells of every bit, and the
-flow holds them and their nets from the floorplan on and places the sixteen
-cells as one block of two rows beside the register file's read logic.
+change in the base layers. Synthesis keeps both cells of every bit. The
+flow holds them and their nets from the floorplan on, so that dead-logic
+removal and tie repair leave the open cells, and places the sixteen cells
+as one block of two rows at the centroid of the bits' loads in the read
+logic. The loads lie up to about 300 um from the block. The ECO's
+replacement of the four-input AND-OR-invert gates reconnects the bits'
+loads, and clears and restores the mark of the bits' nets around it.
 
 References
 ==========
