@@ -543,8 +543,39 @@ With q of about 0.30 ns at slow and 0.12 ns at fast (the scan flip-flop at
 light load), A_DIN needs d >= 0.80 ns at slow and d >= 0.34 ns at fast. The
 SRAMs are therefore clocked about 0.9 ns ahead at slow and about 0.4 ns ahead
 at fast, from a tap one buffer level above the leaves of the register tree.
-The advance scales with the corner because it is the delay of that level, and
-SRAM input hold closes without hold buffers.
+The advance scales with the corner because it is the delay of that level.
+
+This estimate takes the launching register at the mean arrival of the tree
+and leaves out the 5% OCV of the clock paths. The write data come from the
+record builder's ``previous`` registers, whose gated branch arrives about
+0.04 ns before the mean at fast, and their scan flip-flops give q of 0.16 to
+0.18 ns at the loads they drive. The OCV takes a further 0.04 ns from the
+launching clock and adds 0.02 ns to the SRAM tap. A_DIN hold at fast is
+therefore left at about +0.03 to +0.14 ns, below the 0.15 ns margin to which
+the flow repairs hold, and the repair puts hold buffers on the A_DIN nets
+whose estimate falls under that margin. These buffers are planned. They cost
+no setup that matters, because the same pins keep more than 6.8 ns of setup
+slack at slow. Without its buffers the closest path would keep +0.03 ns,
+less than the 0.05 ns by which sign-off's extraction fell short of the
+flow's estimates on other hold paths.
+
+The table gives the six hold buffers of release 1.2.1's layout (sign-off run
+``c121``, functional mode, fast corner). The slack without the buffers is the
+slack with them less the delay of the buffer chain on sign-off's parasitics,
+so the wire of the net is counted once.
+
+===================== =================== ================= ============ ========= =============
+SRAM pin              launching register  hold buffers      hold without hold with setup at slow
+===================== =================== ================= ============ ========= =============
+``u_sram_3`` A_DIN[1] ``previous[3][0]``  3 x ``buf_1``     +0.030 ns    +0.165 ns +6.905 ns
+``u_sram_5`` A_DIN[7] ``previous[5][16]`` ``dlygate4sd2_1`` +0.053 ns    +0.198 ns +6.851 ns
+``u_sram_5`` A_DIN[5] ``previous[5][4]``  ``buf_1``         +0.123 ns    +0.180 ns +6.917 ns
+``u_sram_5`` A_DIN[4] ``previous[5][3]``  ``buf_1``         +0.098 ns    +0.159 ns +7.001 ns
+===================== =================== ================= ============ ========= =============
+
+The count can change from one layout to the next, because it follows the
+flow's estimate of a population of A_DIN paths near the margin (the closest
+unbuffered one, ``u_sram_5`` A_DIN[12], has +0.109 ns in the same run).
 
 The write path then keeps 8.3166 - 0.9 - 0.25 - 0.85 = 6.3 ns from the
 launching register to A_MEN, the most demanding SRAM input. On the read
