@@ -89,4 +89,3 @@ foreach inst $srams {
   puts [format "%s %s at %.2f %.2f" [$inst getName] [$inst getOrient] \
     [ord::dbu_to_microns [$bbox xMin]] [ord::dbu_to_microns [$bbox yMin]]]
 }
-source [file join [file dirname [info script]] east_strip.tcl]
