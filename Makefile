@@ -405,6 +405,12 @@ layout-check-negative: $(FINAL_DEF) $(HANDOFF_DIR)/iguana_acf.lef
 	  status=$$?; $(FIGURES) $(LAYOUT_CHECK_DIR)/negative_keepout_abstract.log; test $$status -ne 0
 	grep -q '^FAIL obstruction on Metal3 in the keep-out: 100 100 110 110$$' $(LAYOUT_CHECK_DIR)/negative_keepout_abstract.log
 
+# east-edge outputs whose port buffer or source register stands west of the SRAM stack
+.PHONY: east-outputs
+EAST_DEF ?= $(FINAL_DEF)
+east-outputs:
+	python3 scripts/east_outputs.py $(EAST_DEF)
+
 # pin table of the chip floorplan
 pins: doc/pins.rst
 doc/pins.rst: $(FINAL_DEF) scripts/pin_table.py
