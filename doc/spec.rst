@@ -657,13 +657,20 @@ SRAM stack            east side, three facing pairs from south to north
                       face the 60 um channel, pairs 30 um apart
 pin channels          SRAM input and capture registers and the SRAM clock taps
 east strip            between the stack and the east edge, readout output
-                      registers and multiplexer, candidate output registers
+                      registers and multiplexer
 trigger band          west of the stack, keys in order from south to north,
                       hit history near the west edge, pattern and vote in the
-                      middle, ghost filter and best two at the east end by the
-                      channel of the middle pair
+                      middle, ghost filter, best two and the candidate output
+                      registers at the east end by the channel of the middle
+                      pair
 north-west            AHB-Lite slave, register file, ``fabric_clk`` tree
 ===================== ========================================================
+
+The candidate output registers stay beside the best two, so the wire across
+the stack to their pins lies in the output path, whose budget of 4.57 ns
+carries it with room to spare. Placed in the east strip, they took that wire
+into the best-two paths, which lost 1.37 ns of setup at slow for 0.44 ns
+gained at the outputs (run record "East-edge output registers").
 
 Hit pins sit on the west edge in wire-group order from south to north,
 starting above the keep-out, on Metal3, and the pins of one wire group sit

@@ -85,6 +85,8 @@ c121                    32ac964  sign-off      +1.362    0       +0.105    565  
 c121-eco                32ac964  ECO sign-off  +1.073    0       +0.120    n/a       0      794,760 um2  `release_1_2_1.rst`
 release121              32ac964  release       +1.362    0       +0.105    n/a       0      745,210 um2  `release_1_2_1.rst`
 release121-eco          32ac964  release       +1.073    0       +0.120    n/a       0      794,760 um2  `release_1_2_1.rst`
+east strip trial        0f30f4a  sign-off      +0.609    0       +0.088    1,261     n/a    n/a          `east_outputs.rst`
+east strip trial, ECO   0f30f4a  ECO sign-off  +0.516    0       +0.107    n/a       n/a    n/a          `east_outputs.rst`
 density121              32ac964  density       n/a       n/a     n/a       n/a       1      n/a          `release_1_2_1.rst`
 density121-eco          32ac964  density       n/a       n/a     n/a       n/a       1      n/a          `release_1_2_1.rst`
 ======================  =======  ============  ========  ======  ========  ========  =====  ===========  ==============================

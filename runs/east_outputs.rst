@@ -1,0 +1,81 @@
+East-edge output registers
+==========================
+
+The floorplan of release 1.2.1 placed the readout's output registers and the candidate
+output registers in the east strip, between the SRAM stack (x 1,112.64 to 1,897 um) and the
+east edge. ``make east-outputs`` counts, on any DEF, the east-edge output ports whose port
+buffer (the cell that drives the port) or source register stands west of the stack's west
+edge. It gives 59 buffers and 66 registers of 99 on the final layout of ``c12``, as that
+release's review found, and 23 and 23 on ``c121``. The 23 of ``c121`` are all live
+``cand_*`` bits, whose registers stand beside the best two at x 905 to 1,019 um. The 66 ``ro_*`` registers
+and the ten ``cand_*`` registers whose inputs are constant already stand in the strip.
+
+Trial
+-----
+
+A placement region over the strip (x 1,901.12 to 1,937.28 um, the whole core height) held
+the 99 registers, made at macro placement and so in force from the first global placement
+on (commit ``0f30f4a``). ``make final`` and ``make eco`` ran in full, and sign-off's slack
+check alone on both levels (``east strip trial`` in the run table). All 99 registers and
+their port buffers ended east of the stack.
+
+The wire across the stack moved from the output paths into the best-two paths, where it is
+driven by a small cell. The worst of them at slow, from sign-off's parasitics:
+
+.. code-block:: text
+
+   1    0.055    0.640    7.332 ^ _54204_/Y (sg13g2_a21oi_1)
+   1    0.204    1.191    8.523 ^ rebuffer8218/X (sg13g2_buf_1)
+                 0.066    8.589 ^ u_trigger.cand_second[7]$_DFF_PP0_/D (sg13g2_sdfrbpq_1)
+                          0.885   slack (MET)
+
+The ``ro_*`` registers needed no move. With the strip full of the 99 registers, they went to
+its west side, and the skid buffer's load-enable multiplexer, which the region did not hold,
+went to the middle pair's channel (``_39842_`` at x 1,422 um, against x 1,932 um beside its
+register in ``c121``). The ``ro_ready`` paths into them lost 1.07 ns:
+
+.. code-block:: text
+
+   4    0.188    0.431    7.483 v _39895_/Y (sg13g2_inv_2)
+   1    0.004    0.258    7.741 ^ _39842_/Y (sg13g2_a22oi_1)
+   1    0.115    0.916    8.658 v remap12104/Y (sg13g2_nand2_1)
+                 0.036    8.693 v u_readout.u_skid.ro_data[20]$_DFFE_PP0P_/D (sg13g2_sdfrbpq_1)
+                          0.654   slack (MET)
+
+Slack in the functional mode, worst of each group, in ns:
+
+===================================  ========  ==========  ============  ==============
+figure                               ``c121``  trial       ``c121-eco``  trial, ECO
+===================================  ========  ==========  ============  ==============
+port buffers west of the stack       23        0           23            0
+``cand_*`` outputs, setup slow       +2.801    +3.239      +2.923        +3.250
+``cand_*`` outputs, setup fast       +3.938    +4.078      +3.959        +4.083
+``cand_*`` outputs, hold fast        +0.206    +0.222      +0.243        +0.213
+``ro_*`` outputs, setup slow         +2.702    +2.258      +2.660        +2.259
+``ro_*`` outputs, setup fast         +3.435    +3.279      +3.411        +3.278
+``ro_*`` outputs, hold fast          +0.190    +0.255      +0.250        +0.251
+into ``cand_*`` registers, setup     +2.253    +0.885      +2.340        +1.281
+into ``cand_*`` registers, hold      +0.245    +0.283      +0.218        +0.331
+into ``ro_*`` registers, setup       +1.719    +0.654      +1.467        +0.516
+into ``ro_*`` registers, hold        +0.201    +0.376      +0.186        +0.370
+whole design, setup slow             +1.362    +0.609      +1.073        +0.516
+whole design, hold fast              +0.105    +0.088      +0.120        +0.107
+===================================  ========  ==========  ============  ==============
+
+Setup into the registers is at slow and hold at fast. The outputs gained 0.44 ns where they
+had 2.8 ns to spare, and the paths into the registers lost 1.37 ns (``cand_*``) and 1.07 ns
+(``ro_*``). The global route's final table read 1,261 tracks over the capacity against 565,
+with the tightest area at the strip's west side (x 1,872 to 1,901 um). The region was taken
+out again, and the floorplan now places the candidate output registers beside the best two
+(specification, section Floorplan).
+
+The trial's worst path overall, into the register file's ``read_data[2]`` from the slave's
+address (+0.609 ns against +1.634 ns on the same path in ``c121``), runs from the north-west
+to the accept queue's status at x 900 um and back. It was sized differently by the repair and
+does not pass near the strip, so the other placement, not the region itself, is the likely
+cause. That was not checked with a second seed.
+
+Not run: the full sign-off of the trial (DRC, LVS, power, electrical and the project's own
+checks), a region that also held the skid buffer's multiplexer, and a region for the
+``cand_*`` registers alone. The trial layout had two hold buffers on SRAM inputs against six
+in ``c121``.
