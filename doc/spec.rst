@@ -543,8 +543,39 @@ With q of about 0.30 ns at slow and 0.12 ns at fast (the scan flip-flop at
 light load), A_DIN needs d >= 0.80 ns at slow and d >= 0.34 ns at fast. The
 SRAMs are therefore clocked about 0.9 ns ahead at slow and about 0.4 ns ahead
 at fast, from a tap one buffer level above the leaves of the register tree.
-The advance scales with the corner because it is the delay of that level, and
-SRAM input hold closes without hold buffers.
+The advance scales with the corner because it is the delay of that level.
+
+This estimate takes the launching register at the mean arrival of the tree
+and leaves out the 5% OCV of the clock paths. The write data come from the
+record builder's ``previous`` registers, whose gated branch arrives about
+0.04 ns before the mean at fast, and their scan flip-flops give q of 0.16 to
+0.18 ns at the loads they drive. The OCV takes a further 0.04 ns from the
+launching clock and adds 0.02 ns to the SRAM tap. A_DIN hold at fast is
+therefore left at about +0.03 to +0.14 ns, below the 0.15 ns margin to which
+the flow repairs hold, and the repair puts hold buffers on the A_DIN nets
+whose estimate falls under that margin. These buffers are planned. They cost
+no setup that matters, because the same pins keep more than 6.8 ns of setup
+slack at slow. Without its buffers the closest path would keep +0.03 ns,
+less than the 0.05 ns by which sign-off's extraction fell short of the
+flow's estimates on other hold paths.
+
+The table gives the six hold buffers of release 1.2.1's layout (sign-off run
+``c121``, functional mode, fast corner). The slack without the buffers is the
+slack with them less the delay of the buffer chain on sign-off's parasitics,
+so the wire of the net is counted once.
+
+===================== =================== ================= ============ ========= =============
+SRAM pin              launching register  hold buffers      hold without hold with setup at slow
+===================== =================== ================= ============ ========= =============
+``u_sram_3`` A_DIN[1] ``previous[3][0]``  3 x ``buf_1``     +0.030 ns    +0.165 ns +6.905 ns
+``u_sram_5`` A_DIN[7] ``previous[5][16]`` ``dlygate4sd2_1`` +0.053 ns    +0.198 ns +6.851 ns
+``u_sram_5`` A_DIN[5] ``previous[5][4]``  ``buf_1``         +0.123 ns    +0.180 ns +6.917 ns
+``u_sram_5`` A_DIN[4] ``previous[5][3]``  ``buf_1``         +0.098 ns    +0.159 ns +7.001 ns
+===================== =================== ================= ============ ========= =============
+
+The count can change from one layout to the next, because it follows the
+flow's estimate of a population of A_DIN paths near the margin (the closest
+unbuffered one, ``u_sram_5`` A_DIN[12], has +0.109 ns in the same run).
 
 The write path then keeps 8.3166 - 0.9 - 0.25 - 0.85 = 6.3 ns from the
 launching register to A_MEN, the most demanding SRAM input. On the read
@@ -626,13 +657,20 @@ SRAM stack            east side, three facing pairs from south to north
                       face the 60 um channel, pairs 30 um apart
 pin channels          SRAM input and capture registers and the SRAM clock taps
 east strip            between the stack and the east edge, readout output
-                      registers and multiplexer, candidate output registers
+                      registers and multiplexer
 trigger band          west of the stack, keys in order from south to north,
                       hit history near the west edge, pattern and vote in the
-                      middle, ghost filter and best two at the east end by the
-                      channel of the middle pair
+                      middle, ghost filter, best two and the candidate output
+                      registers at the east end by the channel of the middle
+                      pair
 north-west            AHB-Lite slave, register file, ``fabric_clk`` tree
 ===================== ========================================================
+
+The candidate output registers stay beside the best two, so the wire across
+the stack to their pins lies in the output path, whose budget of 4.57 ns
+carries it with room to spare. Placed in the east strip, they took that wire
+into the best-two paths, which lost 1.37 ns of setup at slow for 0.44 ns
+gained at the outputs (run record "East-edge output registers").
 
 Hit pins sit on the west edge in wire-group order from south to north,
 starting above the keep-out, on Metal3, and the pins of one wire group sit
