@@ -52,3 +52,6 @@ compare-sim-negative:
 	$(PIN) tools/compare_sim.sh build/compare_sim_negative $(COMPARE_REVISION) --negative \
 	  > build/compare_sim_negative.log 2>&1; status=$$?; cat build/compare_sim_negative.log; test $$status -eq 1
 	grep -q '^release comparison against $(COMPARE_REVISION): 0 passed, 4 failed$$' build/compare_sim_negative.log
+
+# equivalence of two netlists of one layout, register by register
+NETLIST_EQUIV = $(PIN) tools/netlist_equiv.sh
