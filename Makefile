@@ -906,6 +906,96 @@ eco-check-negative: $(ECO_DIR)/7_eco.def $(ECO_KIT)/banned.txt
 	  status=$$?; grep -E '^(FAIL|PASS)' $(ECO_DIR)/check/negative_spare.log; test $$status -eq 1
 	grep -q '^FAIL spare $(SPARE_NEGATIVE) changed' $(ECO_DIR)/check/negative_spare.log
 
+# spare-cell trial of a metal-only fix
+# In each spare region one register's D net is routed through two inverters of its nearest
+# cluster, on a copy of the frozen routed database. The copy must keep every cell and the base
+# layers of the frozen layout, prove equal to the frozen netlist, and meet sign-off's setup and hold.
+SPARE_TRIAL_DIR ?= build/spare_trial
+SPARE_TRIAL_START ?= $(RESULTS)/6_final.odb
+SPARE_TRIAL_FROZEN ?= $(RESULTS)/6_final
+SPARE_TRIAL_SYNTH ?= $(SYNTH_NETLIST)
+SPARE_TRIAL_AMPLE_SLACK ?= 3.0
+SPARE_TRIAL_THREADS ?= $(NUM_CORES)
+SPARE_TRIAL_SIGNOFF ?= $(SIGNOFF_DIR)/spare_trial
+SPARE_TRIAL_MOVED ?= $(SPARE_NEGATIVE)
+SPARE_TRIAL_OUT = $(SPARE_TRIAL_DIR)/spare_trial
+SPARE_TRIAL_ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(SPARE_TRIAL_THREADS)
+METAL_ONLY = python3 eco/metal_only.py
+METAL_ONLY_BASE = $(PIN) $(PYTHON_EXE) eco/metal_only.py base --properties $(KIT_KLAYOUT)/tech/sg13g2.lyp \
+  --threads $(SPARE_TRIAL_THREADS)
+
+# the GDS of a DEF, streamed as the ECO's is from a results folder of the flow's own layout
+define spare_trial_gds
+mkdir -p $(2)/flow/results/ihp-sg13g2/iguana_acf/base $(2)/flow/logs/ihp-sg13g2/iguana_acf/base
+cp $(1) $(2)/flow/results/ihp-sg13g2/iguana_acf/base/6_final.def
+$(SPARE_TRIAL_ORFS) WORK_HOME=$(abspath $(2))/flow do-gds > $(2)/gds.log 2>&1 || { tail $(2)/gds.log; exit 1; }
+cp $(2)/flow/results/ihp-sg13g2/iguana_acf/base/6_final.gds $(3)
+endef
+
+.PHONY: spare-trial spare-trial-negative
+spare-trial: $(SPARE_TRIAL_OUT).gds
+	status=0; \
+	$(METAL_ONLY) cells $(SPARE_TRIAL_FROZEN).def $(SPARE_TRIAL_OUT).def > $(SPARE_TRIAL_DIR)/cells.log 2>&1 || status=1; \
+	$(METAL_ONLY_BASE) $(SPARE_TRIAL_FROZEN).gds $(SPARE_TRIAL_OUT).gds > $(SPARE_TRIAL_DIR)/base.log 2>&1 || status=1; \
+	grep -hE '^(FAIL|PASS) (components|base)' $(SPARE_TRIAL_DIR)/cells.log $(SPARE_TRIAL_DIR)/base.log; \
+	$(NETLIST_EQUIV) $(SPARE_TRIAL_DIR)/equiv $(SPARE_TRIAL_DIR)/frozen.v $(SPARE_TRIAL_OUT).v $(SPARE_TRIAL_THREADS) \
+	  > $(SPARE_TRIAL_DIR)/equiv.log 2>&1 || status=1; \
+	grep -E 'Verdict|exit' $(SPARE_TRIAL_DIR)/equiv.log; \
+	$(MAKE) --no-print-directory spare-trial-signoff || status=1; \
+	exit $$status
+
+# Sign-off reads its layout from the configuration, so a copy of the project's configuration in
+# the trial's folder names the patched files and keeps every other key.
+SPARE_TRIAL_CONFIG = $(SPARE_TRIAL_DIR)/signoff/iguana_acf.toml
+.PHONY: spare-trial-signoff
+spare-trial-signoff:
+	test -s $(SPARE_TRIAL_OUT).def && test -s $(SPARE_TRIAL_OUT).gds
+	mkdir -p $(dir $(SPARE_TRIAL_CONFIG)) $(dir $(SPARE_TRIAL_SIGNOFF))
+	sed -E -e 's|^synth = .*|synth = "$(SPARE_TRIAL_SYNTH)"|' -e 's|^def = .*|def = "$(SPARE_TRIAL_OUT).def"|' \
+	  -e 's|^gds = .*|gds = "$(SPARE_TRIAL_OUT).gds"|' signoff/iguana_acf.toml > $(SPARE_TRIAL_CONFIG)
+	test $$(grep -cxF -e 'synth = "$(SPARE_TRIAL_SYNTH)"' -e 'def = "$(SPARE_TRIAL_OUT).def"' \
+	  -e 'gds = "$(SPARE_TRIAL_OUT).gds"' $(SPARE_TRIAL_CONFIG)) -eq 3
+	$(PIN) signoff run $(SPARE_TRIAL_CONFIG) --only slack --out $(SPARE_TRIAL_SIGNOFF) -j $(SIGNOFF_JOBS) \
+	  > $(SPARE_TRIAL_SIGNOFF).log 2>&1; status=$$?; grep -vE '^N/A' $(SPARE_TRIAL_SIGNOFF).log; test $$status -eq 0
+	tail -n 1 $(SPARE_TRIAL_SIGNOFF).log | grep -q '^SIGNOFF PARTIAL '
+	! grep -q '^FAIL' $(SPARE_TRIAL_SIGNOFF).log
+
+$(SPARE_TRIAL_OUT).odb $(SPARE_TRIAL_OUT).def $(SPARE_TRIAL_OUT).v $(SPARE_TRIAL_DIR)/frozen.v &: eco/spare_trial.tcl flow/round.tcl flow/fill.tcl flow/spare_plan.tcl $(FILL_RULES) $(SPARE_TRIAL_START) $(FLOW_SDC)
+	mkdir -p $(SPARE_TRIAL_DIR)
+	$(METAL_FILL) TRIAL_START=$(SPARE_TRIAL_START) TRIAL_SDC=$(FLOW_SDC) TRIAL_OUT=$(SPARE_TRIAL_DIR) \
+	  TRIAL_THREADS=$(SPARE_TRIAL_THREADS) TRIAL_AMPLE_SLACK=$(SPARE_TRIAL_AMPLE_SLACK) \
+	  $(PIN) $(OPENROAD_EXE) -exit eco/spare_trial.tcl > $(SPARE_TRIAL_DIR)/trial.log 2>&1 \
+	  || { tail $(SPARE_TRIAL_DIR)/trial.log; exit 1; }
+	grep -E '^(region|patch|route time|detailed route|corner)|^\[INFO ANT|tight|ample|most|setup_before' $(SPARE_TRIAL_DIR)/trial.log
+	grep -q '^detailed route violations: 0$$' $(SPARE_TRIAL_DIR)/trial.log
+
+$(SPARE_TRIAL_OUT).gds: $(SPARE_TRIAL_OUT).def
+	$(call spare_trial_gds,$<,$(SPARE_TRIAL_DIR),$@)
+
+# A copy of the patched layout with one cell moved 4.8 um east must fail the cell and base-layer
+# checks, and a patched netlist with one register on the inverted net must be proven different
+# (exit 1). A move leaves the netlist as it was, so the equivalence check has no share in that copy.
+SPARE_TRIAL_NEGATIVE = $(SPARE_TRIAL_DIR)/negative
+spare-trial-negative: $(SPARE_TRIAL_OUT).gds
+	mkdir -p $(SPARE_TRIAL_NEGATIVE)
+	perl -pe 'if (/^ *- $(SPARE_TRIAL_MOVED) /) { s/\( (\d+) (\d+) \)/"( " . ($$1 + 4800) . " $$2 )"/e }' \
+	  $(SPARE_TRIAL_OUT).def > $(SPARE_TRIAL_NEGATIVE)/moved.def
+	! cmp -s $(SPARE_TRIAL_OUT).def $(SPARE_TRIAL_NEGATIVE)/moved.def
+	$(call spare_trial_gds,$(SPARE_TRIAL_NEGATIVE)/moved.def,$(SPARE_TRIAL_NEGATIVE),$(SPARE_TRIAL_NEGATIVE)/moved.gds)
+	$(METAL_ONLY) cells $(SPARE_TRIAL_FROZEN).def $(SPARE_TRIAL_NEGATIVE)/moved.def > $(SPARE_TRIAL_NEGATIVE)/cells.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|PASS)' $(SPARE_TRIAL_NEGATIVE)/cells.log; test $$status -eq 1
+	grep -q '^FAIL component $(SPARE_TRIAL_MOVED) changed' $(SPARE_TRIAL_NEGATIVE)/cells.log
+	$(METAL_ONLY_BASE) $(SPARE_TRIAL_FROZEN).gds $(SPARE_TRIAL_NEGATIVE)/moved.gds > $(SPARE_TRIAL_NEGATIVE)/base.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|PASS)' $(SPARE_TRIAL_NEGATIVE)/base.log; test $$status -eq 1
+	grep -qE '^FAIL Cont 6/0: [1-9][0-9]* shapes differ' $(SPARE_TRIAL_NEGATIVE)/base.log
+	sed -E '0,/\.D\(spare_trial_([a-z]+)_restored\)/s//.D(spare_trial_\1_inverted)/' $(SPARE_TRIAL_OUT).v \
+	  > $(SPARE_TRIAL_NEGATIVE)/inverted.v
+	! cmp -s $(SPARE_TRIAL_OUT).v $(SPARE_TRIAL_NEGATIVE)/inverted.v
+	$(NETLIST_EQUIV) $(SPARE_TRIAL_NEGATIVE)/equiv $(SPARE_TRIAL_DIR)/frozen.v $(SPARE_TRIAL_NEGATIVE)/inverted.v \
+	  $(SPARE_TRIAL_THREADS) > $(SPARE_TRIAL_NEGATIVE)/equiv.log 2>&1; status=$$?; \
+	  grep -E 'Verdict|exit' $(SPARE_TRIAL_NEGATIVE)/equiv.log; test $$status -eq 1
+
 # sign-off of the ECO, in the form of make signoff
 ECO_SIGNOFF_LOG = $(SIGNOFF_DIR)/iguana_acf_eco.log
 ECO_CHECKS_FAILED = $(SIGNOFF_DIR)/iguana_acf_eco.checks_failed

@@ -115,6 +115,7 @@ listed in [tools/README.rst](tools/README.rst). Results go to `build/`, which is
 | `make bench-sim` | every bench run in the team's four-state simulator |
 | `make compare-sim` | the current RTL and release 1.1.1's side by side, every output compared on every clock edge |
 | `make power-breakdown` | sign-off's power of a run by kind of cell and by unit, with the clock and load rates of the large register groups |
+| `make spare-trial` | a metal-only patch of two spare inverters in series on one register's D net in each spare region, on a copy of the routed frozen layout, proved to keep every cell and the base layers, equivalent to the frozen netlist and timed by sign-off (`make spare-trial-negative` must fail on a copy with one cell moved) |
 | `make density eco-density` | the block's layer densities by the kit's density deck, as a record |
 | `make clock-branches` | after `make signoff`, each clock gate's registers against the clock's mean at fast on sign-off's parasitics, for both levels |
 | `make pins pictures` | the pin table and the layout pictures under doc/, the congestion map of the final global route among them |
