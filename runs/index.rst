@@ -88,6 +88,8 @@ release121-eco          32ac964  release       +1.073    0       +0.120    n/a  
 density121              32ac964  density       n/a       n/a     n/a       n/a       1      n/a          `release_1_2_1.rst`
 density121-eco          32ac964  density       n/a       n/a     n/a       n/a       1      n/a          `release_1_2_1.rst`
 m4e                     74715f2  GDS           n/a       n/a     n/a       565       0      n/a          `metal4_capacity.rst`
+st1-frozen              8cf4ebc  sign-off      +1.317    0       +0.109    n/a       n/a    n/a          `spare_trial.rst`
+st1                     8cf4ebc  sign-off      +1.231    0       +0.109    n/a       n/a    n/a          `spare_trial.rst`
 ======================  =======  ============  ========  ======  ========  ========  =====  ===========  ==============================
 
 Overflow is the global router's count of tracks over capacity after its last incremental
@@ -123,5 +125,6 @@ The trials ``p12a``, ``p12b`` and ``p12-eco-fill`` ran on the working tree ahead
 commit they name. The partial runs left out the decks, the routing
 check and the bench checks, and ``p12a`` ran the power check alone. The ``p12-eco-fill`` row is
 ``make eco-fill-effect`` with the fill joined to VSS. The density rows count the rules that the
-kit's deck named as violated, TM2.c alone, which is the chip's TopMetal2.
-
+kit's deck named as violated, TM2.c alone, which is the chip's TopMetal2. The rows
+``st1-frozen`` and ``st1`` are sign-off's slack check alone, on a copy of release 1.3's trial
+layout before and after the spare-cell patch.
