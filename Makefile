@@ -43,7 +43,7 @@ HASH_synth = tools/synth.tcl $(RTL_FILES) $(FLOW_SDC) KEYS=$(KEYS)
 HASH_outline = flow/floorplan.tcl $(SYNTH_NETLIST)
 HASH_floorplan = flow/config.mk flow/revision.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl \
   flow/tracks.tcl flow/fastroute.tcl flow/tapcell.tcl $(FLOW_SDC) $(SYNTH_NETLIST) $(OUTLINE)
-HASH_place = flow/config.mk flow/post_global_place.tcl flow/sram_capture.tcl flow/scan_stitch.tcl flow/reset_tree.tcl flow/clock_root.tcl \
+HASH_place = flow/config.mk flow/post_global_place.tcl flow/sram_capture.tcl flow/scan_stitch.tcl flow/reset_tree.tcl flow/reset_root.tcl flow/clock_root.tcl \
   flow/spares.tcl flow/spare_plan.tcl $(RESULTS)/2_floorplan.odb
 HASH_timing = flow/timing.tcl flow/corner_libs.tcl $(FLOW_SDC) $(RESULTS)/3_place.odb
 HASH_image = flow/image.tcl $(PLACED)

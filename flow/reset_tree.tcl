@@ -127,15 +127,12 @@ proc build_level {prefix net items level} {
 # reset trees
 # The buffers that the floorplan's repair put behind each synchronizer's mux are replaced by a
 # tree planned from the placed loads. Every level splits its loads into at most eight groups of equal size.
+source [file dirname [info script]]/reset_root.tcl
 foreach {domain sync} {core u_core_reset fabric u_fabric_reset} {
-  set released [$block findNet $sync.released]
-  if {$released eq "NULL"} { error "reset tree: no net $sync.released" }
-  set mux ""
-  foreach iterm [$released getITerms] {
-    if {[regexp {^sg13g2_mux2_} [[[$iterm getInst] getMaster] getName]]} { set mux [$iterm getInst] }
+  set root_net [reset_root_net $block $sync]
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} { set mux [$iterm getInst] }
   }
-  if {$mux eq ""} { error "reset tree: no bypass mux behind $sync" }
-  set root_net [[$mux findITerm X] getNet]
 
   set old_buffers {}
   set loads [tree_loads $root_net old_buffers]

@@ -91,15 +91,10 @@ proc place_row {cells row left} {
 
 # reset net of each clock's registers, behind its synchronizer's bypass mux
 # The spare flip-flops join it ahead of the reset tree, so a patch finds their reset in place.
+source [file dirname [info script]]/reset_root.tcl
 set reset_nets [dict create]
 dict for {clock sync} $spare_resets {
-  foreach iterm [[$block findNet $sync.released] getITerms] {
-    set inst [$iterm getInst]
-    if {[regexp {^sg13g2_mux2_} [[$inst getMaster] getName]]} {
-      dict set reset_nets $clock [[$inst findITerm X] getNet]
-    }
-  }
-  if {![dict exists $reset_nets $clock]} { error "spares: no reset mux behind $sync" }
+  dict set reset_nets $clock [reset_root_net $block $sync]
 }
 
 # clusters
