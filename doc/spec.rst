@@ -656,8 +656,8 @@ SRAM stack            east side, three facing pairs from south to north
                       pair mirrored (MX) and upper SRAM in R0 so both pin edges
                       face the 60 um channel, pairs 30 um apart
 pin channels          SRAM input and capture registers and the SRAM clock taps
-east strip            between the stack and the east edge, readout output
-                      registers and multiplexer
+east strip            between the stack and the east edge, spare cells and
+                      the readout cells that the placer puts there
 trigger band          west of the stack, keys in order from south to north,
                       hit history near the west edge, pattern and vote in the
                       middle, ghost filter, best two and the candidate output
@@ -671,6 +671,13 @@ the stack to their pins lies in the output path, whose budget of 4.57 ns
 carries it with room to spare. Placed in the east strip, they took that wire
 into the best-two paths, which lost 1.37 ns of setup at slow for 0.44 ns
 gained at the outputs (run record "East-edge output registers").
+
+The readout's output registers and skid buffer stand where the placer puts
+them, between the capture registers in the pin channels and the east pins,
+which may be on either side of the stack. Held in the east strip they gained
+nothing at the ``ro_*`` outputs (+2.00 ns of setup at slow against
++2.21 ns), while the paths from the capture registers into the skid buffer
+lost 1.2 ns and the ECO's hold fell to +0.038 ns (same run record).
 
 Hit pins sit on the west edge in wire-group order from south to north,
 starting above the keep-out, on Metal3, and the pins of one wire group sit

@@ -79,3 +79,45 @@ Not run: the full sign-off of the trial (DRC, LVS, power, electrical and the pro
 checks), a region that also held the skid buffer's multiplexer, and a region for the
 ``cand_*`` registers alone. The trial layout had two hold buffers on SRAM inputs against six
 in ``c121``.
+
+Skid buffer in the strip
+------------------------
+
+Release 1.3's trial layout (run ``b13``, commit ``ab5cb6b``) put 65 port buffers and 71
+source registers of the 99 west of the stack: the 33 live ``cand_*`` bits as planned, and
+now most of the ``ro_*`` registers too, at x 990 to 1,075 um. The placer had kept them in the
+strip in ``c121`` with an almost equal netlist, so their side of the stack is not held by
+anything. A second trial (``skid strip trial``, the working tree of ``21406a7`` with a
+placement region in the strip for the skid buffer's 200 registers) held them east. The same
+slack groups, from sign-off's slack check of each layout:
+
+===================================  ========  ==========  =========  ============
+figure                               ``b13``   skid strip  ``b13``,   skid strip,
+                                               trial       ECO        ECO
+===================================  ========  ==========  =========  ============
+port buffers west of the stack       65        33          65         33
+``ro_*`` outputs, setup slow         +2.211    +1.998      +2.089     +2.141
+``ro_*`` outputs, hold fast          +0.182    +0.283      +0.176     +0.293
+into ``ro_*`` registers, setup       +1.706    +0.801      +1.492     +0.500
+into the skid buffer, setup          +1.706    +0.511      +1.098     +0.500
+``cand_*`` outputs, setup slow       +3.210    +2.883      +3.092     +2.979
+whole design, setup slow             +1.317    +0.511      +1.098     +0.500
+whole design, hold fast              +0.109    +0.120      +0.098     +0.038
+===================================  ========  ==========  =========  ============
+
+Held in the strip, the ``ro_*`` registers gained nothing at their outputs and the paths from
+the capture registers in the pin channels into the skid buffer lost 1.2 ns, because the
+readout's multiplexers then drive the width of the stack with drive-1 cells:
+
+.. code-block:: text
+
+   1   81.1484   1.2324   1.0202   5.9726 ^ _39980_/Y (sg13g2_o21ai_1)
+   1   88.5634   0.8541   0.9611   8.1626 v _39985_/Y (sg13g2_nand2_1)
+   1   58.6012   0.9172   0.8018   8.9644 ^ _40773_/Y (sg13g2_o21ai_1)
+                           0.0098   8.9742 ^ u_readout.u_skid.entry[1][11]$_DFFE_PP0P_/D
+                                    0.5111   slack (MET)
+
+The ECO's hold also fell to +0.038 ns, under the release's goal. The region was not kept,
+and the specification (section Floorplan) now leaves the readout's output registers and skid
+buffer to the placer. The count on the release's own layout is given in its run record.
+

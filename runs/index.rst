@@ -92,6 +92,10 @@ density121-eco          32ac964  density       n/a       n/a     n/a       n/a  
 m4e                     74715f2  GDS           n/a       n/a     n/a       565       0      n/a          `metal4_capacity.rst`
 st1-frozen              8cf4ebc  sign-off      +1.317    0       +0.109    n/a       n/a    n/a          `spare_trial.rst`
 st1                     8cf4ebc  sign-off      +1.231    0       +0.109    n/a       n/a    n/a          `spare_trial.rst`
+b13                     ab5cb6b  sign-off      +1.317    0       +0.109    410       n/a    n/a          `east_outputs.rst`
+b13-eco                 ab5cb6b  ECO sign-off  +1.098    0       +0.098    n/a       n/a    n/a          `east_outputs.rst`
+skid strip trial        21406a7  sign-off      +0.511    0       +0.120    n/a       n/a    n/a          `east_outputs.rst`
+skid strip trial, ECO   21406a7  ECO sign-off  +0.500    0       +0.038    n/a       n/a    n/a          `east_outputs.rst`
 ======================  =======  ============  ========  ======  ========  ========  =====  ===========  ==============================
 
 Overflow is the global router's count of tracks over capacity after its last incremental
@@ -129,4 +133,6 @@ check and the bench checks, and ``p12a`` ran the power check alone. The ``p12-ec
 ``make eco-fill-effect`` with the fill joined to VSS. The density rows count the rules that the
 kit's deck named as violated, TM2.c alone, which is the chip's TopMetal2. The rows
 ``st1-frozen`` and ``st1`` are sign-off's slack check alone, on a copy of release 1.3's trial
-layout before and after the spare-cell patch.
+layout before and after the spare-cell patch. ``b13`` is release 1.3's trial layout with the
+spares as reviewed, and the skid strip trial the same working tree with a placement region for
+the skid buffer that was not kept. Both are sign-off's slack check alone.
