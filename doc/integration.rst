@@ -319,6 +319,18 @@ hold, which took 7.3 mW off the frozen design. Leakage is small at the
 typical corner, and the decap cells of the rows give most of it (0.011 mW in
 release 1.0, without them).
 
+Metal-only fixes
+================
+
+From release 1.3 the block carries 750 spare cells in 75 clusters and a
+revision field in its base layers ("Iguana-ACF specification", section
+Metal-only fixes). A functional fix after the base layers are made changes
+the block's metal and vias only, from Metal1 up, and raises the version in
+``ID`` bits 7 to 0, which reads 8'h01 in this release. The outline, pins and
+supply grid stay, but the block's views are delivered again with the fix, and
+the chip's own timing and checks are run again on them. Software tells the
+revisions apart by ``ID``.
+
 Hand-off views
 ==============
 

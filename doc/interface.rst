@@ -492,7 +492,8 @@ core reset alone. Reset values are given at ``KEYS`` = 29.
      - ``ID``
      - RO
      - 0x1ACF1D01
-     - [31:16] 16'h1ACF, [15:8] ``KEYS``, [7:0] version 8'h01
+     - [31:16] 16'h1ACF, [15:8] ``KEYS``, [7:0] version 8'h01, which a
+       metal-only fix raises
    * - 0x004
      - ``STATUS``
      - RO

@@ -33,7 +33,8 @@ What changed
   scan outputs' hold margin at a chip register grew as well.
 - The SRAM input tie cells stay in the pin channels and the clock tree's cells keep their
   places while the SRAM diodes are legalized. Global-route overflow fell from 4,588 to 565
-  tracks, and the gated clock branches that a crowded channel mouth made late in release 1.2
+  tracks (from 2,407 on the same Metal4 tracks, run record "Metal4 capacity of the global
+  route"), and the gated clock branches that a crowded channel mouth made late in release 1.2
   are on time, so hold after the ECO no longer rests on a thin margin.
 - The record builder's hit counts are written as ripple sums, so sign-off's check of the final
   netlist against the RTL proves every compare point instead of resting 30 on random cycles.
@@ -128,7 +129,8 @@ These items are closed at release 1.2.1.
   frozen and 4.2, 1.4 and 0.9 ps after the ECO at slow, typical and fast). Every output path
   whose driver ramped over 0.5 ns has a buffer beside its source (run record "Timing views and
   slow ramps at the outputs").
-- Global-route overflow is down to 565 tracks (4,588 in ``c12``), because the SRAM tie cells
+- Global-route overflow is down to 565 tracks (4,588 in ``c12``, 2,407 on the same Metal4
+  tracks), because the SRAM tie cells
   stay in the pin channels (run record "SRAM channel mouths"). ``make pictures`` draws the
   congestion map.
 - The keep-out and the chip's route to it across the ring margin are open in the abstract of
