@@ -71,6 +71,8 @@ def read_netlist(path):
 
 
 def unit_of(name):
+    if name.startswith("spare_"):
+        return "(spare cells)"
     parts = name.split(".")
     if len(parts) == 1:
         return None

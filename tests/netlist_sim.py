@@ -46,7 +46,9 @@ def probes(chains_path, netlist_path, out_path):
         print(f'FAIL flop {name} has no scan input')
     listed = [name for chain in chains for name in chain]
     missing = [name for name in listed if name not in flops]
-    unlisted = sorted(set(flops) - set(listed))
+    # spare flip-flops stand outside the chains by plan, with their scan pins tied low
+    spares = {name for name in flops if re.fullmatch(r'spare_[a-z]+_\d+_flop_\d+', name)}
+    unlisted = sorted(set(flops) - set(listed) - spares)
     for name in missing[:10]:
         print(f'FAIL chain list names {name}, which the netlist lacks')
     for name in unlisted[:10]:
