@@ -310,22 +310,31 @@ if {!$timed} {
       fail "iguana_acf_$corner.spef: annotation report not read: [string trim $log]"
       continue
     }
+    # The outputs of the spare cells and of the revision field's open tie cells drive nothing.
     set unread {}
+    set open 0
     foreach item [lsearch -all -inline -not [lmap line [split $listed \n] {string trim $line}] {}] {
       set bterm [$block findBTerm $item]
+      set iterm [$block findITerm $item]
+      if {$iterm eq "NULL"} { set iterm [$block findITerm [string map {\\ {}} $item]] }
       if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL"
           && ![llength [[$bterm getNet] getITerms]]} {
         lappend unread $item
+      } elseif {$iterm ne "NULL" && [$iterm isOutputSignal] && ([$iterm getNet] eq "NULL"
+          || ([llength [[$iterm getNet] getITerms]] == 1 && ![llength [[$iterm getNet] getBTerms]]))} {
+        incr open
       } else {
         fail "iguana_acf_$corner.spef: unannotated driver $item"
       }
     }
-    if {[llength $unread] != $none} {
-      fail "iguana_acf_$corner.spef: $none unannotated drivers, [llength $unread] of them listed as unread inputs"
+    if {[llength $unread] + $open != $none} {
+      fail "iguana_acf_$corner.spef: $none unannotated drivers, [llength $unread] of them listed as unread inputs\
+        and $open as open outputs"
     } elseif {$partial != 0} {
       fail "iguana_acf_$corner.spef: $partial partially unannotated drivers"
     } else {
-      puts "read iguana_acf_$corner.spef: every driver annotated[expr {[llength $unread] ? ", but the unread input [join $unread {, }]" : ""}]"
+      puts "read iguana_acf_$corner.spef: every driver annotated but $open open outputs[expr {[llength $unread] ? "\
+        and the unread input [join $unread {, }]" : ""}]"
     }
   }
   foreach mode $constrained {
