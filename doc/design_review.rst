@@ -394,7 +394,7 @@ RTL, so the layout was built again inside the frozen outline.
        nearest cluster.
      - Static timing of the slow Liberty with lumped wire loads. A trial
        patch through spare cells is run on the frozen layout (run record
-       "Metal-only trial with spare cells").
+       "Spare-cell trial of a metal-only fix").
    * - DR-33
      - medium
      - On the output side the ``ro_*`` and ``cand_*`` output registers stood
@@ -403,7 +403,7 @@ RTL, so the layout was built again inside the frozen outline.
        the 99.
      - The east-strip clusters stand beside the middle of each SRAM, and the
        output registers are counted on the new layout (run record
-       "East-edge outputs").
+       "East-edge output registers").
      - The floorplan check's reach on every register, and the count of the
        east-edge outputs on the release's layout.
    * - DR-34

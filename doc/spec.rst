@@ -59,6 +59,22 @@ The clock gates of release 1.2 (section Scan and clock gating) raised it to
 39,425 cells at synthesis and 37,116 by sign-off's count (run c12). Release
 1.2.1 writes the record builder's hit counts as ripple sums, which gives
 39,367 cells at synthesis and 37,064 by sign-off's count (run c121).
+Release 1.3 reads the version field of ``ID`` from tie cells, which gives
+39,280 cells at synthesis and 37,002 by sign-off's count (run c13), and its
+layout adds the spare cells (section Metal-only fixes):
+
+=============================== ========= ================
+part (run c13)                  cells     area (um2)
+=============================== ========= ================
+logic, by sign-off's count      37,002    n/a
+placed cells less spares        48,017    735,420
+spare cells                     750       12,928
+tie cells of the spares         300       2,177
+revision field tie cells        16        116
+=============================== ========= ================
+
+The placed cells include the buffers, clock and hold buffers of the layout
+and the revision field, and leave out fill, decap, tap and antenna cells.
 ``KEYS`` stays at 29 because the pins are frozen, and no function was added
 or removed to meet the estimate. The hit bus is then 264 bits wide. A chip
 that needs 32 keys per section sets ``KEYS`` = 32 at the cost of about
@@ -884,7 +900,12 @@ Each spare flip-flop has its clock pin on the ungated tree of its clock in
 the base layers. A patch that uses it then leaves the tree, its balance and
 its timing as signed off, and needs no new clock wiring, which is the part
 of a metal-only fix that is hardest to time. The cost is 75 more sinks on
-trees of 5,440 registers, which the tree builder balances with the rest. A
+trees of 5,440 registers, which the tree builder balances with the rest, and
+about 1 mW of clock power on the workload (1.03 mW in run c13: 0.38 mW at
+the spares' clock pins and 0.65 mW in the leaves that serve them), 2.5% of
+the block's power and within its goal. With the clock pins tied, a patch
+would have to hang its register on a leaf of the tree in metal, which the
+tree's balance and the leaves' fanout limit of eight leave no room for. A
 register behind one of the clock gates is built from a spare flip-flop and
 the cluster's multiplexer as its enable.
 

@@ -1,14 +1,14 @@
 East-edge output registers
 ==========================
 
-The floorplan of release 1.2.1 placed the readout's output registers and the candidate
-output registers in the east strip, between the SRAM stack (x 1,112.64 to 1,897 um) and the
-east edge. ``make east-outputs`` counts, on any DEF, the east-edge output ports whose port
-buffer (the cell that drives the port) or source register stands west of the stack's west
-edge. It gives 59 buffers and 66 registers of 99 on the final layout of ``c12``, as that
-release's review found, and 23 and 23 on ``c121``. The 23 of ``c121`` are all live
-``cand_*`` bits, whose registers stand beside the best two at x 905 to 1,019 um. The 66 ``ro_*`` registers
-and the ten ``cand_*`` registers whose inputs are constant already stand in the strip.
+The floorplan of release 1.2.1 placed the readout's output registers and the candidate output
+registers in the east strip, between the SRAM stack (x 1,112.64 to 1,897 um) and the east edge.
+``make east-outputs`` counts, on any DEF, the east-edge output ports whose port buffer (the
+cell that drives the port) or source register stands west of the stack's west edge. It gives 59
+buffers and 66 registers of 99 on the final layout of ``c12``, as that release's review found,
+and 23 and 23 on ``c121``. The 23 of ``c121`` are all live ``cand_*`` bits, whose registers
+stand beside the best two at x 905 to 1,019 um. The 66 ``ro_*`` registers and the ten
+``cand_*`` registers whose inputs are constant already stand in the strip.
 
 Trial
 -----
@@ -121,3 +121,22 @@ The ECO's hold also fell to +0.038 ns, under the release's goal. The region was 
 and the specification (section Floorplan) now leaves the readout's output registers and skid
 buffer to the placer. The count on the release's own layout is given in its run record.
 
+On the release layout
+---------------------
+
+``make east-outputs`` on the final DEF of each level of release 1.3 (runs ``c13`` and
+``c13-eco``, the layouts of commit ``74d91ea``):
+
+=============================  ==============  ===============
+layout                         port buffers    source registers
+                               west            west
+=============================  ==============  ===============
+``c13``                        65 of 99        71 of 99
+``c13-eco``                    65 of 99        71 of 99
+=============================  ==============  ===============
+
+These are the same counts as ``b13``'s, whose layout the release repeats with the spares as
+reviewed. The ``ro_*`` outputs keep +2.211 ns of setup at slow in ``c13`` (sign-off's worst
+output path, ``u_readout.u_skid.ro_data[10]`` to ``ro_data[10]``), and +2.089 ns in
+``c13-eco``. The plan of the specification's floorplan stands as changed above, with the reason
+that the two trials' timing reports gave.

@@ -52,7 +52,19 @@ layout                         hold buffers       pins
 east strip trial               2                  A_DIN pins
 ``b13``                        8                  seven A_DIN pins of ``u_sram_2``, ``u_sram_3``
                                                   and ``u_sram_5``
+``c121-eco``                   23                 16 A_DIN pins of ``u_sram_2`` to ``u_sram_5``
+``c13``                        8                  seven A_DIN pins of ``u_sram_2``, ``u_sram_3``
+                                                  and ``u_sram_5``
+``c13-eco``                    10                 eight A_DIN pins of ``u_sram_2``, ``u_sram_3``
+                                                  and ``u_sram_5``
 =============================  =================  ==========================================
+
+The counts are the layout check's cell report on each final DEF (the ECO's ``7_eco.def``), which
+follows each SRAM input back through the hold buffers that drive it. The ``c121-eco`` count was
+taken on that layout rebuilt for release 1.3's comparison (``make final`` and ``make eco`` on a
+checkout of ``32ac964``, whose cell report gave ``c121``'s 641 hold buffers and 6 on SRAM inputs
+again). The ECO repairs hold on the updated kit to the same margin, and in ``c13-eco`` keeps the
+frozen layout's eight and adds two; every one is on an A_DIN pin, as the specification plans.
 
 Not checked: hold at the A_DIN pins without the buffers on a layout, and whether a smaller
 repair margin on these nets alone would hold at sign-off.
