@@ -96,6 +96,14 @@ b13                     ab5cb6b  sign-off      +1.317    0       +0.109    410  
 b13-eco                 ab5cb6b  ECO sign-off  +1.098    0       +0.098    n/a       n/a    n/a          `east_outputs.rst`
 skid strip trial        21406a7  sign-off      +0.511    0       +0.120    n/a       n/a    n/a          `east_outputs.rst`
 skid strip trial, ECO   21406a7  ECO sign-off  +0.500    0       +0.038    n/a       n/a    n/a          `east_outputs.rst`
+c13a                    a0766aa  sign-off      +1.317    0       +0.109    410       0      761,912 um2  `release_1_3.rst`
+rebuild121              32ac964  GDS           n/a       n/a     n/a       565       n/a    n/a          `release_1_3.rst`
+c13                     74d91ea  sign-off      +1.317    0       +0.109    410       0      761,912 um2  `release_1_3.rst`
+c13-eco                 74d91ea  ECO sign-off  +1.098    0       +0.098    n/a       0      805,702 um2  `release_1_3.rst`
+release13               74d91ea  release       +1.317    0       +0.109    n/a       0      761,912 um2  `release_1_3.rst`
+release13-eco           74d91ea  release       +1.098    0       +0.098    n/a       0      805,702 um2  `release_1_3.rst`
+density13               74d91ea  density       n/a       n/a     n/a       n/a       1      n/a          `release_1_3.rst`
+density13-eco           74d91ea  density       n/a       n/a     n/a       n/a       1      n/a          `release_1_3.rst`
 ======================  =======  ============  ========  ======  ========  ========  =====  ===========  ==============================
 
 Overflow is the global router's count of tracks over capacity after its last incremental
@@ -136,3 +144,12 @@ kit's deck named as violated, TM2.c alone, which is the chip's TopMetal2. The ro
 layout before and after the spare-cell patch. ``b13`` is release 1.3's trial layout with the
 spares as reviewed, and the skid strip trial the same working tree with a placement region for
 the skid buffer that was not kept. Both are sign-off's slack check alone.
+
+Run ``c13a`` is the first closure run of release 1.3, on a clean checkout of ``a0766aa``: the
+frozen design's sign-off passed and the hand-off check failed on the spares' open outputs, so
+``make signoff`` stopped before the ECO level; a machine restart later emptied its build folder
+with the logs.
+``rebuild121`` is ``make final`` and ``make eco`` on a checkout of ``32ac964`` with 8 threads,
+which gave ``c121``'s layouts again for the comparison of release 1.3 (the cell report read
+``c121``'s 641 hold buffers and 57.9% utilization). The density rows of release 1.3 ran the
+kit's deck as ``make density`` runs it, on the closure build's GDS of each level.
