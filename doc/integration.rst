@@ -26,25 +26,25 @@ chip must launch and capture at the block's ports as if its clock reached
 the block one insertion delay late. The insertion delay below runs from the
 clock pin to the clock pins of the registers that have a path from or to a
 port. It was measured by the hand-off checks (``make handoff`` and ``make
-eco-handoff``) of the closure run of release 1.2.1 (runs ``c121`` and
-``c121-eco``, commit 32ac964), with each corner timed on the SPEF of that
-corner, as the mean arrival at the 375 core and 84 fabric port registers.
+eco-handoff``) of the closure run of release 1.3 (runs ``c13`` and
+``c13-eco``, commit 74d91ea), with each corner timed on the SPEF of that
+corner, as the mean arrival at the 377 core and 84 fabric port registers.
 
 ===========  ======  ===================  ==========
 clock        corner  frozen design (ns)   ECO (ns)
 ===========  ======  ===================  ==========
-core_clk     slow    1.919                2.023
-core_clk     fast    0.820                0.864
-fabric_clk   slow    0.410                0.433
-fabric_clk   fast    0.168                0.175
+core_clk     slow    1.948                2.039
+core_clk     fast    0.811                0.846
+fabric_clk   slow    0.470                0.495
+fabric_clk   fast    0.194                0.202
 ===========  ======  ===================  ==========
 
-These are mean values. The 375 ``core_clk`` port registers lie within
-1.850 to 2.041 ns at slow and 0.797 to 0.852 ns at fast in the frozen design,
-and the 84 ``fabric_clk`` port registers within 0.402 to 0.415 ns and 0.165
-to 0.180 ns. The ECO's lie within 1.949 to 2.168 and 0.836 to 0.916 ns for ``core_clk``
-and 0.425 to 0.438 and 0.171 to 0.188 ns for ``fabric_clk``, a little longer with the
-updated kit's 12% higher wire capacitance. The hand-off constraints name one register
+These are mean values. The 377 ``core_clk`` port registers lie within
+1.866 to 1.993 ns at slow and 0.760 to 0.832 ns at fast in the frozen design,
+and the 84 ``fabric_clk`` port registers within 0.458 to 0.479 ns and 0.192
+to 0.197 ns. The ECO's lie within 1.936 to 2.081 and 0.785 to 0.871 ns for
+``core_clk`` and 0.484 to 0.502 and 0.199 to 0.208 ns for ``fabric_clk``, a
+little longer with the updated kit's 12% higher wire capacitance. The hand-off constraints name one register
 clock pin per clock (``-reference_pin``) whose arrival is nearest this mean,
 chosen on the typical SPEF at every corner.
 
@@ -163,20 +163,20 @@ merged chip. The block's sign-off does not run them. The block's own layers
 are measured with the same rules on its filled layouts (``make density`` and
 ``make eco-density``), and every density rule of Activ, GatPoly and Metal1
 to TopMetal1 passed there, globally and in every window. TopMetal2 reads 0%,
-as the block leaves it empty. The figures of release 1.2.1 (runs
-``density121`` and ``density121-eco``, on the layouts of ``c121`` and
-``c121-eco``):
+as the block leaves it empty. The figures of release 1.3 (runs
+``density13`` and ``density13-eco``, on the layouts of ``c13`` and
+``c13-eco``):
 
 ==========  ==========  ================  ================
 layer       limits      frozen design     ECO
 ==========  ==========  ================  ================
-Activ       35 to 55%   36.24%            36.31%
-GatPoly     15%         24.03%            23.51%
+Activ       35 to 55%   36.28%            36.33%
+GatPoly     15%         23.92%            23.44%
 Metal1      35 to 60%   38.76%            38.62%
-Metal2      35 to 60%   37.51%            37.18%
-Metal3      35 to 60%   37.73%            37.46%
-Metal4      35 to 60%   42.65%            42.44%
-Metal5      35 to 60%   49.18%            48.94%
+Metal2      35 to 60%   37.61%            37.20%
+Metal3      35 to 60%   38.06%            37.72%
+Metal4      35 to 60%   42.87%            42.65%
+Metal5      35 to 60%   50.28%            50.18%
 TopMetal1   25 to 70%   34.88%            34.88%
 TopMetal2   25 to 70%   0% (the chip's)   0% (the chip's)
 ==========  ==========  ================  ================
@@ -191,9 +191,9 @@ wiring.
 
 Sign-off's extraction, and the hand-off parasitics with it, does not read the
 metal fill. Joined to VSS, the fill adds 11% of wire capacitance to the frozen
-design, and its worst setup path at slow keeps +1.016 ns against +1.163 ns
-without it (``make fill-effect``, run ``c121``). The ECO's keeps +0.617 ns
-against +0.935 ns (``make eco-fill-effect``, run ``c121-eco``). Sign-off's
+design, and its worst setup path at slow keeps +0.833 ns against +1.149 ns
+without it (``make fill-effect``, run ``c13``). The ECO's keeps +0.637 ns
+against +0.935 ns (``make eco-fill-effect``, run ``c13-eco``). Sign-off's
 figures leave this out. Floating fill adds less.
 
 Timing views
@@ -237,8 +237,8 @@ tree paths (``core_clk`` 0.311 to 0.870 ns at fast in release 1.1, from its
 earliest to its latest clock pin). ``make model-check`` (and ``make eco-model-check``) places each
 corner's model in a top of its own and compares its clock-to-output arrival
 at every output with flat timing of the same layout and corner. In run
-``c121`` the 284 arrivals of each corner agreed within 3.8 ps at slow, 1.6 ps
-at typical and 0.9 ps at fast (4.2, 1.4 and 0.9 ps on the ECO, run ``c121-eco``),
+``c13`` the 284 arrivals of each corner agreed within 3.4 ps at slow, 1.4 ps
+at typical and 1.1 ps at fast (3.6, 1.6 and 1.3 ps on the ECO, run ``c13-eco``),
 so a chip that times the block with the model sees the same output timing as
 flat timing does. The model's arcs come out a few ps late where a cell near
 the port has a slow input ramp, so no output path of the block has a port
@@ -251,35 +251,34 @@ The scan outputs have the shortest clock-to-output paths of the block, so
 they set the hold margin at the chip's capture registers. Each is driven by
 the last register of its chain through one buffer. At fast, the earliest
 change after the clock pin and the mean clock arrival at the block's
-registers, both from an ideal edge and without derates (run ``c121``):
+registers, both from an ideal edge and without derates (run ``c13``):
 
 =================  ====================  =======================  ==========
 port               clock-to-output (ns)  mean register arrival    difference
 =================  ====================  =======================  ==========
-``scan_out[7]``    0.990                 0.721 (``core_clk``)     0.269
-``scan_out[6]``    1.028                 0.721                    0.307
-``scan_out[4]``    1.047                 0.721                    0.326
-``scan_out[2]``    1.079                 0.721                    0.358
-``scan_out[0]``    1.183                 0.721                    0.462
-``scan_out[3]``    1.219                 0.721                    0.498
-``scan_out[1]``    1.312                 0.721                    0.591
-``scan_out[5]``    1.342                 0.721                    0.621
-``scan_out[8]``    0.356                 0.124 (``fabric_clk``)   0.232
+``scan_out[7]``    0.986                 0.718 (``core_clk``)     0.268
+``scan_out[6]``    0.995                 0.718                    0.277
+``scan_out[4]``    1.074                 0.718                    0.356
+``scan_out[2]``    1.122                 0.718                    0.404
+``scan_out[3]``    1.183                 0.718                    0.465
+``scan_out[0]``    1.195                 0.718                    0.477
+``scan_out[5]``    1.243                 0.718                    0.525
+``scan_out[1]``    1.249                 0.718                    0.531
+``scan_out[8]``    0.400                 0.147 (``fabric_clk``)   0.253
 =================  ====================  =======================  ==========
 
 A chip register that captures ``scan_out[7]`` with its clock at the block's
-mean register arrival therefore has 0.269 ns of hold margin at fast before
+mean register arrival therefore has 0.268 ns of hold margin at fast before
 its own derates and uncertainty. With the 5% early and late derates and the
 0.05 ns hold uncertainty of the block's constraints, the margin is
-0.95 x 0.990 - 1.05 x 0.721 - 0.05 = +0.134 ns. The budgets of the port
+0.95 x 0.986 - 1.05 x 0.718 - 0.05 = +0.133 ns. The budgets of the port
 table state the same requirement as a minimum output delay of 0 ns from the
 mean arrival. Sign-off's timer checks hold at an output against the early
 clock arrival of the reference register, where a chip register's clock
 counts late, so its figures are higher. The hand-off check, whose timer takes
 the late arrival and removes the part of the tree that the two registers
-share, gives +0.166 ns at ``scan_out[8]`` and +0.172 ns at ``scan_out[7]`` on
-the hand-off constraints (run ``c121``), and +0.140 ns at ``scan_out[7]`` on the ECO's
-(run ``c121-eco``). A chip that clocks its capture registers later
+share, gives +0.165 ns at ``scan_out[7]`` on the hand-off constraints (run
+``c13``), and +0.162 ns at ``scan_out[7]`` on the ECO's (run ``c13-eco``). A chip that clocks its capture registers later
 than the block's mean arrival must add hold delay on its side.
 
 Power
@@ -291,31 +290,33 @@ in the functional mode at the typical corner (1.20 V, 25 C),
 from the activity of that run on the routed netlist and sign-off's typical
 extraction. The activity comes from a simulation without cell delays, so
 glitch power is left out, and the metal fill is not extracted. The figures of
-the closure run of release 1.2.1, with release 1.2's (runs ``c12`` and
-``c12-eco``) for comparison:
+the closure run of release 1.3, with release 1.2.1's (runs ``c121`` and
+``c121-eco``) for comparison:
 
 =====================  ==========  ==========  ==========  ==========
-part (mW)              1.2         1.2.1       1.2 ECO     1.2.1 ECO
+part (mW)              1.2.1       1.3         1.2.1 ECO   1.3 ECO
 =====================  ==========  ==========  ==========  ==========
-clock network          5.896       5.493       6.105       5.679
-registers              10.325      10.316      10.371      10.373
-combinational logic    3.863       3.876       4.474       4.819
-SRAMs                  21.109      21.114      21.110      21.115
-total                  41.194      40.799      42.061      41.986
+clock network          5.493       6.289       5.679       6.524
+registers              10.316      10.657      10.373      10.709
+combinational logic    3.876       3.691       4.819       4.373
+SRAMs                  21.114      21.102      21.115      21.103
+total                  40.799      41.739      41.986      42.709
 =====================  ==========  ==========  ==========  ==========
 
 =====================  ===================  ==========
 kind                   frozen design (mW)   ECO (mW)
 =====================  ===================  ==========
-internal               34.748               35.238
-switching              5.976                6.675
+internal               35.549               35.897
+switching              6.115                6.740
 leakage                0.075                0.072
-total                  40.799               41.986
+total                  41.739               42.709
 =====================  ===================  ==========
 
 The SRAMs take about half of the total, and their writes, once per crossing,
 about 19 mW of it. Release 1.2 gates the history and the vote by what they
-hold, which took 7.3 mW off the frozen design. Leakage is small at the
+hold, which took 7.3 mW off the frozen design. The spare flip-flops of release
+1.3 sit on the clock tree and add about 1 mW (1.03 mW frozen, 1.08 mW after
+the ECO, section Metal-only fixes). Leakage is small at the
 typical corner, and the decap cells of the rows give most of it (0.011 mW in
 release 1.0, without them).
 
@@ -330,6 +331,12 @@ the block's metal and vias only, from Metal1 up, and raises the version in
 supply grid stay, but the block's views are delivered again with the fix, and
 the chip's own timing and checks are run again on them. Software tells the
 revisions apart by ``ID``.
+
+The netlist and the SPEF of each level carry the spare cells and their tie
+cells. 833 cell outputs drive no net: the 750 spares, the 75 high ties of the
+clusters that no spare input uses yet, and the 8 unused ties of the revision
+field. A chip's connectivity or lint check should expect them; the spare
+cells must stay in the netlist that the chip signs off.
 
 Hand-off views
 ==============

@@ -7,6 +7,168 @@ the kit as installed, and the kit-update ECO of its routed database on the updat
 share the outline, the pins and the SRAM placements, so the chip floorplan takes either
 abstract.
 
+Release 1.3
+===========
+
+Release 1.3 gives the chip release 1.2.1's function, ports and pins with spare cells and a
+metal-programmable revision field in the base layers of both levels, so that a late functional
+fix can be made in metal alone and raise the version in ``ID``. No metal-only change is made in
+this release, and the version still reads 8'h01. The outline, the pins (the pin table is byte
+for byte release 1.2.1's), the SRAM placements, the keep-out and the supply grid are unchanged,
+so the chip takes the new views without a floorplan change. The release is commit ``74d91ea``,
+and the commits after it change documents, run records, the recorded figures and the layout
+pictures only. Its figures come from ``make signoff SIGNOFF_FLAGS=--record`` on a clean
+checkout of that commit (sign-off runs ``c13`` and ``c13-eco``), which exited 0 with SIGNOFF
+PASS at both levels and every own check passing, and from the release runs of both levels on
+the same build (``release13`` and ``release13-eco``, ``make release``), which exited 0 with SIGNOFF PASS at both levels. The
+run record "Release 1.3" gives the verdicts, the power by part, the comparison with release
+1.2.1 and the worst paths of each mode.
+
+What changed
+------------
+
+- 750 spare cells in 75 clusters, each of two NAND2, two NOR2, two inverters, a multiplexer,
+  an AND-OR-invert, an AND-OR and a scan flip-flop with reset, all at drive 2, with four tie
+  cells of its own. Clusters stand in six regions planned from the units' registers, within
+  200 um of every register and of every register's clock. The spare flip-flops are on the
+  ungated tree of their clock and on their domain's reset tree. Every spare keeps its master
+  and place through repair, the tree, routing, fill and the kit-update ECO (specification,
+  section Metal-only fixes; run record "Spare cells and revision field").
+- The version field of ``ID`` (bits 7:0) comes from a revision field of eight tie-cell pairs,
+  one high and one low tie abutting at each bit, so that a change in metal alone sets any
+  value. The RTL gains the wrapper ``acf_revision``; sign-off's RTL check proves every compare
+  point.
+- A metal-only patch was tried on a copy of the frozen layout: two spare inverters in series
+  on one register's D net in each region, routed with 0 violations, every cell and the base
+  layers kept, the patched netlist proved equal to the frozen one, and slack kept (run record
+  "Spare-cell trial of a metal-only fix", ``make spare-trial``).
+- The floorplan and scan check counts the spares by region and type, checks their ties, open
+  outputs, resets and reach, and the revision field's pairs, and fails on a layout with a spare
+  removed or moved or a revision tie moved. The ECO check confirms each spare's master and
+  place against the frozen database.
+- The readout's output registers and skid buffer are left to the placer, and the candidate
+  output registers stand beside the best two, both with the reason a timing report gave (run
+  record "East-edge output registers"). The east-edge outputs are counted on the release's
+  layout.
+- The hold buffers on SRAM write-data inputs are planned in the specification, with their
+  derivation (section SRAM clock advance; run record "Hold buffers on SRAM inputs").
+- The Metal4 capacity that differed between releases 1.2 and 1.2.1 was the router leaving the
+  flow's tracks on an overfull die. The global route is now kept on the flow's tracks (run
+  record "Metal4 capacity of the global route").
+- The README is short; this document and the run records hold the history and the open items.
+
+Contents of 1.3
+---------------
+
+=======================  ======================  =======================  ==================================
+level                    make target             folder                   sign-off runs
+=======================  ======================  =======================  ==================================
+frozen design            ``make handoff``        ``build/handoff``        ``c13``, ``release13``
+ECO on the updated kit   ``make eco-handoff``    ``build/handoff_eco``    ``c13-eco``, ``release13-eco``
+=======================  ======================  =======================  ==================================
+
+The folders hold the same kinds of view as release 1.2.1's. The abstract now shows the spare
+cells and the revision field as cells of the block; their outputs drive no net, and the hand-off
+check counts them as open outputs.
+
+Sign-off of 1.3
+---------------
+
+===========================  ============================  ============================
+figure                       frozen design                 ECO
+===========================  ============================  ============================
+closure run                  ``c13``                       ``c13-eco``
+verdict, checks passed       SIGNOFF PASS, 29              SIGNOFF PASS, 30
+release run                  ``release13``                 ``release13-eco``
+release verdict, passed      SIGNOFF PASS, 30                      SIGNOFF PASS, 31
+setup slack, func, slow      +1.317 ns (+1.362)            +1.098 ns (+1.073)
+setup slack, shift, slow     +1.958 ns (+1.634)            +1.900 ns (+1.429)
+hold slack, fast             +0.109 ns (+0.105)            +0.098 ns (+0.120)
+setup at slow, fill to VSS   +0.833 ns (+1.016)            +0.637 ns (+0.617)
+power on the workload, typ   41.74 mW (40.80)              42.71 mW (41.99)
+cell area                    761,912 um2 (745,210)         805,702 um2 (794,760)
+spare and tie cells          1,050 (0)                     1,050, kept (0)
+hold buffers, share          1.00% (1.00%)                 1.45% (2.16%)
+static drop, worst rail      0.109% (0.105%)               0.071% (0.071%)
+model check slow, typ, fast  3.4, 1.4, 1.1 ps              3.6, 1.6, 1.3 ps
+RTL check, points proved     18,154 of 18,154              18,154 of 18,154
+global-route overflow        410 tracks (565)              n/a
+DRC (main, extra), LVS       0 markers, clean              0 markers, clean
+antenna deck by layer step   0 markers                     0 markers
+banned cells                 14,912                        0
+===========================  ============================  ============================
+
+The figures in brackets are release 1.2.1's (``c121`` and ``c121-eco``). The closure runs ran
+the kit's main and extra DRC rules, with the power goals in and nothing pending. A release run
+of a design over 10,000 cells leaves the extra rules out. Every own check of both levels passed. The
+workload power is 13.9% below release 1.1.1's at the frozen level and 14.0% after the ECO,
+against the goals' 10%; the spare flip-flops' clock takes about 1 mW of it.
+
+Release 1.3 kept release 1.2.1's two goals at both levels: setup in the shift mode at least
+release 1.1.1's +1.392 ns, and hold at least its +0.063 ns.
+
+State of the design
+-------------------
+
+Everything that release 1.2.1 closed stays closed at 1.3 (section State of the design of
+release 1.2.1), with the figures of runs ``c13`` and ``c13-eco`` in the README. Release 1.3
+closes in addition:
+
+- The spare-cell plan and its review (DR-29 to DR-38), the spares and the revision field in the
+  base layers of both levels, their checks with negatives, and a trial patch in metal alone.
+- The east-edge output registers, counted on the release's layout with the plan changed by
+  a timing report.
+- The Metal4 capacity of the global route, traced to the router's fallback grid and fixed.
+- The hold buffers on SRAM write-data inputs, planned with their derivation.
+
+What stays open in 1.3
+----------------------
+
+- No metal-only patch is signed off in full. The trial patch (two spare inverters on one D net
+  in each region) ran sign-off's slack check alone, and no spare flip-flop, multiplexer or reset
+  connection has been used in a trial.
+- A patch gate at the full reach of 200 um behind a drive-1 source costs about 1.2 ns at slow
+  with the kit update's raised capacitance (specification, section Spare cell reach), more than
+  the ECO's worst setup slack of +1.098 ns. A patch on a path with less than about 1.3 ns of
+  slack must take the nearest cluster or a stronger driver.
+- The spare flip-flops sit on the clock tree and cost about 1 mW of clock power on the workload
+  (1.03 mW frozen, 1.08 mW after the ECO). A patched register out of the scan chains costs test
+  coverage by an estimate, not by a fault simulation.
+- The kit's density rules are not in the block's sign-off. They include TopMetal2, the chip's
+  layer, and are the merged chip's check, which has not been run. The block's own layers met
+  every one of them on the layouts of ``c13`` and ``c13-eco`` (runs ``density13`` and
+  ``density13-eco``). TopMetal2 reads 0% on the block, and the chip must fill it over the block.
+- Sign-off's extraction, and so the hand-off SPEF, leaves the metal fill out. With every fill
+  shape joined to VSS the worst setup paths at slow keep +0.833 ns (frozen) and +0.637 ns
+  (ECO), against +1.149 and +0.935 ns without the fill (``make fill-effect`` and ``make
+  eco-fill-effect``).
+- The design holds 37,002 logic cells by sign-off's count (39,280 in the synthesized netlist)
+  against the requirements' "about 31,000", with ``KEYS`` at 29 because the pins are frozen.
+  The locked size, ``cells = 62000``, is twice the requirements' figure, and the size check
+  allows the design either way.
+- The starting utilization was 53.00% at freeze, as required (commit ``b0f472a``). The second
+  review's RTL fills the frozen outline to 55.6% at the same point (commit ``16a823a``), and
+  the outline was kept. The spares add about 0.5% of the core.
+- The global route's setting that keeps it on the flow's tracks is passed to the flow's first
+  global route. Whether the incremental routes of the route repair and the ECO keep it is not
+  known, since they print no capacity table.
+- The mutant check keeps one survivor that no port behaviour can show (a missing reset on the
+  ``hit_valid`` pin register). With the main bench alone, the draw also keeps a fine-time bit
+  of the history's gated hold path, which the extra bench catches. The vote's window gate term
+  for the bins' reset value seems to reach no output; that was not proved.
+- The bench reaches the slave's wait for an acknowledge left high by a fabric reset only with
+  the core clock held still.
+- The SRAM's fast timing view is characterized at -55 C against the cells' -40 C.
+- Sign-off's hold at an output is optimistic (early reference clock). The hand-off check's
+  figures are the ones to use: +0.165 ns at ``scan_out[7]`` at fast in ``c13`` and +0.162 ns at
+  ``scan_out[7]`` in ``c13-eco`` ("Iguana-ACF integration", section Scan outputs).
+- The view writer's late arcs at slow input ramps were traced to the ramps but not inside the
+  writer.
+- The change from 1.1.1 is not proved register by register; the ports are compared by
+  simulation.
+- The failing-case figures of review item DR-9 are planning estimates that no run made.
+- No flat timing run of the chip with the block, and no density run over the merged chip.
+
 Release 1.2.1
 =============
 
