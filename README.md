@@ -17,37 +17,38 @@ every run that decided something has a record under [Runs](runs/index.rst).
 
 ## Targets
 
-Figures of release 1.2.1 come from `make signoff SIGNOFF_FLAGS=--record` on a clean checkout
-of `32ac964`, which gave sign-off run `c121` of the frozen design and `c121-eco` of the ECO and
+Figures of release 1.3 come from `make signoff SIGNOFF_FLAGS=--record` on a clean checkout
+of `74d91ea`, which gave sign-off run `c13` of the frozen design and `c13-eco` of the ECO and
 the project's own checks of both levels. A row that names another source took its figure there. Power,
-worst paths and the comparison with release 1.2 are in the run record
-[Release 1.2.1](runs/release_1_2_1.rst).
+worst paths, the spare cells' cost and the comparison with release 1.2.1 are in the run record
+[Release 1.3](runs/release_1_3.rst).
 
 | target | limit | frozen design | after the ECO | source |
 |---|---|---|---|---|
-| workload power, typical corner | 43.6 mW frozen, 44.7 mW after the ECO | 40.80 mW | 41.99 mW | sign-off goal |
-| setup, core clock at slow | 8.3166 ns, 0.25 ns uncertainty, 5% OCV, goal of 1.2.1 in shift mode +1.392 ns (release 1.1.1's) | +1.362 ns func, +1.634 ns shift | +1.073 ns func, +1.429 ns shift | sign-off |
-| hold, every corner | not negative, 0.05 ns uncertainty, goal of 1.2.1 +0.063 ns | +0.105 ns at fast | +0.120 ns at fast | sign-off |
-| setup at slow, fill joined to VSS | not negative | +1.016 ns | +0.617 ns | `make fill-effect`, `make eco-fill-effect` |
+| workload power, typical corner | 43.6 mW frozen, 44.7 mW after the ECO | 41.74 mW | 42.71 mW | sign-off goal |
+| setup, core clock at slow | 8.3166 ns, 0.25 ns uncertainty, 5% OCV, shift mode at least +1.392 ns (release 1.1.1's) | +1.317 ns func, +1.958 ns shift | +1.098 ns func, +1.900 ns shift | sign-off |
+| hold, every corner | not negative, 0.05 ns uncertainty, at least +0.063 ns (release 1.1.1's) | +0.109 ns at fast | +0.098 ns at fast | sign-off |
+| setup at slow, fill joined to VSS | not negative | +0.833 ns | +0.637 ns | `make fill-effect`, `make eco-fill-effect` |
 | placed timing at slow, before the tree | WNS within 0.42 ns | WNS 0, worst +0.367 ns, TNS 0 | n/a | run placement (review 2), `16a823a` |
 | cycles per crossing, candidate latency | 3.0 and 18 cycles at most | 3.000, 18 | same RTL | bench workload run |
-| logic cells | about 31,000 (`KEYS` from 24 to 40 nearest it) | 37,064 (39,367 synthesized) | same netlist | sign-off |
+| logic cells | about 31,000 (`KEYS` from 24 to 40 nearest it) | 37,002 (39,280 synthesized) | same netlist | sign-off |
+| spare cells | about 1 to 2% of the logic cells, within reach of every register | 750 and 300 ties (2.0%), every register within 178.1 um of a cluster (200 um) | the same 1,050 cells, masters and places kept | layout check, ECO check |
 | die area | 2,989,245.0 to 2,989,246.5 um2 | 2,989,245.8 um2 (1,957.44 x 1,527.12 um) | same outline | sign-off goal |
-| utilization | 53% of the core less the keep-out at RTL freeze, none at the end | 53.00% at freeze (`b0f472a`), 57.9% of the core with the SRAMs at the end | 59.7% with the SRAMs | floorplan, cell report |
-| outline, pins, SRAM placements, grid | as in release 1.2 | equal to `c12` | equal, frozen check passed | `cmp` and `diff` against `c12` |
-| hold buffers | under 8% of cell area | 1.00% (641 cells) | 2.16% | layout check, ECO check |
-| clock tree | SRAM clock advance about 0.9 ns slow and 0.4 ns fast, none set for the gated branches | advance 0.96 to 1.02 ns slow, 0.43 to 0.46 ns fast, gated branches within +0.033 ns of the mean at fast | the frozen tree (the ECO builds none), gated branches within +0.053 ns | clock-tree step, `make clock-branches` |
-| static IR drop | 3% per rail | 0.105% VDD, 0.044% VSS | 0.071% VDD, 0.047% VSS | sign-off |
-| slew, capacitance, fanout | Liberty and SDC limits | met, SRAM read data 54.1 of 64 fF | met, 54.6 of 64 fF | sign-off |
+| utilization | 53% of the core less the keep-out at RTL freeze, none at the end | 53.00% at freeze (`b0f472a`), 58.5% of the core with the SRAMs and spares at the end | 60.1% with the SRAMs and spares | floorplan, cell report |
+| outline, pins, SRAM placements, grid | as in release 1.2.1 | equal to `c121` | equal to `c121-eco` | `cmp` and `diff` against `c121` |
+| hold buffers | under 8% of cell area | 1.00% (630 cells) | 1.45% (1,231 cells) | layout check, ECO check |
+| clock tree | SRAM clock advance about 0.9 ns slow and 0.4 ns fast, none set for the gated branches | advance 0.96 to 1.02 ns slow, 0.42 to 0.44 ns fast, gated branches within +0.024 ns of the mean at fast | the frozen tree (the ECO builds none), gated branches within +0.031 ns | clock-tree step, `make clock-branches` |
+| static IR drop | 3% per rail | 0.109% VDD, 0.042% VSS | 0.071% VDD, 0.051% VSS | sign-off |
+| slew, capacitance, fanout | Liberty and SDC limits | met | met | sign-off |
 | DRC (main and extra rules), LVS, antennas | clean, no waiver, no marker of the deck by layer step | 0 markers, clean, 0 violations, 0 deck markers | the same | sign-off, own antenna deck |
-| density rules of the block's layers | the kit's minimums and maximums | every rule met | every rule met | runs `density121`, `density121-eco` |
+| density rules of the block's layers | the kit's minimums and maximums | every rule met | every rule met | runs `density13`, `density13-eco` |
 | keep-out, its route, TopVia2 and TopMetal2 | no shape of the block, open in the abstract | met | met | layout check, hand-off check |
-| hand-off views | read alone, one SPEF per corner, Liberty models within 5 ps of flat timing | passed, models within 3.8, 1.6, 0.9 ps (slow, typ, fast), scan-output hold +0.166 ns or more | passed, 4.2, 1.4, 0.9 ps, +0.140 ns or more | hand-off check, model check |
+| hand-off views | read alone, one SPEF per corner, Liberty models within 5 ps of flat timing | passed, models within 3.4, 1.4, 1.1 ps (slow, typ, fast), scan-output hold +0.165 ns or more | passed, 3.6, 1.6, 1.3 ps, +0.162 ns or more | hand-off check, model check |
 | final netlist against the RTL | every compare point proved | 18,154 of 18,154 | 18,154 of 18,154 | sign-off's RTL check |
-| ports against release 1.1.1 | the same behaviour | no output differs in four runs of 30,000 to 40,000 crossings | same RTL | `make compare-sim` |
-| global-route overflow | none set | 565 tracks, all with free tracks ([map](doc/images/congestion.png)), detailed routing clean | n/a | flow log |
+| ports against release 1.1.1 | the same behaviour | no output differs in four runs of 30,000 to 40,000 crossings | same RTL | `make compare-sim`, in CI |
+| global-route overflow | none set | 410 tracks, all with free tracks ([map](doc/images/congestion.png)), detailed routing clean | n/a | flow log |
 | coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100%, 100%, 100%, 95% | same RTL | sign-off |
-| banned cells, macro area | none after the ECO, at least 900,000 um2 | 15,078 banned, 900,614 um2 | 0 banned | ECO check, sign-off |
+| banned cells, macro area | none after the ECO, at least 900,000 um2 | 14,912 banned, 900,614 um2 | 0 banned | ECO check, sign-off |
 
 ## Releases
 
@@ -58,33 +59,39 @@ worst paths and the comparison with release 1.2 are in the run record
 | 1.1.1 | `132eea0` | `c111`, `c111-eco` | `release111`, `release111-eco` | [Release 1.1.1](runs/release_1_1_1.rst) |
 | 1.2 | `a42d814` | `c12`, `c12-eco` | `release12`, `release12-eco` | [Release 1.2](runs/release_1_2.rst) |
 | 1.2.1 | `32ac964` | `c121`, `c121-eco` | `release121`, `release121-eco` | [Release 1.2.1](runs/release_1_2_1.rst) |
+| 1.3 | `74d91ea` | `c13`, `c13-eco` | `release13`, `release13-eco` | [Release 1.3](runs/release_1_3.rst) |
 
-What each release gave the chip, its hand-off views and its verdicts are in the
-[release notes](doc/release_notes.rst).
+An earlier release is rebuilt from its design commit: for 1.2.1, `git checkout 32ac964` and
+`make signoff` (or `make final eco` for the layouts alone). What each release gave the chip,
+its hand-off views and its verdicts are in the [release notes](doc/release_notes.rst).
 
 ## Status
 
-Release 1.2.1 is signed off at both levels with every own check passing. Each item below is
-described in the release notes, section Release 1.2.1, and in the run records named there.
+Release 1.3 is signed off at both levels with every own check passing (`make signoff` exited
+0); its release runs are SIGNOFF PASS at both levels (`make release` exited 0). Each item below
+is described in the release notes, section Release 1.3, and in the run records named there.
 
 Closed:
-- Specification, interface, integration notes, reference model and review items DR-1 to DR-28.
+- Specification, interface, integration notes, reference model and review items DR-1 to DR-38.
 - RTL at full size, twelve bench runs in both simulators, full coverage, mutant bars met.
 - Workload power at least 10% below release 1.1.1 at both levels, as goals of sign-off.
 - Layout from synthesis to GDS on a designed floorplan, with planned reset trees.
+- Spare cells and a metal-programmable revision field in the base layers of both levels.
 - Every compare point of the final netlist proved against the RTL at both levels.
-- Liberty models within 5 ps of flat timing, gated branches on time, overflow at 565 tracks.
+- Liberty models within 5 ps of flat timing, gated branches on time, overflow at 410 tracks.
 - Keep-out and chip layers left to the chip, fill, decaps and the antenna deck by layer step.
 - Hand-off views with one SPEF per corner, the kit-update ECO and a core reset after scan load.
+- East-edge outputs counted on the release layout, Metal4 capacity traced and fixed, SRAM-input
+  hold buffers planned.
 
 Open:
+- No metal-only patch signed off in full; a patch gate at the full reach costs more than the ECO's slack.
+- The spare flip-flops on the clock tree cost about 1 mW, and a patch's coverage cost is an estimate.
 - The kit's density rules are the merged chip's check, which has not been run.
-- Sign-off's extraction leaves the metal fill out (+1.016 and +0.617 ns with it joined to VSS).
-- 37,064 logic cells against the requirements' 31,000, with `KEYS` held at 29 by the pins.
+- Whether the incremental global routes keep the setting that holds the route on the flow's tracks is unknown.
+- Sign-off's extraction leaves the metal fill out (+0.833 and +0.637 ns with it joined to VSS).
+- 37,002 logic cells against the requirements' 31,000, with `KEYS` held at 29 by the pins.
 - Starting utilization of 55.6% for the second review's RTL in the frozen outline.
-- Six hold buffers on SRAM inputs, where the specification plans none.
-- East-edge output registers west of the SRAM stack in `c12`, not counted again on `c121`.
-- Metal4 capacity of the global route differs between `c12` and `c121`.
 - One mutant survivor, a fine-time bit caught by the extra bench only, a vote term unproved.
 - The slave's wait for a held acknowledge is reached only with the core clock held.
 - The SRAM's fast timing view is at -55 C against the cells' -40 C.
@@ -92,6 +99,7 @@ Open:
 - Late arcs of the view writer at slow input ramps were not traced inside the writer.
 - The change from release 1.1.1 is compared by simulation, not proved register by register.
 - The failing-case figures of review item DR-9 are planning estimates.
+- The locked size limit (62,000 cells) is twice the requirements' figure.
 - No flat timing run of the chip with the block.
 
 ## Use
@@ -116,6 +124,7 @@ listed in [tools/README.rst](tools/README.rst). Results go to `build/`, which is
 | `make compare-sim` | the current RTL and release 1.1.1's side by side, every output compared on every clock edge |
 | `make power-breakdown` | sign-off's power of a run by kind of cell and by unit, with the clock and load rates of the large register groups |
 | `make spare-trial` | a metal-only patch of two spare inverters in series on one register's D net in each spare region, on a copy of the routed frozen layout, proved to keep every cell and the base layers, equivalent to the frozen netlist and timed by sign-off (`make spare-trial-negative` must fail on a copy with one cell moved) |
+| `make east-outputs` | the east-edge output ports whose port buffer or source register stands west of the SRAM stack, on the final DEF or on `EAST_DEF` |
 | `make density eco-density` | the block's layer densities by the kit's density deck, as a record |
 | `make clock-branches` | after `make signoff`, each clock gate's registers against the clock's mean at fast on sign-off's parasitics, for both levels |
 | `make pins pictures` | the pin table and the layout pictures under doc/, the congestion map of the final global route among them |
