@@ -78,7 +78,7 @@ set crossing_bound 8.0
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
 
 # core reset into the fabric domain
-# the core reset clears the core status and acknowledge synchronizers of the slave at once, and they release on fabric_clk
+# the core reset status enters a two-register synchronizer on fabric_clk that no reset clears
 set core_reset [get_cells {u_core_reset.released*}]
 set_max_delay $crossing_bound -ignore_clock_latency -from $core_reset -to [get_clocks fabric_clk]
 set_false_path -hold -from $core_reset -to [get_clocks fabric_clk]

@@ -1,7 +1,6 @@
 module acf_ahb_slave (
   input  logic        fabric_clk,
   input  logic        rst_n,
-  input  logic        core_rst_n,
   input  logic        core_ready,
   input  logic        ahb_hsel,
   input  logic [11:0] ahb_haddr,
@@ -38,19 +37,22 @@ module acf_ahb_slave (
   logic        address_phase;
   logic        address_taken;
   logic        access_bad;
+  logic        idle_cycle;
   logic        acknowledge_sync;
 
   assign held_word = held_address[11:2];
   assign address_phase = ahb_hsel && ahb_htrans[1] && ahb_hready;
+  assign idle_cycle = ahb_hsel && !ahb_htrans[1] && ahb_hready;
   assign address_taken = address_phase && (state == IDLE || state == RELEASE || state == ERROR);
   assign access_bad = held_size != 3'd2 || held_address[1:0] != 2'd0 || !core_ready;
 
-  // the acknowledge falls only with a core reset, so the fabric reset leaves its synchronizer alone
+  // no reset, so the acknowledge falls through both registers and the fabric reset never hides one
+  // that is still high in the core
   acf_sync #(
     .WIDTH(1)
   ) u_acknowledge_sync (
     .clk  (fabric_clk),
-    .rst_n(core_rst_n),
+    .rst_n(1'b1),
     .d    (acknowledge),
     .q    (acknowledge_sync)
   );
@@ -73,7 +75,9 @@ module acf_ahb_slave (
   // transfer state and response
   // The response stays in a wait state through the reset and ends with ERROR after it, so a data
   // phase that met the reset or its synchronizer is never completed with OKAY. An address phase
-  // can reach the release and error states only while no data phase of this slave is waiting.
+  // or an IDLE with ahb_hready high shows that no data phase of this slave is waiting. Once the core
+  // reset is seen, the request falls in every state and a waiting transfer ends with ERROR, so no
+  // request from before the reset reaches the core after it.
   always_ff @(posedge fabric_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= RELEASE;
@@ -82,6 +86,9 @@ module acf_ahb_slave (
       ahb_hresp <= 1'b0;
       ahb_hrdata <= '0;
     end else begin
+      if (!core_ready) begin
+        request <= 1'b0;
+      end
       case (state)
         IDLE: begin
           if (address_phase) begin
@@ -103,7 +110,10 @@ module acf_ahb_slave (
           end
         end
         WAIT: begin
-          if (request && acknowledge_sync) begin
+          if (!core_ready) begin
+            state <= ERROR;
+            ahb_hresp <= 1'b1;
+          end else if (request && acknowledge_sync) begin
             request <= 1'b0;
             ahb_hrdata <= read_data;
             if (read_error) begin
@@ -120,6 +130,9 @@ module acf_ahb_slave (
         RELEASE: begin
           if (address_phase) begin
             state <= FIRST;
+          end else if (idle_cycle) begin
+            state <= IDLE;
+            ahb_hreadyout <= 1'b1;
           end else begin
             state <= ERROR;
             ahb_hresp <= 1'b1;
@@ -132,6 +145,9 @@ module acf_ahb_slave (
           end else begin
             state <= IDLE;
             ahb_hreadyout <= 1'b1;
+            if (idle_cycle) begin
+              ahb_hresp <= 1'b0;
+            end
           end
         end
       endcase

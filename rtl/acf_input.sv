@@ -11,6 +11,7 @@ module acf_input #(
   output logic                  beat_valid,
   output logic [1:0]            beat_index,
   output logic                  aligned,
+  output logic                  realign,
   output logic [11:0]           crossing,
   output logic                  accept
 );
@@ -48,6 +49,7 @@ module acf_input #(
   assign aligned = locked | start;
   assign beat_index = start ? 2'd0 : expected;
   assign beat_zero = aligned & (beat_index == 2'd0);
+  assign realign = start & locked & (expected != 2'd0);
 
   assign beat_data = data_pin & {WIDTH{valid_pin}};
   assign beat_valid = valid_pin;

@@ -4,6 +4,7 @@ module acf_readout (
   input  logic           scan_en,
   input  logic [1:0]     beat_index,
   input  logic           aligned,
+  input  logic           realign,
   input  logic [11:0]    crossing,
   input  logic           accept,
   input  logic [8:0]     latency,
@@ -111,13 +112,19 @@ module acf_readout (
   assign remaining = data_push ? pending & ~push_select : pending;
 
   logic [2:0] remaining_count;
+  logic       few_words;
 
-  always_comb begin
-    remaining_count = '0;
+  function automatic logic [2:0] word_count(input logic [5:0] words);
+    word_count = '0;
     for (int layer = 0; layer < 6; layer++) begin
-      remaining_count = remaining_count + 3'(remaining[layer]);
+      word_count = word_count + 3'(words[layer]);
     end
-  end
+  endfunction
+
+  assign remaining_count = word_count(remaining);
+
+  // the cycle after a capture counts the new row, and the register counts from the next cycle on
+  assign few_words = merge_due ? word_count(word_ok) <= 3'd3 : few_left;
 
   // start of an accept, back to back after a trailer
   logic        start_idle;
@@ -175,8 +182,10 @@ module acf_readout (
   assign target_offset = start ? {1'b0, latency} : row_offset;
   assign target_valid = start || (active && read_row != rows);
 
-  assign read_issue = aligned && beat_index != 2'd2 && target_valid && !flight_read && !flight_capture && few_left;
-  assign write_issue = aligned && beat_index == 2'd2 && record_ready;
+  // a realigning beat writes the word of the crossing before the cut one in place of a read
+  assign write_issue = aligned && (beat_index == 2'd2 || realign) && record_ready;
+  assign read_issue = aligned && beat_index != 2'd2 && !write_issue && target_valid && !flight_read && !flight_capture
+                      && few_words;
 
   // a read whose row is still being sent is dropped and repeated
   assign capture_load = flight_capture && remaining == '0;
@@ -350,7 +359,7 @@ module acf_readout (
     end
   end
 
-  // row state for the next cycle, kept in registers to take the word checks off the read decision
+  // row state for the next cycle
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       unsent <= '0;

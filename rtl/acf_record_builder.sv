@@ -7,6 +7,7 @@ module acf_record_builder #(
   input  logic [8*(KEYS+4)-1:0] beat_data,
   input  logic [1:0]            beat_index,
   input  logic                  aligned,
+  input  logic                  realign,
   input  logic [11:0]           crossing,
   input  logic [6*(KEYS+4)-1:0] mask,
   output logic [6*64-1:0]       record_word,
@@ -115,6 +116,12 @@ module acf_record_builder #(
   layer_t current [6];
   layer_t previous [6];
   logic [11:0] previous_crossing;
+  logic   older_clk;
+  logic   older_due;
+  layer_t older [6];
+  logic [11:0] older_crossing;
+  layer_t stored [6];
+  logic [11:0] stored_crossing;
 
   assign crossing_start = aligned && beat_index == 2'd0;
 
@@ -171,6 +178,45 @@ module acf_record_builder #(
     end
   end
 
+  // word of the crossing before a cut one
+  // A realigning beat moves the cut crossing into previous before the word there was written, so
+  // that word is kept here and written in the next cycle.
+  acf_clock_gate u_older_gate (
+    .clk        (core_clk),
+    .enable     (realign),
+    .test_enable(scan_en),
+    .gated_clk  (older_clk)
+  );
+
+  always_ff @(posedge older_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int layer = 0; layer < 6; layer++) begin
+        older[layer] <= '0;
+      end
+      older_crossing <= '0;
+    end else begin
+      for (int layer = 0; layer < 6; layer++) begin
+        older[layer] <= previous[layer];
+      end
+      older_crossing <= previous_crossing;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      older_due <= 1'b0;
+    end else begin
+      older_due <= realign;
+    end
+  end
+
+  always_comb begin
+    for (int layer = 0; layer < 6; layer++) begin
+      stored[layer] = older_due ? older[layer] : previous[layer];
+    end
+    stored_crossing = older_due ? older_crossing : previous_crossing;
+  end
+
   // crossings since alignment
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -185,8 +231,8 @@ module acf_record_builder #(
 
   // sram words
   for (genvar layer = 0; layer < 6; layer++) begin : g_word
-    assign record_word[64*layer +: 32] = {previous[layer].first.valid, 3'(layer), previous_crossing, previous[layer].first.group, previous[layer].first.fine, previous[layer].count, 1'b0};
-    assign record_word[64*layer+32 +: 32] = {previous[layer].second.valid, 3'(layer), previous_crossing, previous[layer].second.group, previous[layer].second.fine, previous[layer].count, 1'b0};
+    assign record_word[64*layer +: 32] = {stored[layer].first.valid, 3'(layer), stored_crossing, stored[layer].first.group, stored[layer].first.fine, stored[layer].count, 1'b0};
+    assign record_word[64*layer+32 +: 32] = {stored[layer].second.valid, 3'(layer), stored_crossing, stored[layer].second.group, stored[layer].second.fine, stored[layer].count, 1'b0};
   end
 
   assign record_address = previous_crossing[8:0];

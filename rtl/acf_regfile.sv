@@ -260,6 +260,8 @@ module acf_regfile #(
   end
 
   // read data holds until the next access
+  // The core reset leaves it, so a read that completes in the slave as the reset falls returns the
+  // captured value.
   logic read_clk;
 
   acf_clock_gate u_read_gate (
@@ -269,14 +271,9 @@ module acf_regfile #(
     .gated_clk  (read_clk)
   );
 
-  always_ff @(posedge read_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_data <= '0;
-      read_error <= 1'b0;
-    end else begin
-      read_data <= read_value;
-      read_error <= !mapped;
-    end
+  always_ff @(posedge read_clk) begin
+    read_data <= read_value;
+    read_error <= !mapped;
   end
 
 endmodule

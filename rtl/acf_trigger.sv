@@ -8,6 +8,7 @@ module acf_trigger #(
   input  logic                  beat_valid,
   input  logic [1:0]            beat_index,
   input  logic                  aligned,
+  input  logic                  realign,
   // verilator lint_off UNUSEDSIGNAL
   input  logic [15:0]           coll_thresh,
   input  logic [15:0]           accel_thresh,
@@ -24,6 +25,7 @@ module acf_trigger #(
 
   logic [8:2]             token;
   logic                   window_end;
+  logic                   window_load;
   logic [6*5-1:0]         collision_envelope;
   logic [6*5-1:0]         accelerator_envelope;
   logic [6*5-1:0]         vote_envelope;
@@ -43,6 +45,9 @@ module acf_trigger #(
   logic                   present;
   logic [15:0]            first;
   logic [15:0]            second;
+  logic                   delay_present [3];
+  logic [15:0]            delay_first [3];
+  logic [15:0]            delay_second [3];
   logic                   output_clock;
 
   for (genvar layer = 0; layer < 6; layer++) begin : g_envelope
@@ -52,13 +57,17 @@ module acf_trigger #(
   end
 
   // window tokens, one per stage, started by beat 2
+  // A realigning beat ends the cut crossing, whose window is taken from the history in that cycle,
+  // before the beat ages it. Windows can then follow each other one or two cycles apart, so every
+  // stage takes a window in one cycle.
   assign window_end = aligned & (beat_index == 2'd2);
+  assign window_load = token[2] | realign;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       token <= '0;
     end else begin
-      token <= {token[7:2], window_end};
+      token <= {token[7:3], window_load, window_end};
     end
   end
 
@@ -84,7 +93,7 @@ module acf_trigger #(
     .core_clk            (core_clk),
     .rst_n               (rst_n),
     .scan_en             (scan_en),
-    .window_load         (token[2]),
+    .window_load         (window_load),
     .result_load         (token[3]),
     .record_valid        (record_valid),
     .collision_envelope  (collision_envelope),
@@ -102,10 +111,8 @@ module acf_trigger #(
     .core_clk    (core_clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
-    .window_load (token[2]),
-    .step_first  (token[3]),
-    .step_next   (token[4] | token[5]),
-    .step_last   (token[5]),
+    .window_load (window_load),
+    .vote_load   (token[3]),
     .record_valid(record_valid),
     .record_age  (record_age),
     .record_fine (record_fine),
@@ -121,7 +128,7 @@ module acf_trigger #(
     .core_clk        (core_clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
-    .word_load       (token[6]),
+    .word_load       (token[4]),
     .word_valid      (pattern_valid & voted),
     .word_quality    (quality),
     .word_accelerator(accelerator),
@@ -139,7 +146,7 @@ module acf_trigger #(
     .core_clk        (core_clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
-    .group_load      (token[7]),
+    .group_load      (token[5]),
     .kept_present    (kept_present),
     .kept_valid      (kept_valid),
     .kept_quality    (kept_quality),
@@ -150,18 +157,46 @@ module acf_trigger #(
     .second          (second)
   );
 
+  // two stages of delay to the output phase
+  assign delay_present[0] = present;
+  assign delay_first[0] = first;
+  assign delay_second[0] = second;
+
+  for (genvar stage = 1; stage <= 2; stage++) begin : g_delay
+    logic delay_clock;
+
+    acf_clock_gate u_delay_gate (
+      .clk        (core_clk),
+      .enable     (token[5+stage]),
+      .test_enable(scan_en),
+      .gated_clk  (delay_clock)
+    );
+
+    always_ff @(posedge delay_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        delay_present[stage] <= 1'b0;
+        delay_first[stage] <= '0;
+        delay_second[stage] <= '0;
+      end else begin
+        delay_present[stage] <= delay_present[stage-1];
+        delay_first[stage] <= delay_first[stage-1];
+        delay_second[stage] <= delay_second[stage-1];
+      end
+    end
+  end
+
   // candidate output registers
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       cand_valid <= 1'b0;
     end else begin
-      cand_valid <= token[8] & present;
+      cand_valid <= token[8] & delay_present[2];
     end
   end
 
   acf_clock_gate u_output_gate (
     .clk        (core_clk),
-    .enable     (token[8] & present),
+    .enable     (token[8] & delay_present[2]),
     .test_enable(scan_en),
     .gated_clk  (output_clock)
   );
@@ -171,8 +206,8 @@ module acf_trigger #(
       cand_first <= '0;
       cand_second <= '0;
     end else begin
-      cand_first <= first;
-      cand_second <= second;
+      cand_first <= delay_first[2];
+      cand_second <= delay_second[2];
     end
   end
 

@@ -5,9 +5,7 @@ module acf_vote #(
   input  logic                   rst_n,
   input  logic                   scan_en,
   input  logic                   window_load,
-  input  logic                   step_first,
-  input  logic                   step_next,
-  input  logic                   step_last,
+  input  logic                   vote_load,
   input  logic [6*(KEYS+4)-1:0]  record_valid,
   input  logic [12*(KEYS+4)-1:0] record_age,
   input  logic [18*(KEYS+4)-1:0] record_fine,
@@ -19,44 +17,32 @@ module acf_vote #(
 
   localparam int GROUPS = KEYS + 4;
 
-  // only the bin of the corrected time is kept: the bin rises with the time, so the lowest bin
-  // gives the same vote in every step as the earliest time
+  // only the bin of the corrected time is kept: the bin rises with the time, so the bins order the
+  // layers as the earliest times do
 
-  // lowest bin among the available layers, one-hot
-  function automatic logic [3:0] lowest_bin(input logic [5:0] available, input logic [11:0] layer_bins);
-    logic [3:0] present;
-    present = '0;
-    for (int i = 0; i < 6; i++) begin
-      for (int b = 0; b < 4; b++) begin
-        present[b] = present[b] | (available[i] & (layer_bins[2*i+:2] == 2'(b)));
+  // votes of the three earliest layers, counted per bin in one cycle
+  // Layers are taken bin by bin from the earliest, so on equal bins the choice of layer does not
+  // change the counts.
+  function automatic logic [7:0] earliest_votes(input logic [5:0] hit, input logic [11:0] layer_bins);
+    logic [2:0] count;
+    logic [1:0] room;
+    logic [1:0] taken;
+    room = 2'd3;
+    for (int b = 0; b < 4; b++) begin
+      count = '0;
+      for (int i = 0; i < 6; i++) begin
+        count = count + 3'(hit[i] & (layer_bins[2*i+:2] == 2'(b)));
       end
+      taken = count > {1'b0, room} ? room : count[1:0];
+      earliest_votes[2*b+:2] = taken;
+      room = room - taken;
     end
-    return {present[3] & ~|present[2:0], present[2] & ~|present[1:0], present[1] & ~present[0], present[0]};
-  endfunction
-
-  // first available layer in that bin
-  function automatic logic [5:0] first_layer(input logic [5:0] available, input logic [11:0] layer_bins, input logic [3:0] lowest);
-    logic [5:0] taken;
-    logic       found;
-    logic       match;
-    found = 1'b0;
-    for (int i = 0; i < 6; i++) begin
-      match = available[i] & lowest[layer_bins[2*i+:2]];
-      taken[i] = match & ~found;
-      found = found | match;
-    end
-    return taken;
   endfunction
 
   logic [2:0]  late [6][GROUPS];
   logic [11:0] window_bin [KEYS];
   logic [5:0]  window_hit [KEYS];
-  logic [11:0] layer_bin [KEYS];
-  logic [5:0]  layer_hit [KEYS];
-  logic [5:0]  used [KEYS];
   logic [7:0]  votes [KEYS];
-  logic [5:0]  next_used [KEYS];
-  logic [7:0]  next_votes [KEYS];
 
   // corrected time per channel as a thermometer of its bin
   always_comb begin
@@ -88,19 +74,18 @@ module acf_vote #(
 
   // gates per key
   // A window without hits gives every bin 3, so a shut window gate changes nothing once the bins
-  // have left their reset value. Without a hit, a vote or a used layer a step changes nothing.
+  // have left their reset value. Without a hit or a vote the vote gate changes nothing.
   for (genvar k = 0; k < KEYS; k++) begin : g_key
     logic window_clock;
-    logic step_clock;
+    logic vote_clock;
     logic window_active;
-    logic step_active;
+    logic vote_active;
     logic [11:0] held_bin;
     logic [5:0]  held_hit;
-    logic [5:0]  held_used;
     logic [7:0]  held_votes;
 
     assign window_active = |window_hit[k] | |held_hit | ~&held_bin;
-    assign step_active = |held_hit | |held_used | |held_votes;
+    assign vote_active = |held_hit | |held_votes;
 
     acf_clock_gate u_window_gate (
       .clk        (core_clk),
@@ -119,43 +104,22 @@ module acf_vote #(
       end
     end
 
-    acf_clock_gate u_step_gate (
+    acf_clock_gate u_vote_gate (
       .clk        (core_clk),
-      .enable     ((step_first | step_next) & step_active),
+      .enable     (vote_load & vote_active),
       .test_enable(scan_en),
-      .gated_clk  (step_clock)
+      .gated_clk  (vote_clock)
     );
 
-    always_ff @(posedge step_clock or negedge rst_n) begin
+    always_ff @(posedge vote_clock or negedge rst_n) begin
       if (!rst_n) begin
-        held_used <= '0;
         held_votes <= '0;
       end else begin
-        held_used <= next_used[k];
-        held_votes <= next_votes[k];
+        held_votes <= earliest_votes(held_hit, held_bin);
       end
     end
 
-    assign layer_bin[k] = held_bin;
-    assign layer_hit[k] = held_hit;
-    assign used[k] = held_used;
     assign votes[k] = held_votes;
-  end
-
-  // accumulate steps
-  // the window registers hold for all three steps; the last step clears the used layers,
-  // which keeps the step select off the layer choice
-  always_comb begin
-    for (int k = 0; k < KEYS; k++) begin
-      logic [5:0] available;
-      logic [3:0] vote;
-      available = layer_hit[k] & ~used[k];
-      vote = lowest_bin(available, layer_bin[k]);
-      next_used[k] = step_last ? 6'd0 : used[k] | first_layer(available, layer_bin[k], vote);
-      for (int b = 0; b < 4; b++) begin
-        next_votes[k][2*b+:2] = (step_first ? 2'd0 : votes[k][2*b+:2]) + {1'b0, vote[b]};
-      end
-    end
   end
 
   // winning bin, ties to the lower bin

@@ -56,11 +56,15 @@ module iguana_acf #(
   );
 
   // core reset status seen from the fabric side
-  acf_reset_sync u_core_ready (
-    .clk      (fabric_clk),
-    .rst_n_in (core_reset_n),
-    .test_mode(test_mode),
-    .rst_n_out(core_ready)
+  // Neither reset clears it, so a core reset reaches the slave only through both registers, and it
+  // holds the true status whenever the fabric reset is released.
+  acf_sync #(
+    .WIDTH(1)
+  ) u_core_ready (
+    .clk  (fabric_clk),
+    .rst_n(1'b1),
+    .d    (core_reset_n),
+    .q    (core_ready)
   );
 
   // hit bus and accept
@@ -68,6 +72,7 @@ module iguana_acf #(
   logic                beat_valid;
   logic [1:0]          beat_index;
   logic                aligned;
+  logic                realign;
   logic [11:0]         crossing;
   logic                accept;
 
@@ -84,6 +89,7 @@ module iguana_acf #(
     .beat_valid(beat_valid),
     .beat_index(beat_index),
     .aligned   (aligned),
+    .realign   (realign),
     .crossing  (crossing),
     .accept    (accept)
   );
@@ -107,6 +113,7 @@ module iguana_acf #(
     .beat_valid  (beat_valid),
     .beat_index  (beat_index),
     .aligned     (aligned),
+    .realign     (realign),
     .coll_thresh (coll_thresh),
     .accel_thresh(accel_thresh),
     .envelope    (envelope),
@@ -137,6 +144,7 @@ module iguana_acf #(
     .beat_data     (beat_data),
     .beat_index    (beat_index),
     .aligned       (aligned),
+    .realign       (realign),
     .crossing      (crossing),
     .mask          (mask),
     .record_word   (record_word),
@@ -152,6 +160,7 @@ module iguana_acf #(
     .scan_en        (scan_en),
     .beat_index     (beat_index),
     .aligned        (aligned),
+    .realign        (realign),
     .crossing       (crossing),
     .accept         (accept),
     .latency        (latency),
@@ -182,7 +191,6 @@ module iguana_acf #(
   acf_ahb_slave u_slave (
     .fabric_clk     (fabric_clk),
     .rst_n          (fabric_reset_n),
-    .core_rst_n     (core_reset_n),
     .core_ready     (core_ready),
     .ahb_hsel       (ahb_hsel),
     .ahb_haddr      (ahb_haddr),

@@ -31,9 +31,9 @@ modes = ["shift"]
 reason = "test_mode takes both resets straight from their pins, and the tester holds them inactive while it shifts"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["u_core_reset.released"]
-reason = "the core reset clears the core status and acknowledge synchronizers of the slave at once and is released on fabric_clk"
+reason = "core reset status, two registers on fabric_clk that no reset clears, read by the slave as data"
 
 [[crossing]]
 scheme = "synchroniser"
