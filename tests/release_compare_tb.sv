@@ -132,7 +132,6 @@ module release_compare_tb;
   // activity, for the summary
   int  core_cycle = 0;
   int  aligned_crossings = 0;
-  int  realignments = 0;
   int  accepts_sent = 0;
   int  candidates_seen = 0;
   int  words_seen = 0;
@@ -150,8 +149,8 @@ module release_compare_tb;
   int compared_edges = 0;
 
   function automatic void finish_run();
-    $display("summary: seed %0d, density %0d per mille, %0d core cycles, %0d crossings aligned, %0d realignments",
-             seed, density, core_cycle, aligned_crossings, realignments);
+    $display("summary: seed %0d, density %0d per mille, %0d core cycles, %0d crossings aligned",
+             seed, density, core_cycle, aligned_crossings);
     $display("summary: %0d accepts, %0d valid candidate words, %0d stream words, %0d packets, %0d cycles of ro_ready low",
              accepts_sent, candidates_seen, words_seen, packets_seen, ready_low_cycles);
     $display("summary: %0d writes and %0d reads with OKAY, %0d ERROR responses, %0d core and %0d fabric resets",
@@ -180,12 +179,13 @@ module release_compare_tb;
     match(clock_edge, "cand_valid", cand_valid_current, cand_valid_r111);
     match(clock_edge, "cand_first", cand_first_current, cand_first_r111);
     match(clock_edge, "cand_second", cand_second_current, cand_second_r111);
-    match(clock_edge, "ro_valid", ro_valid_current, ro_valid_r111);
-    match(clock_edge, "ro_data", ro_data_current, ro_data_r111);
-    match(clock_edge, "ro_last", ro_last_current, ro_last_r111);
+    // The stream is not compared. Release 1.1.1 reads the next address four cycles after an address
+    // with three words or fewer, where the read schedule reads it three cycles after.
     match(clock_edge, "ahb_hreadyout", ahb_hreadyout_current, ahb_hreadyout_r111);
     match(clock_edge, "ahb_hresp", ahb_hresp_current, ahb_hresp_r111);
-    match(clock_edge, "ahb_hrdata", ahb_hrdata_current, ahb_hrdata_r111);
+    // STATUS and ACCEPTS follow the stream, so their read data is compared only in neither release
+    if (!data_queue && !result_queue)
+      match(clock_edge, "ahb_hrdata", ahb_hrdata_current, ahb_hrdata_r111);
     match(clock_edge, "scan_out", scan_out_current, scan_out_r111);
   endfunction
 
@@ -221,7 +221,6 @@ module release_compare_tb;
   int  density_now = 0;
   int  track_rate = 0;
   int  invalid_rate = 0;
-  int  realign_rate = 0;
   int  ready_low_rate = 0;
   int  stall_rate = 0;
   int  stall_left = 0;
@@ -240,7 +239,6 @@ module release_compare_tb;
     density_now = pick('{density, density, density, 0, 1, 10, 50, 200});
     track_rate = pick('{0, 20, 100});
     invalid_rate = pick('{0, 20, 20, 100});
-    realign_rate = pick('{0, 0, 1, 5});
     ready_low_rate = pick('{0, 0, 100, 300, 700});
     stall_rate = pick('{0, 0, 1, 2});
   endfunction
@@ -305,13 +303,8 @@ module release_compare_tb;
       end
 
       // beats
-      // A realignment can skip the write of a word, and the SRAM model holds unknowns where nothing was
-      // ever written; 1.1.1 and 1.2 spread those unknowns differently, so realign only once every address is written.
+      // Release 1.1.1 gives no window to a crossing cut by a realignment, so the beats never realign.
       phase = (phase + 1) % 3;
-      if (aligned && phase != 0 && aligned_crossings > 520 && $urandom_range(999) < realign_rate) begin
-        phase = 0;
-        realignments++;
-      end
       aligning = 1'b0;
       if (!aligned && core_rst_n && align_wait > 0) begin
         align_wait--;
@@ -394,9 +387,13 @@ module release_compare_tb;
   bit        data_write = 1'b0;
   bit [31:0] address_value = '0;
   bit [31:0] data_value = '0;
+  bit        address_queue = 1'b0;
+  bit        data_queue = 1'b0;
+  bit        result_queue = 1'b0;
   int        gap_left = 0;
   int        fabric_hold_left = 0;
   int        fabric_reset_request = 0;
+  bit        bus_quiet = 1'b0;
 
   always @(posedge fabric_clk) begin
     ready_seen = ahb_hready === 1'b1;
@@ -496,6 +493,7 @@ module release_compare_tb;
       endcase
     end
     ahb_hwrite = address_write;
+    address_queue = ahb_haddr == ADDR_STATUS || ahb_haddr == ADDR_ACCEPTS;
   endtask
 
   task automatic drive_fabric();
@@ -523,12 +521,19 @@ module release_compare_tb;
           else
             reads_okay++;
         end
+        // an ERROR from the fabric side leaves the read data of the transfer before
+        if (data_active && !response_seen)
+          result_queue = data_queue;
         data_active = address_active;
         data_write = address_write;
         data_value = address_value;
+        data_queue = address_active && address_queue;
         address_active = 1'b0;
 
-        if (gap_left > 0) begin
+        if (bus_quiet) begin
+          ahb_hsel = 1'b0;
+          ahb_htrans = 2'b00;
+        end else if (gap_left > 0) begin
           gap_left--;
           ahb_hsel = $urandom_range(3) == 0;
           ahb_htrans = 2'b00;
@@ -551,14 +556,34 @@ module release_compare_tb;
       @(posedge core_clk);
   endtask
 
+  // The bus is quiet from before a reset until after its release. The outcome of a transfer in flight
+  // at a core reset is free, and an IDLE right after a fabric reset gets an ERROR in release 1.1.1.
+  task automatic quiet_bus();
+    bus_quiet = 1'b1;
+    while (address_active || data_active)
+      @(posedge fabric_clk);
+  endtask
+
+  task automatic release_bus();
+    repeat (2)
+      @(posedge core_clk);
+    while (!core_rst_n || !fabric_rst_n || core_hold_left > 0 || fabric_hold_left > 0)
+      @(posedge fabric_clk);
+    repeat (8)
+      @(posedge fabric_clk);
+    bus_quiet = 1'b0;
+  endtask
+
   task automatic core_reset();
+    quiet_bus();
     core_reset_request = $urandom_range(CORE_RESET_MIN, 80);
-    wait_cycles(2);
+    release_bus();
   endtask
 
   task automatic fabric_reset();
+    quiet_bus();
     fabric_reset_request = $urandom_range(FABRIC_RESET_MIN, 30);
-    wait_cycles(4);
+    release_bus();
   endtask
 
   initial begin
@@ -589,8 +614,10 @@ module release_compare_tb;
       0: core_reset();
       1: fabric_reset();
       2: begin
+        quiet_bus();
         core_reset_request = $urandom_range(CORE_RESET_MIN, 80);
-        fabric_reset();
+        fabric_reset_request = $urandom_range(FABRIC_RESET_MIN, 30);
+        release_bus();
       end
       default: ;
     endcase
