@@ -12,11 +12,11 @@ placements, so their abstracts are interchangeable in the chip floorplan.
 Clocks
 ======
 
-``core_clk`` (120.24 MHz) and ``fabric_clk`` (40 MHz) are asynchronous to
-each other. Their only crossings inside the block are the register handshake
-and the reset synchronizers, so the chip needs no timing between the two
-clocks at this boundary. The hit bus, ``l1a``, candidates and readout are on
-``core_clk``, and a crossing is three of its cycles aligned by
+``core_clk`` (120.24 MHz) and ``fabric_clk`` (40 MHz) are asynchronous to each
+other. Their only crossings inside the block are the register handshake and
+the core reset status, both through synchronizers, so the chip needs no timing
+between the two clocks at this boundary. The hit bus, ``l1a``, candidates and
+readout are on ``core_clk``, and a crossing is three of its cycles aligned by
 ``hit_first``. The chip must deliver ``core_clk`` to the block undivided.
 
 Every port is timed to the clock of its interface with the budgets of
@@ -69,8 +69,8 @@ the low level during the block's own fabric reset.
 Scan test
 =========
 
-``test_mode`` is static, high for scan test and low in the functional mode,
-where it bypasses the reset synchronizers. In shift, ``scan_en`` is high,
+``test_mode`` is static, high for scan test, where it bypasses the reset
+synchronizers, and low in the functional mode. In shift, ``scan_en`` is high,
 both clocks run at 20 MHz (50 ns) and both resets are held inactive. The
 block has nine chains: chains 0 to 7 on ``core_clk`` with 668 or 669
 registers each, and chain 8 on ``fabric_clk`` with 92. Every scan port has a
@@ -78,10 +78,11 @@ budget of 10 ns in shift and is timed to the clock of its chain.
 
 A scan load can leave the history in a state that functional operation never
 reaches (a channel without a record at a nonzero age, behind a shut clock
-gate). After scan test the chip must lower ``test_mode`` and then assert
-``core_rst_n`` for at least 100 ns before the block's candidates and stream
-are used. The reason is given in "Iguana-ACF specification", section Scan
-and clock gating.
+gate), and the AHB-Lite slave in a state that only the fabric reset clears.
+After scan test the chip must lower ``test_mode`` and then assert
+``fabric_rst_n`` and ``core_rst_n`` for at least 100 ns each before the
+block is used. The reason is given in "Iguana-ACF specification", section
+Scan and clock gating.
 
 Pins
 ====

@@ -91,7 +91,7 @@ delays are 0 ns.
      - core_clk
      - east
      - 3.5 ns out
-     - one cycle per crossing, marks new candidate words
+     - one cycle per window, marks new candidate words
    * - ``cand_first``
      - 16
      - out
@@ -236,10 +236,11 @@ delays are 0 ns.
 Crossings and phase
 ===================
 
-A crossing is three ``core_clk`` cycles, one per beat. The phase of a cycle
-is the index (0, 1 or 2) of the beat that is on the hit bus port in that
-cycle, and "phase p of crossing n" names that cycle. Read slots are the
-cycles of phase 1 and phase 2.
+A crossing is three ``core_clk`` cycles, one per beat, unless a realignment
+cuts it short (section Hit bus). The phase of a cycle is the index (0, 1 or
+2) of the beat that is on the hit bus port in that cycle, and "phase p of
+crossing n" names that cycle. Read slots are the cycles of phase 2 and
+phase 0, apart from the cycles around a realignment given under Lost words.
 
 Hit bus
 =======
@@ -267,7 +268,8 @@ crossing 0, and each later beat 0 increments the 12-bit crossing number,
 which wraps at 4096. The phase then runs 0, 1, 2 freely. A ``hit_first`` on a
 beat that is not the expected beat 0 realigns: that beat becomes beat 0 of
 the next crossing, and the missing beats of the cut crossing are taken as
-empty.
+empty. The cut crossing still has its window and its word in the hit buffer,
+like every other crossing.
 
 Level-1 accept
 ==============
@@ -280,13 +282,35 @@ ignored.
 Candidates
 ==========
 
-``cand_valid`` is high for exactly one cycle per crossing once aligned, in
-phase 2 of crossing n + 6 for the window whose last crossing is n, which is
-18 cycles after beat 2 of crossing n was on the port. ``cand_first`` and
-``cand_second`` carry that window's result from that cycle and hold it for
-three cycles. The first ``cand_valid`` after alignment belongs to window 0.
-While the core is in reset or not aligned, ``cand_valid``, ``cand_first``
-and ``cand_second`` are 0.
+Once aligned, ``cand_valid`` is high for exactly one cycle per window. Outside
+a realignment that cycle is phase 2 of crossing n + 6 for the window whose
+last crossing is n, which is 18 cycles after beat 2 of crossing n was on the
+port. ``cand_first`` and ``cand_second`` carry that window's result from that
+cycle and hold it until the next ``cand_valid``, three cycles later. The first
+``cand_valid`` after alignment belongs to window 0. While the core is in reset
+or not aligned, ``cand_valid``, ``cand_first`` and ``cand_second`` are 0, and
+``cand_first`` and ``cand_second`` stay 0 from the alignment until the first
+``cand_valid``.
+
+A realignment that cuts crossing n shifts the timing of the windows around
+it. Crossings are then counted by the new alignment, in which the realigning
+beat is beat 0 of crossing n + 1.
+
+- Windows n - 6 to n - 4 come 18 cycles after their last beat, in phase 0
+  (cut after two beats) or phase 1 (cut after one beat) of crossings n + 1
+  to n + 3.
+- Windows n - 3 to n come in phase 2 of crossings n + 3 to n + 6. Windows
+  n - 3 to n - 1 come 17 cycles (cut after two beats) or 16 cycles (cut
+  after one beat) after their last beat, and window n 18 cycles after its
+  last beat on the port.
+- Later windows come as above.
+
+No window is skipped or sent twice, and no candidate comes later than 18
+cycles after the last beat of its window on the port. A ``cand_valid`` in
+phase 2 of crossing m belongs to window m - 6, and one in phase 0 or 1,
+which occurs only in the three crossings after a realignment, to window
+m - 7. Two ``cand_valid`` can then be one or two cycles apart, and the words
+hold only until the second.
 
 ======= =====================================================
 bits    candidate word
@@ -300,9 +324,10 @@ bits    candidate word
 ======= =====================================================
 
 The word names crossing n - 3 + bin of its window. A receiver that sees
-``cand_valid`` in crossing m by its own count takes the candidate as
-crossing m - 9 + bin, whatever the core's crossing counter holds, so chips
-that left reset in different cycles agree on every candidate.
+``cand_valid`` in phase 2 of crossing m by its own count takes the candidate
+as crossing m - 9 + bin, and one in phase 0 or 1 as crossing m - 10 + bin,
+whatever the core's crossing counter holds, so chips that left reset in
+different cycles agree on every candidate.
 
 An invalid word is all zeros, and ``cand_second`` is zero when fewer than two
 candidates are kept.
@@ -398,6 +423,28 @@ lost unless all of these hold:
 A lost word is not sent and its bit is set in the trailer. An empty word
 (low record not valid) that is not lost is not sent and has no bit.
 
+Around a realignment that cuts crossing n, writes and reads keep the cycles
+of the old count up to the cycle in which the realigning beat is registered.
+The word of crossing n - 1 is written in the next cycle, in which nothing is
+read, and the new count applies from then on. The cut crossing's word, with
+its missing beats empty, is written in phase 1 of crossing n + 2. With the
+realigning beat on the port in cycle x (phase 0 of crossing n + 1):
+
+======== ============================ ============================
+cycle    cut after one beat           cut after two beats
+======== ============================ ============================
+x - 1    read slot of crossing n - 1  write of crossing n - 2
+x        write of crossing n - 2      read slot of crossing n
+x + 1    read slot of crossing n      read slot of crossing n
+x + 2    write of crossing n - 1      write of crossing n - 1
+x + 3    read slot of crossing n + 1  read slot of crossing n + 1
+x + 4    write of crossing n          write of crossing n
+======== ============================ ============================
+
+Cycle x + 2 is phase 2 of crossing n + 1 and is no read slot, so the slot of
+crossing n + 1 is phase 0 of crossing n + 2 alone. The rule above holds for
+every word around a realignment.
+
 Read schedule
 -------------
 
@@ -410,10 +457,14 @@ it:
 - Address i + 1 is read in the first read slot at or after cycle
   r\ :sub:`i` + max(3, k\ :sub:`i`), where r\ :sub:`i` is the cycle in
   which address i stands at the SRAMs and k\ :sub:`i` the number of its words that are sent.
-- The header is on the port in cycle r\ :sub:`0` + 2, the words of address i
-  from cycle r\ :sub:`i` + 4, one per cycle, and the trailer in cycle
-  r\ :sub:`W-1` + 4 + max(1, k\ :sub:`W-1`), because the lost mask of the
-  last address takes one cycle to join the trailer.
+- The header is on the port two cycles after the first cycle at or after
+  phase 0 of crossing a + 1 in which the engine is free. That is cycle
+  r\ :sub:`0` + 2 when that cycle is a read slot, and r\ :sub:`0` + 1
+  otherwise (normally a phase-1 cycle).
+- The words of address i are on the port from cycle r\ :sub:`i` + 4, one per
+  cycle, and the trailer in cycle r\ :sub:`W-1` + 4 + max(1, k\ :sub:`W-1`),
+  because the lost mask of the last address takes one cycle to join the
+  trailer.
 - The engine is free for the next accept from cycle
   r\ :sub:`W-1` + max(1, k\ :sub:`W-1`) + 3.
 
@@ -421,23 +472,31 @@ At full occupancy address i of a lone accept is read in phase 0 of crossing
 a + 1 + 2i, the packet of 6W\ :sub:`R` + 2 words spans 6W\ :sub:`R` + 3
 cycles (51 for W\ :sub:`R` = 8, with one cycle without a word after the
 header) and the engine takes 2W\ :sub:`R` + 1 crossings per
-accept. "Iguana-ACF specification", section Readout time and loss, derives the accept spacing that
-is served without loss.
+accept. With at most three words at every address, address i is read in
+phase 0 of crossing a + 1 + i, and a lone accept without words has its
+header in cycle r\ :sub:`0` + 2 and its trailer in cycle
+r\ :sub:`0` + 3W\ :sub:`R` + 2. "Iguana-ACF specification", section Readout
+time and loss, derives the accept spacing that is served without loss.
 
 When ``ro_ready`` is low in some cycles, an address is read no earlier than
 in the schedule above, and no later than the first read slot after the last
 word of the previous address (for the first address, the previous packet's
-trailer) was transferred. A word must be reported lost when the rule fails at
-the earliest read crossing and must be sent when the rule holds at the
-latest one. Between the two either outcome is correct.
+trailer) was transferred. A word is lost exactly when the rule of Lost
+words fails at the read crossing in which it is read, which lies between the
+earliest and the latest.
 
 Accept queue
 ------------
 
-The queue holds four accepts, and the accept that the engine serves is one
-of them until its trailer is sent. An accept that finds four accepts in the
-queue is dropped, counted in ``ACCEPTS``, gets no packet and no accept
-number. It is dropped even when a trailer frees an entry in the same cycle.
+The queue holds four accepts. The accept that the engine serves keeps its
+entry until the engine passes its trailer to the output registers, which
+with ``ro_ready`` high is two cycles before the trailer is on the port. With
+``ro_ready`` low the entry can be freed while the trailer waits in the
+output registers. An accept that finds four accepts in the queue is dropped,
+counted in ``ACCEPTS``, and gets no packet and no accept number. With the
+queue full and ``ro_ready`` high, an ``l1a`` sampled three or more cycles
+before the trailer is on the port is dropped, and one sampled two cycles
+before it or later is taken.
 
 The next accept taken carries the number of accepts dropped since the one
 before it in its header, so a receiver that expects one packet per accept
@@ -451,22 +510,31 @@ AHB-Lite slave
 The slave is an AHB-Lite slave on ``fabric_clk`` with 32-bit data. The
 address phase is captured when ``ahb_hsel``, ``ahb_htrans[1]`` and
 ``ahb_hready`` are high. SEQ and NONSEQ transfers are served alike. IDLE and
-BUSY transfers, and cycles without ``ahb_hsel``, get OKAY with no wait state.
+BUSY transfers, and cycles without ``ahb_hsel``, get OKAY with no wait state,
+also in the first cycles after a fabric reset (section Resets).
 
 Only word transfers (``ahb_hsize`` = 3'b010, ``ahb_haddr[1:0]`` = 0) to a
 listed register address are served. Any other size, an unaligned address, an
 unlisted address or any transfer while the core is in reset ends with ERROR
-and has no effect. Writes to read-only registers end with OKAY and are
-ignored. Unused bits read as 0.
+and has no effect. A transfer counts as one while the core is in reset when
+its address phase is sampled at the first rising edge of ``fabric_clk`` after
+``core_rst_n`` falls or later, until the core has left reset (section
+Resets). One sampled before that edge is in flight and ends with OKAY or
+ERROR. Writes to read-only registers end with OKAY and are ignored. Unused
+bits read as 0.
 
 A served transfer holds ``ahb_hreadyout`` low from the first cycle of its
-data phase until the core has answered, then ends with OKAY, or ERROR for an
-unlisted address. ERROR is the usual two-cycle response (``ahb_hresp`` high
-with ``ahb_hreadyout`` low, then both high). Size and alignment errors and
-the core reset are detected in the fabric domain and get the ERROR response
-without wait states before it. ``ahb_hwdata`` is taken in the first cycle of
-the data phase. ``ahb_hrdata`` is valid in the last cycle of an OKAY read,
-holds until the next read and is 0 after a fabric reset.
+data phase until the core has answered, then ends with OKAY, or with ERROR
+for an unlisted address or a core reset. ERROR is the usual two-cycle
+response (``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high).
+Size and alignment errors are detected in the fabric domain and get the
+ERROR response after one wait state. So does a transfer while the core is in
+reset whose address phase is sampled from the third rising edge of
+``fabric_clk`` after ``core_rst_n`` falls, and one sampled at the first or
+second edge can take more wait states. ``ahb_hwdata`` is taken in the first
+cycle of the data phase. ``ahb_hrdata`` is valid in the last cycle of an
+OKAY read and is 0 after a fabric reset. In other cycles its value is
+undefined.
 
 The number of wait states depends on the clock phases and is not fixed. With
 no reset in progress a transfer ends within 16 ``fabric_clk`` cycles of its
@@ -577,8 +645,9 @@ Requests that meet
    * - case
      - outcome
    * - SRAM write and read on one SRAM
-     - Never in one cycle. Each SRAM is written in phase 1 only and read in
-       phases 2 and 0 only, so a read in the slot of crossing c + 2 returns
+     - Never in one cycle. Each SRAM is written in phase 1 and read in
+       phases 2 and 0, apart from the cycles around a realignment given
+       under Lost words, and a read in the slot of crossing c + 2 returns
        the word of crossing c.
    * - AHB-Lite write to a setting while a window uses it
      - The window in progress may use the old or the new value, and each key
@@ -608,15 +677,20 @@ Requests that meet
    * - ``l1a`` outside phase 0 or before alignment
      - Ignored.
    * - hit on a channel with a live record
-     - Ignored until the record expires.
+     - Ignored by the history until the record expires. The hit buffer
+       records it.
    * - ``hit_first`` on an unexpected beat
      - Realigns, as under Hit bus.
-   * - AHB-Lite transfer while the core is in reset
-     - ERROR, with no request to the core.
-   * - AHB-Lite transfer in flight when the core reset is asserted
+   * - AHB-Lite transfer while the core is in reset (address phase sampled
+       at the first rising edge of ``fabric_clk`` after ``core_rst_n``
+       falls or later)
+     - ERROR, with no effect.
+   * - AHB-Lite transfer in flight when the core reset is asserted (address
+       phase sampled before that edge)
      - OKAY or ERROR (order free). Every register holds its reset value
-       after the reset either way, and read data from before the reset may
-       be returned with OKAY.
+       after the reset either way, because no request from before the reset
+       reaches the core after it. Read data captured before the reset may be
+       returned with OKAY.
    * - AHB-Lite transfer when the fabric reset is asserted
      - Its data phase waits with ``ahb_hreadyout`` low until the slave
        leaves reset and then ends with ERROR. If its request has reached the
@@ -638,6 +712,13 @@ Requests that meet
      - Served. Its address phase can be sampled only when no data phase of
        this slave is waiting, so the ERROR response ends nothing, and the
        transfer's data phase starts with a wait state.
+   * - IDLE or BUSY with ``ahb_hsel`` and ``ahb_hready`` high, sampled at the
+       third or fourth rising edge of ``fabric_clk`` after ``fabric_rst_n``
+       rises
+     - OKAY with no wait state (``ahb_hreadyout`` high and ``ahb_hresp``
+       low in the next cycle). No data phase of this slave can be waiting,
+       so the ERROR response of the release is left out (third edge) or
+       cut after its first cycle (fourth edge).
    * - hit bus, ``l1a`` and ``ro_ready`` while the core is in reset
      - Ignored.
    * - hit bus, ``l1a``, candidates and readout during a fabric reset
@@ -651,8 +732,9 @@ two-register synchronizer in its own clock domain, so the logic leaves reset
 at the second rising edge of its clock after the pin rises, and inputs
 sampled from the third edge on are taken. With ``test_mode`` high the reset
 comes straight from the pin. Each reset pin must be held low for at least
-four ``fabric_clk`` cycles (100 ns), so that the fabric side sees every core
-reset and no request from before it reaches the core after it.
+four ``fabric_clk`` cycles (100 ns). With that pulse the fabric side sees
+every core reset, and no request from before a core reset reaches the core
+after it, whatever state the slave is in when the reset is asserted.
 
 ================== ========================== ==========================
 port               core reset alone           fabric reset alone
@@ -662,9 +744,9 @@ port               core reset alone           fabric reset alone
                    is cut without trailer
 hit bus, ``l1a``   ignored, not aligned       not affected
                    after release
-``ahb_hreadyout``  not affected               0, then one ERROR
+``ahb_hreadyout``  not affected               0, then at most one ERROR
                                               response on release
-``ahb_hresp``      not affected               0, then one ERROR
+``ahb_hresp``      not affected               0, then at most one ERROR
                                               response on release
 ``ahb_hrdata``     not affected               0
 AHB-Lite transfer  ERROR                      none accepted, its data
@@ -682,14 +764,17 @@ served normally, and earlier ones may end with ERROR.
 
 After a fabric reset the settings stay in force and the core keeps running.
 The slave holds ``ahb_hreadyout`` low while it is in reset, so no transfer
-completes on the bus while nothing behind the port can take it. In the
-first cycle after its release it gives the two-cycle ERROR response
-(``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high), which ends
-any data phase left waiting, unless a new address phase is sampled at that
-edge, which shows that no data phase was waiting. The slave starts no
-request until it sees the acknowledge low. Note that AHB-Lite masters and
-interconnects in reset drive IDLE, so the low ``ahb_hreadyout`` matters only
-when the fabric reset of this block is asserted alone.
+completes on the bus while nothing behind the port can take it. In the first
+cycle after its release it gives the two-cycle ERROR response (``ahb_hresp``
+high with ``ahb_hreadyout`` low, then both high), which ends any data phase
+left waiting. An address phase, or an IDLE or BUSY cycle with ``ahb_hsel`` and
+``ahb_hready`` high, sampled at that edge shows that no data phase was
+waiting, and the slave then gives no ERROR response. An IDLE or BUSY cycle
+sampled at the next edge ends the ERROR response after its first cycle with
+OKAY. The slave starts no request until it sees the acknowledge low. Note that
+AHB-Lite masters and interconnects in reset drive IDLE, so the low
+``ahb_hreadyout`` matters only when the fabric reset of this block is asserted
+alone.
 
 Test
 ====

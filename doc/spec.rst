@@ -97,13 +97,18 @@ aligned crossing after a core reset.
 
 ``fabric_clk`` runs at 40 MHz (25 ns) and is asynchronous to ``core_clk``.
 The only crossings between the two domains are the register handshake of the
-AHB-Lite slave and the two reset synchronizers. The slave holds the address,
+AHB-Lite slave and the core reset status. The slave holds the address,
 direction and write data of a transfer in registers without reset and raises
 a request. Two-register synchronizers carry the request into the core domain
 and the acknowledge back. Read data and the error flag are captured in the
 core domain before the acknowledge rises, so they are stable when the fabric
-side uses them. The core reset status reaches the fabric domain through a
-third two-register synchronizer.
+side uses them, and the core reset does not clear them. The core reset
+status reaches the fabric domain through a third two-register synchronizer.
+This one and the acknowledge synchronizer have no reset, and the core reset
+reaches the slave only through them. Every decision
+of the slave follows their outputs, and a core reset that falls just before
+a ``fabric_clk`` edge gives the same slave outputs at that edge as one that
+falls just after it.
 
 Both clocks run at 20 MHz (50 ns) in scan shift.
 
@@ -119,8 +124,9 @@ ignores the hit bus and ``l1a`` until ``hit_first`` arrives with
 ``hit_valid``, and that beat becomes beat 0 of crossing 0. A later
 ``hit_first`` on a beat other than the expected beat 0 realigns the phase,
 starts a new crossing and treats the missing beats of the cut crossing as
-empty. ``l1a`` is sampled only in phase 0, and the accept belongs to the
-crossing whose beat 0 is on the port.
+empty. The cut crossing keeps its window and its hit buffer word. ``l1a`` is
+sampled only in phase 0, and the accept belongs to the crossing whose beat 0
+is on the port.
 
 Hit history
 -----------
@@ -193,11 +199,11 @@ the result is clamped at 0::
     u   = max(t - offset, 0)
     bin = u / 8                      0 to 3
 
-Three accumulate steps follow, one per cycle, into a four-bin histogram.
-Each step takes the unused layer with a hit and the smallest u (on equal u
-the lower layer), marks it used and adds one vote to its bin. A step that
-finds no such layer adds nothing. The bin with the most votes wins and a tie
-goes to the lower bin. The named crossing is::
+The three earliest layers with a hit (by u, and on equal u the lower layer)
+then each add one vote to their bin of a four-bin histogram, all in one
+cycle. A key with fewer than three such layers gives as many votes as it has
+such layers. The bin with the most votes wins and a tie goes to the lower bin.
+The named crossing is::
 
     crossing = n - 3 + bin
 
@@ -218,8 +224,9 @@ accelerator bit, key and bin, and an invalid word is all zeros. The word
 names its crossing by the bin and not by the crossing counter, because the
 counter is private to the chip and starts at an alignment that the chips of
 a chamber do not share. The candidates leave at a fixed cycle after the
-window's last crossing (section Pipeline), so the receiver recovers the
-named crossing from the arrival time and the bin.
+window's last crossing, except for a few windows around a realignment, which
+the phase of their arrival marks (section Pipeline). The receiver therefore
+recovers the named crossing from the arrival time and the bin.
 
 Ghost filter and best two
 -------------------------
@@ -230,7 +237,9 @@ several consecutive windows, and its quality can rise in the later ones when
 hits of later crossings join it. Two candidates are near in time when their
 named crossings differ by at most one. Between windows n and n + j the
 difference is j + b' - b for bins b and b', so it is found from the bins
-alone.
+alone. Every crossing has a window, a crossing cut by a realignment included
+(with its missing beats empty), so windows n - 1 to n + 3 are always
+consecutive crossings.
 
 The filter drops the valid candidate of key k in window n when a key k' with
 \|k' - k\| <= 2 has a valid candidate that is
@@ -281,17 +290,29 @@ engine alone, so a write and a read never meet on one SRAM. The SRAM side
 counts its phases from the registered beat, one cycle behind the port, so
 in its own count it writes in phase 0 and reads in phases 1 and 2.
 
+At a realignment that cuts crossing n, the cut crossing moves into the
+builder's ``previous`` registers before the word of crossing n - 1 has been
+written. That word is therefore kept in a register of its own and written in
+the cycle after the realigning beat is registered, phase 2 of crossing n + 1
+by the new count, where no read takes place. The next read comes in phase 0
+of crossing n + 2, and the cut crossing's word, with its missing beats
+empty, is written in phase 1 of crossing n + 2 as usual. Up to the cycle in
+which the realigning beat is registered, writes and reads keep the cycles of
+the old count. "Iguana-ACF interface", section Lost words, lists the cycles.
+
 Readout
 -------
 
-An accept enters a queue of four entries, and the accept being read out
-keeps its entry until its trailer is sent. An accept that finds the queue
-full is dropped and counted, and an accept that arrives during a readout
-waits in the queue. Each queued accept keeps its crossing a, the number of
-accepts dropped since the accept queued before it (saturating at 65,535)
-and a count of the crossings since it arrived (saturating at 1,023). The
-dropped count goes into the header, so the receiver can match packets to
-accepts.
+An accept enters a queue of four entries, and the accept being read out keeps
+its entry until the engine passes its trailer to the output registers, two
+cycles before the trailer is on the port when ``ro_ready`` is high. With
+``ro_ready`` low the entry can be freed while the trailer waits in the output
+registers. An accept that finds the queue full is dropped and counted, and an
+accept that arrives during a readout waits in the queue. Each queued accept
+keeps its crossing a, the number of accepts dropped since the accept queued
+before it (saturating at 65,535) and a count of the crossings since it arrived
+(saturating at 1,023). The dropped count goes into the header, so the receiver
+can match packets to accepts.
 
 The window of accept a is ``W_R`` crossings (1 to 8) starting at
 ``a - latency``. The engine reads one address from all six SRAMs at once into
@@ -330,19 +351,20 @@ cycle result
 ===== ==============================================================
 0     beat 2 (layers 4 and 5) on the port
 1     beat 2 registered
-2     history of layers 4 and 5 updated (layers 0 and 1 in cycle 0,
-      layers 2 and 3 in cycle 1)
+2     window taken from the history, whose layers 4 and 5 are updated
+      in this cycle (layers 0 and 1 in cycle 0, layers 2 and 3 in
+      cycle 1)
 3     envelope ORs of both patterns, and per layer the earliest window
       time in the vote envelope less its offset, clamped at 0
-4     layer counts, quality and pattern choice, vote step 1
-5     vote step 2
-6     vote step 3
-7     winning bin and candidate word of every key
-8-14  candidate words held while windows n + 1 to n + 3 are voted
-15    ghost decision from windows n - 1 to n + 3, made in the cycle in
+4     layer counts, quality and pattern choice, and the vote
+5     winning bin and candidate word of every key, in the filter's
+      first slot
+6-12  candidate words held while windows n + 1 to n + 3 are voted
+13    ghost decision from windows n - 1 to n + 3, made in the cycle in
       which the votes of window n + 3 stand
-16    tournament stage 1
-17    tournament stage 2
+14    tournament stage 1
+15    tournament stage 2
+16-17 two delay registers
 18    ``cand_valid``, ``cand_first`` and ``cand_second`` at the east
       edge
 ===== ==============================================================
@@ -351,9 +373,26 @@ The filter keeps the candidate words of windows n - 1 to n + 2 in four
 registers and takes those of window n + 3 straight from the vote, so the
 decision for window n is made in the cycle in which the last of them
 exists. The latency is 18 cycles, exactly the limit. ``cand_valid`` rises in
-phase 2 of crossing n + 6 and the candidate words hold for three cycles, so
-a candidate seen with ``cand_valid`` in crossing m names crossing
-m - 9 + bin.
+phase 2 of crossing n + 6 and the candidate words hold until the next
+``cand_valid``, so a candidate seen with ``cand_valid`` in phase 2 of
+crossing m names crossing m - 9 + bin.
+
+A realignment that cuts crossing n gives the cut crossing a window as well.
+It is taken in the cycle in which the realigning beat is registered, with
+the missing beats empty, which is two cycles after the window of crossing
+n - 1 when the cut comes after two beats and one cycle after it when the cut
+comes after one beat. Each stage, the vote included, takes one cycle, so the
+pipeline takes windows that close in. The decision for a window waits for
+the votes of the third window after it, so windows n - 3 to n - 1 are
+decided early and reach the port 17 cycles (cut after two beats) or 16
+cycles (cut after one beat) after their last beat, in phase 2 of crossings
+n + 3 to n + 5 by the new count. Window n and the later windows keep 18
+cycles. Windows n - 6 to n - 4 are decided on the old count, keep 18 cycles
+and reach the port in phase 0 or phase 1 of crossings n + 1 to n + 3. A
+candidate seen with ``cand_valid`` in phase 0 or 1 of crossing m, which
+happens only in the three crossings after a realignment, therefore names
+crossing m - 10 + bin. Two ``cand_valid`` can be one or two cycles apart
+there, and no window is skipped or sent twice.
 
 Readout time and loss
 =====================
@@ -367,6 +406,10 @@ of crossing c + 514. A read of the word of crossing c in the read slot of
 crossing n therefore returns it exactly when::
 
     2 <= n - c <= 513
+
+The word of the crossing before a cut crossing is written one cycle later,
+in a cycle without a read (section Hit buffer), and the bounds hold for it
+as well.
 
 The engine evaluates the rule from the accept's own age counter, as
 ``n - c = age + latency - i`` for window crossing ``c_i = a - latency + i``,
@@ -382,16 +425,16 @@ the oldest word can be read up to the read slot of crossing a + 12.
 Schedule
 --------
 
-With ``ro_ready`` held high, a lone accept of crossing a is served as
-follows. ``l1a`` is sampled in phase 0 of crossing a, the accept is queued
-and the engine presents the first address to the SRAMs in phase 0 of
-crossing a + 1, the second cycle of the read slot of crossing a (cycle
-r\ :sub:`0`). The header stands at the port in cycle r\ :sub:`0` + 2, and the
-words of a read follow from four cycles after it, one per cycle, so one
-cycle without a word follows the header. At full occupancy the next address
-is read six cycles after the previous one, so its words follow the last word
-of the previous address without a gap, and address i is read in the slot of
-crossing a + 2i. The trailer stands in the cycle after the last word.
+With ``ro_ready`` held high, a lone accept of crossing a is served as follows.
+``l1a`` is sampled in phase 0 of crossing a, the accept is queued and the
+engine presents the first address to the SRAMs in phase 0 of crossing a + 1,
+the second cycle of the read slot of crossing a (cycle r\ :sub:`0`). The
+header stands at the port in cycle r\ :sub:`0` + 2, and the words of each read
+follow from four cycles after the read, one per cycle, so one cycle without a
+word follows the header. At full occupancy the next address is read six cycles
+after the previous one, so its words follow the last word of the previous
+address without a gap, and address i is read in the slot of crossing a + 2i.
+The trailer stands in the cycle after the last word.
 
 A packet at full occupancy is 6W\ :sub:`R` + 2 words long and spans
 6W\ :sub:`R` + 3 cycles, 51 for W\ :sub:`R` = 8. The next accept's header
@@ -403,9 +446,13 @@ accept.
 Lone accept
 -----------
 
-The read of address i takes place in the slot of crossing n = a + 2i, so::
+At full occupancy the read of address i takes place in the slot of crossing
+n = a + 2i, so::
 
     n - c_i = (a + 2i) - (a - latency + i) = latency + i
+
+With fewer words the read comes earlier, but never before the slot of
+crossing a + i, so n - c\ :sub:`i` lies between latency and latency + i.
 
 No word of a lone accept is lost when latency >= 2 and
 latency + W\ :sub:`R` <= 514. At latency 501 and W\ :sub:`R` = 8 the last
@@ -450,7 +497,11 @@ file, the accept queue and counters, and the readout engine. The hit bus and
 progress is cut without its trailer. After the reset the core waits for
 ``hit_first`` to align, and the hit buffer counts as empty until its words
 have been written again since the alignment. An AHB-Lite transfer to the core
-during its reset ends with an ERROR response.
+during its reset ends with an ERROR response. Once the core reset status
+reads low in the fabric domain, the slave drops its request in every state
+and ends a waiting transfer with ERROR. The request synchronizer in the core
+domain stays clear while the core is in reset, so with the minimum pulse of
+100 ns no request from before a core reset reaches the core after it.
 
 A fabric reset alone clears the slave's request, state and response. The
 core keeps running with its settings, and candidates and readout go on. A
@@ -459,9 +510,11 @@ that were issued, because these are held in registers without reset. While
 the slave is in reset its ``ahb_hreadyout`` is low, so a data phase that was
 in progress or that began while the synchronizer still held the reset waits,
 and the slave ends it with an ERROR response in the first cycles after its
-release. An address phase sampled in the first cycle after the release shows
-that no data phase is waiting, and it is served at once. After the fabric
-reset the slave starts no new request until it sees the acknowledge low.
+release. An address phase, or an IDLE or BUSY cycle, sampled with
+``ahb_hready`` high in the first cycle after the release shows that no data
+phase is waiting. The transfer is then served at once, and the IDLE or BUSY
+cycle gets OKAY with no wait state. After the fabric reset the slave starts
+no new request until it sees the acknowledge low.
 
 The outcomes at the ports, the release timing and the minimum reset pulse are
 in "Iguana-ACF interface", section Resets.
@@ -638,20 +691,24 @@ the RTL with ``scan_out`` tied low until scan is inserted.
 
 Clock gates are sg13g2_slgcp_1 behind a wrapper whose test enable is
 ``scan_en``. They gate the history by beat and slice, the per-crossing stages
-by phase, the register file by write and the readout engine while it is
-idle. The vote registers of a key are gated by
-phase and by what the key holds: its window registers load only when the new
-window or the held one has a hit (and once after reset), and its step registers count only while
-the key has a hit, a vote or a used layer. A gate that stays shut therefore
-changes no register, and the candidates and the stream are the same as with
-an open one.
+in the cycles in which they load, the register file by write and the readout
+engine while it is idle. The vote of a key is also gated by what the key
+holds, and its window registers load only when the new window or the held
+one has a hit (and once after reset). A gate of the history or of the vote
+that stays shut because its slice or key holds nothing changes no register,
+so the candidates and the stream are the same as with that gate open. The
+other gates are load enables, and ``scan_en`` is low in the functional mode.
 
 This holds in every state that a core reset and functional operation can
 reach. The age gate of a history slice stays shut while its channels hold no
 record, which is right only because such a channel then has age 0. A scan
 load can leave a channel without a record at another age, and its age would
-then stay wrong until a record starts there. Functional operation after a
-scan load must therefore begin with a core reset, with ``test_mode`` low.
+then stay wrong until a record starts there. The slave's state, request and
+response registers are scan registers that only the fabric reset clears, so
+a core reset alone does not return the slave to its reset state. After a
+scan load, ``test_mode`` must be lowered and then ``fabric_rst_n`` and
+``core_rst_n`` asserted for at least 100 ns each before functional
+operation.
 
 Floorplan
 =========
