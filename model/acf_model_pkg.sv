@@ -529,6 +529,35 @@ package acf_model_pkg;
       return c < 0 || n - c < 2 || n - c > 513;
     endfunction
 
+    // read schedule of a lone accept of crossing a with ro_ready high, in cycles after its l1a (phase 0 of
+    // crossing a); reads take phase 2 and phase 0, the read slot of crossing n being phase 2 of n and phase 0
+    // of n + 1, and the trailer cycle is returned
+    function int read_schedule(int a, output int read_cycle[8], output int sent[8], output bit [47:0] lost_mask);
+      int width = readout_width();
+      int slot = 3;
+      lost_mask = 0;
+      for (int i = 0; i < 8; i++) begin
+        read_cycle[i] = -1;
+        sent[i] = 0;
+      end
+      for (int i = 0; i < width; i++) begin
+        int c = a - int'(latency) + i;
+        int n = a + (slot - 2) / 3;
+        read_cycle[i] = slot;
+        for (int layer = 0; layer < LAYERS; layer++) begin
+          bit [63:0] word = buffer_word(c, layer);
+          if (word_lost(c, n))
+            lost_mask[6 * i + layer] = 1;
+          else if (word[31])
+            sent[i]++;
+        end
+        slot += sent[i] > 3 ? sent[i] : 3;
+        if (slot % 3 == 1)
+          slot++;
+      end
+      return read_cycle[width - 1] + 4 + (sent[width - 1] > 1 ? sent[width - 1] : 1);
+    endfunction
+
     // call it once every crossing of the window has been pushed, a crossing not yet pushed counts as empty
     function void stream(int a, int accept_number, int dropped, bit [47:0] lost_mask, ref bit [63:0] words[$]);
       int width = readout_width();

@@ -69,6 +69,7 @@ module acf_port_checker (
   logic fabric_live = 1'b0;
   logic fabric_reset_seen = 1'b0;
   logic address_taken = 1'b0;
+  logic idle_taken = 1'b0;
   logic in_data_phase = 1'b0;
   int   edges_since_release = 0;
   logic last_ready;
@@ -79,10 +80,13 @@ module acf_port_checker (
   logic last_release = 1'b0;
 
   // the slave takes an address phase from the third rising edge after the fabric reset ends, and a data
-  // phase lasts until the bus ready is high at an edge
+  // phase lasts until the bus ready is high at an edge; an idle or busy cycle selected with the bus ready
+  // high ends the release's ERROR response with OKAY
   always @(posedge fabric_clk) begin
     address_taken <= fabric_rst_n === 1'b1 && edges_since_release >= release_edges && ahb_hsel === 1'b1
                      && ahb_htrans[1] === 1'b1 && ahb_hready === 1'b1;
+    idle_taken <= fabric_rst_n === 1'b1 && edges_since_release >= release_edges && ahb_hsel === 1'b1
+                  && ahb_htrans[1] === 1'b0 && ahb_hready === 1'b1;
     if (fabric_rst_n !== 1'b1 || edges_since_release < release_edges)
       in_data_phase <= 1'b0;
     else if (ahb_hready === 1'b1)
@@ -114,9 +118,14 @@ module acf_port_checker (
       assert (!$isunknown({ahb_hreadyout, ahb_hresp}))
         else $error("unknown on ahb_hreadyout or ahb_hresp after reset");
       if (!fabric_live) begin
-        // first cycle after the release: the ERROR response, unless an address phase was taken at its edge
+        // first cycle after the release: the ERROR response, unless an address phase or a selected idle cycle
+        // was taken at its edge
         release_responses <= release_responses + 1;
-        if (!address_taken)
+        if (idle_taken)
+          assert (ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0)
+            else $error("idle cycle in the first cycle after the fabric reset without a zero-wait OKAY (hreadyout %b hresp %b): FAIL",
+                        ahb_hreadyout, ahb_hresp);
+        else if (!address_taken)
           assert (ahb_hresp === 1'b1 && ahb_hreadyout === 1'b0)
             else $error("review case 4: no ERROR response in the first cycle after the fabric reset (hreadyout %b hresp %b): FAIL",
                         ahb_hreadyout, ahb_hresp);
@@ -125,7 +134,7 @@ module acf_port_checker (
             else $error("review case 4: transfer taken in the first cycle after the fabric reset completed at once: FAIL");
       end else begin
         // the release's ERROR response runs on while the bus ready comes from another slave
-        if (last_ready && !address_taken && !(last_release && last_resp && !last_readyout))
+        if (last_ready && !address_taken && !(last_release && last_resp && !last_readyout && !idle_taken))
           assert (ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0)
             else $error("no zero-wait OKAY after an idle or unselected cycle");
         if (last_ready && address_taken)
@@ -140,7 +149,7 @@ module acf_port_checker (
         assert (ahb_hresp === 1'b0 && ahb_hreadyout === 1'b0)
           else $error("review case 4: transfer sampled in the ERROR response of the release has no wait state first (hreadyout %b hresp %b): FAIL",
                       ahb_hreadyout, ahb_hresp);
-      else if (fabric_live && last_resp && !last_readyout)
+      else if (fabric_live && last_resp && !last_readyout && !idle_taken)
         assert (ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1)
           else $error("review case 4: ERROR response not completed in its second cycle: FAIL");
       if (ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1)

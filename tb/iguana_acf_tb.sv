@@ -7,7 +7,8 @@ module iguana_acf_tb;
   localparam int GROUPS = KEYS + 4;
   localparam int BEAT_BITS = 8 * GROUPS;
   localparam int CANDIDATE_LATENCY = 18;
-  // a receiver takes a candidate seen in crossing m as crossing m - 9 + bin
+  // a receiver takes a candidate seen in phase 2 of crossing m as crossing m - 9 + bin, and one seen in phase 0
+  // or 1, which only the three crossings after a cut crossing have, as crossing m - 10 + bin
   localparam int NAMING_OFFSET = 9;
   localparam int LATENCY_LIMIT = 18;
   localparam int LOST_AGE = 513;
@@ -57,6 +58,7 @@ module iguana_acf_tb;
     bit [15:0] second;
     int        bus_crossing;
     int        phase;
+    int        cycle;
   } candidate_t;
 
   typedef struct {
@@ -229,6 +231,10 @@ module iguana_acf_tb;
   bit  exact_fine = 1'b0;
   bit [2:0] empty_fine = 3'd0;
   int  stray_first_phase = -1;
+  int  realign_crossing = -1;
+  int  realign_beats = 0;
+  int  steady_group = -1;
+  bit  pair_hits = 1'b0;
   int  flood_left = 0;
   accept_t flood_entry;
 
@@ -249,7 +255,13 @@ module iguana_acf_tb;
   bit [15:0]   held_first;
   bit [15:0]   held_second;
   candidate_t  candidate_log [$];
+  candidate_t  valid_log [$];
   int          windows_checked = 0;
+
+  // crossings since alignment: cycle of beat 0, cycle of the last beat on the port, and the cut crossings
+  int          crossing_cycle [$];
+  int          last_beat_cycle [$];
+  int          cut_crossings [$];
 
   // readout tracking
   accept_t     pending [$];
@@ -361,6 +373,13 @@ module iguana_acf_tb;
         schedule_hit(bus_crossing, l, $urandom_range(GROUPS - 1), 3'($urandom));
       end
     end
+    if (steady_group >= 0)
+      for (int l = 0; l < 6; l++)
+        schedule_hit(bus_crossing, l, steady_group + l, 3'($urandom));
+    if (pair_hits) begin
+      schedule_hit(bus_crossing, $urandom_range(2), $urandom_range(GROUPS - 1), 3'($urandom));
+      schedule_hit(bus_crossing, $urandom_range(5, 3), $urandom_range(GROUPS - 1), 3'($urandom));
+    end
     for (int l = 0; l < 6; l++) begin
       for (int w = 0; w < GROUPS; w++) begin
         hit = plan_hit[slot][l][w];
@@ -404,6 +423,20 @@ module iguana_acf_tb;
 
   function automatic void drive_hits();
     bit junk;
+    bit realign;
+
+    // hit_first on beat 1 or 2 cuts the crossing after the beats sent, and the missing beats count as empty
+    realign = tb_aligned && phase != 0 && phase == realign_beats && xing == realign_crossing;
+    if (realign) begin
+      for (int b = realign_beats; b < 3; b++)
+        beat_valid[b] = 1'b0;
+      model.push_crossing(352'(beat_word[0]), beat_valid[0], 352'(beat_word[1]), beat_valid[1],
+                          352'(beat_word[2]), beat_valid[2]);
+      last_beat_cycle.push_back(cycle - 1);
+      cut_crossings.push_back(xing);
+      realign_crossing = -1;
+      phase = 0;
+    end
     cycle_phase = phase;
     hit_first = 1'b0;
     l1a = 1'b0;
@@ -421,6 +454,9 @@ module iguana_acf_tb;
           beat_word[0][chunk +: 32] = $urandom;
       end else if (tb_aligned) begin
         xing++;
+        crossing_cycle.push_back(cycle);
+        if (realign)
+          beat_valid[0] = 1'b1;
       end else if (align_request && !core_in_reset && cycle >= align_earliest_cycle) begin
         align_request = 1'b0;
         tb_aligned = 1'b1;
@@ -431,6 +467,11 @@ module iguana_acf_tb;
         beat_valid[0] = 1'b1;
         first_valid_seen = 1'b0;
         valid_count = 0;
+        crossing_cycle.delete();
+        crossing_cycle.push_back(cycle);
+        last_beat_cycle.delete();
+        cut_crossings.delete();
+        valid_log.delete();
       end
     end
     // hit_first on an empty beat, which must neither align nor realign the core
@@ -470,15 +511,39 @@ module iguana_acf_tb;
     end
     if (phase != 0 && junk_l1a_per_mille > 0 && $urandom_range(999) < junk_l1a_per_mille)
       l1a = 1'b1;
-    if (phase == 2 && tb_aligned)
+    if (phase == 2 && tb_aligned) begin
       model.push_crossing(352'(beat_word[0]), beat_valid[0], 352'(beat_word[1]), beat_valid[1],
                           352'(beat_word[2]), beat_valid[2]);
+      last_beat_cycle.push_back(cycle);
+    end
     phase = (phase + 1) % 3;
   endfunction
 
   // candidates
+  // A window's cand_valid is due 18 cycles after its last beat on the port. Around a crossing cut by a
+  // realignment, windows n - 3 to n leave in phase 2 of crossing window + 6 by the new count, so two cand_valid
+  // can come one or two cycles apart there. Returns -1 while the cycle is not known yet.
+  function automatic int candidate_due(int window);
+    if (window >= last_beat_cycle.size())
+      return -1;
+    foreach (cut_crossings[i])
+      if (window >= cut_crossings[i] - 3 && window <= cut_crossings[i])
+        return window + 6 < crossing_cycle.size() ? crossing_cycle[window + 6] + 2 : -1;
+    return last_beat_cycle[window] + CANDIDATE_LATENCY;
+  endfunction
+
+  // window and bus crossing named by a candidate word, as a receiver names them from the cycle of its cand_valid
+  function automatic int named_window(candidate_t entry);
+    return entry.bus_crossing + 3 - NAMING_OFFSET - (entry.phase == 2 ? 0 : 1);
+  endfunction
+
+  function automatic int named_crossing(candidate_t entry, bit [15:0] word);
+    return named_window(entry) - 3 + int'(word[1:0]);
+  endfunction
+
   function automatic void monitor_candidates();
     int n;
+    int due;
     int latency;
     bit [15:0] first;
     bit [15:0] second;
@@ -490,17 +555,25 @@ module iguana_acf_tb;
         fail("cand_valid while the core is in reset or not aligned");
       return;
     end
-    if (first_valid_seen && cycle - last_valid_cycle < 3) begin
+
+    // words hold for three cycles, or until the next cand_valid
+    if (first_valid_seen && cycle - last_valid_cycle < 3 && cand_valid !== 1'b1) begin
       if (cand_first !== held_first || cand_second !== held_second)
         fail($sformatf("candidate words changed %0d cycles after cand_valid", cycle - last_valid_cycle));
     end
+
+    n = valid_count;
+    due = candidate_due(n);
     if (cand_valid === 1'b1) begin
-      n = valid_count;
-      latency = cycle - (align_cycle + 3 * n + 2);
-      if (!first_valid_seen && latency != CANDIDATE_LATENCY)
-        fail($sformatf("first cand_valid %0d cycles after cycle 0 of window 0, expected %0d", latency, CANDIDATE_LATENCY));
-      if (first_valid_seen && cycle - last_valid_cycle != 3)
-        fail($sformatf("cand_valid %0d cycles after the previous one", cycle - last_valid_cycle));
+      if (n >= last_beat_cycle.size()) begin
+        fail($sformatf("cand_valid for window %0d before its last beat", n));
+        latency = 0;
+      end else begin
+        latency = cycle - last_beat_cycle[n];
+        if (cycle != due)
+          fail($sformatf("window %0d: cand_valid %0d cycles after its last beat, expected %0d", n, latency,
+                         due < 0 ? CANDIDATE_LATENCY : due - last_beat_cycle[n]));
+      end
       if (latency > max_latency)
         max_latency = latency;
       if (latency > LATENCY_LIMIT)
@@ -521,22 +594,21 @@ module iguana_acf_tb;
         if (cand_first !== first || cand_second !== second)
           fail($sformatf("window %0d: candidates %h %h, model %h %h", n, cand_first, cand_second, first, second));
       end
-      if (cand_first[15] === 1'b1 || cand_second[15] === 1'b1) begin
-        entry.window = n;
-        entry.first = cand_first;
-        entry.second = cand_second;
-        entry.bus_crossing = bus_crossing;
-        entry.phase = cycle_phase;
+      entry.window = n;
+      entry.first = cand_first;
+      entry.second = cand_second;
+      entry.bus_crossing = bus_crossing;
+      entry.phase = cycle_phase;
+      entry.cycle = cycle;
+      valid_log.push_back(entry);
+      if (cand_first[15] === 1'b1 || cand_second[15] === 1'b1)
         candidate_log.push_back(entry);
-      end
     end else if (cand_valid !== 1'b0) begin
       fail("cand_valid unknown");
-    end else if (first_valid_seen && cycle - last_valid_cycle >= 3) begin
-      fail("cand_valid missing for a crossing");
-    end else if (!first_valid_seen && cycle > align_cycle + 2 + LATENCY_LIMIT) begin
-      fail("no cand_valid after alignment");
-      first_valid_seen = 1'b1;
-      last_valid_cycle = cycle;
+    end else if (due >= 0 && cycle >= due) begin
+      // the next cand_valid is taken for the window after, so that one missing window gives one error
+      fail($sformatf("cand_valid missing for window %0d", n));
+      valid_count++;
     end
   endfunction
 
@@ -612,6 +684,8 @@ module iguana_acf_tb;
     int        c0 = stream_accept.a - readout_latency;
     int        index;
     int        c;
+    int        first_difference = -1;
+    int        differences = 0;
     stream_t   entry;
     in_stream = 1'b0;
     streams_done++;
@@ -648,13 +722,19 @@ module iguana_acf_tb;
       end
     end
 
-    // words against the model
+    // words against the model; a missing word shifts every later one, so only the first difference is shown
     model.stream(stream_accept.a, stream_number, int'(stream_dropped), lost, expected);
     if (expected.size() != rx_words.size())
       fail($sformatf("accept %0d: %0d words, model %0d", stream_accept.a, rx_words.size(), expected.size()));
     for (int j = 0; j < rx_words.size() && j < expected.size(); j++)
-      if (rx_words[j] !== expected[j])
-        fail($sformatf("accept %0d word %0d: %h, model %h", stream_accept.a, j, rx_words[j], expected[j]));
+      if (rx_words[j] !== expected[j]) begin
+        if (first_difference < 0)
+          first_difference = j;
+        differences++;
+      end
+    if (first_difference >= 0)
+      fail($sformatf("accept %0d: %0d words differ from the model, first word %0d: %h, model %h", stream_accept.a,
+                     differences, first_difference, rx_words[first_difference], expected[first_difference]));
 
     if (trace)
       $display("readout %0.1f ns: accept %0d at crossing %0d, %0d words, lost %h", $realtime, stream_number,
@@ -706,6 +786,7 @@ module iguana_acf_tb;
   function automatic void enter_core_reset();
     model.reset();
     candidate_log.delete();
+    valid_log.delete();
     tb_aligned = 1'b0;
     align_request = 1'b0;
     clear_readout();
@@ -1395,6 +1476,17 @@ module iguana_acf_tb;
   localparam int ACKNOWLEDGE_HOLD_CYCLES = 8;
 
   // one word transfer driven straight on the bus, address phase then write data
+  // address phase of a word transfer, driven straight on the bus from the next falling edge
+  task automatic drive_word_address(bit [11:0] addr, bit write);
+    @(negedge fabric_clk);
+    direct_drive = 1'b1;
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = addr;
+    ahb_hwrite = write;
+    ahb_hsize = 3'd2;
+  endtask
+
   task automatic direct_transfer(bit [11:0] addr, bit write, bit [31:0] data);
     ahb_hsel = 1'b1;
     ahb_htrans = 2'b10;
@@ -1425,13 +1517,7 @@ module iguana_acf_tb;
     next_value = next_write ? {27'h0, ~model.read_config(next_addr)[4:0]} : model.read_config(next_addr);
 
     // write, address phase at edge D0
-    @(negedge fabric_clk);
-    direct_drive = 1'b1;
-    ahb_hsel = 1'b1;
-    ahb_htrans = 2'b10;
-    ahb_haddr = first_addr;
-    ahb_hwrite = 1'b1;
-    ahb_hsize = 3'd2;
+    drive_word_address(first_addr, 1'b1);
     @(negedge fabric_clk);
     if (edge_ready !== 1'b1)
       fail($sformatf("acknowledge after fabric reset: write in step %0d not taken, the bus was not ready", step));
@@ -1825,12 +1911,12 @@ module iguana_acf_tb;
     if (count != 1)
       fail($sformatf("six-layer example gave %0d candidates", count));
     else if (last.first[11:6] != 6'd10 || last.first[5:2] != 4'd0 || last.first[14:13] != 2'd3 || last.first[12]
-             || last.bus_crossing - NAMING_OFFSET + int'(last.first[1:0]) != align_bus_crossing + 101)
+             || named_crossing(last, last.first) != align_bus_crossing + 101)
       fail($sformatf("six-layer example gave candidate %h in crossing %0d, expected key 10, crossing 101, quality 3",
                      last.first, last.bus_crossing - align_bus_crossing));
     else
       $display("six-layer example: candidate %h in window %0d names crossing %0d", last.first, last.window,
-               last.bus_crossing - align_bus_crossing - NAMING_OFFSET + int'(last.first[1:0]));
+               named_crossing(last, last.first) - align_bus_crossing);
 
     // single straight tracks whose hits span two crossings, key 10 first
     for (int k = 0; k < 16; k++) begin
@@ -2454,7 +2540,7 @@ module iguana_acf_tb;
         word = slot == 0 ? candidate_log[i].first : candidate_log[i].second;
         if (word[15] && int'(word[11:6]) == key) begin
           count++;
-          named = candidate_log[i].bus_crossing - NAMING_OFFSET + int'(word[1:0]);
+          named = named_crossing(candidate_log[i], word);
           quality = int'(word[14:13]);
         end
       end
@@ -2593,7 +2679,7 @@ module iguana_acf_tb;
           word = slot == 0 ? seen[pass][i].first : seen[pass][i].second;
           if (!word[15])
             continue;
-          named = seen[pass][i].bus_crossing - NAMING_OFFSET + int'(word[1:0]);
+          named = named_crossing(seen[pass][i], word);
           for (int t = 0; t < 3; t++)
             if (int'(word[11:6]) == expected_key[t] && named == expected_named[t])
               found[t]++;
@@ -2731,6 +2817,423 @@ module iguana_acf_tb;
     review_dropped_accepts();
   endtask
 
+  // case results, one line each
+  function automatic void case_result(string name, bit ok, string text);
+    if (ok)
+      $display("%s: %s: pass", name, text);
+    else
+      fail($sformatf("%s: %s: FAIL", name, text));
+  endfunction
+
+  function automatic string listed(string problems [$]);
+    string text = "";
+    for (int i = 0; i < problems.size() && i < 4; i++)
+      text = {text, i == 0 ? "" : "; ", problems[i]};
+    if (problems.size() > 4)
+      text = {text, $sformatf("; %0d more", problems.size() - 4)};
+    return text;
+  endfunction
+
+  task automatic restart_core();
+    assert_core_reset();
+    core_cycles(40);
+    release_core();
+    core_cycles(12);
+  endtask
+
+  // realignment
+  // A track on key 7 (wire group 9) in crossings 57 to 60, with crossing 60 cut after beats beats. Window 60
+  // sees all six layers and gives e1c1, which drops the candidates of windows 59 and 61.
+  task automatic cut_track_case(int beats);
+    int cut = 60;
+    int due;
+    int found = 0;
+    bit [15:0] word;
+    string problems [$];
+    restart_core();
+    align();
+    exact_fine = 1'b1;
+    empty_fine = 3'd0;
+    wait_crossing(cut - 7);
+    schedule_hit(align_bus_crossing + 57, 2, 9, 3'd3);
+    schedule_hit(align_bus_crossing + 58, 3, 9, 3'd0);
+    schedule_hit(align_bus_crossing + 58, 4, 9, 3'd4);
+    schedule_hit(align_bus_crossing + 59, 5, 9, 3'd2);
+    schedule_hit(align_bus_crossing + 60, 0, 9, 3'd5);
+    schedule_hit(align_bus_crossing + 60, 1, 9, 3'd1);
+    realign_beats = beats;
+    realign_crossing = cut;
+    wait_crossing(cut + 12);
+    exact_fine = 1'b0;
+
+    // the k-th cand_valid after alignment belongs to window k, and the track gives one word, with window 60
+    foreach (valid_log[k])
+      for (int slot = 0; slot < 2; slot++) begin
+        word = slot == 0 ? valid_log[k].first : valid_log[k].second;
+        if (word[15] && word[11:6] == 6'd7) begin
+          found++;
+          if (word != 16'hE1C1 || k != cut)
+            problems.push_back($sformatf("key 7 gives %h with window %0d, in phase %0d of crossing %0d", word, k,
+                                         valid_log[k].phase, valid_log[k].bus_crossing - align_bus_crossing));
+        end
+      end
+    if (found != 1)
+      problems.push_back($sformatf("key 7 gives %0d words in all", found));
+
+    // every window from 52 to 63 in its cycle, and named by a receiver as that window
+    for (int window = cut - 8; window <= cut + 3; window++) begin
+      due = candidate_due(window);
+      if (window >= valid_log.size()) begin
+        problems.push_back($sformatf("window %0d without cand_valid", window));
+        continue;
+      end
+      if (valid_log[window].cycle != due || valid_log[window].cycle - last_beat_cycle[window] > LATENCY_LIMIT)
+        problems.push_back($sformatf("window %0d leaves %0d cycles after its last beat, in phase %0d of crossing %0d, expected %0d",
+                                     window, valid_log[window].cycle - last_beat_cycle[window], valid_log[window].phase,
+                                     valid_log[window].bus_crossing - align_bus_crossing, due - last_beat_cycle[window]));
+      if (named_window(valid_log[window]) - align_bus_crossing != window)
+        problems.push_back($sformatf("window %0d taken as window %0d by a receiver", window,
+                                     named_window(valid_log[window]) - align_bus_crossing));
+    end
+    case_result($sformatf("realignment after %s in crossing 60", beats == 1 ? "one beat" : "two beats"),
+                problems.size() == 0,
+                problems.size() == 0 ? "key 7 gives e1c1 once, with window 60 in phase 2 of crossing 66, none with windows 59 and 61, and cand_valid of windows 52 to 63 leave in their cycles, at most 18 cycles after their last beats"
+                                     : listed(problems));
+  endtask
+
+  // One hit per layer in every crossing on wire group group + layer, from alignment to crossing last, with
+  // crossing 30 cut after beats beats (no cut for 0) and, if asked, an accept in crossing 40.
+  task automatic buffer_run(int group, int beats, bit accept, int last);
+    restart_core();
+    quiet_write(ADDR_READOUT, 32'h0007_000E);
+    align();
+    steady_group = group;
+    if (beats > 0) begin
+      realign_beats = beats;
+      realign_crossing = 30;
+    end
+    wait_crossing(39);
+    accept_request = accept ? 1 : 0;
+    wait_crossing(last);
+    steady_group = -1;
+    wait_readout_idle();
+  endtask
+
+  // the accept reads crossings 26 to 33 at latency 14 and W = 8, and with them the word of crossing 29, which
+  // stands in the record builder when crossing 30 is cut
+  task automatic cut_buffer_case(int group, int beats, string history);
+    bit [63:0] expected [$];
+    int index = stream_log.size();
+    int first_difference = -1;
+    string name = $sformatf("hit buffer across a realignment after %s in crossing 30%s", beats == 1 ? "one beat" : "two beats",
+                            history);
+    buffer_run(group, beats, 1'b1, 45);
+    if (stream_log.size() != index + 1) begin
+      case_result(name, 1'b0, $sformatf("%0d packets for the accept in crossing 40", stream_log.size() - index));
+      return;
+    end
+    model.stream(stream_log[index].a, stream_log[index].number, int'(stream_log[index].dropped), 48'h0, expected);
+    for (int j = 0; j < rx_words.size() && j < expected.size(); j++)
+      if (first_difference < 0 && rx_words[j] !== expected[j])
+        first_difference = j;
+    case_result(name, stream_log[index].lost == 0 && rx_words.size() == expected.size() && first_difference < 0,
+                $sformatf("accept in crossing 40 sent %0d data words with lost mask %h, expected the %0d words written and lost mask 0%s",
+                          stream_log[index].data_words, stream_log[index].lost, expected.size() - 2,
+                          first_difference < 0 ? "" : $sformatf(", word %0d is %h, written %h", first_difference,
+                                                                rx_words[first_difference], expected[first_difference])));
+  endtask
+
+  task automatic run_realignment();
+    // every case reports its line, so a failing case must not end the run
+    max_errors = 200;
+    power_up();
+
+    // window pipeline across a cut crossing
+    cut_track_case(2);
+    cut_track_case(1);
+
+    // hit buffer across a cut crossing: address 29 holds crossing 541 before the first two cuts, and crossing 29
+    // of the run before the core reset before the last two
+    buffer_run(5, 0, 1'b0, 545);
+    cut_buffer_case(10, 1, "");
+    cut_buffer_case(15, 2, "");
+    buffer_run(5, 0, 1'b0, 45);
+    cut_buffer_case(20, 1, ", crossing 29 written before a core reset");
+    buffer_run(5, 0, 1'b0, 45);
+    cut_buffer_case(20, 2, ", crossing 29 written before a core reset");
+  endtask
+
+  // slave and resets
+  // A write of 00001357 to COLL_THRESH driven straight on the bus, its address phase sampled at edge E, with
+  // core_rst_n low for width ns from offset ns after E. COLL_THRESH is read from the fifth edge after the release.
+  task automatic reset_write_case(string name, real offset, real width, bit error_only);
+    bit [31:0] data;
+    bit error;
+    bit taken;
+    bit response;
+    bit ended;
+    bit released = 1'b0;
+    int waited = 0;
+    ahb_drain();
+    drive_word_address(ADDR_COLL_THRESH, 1'b1);
+    fork
+      begin
+        #(FABRIC_PERIOD_NS / 2.0 + offset);
+        assert_core_reset();
+        #(width);
+        release_core();
+        released = 1'b1;
+      end
+    join_none
+    @(negedge fabric_clk);
+    taken = edge_ready === 1'b1;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = 32'h0000_1357;
+
+    // the data phase ends at the first rising edge with the bus ready high
+    do begin
+      @(negedge fabric_clk);
+      waited++;
+    end while (edge_ready !== 1'b1 && waited < 100);
+    ended = edge_ready === 1'b1;
+    response = edge_resp;
+    direct_drive = 1'b0;
+    wait (released);
+    fabric_cycles(4);
+    skip_read_checks = 1'b1;
+    ahb_read(ADDR_COLL_THRESH, data, error);
+    skip_read_checks = 1'b0;
+    case_result(name, taken && ended && (response || !error_only) && !error && data === 32'h0000_6544,
+                $sformatf("core_rst_n low %0.0f ns from %s: write %s, COLL_THRESH reads %s %h, expected %s00006544",
+                          width, offset < 0.0 ? $sformatf("%0.1f ns before the address phase", -offset)
+                                              : $sformatf("%0.2f core cycles after the address phase", offset / core_period_ns),
+                          !taken ? "not taken" : (ended ? $sformatf("ended with %s after %0d wait states", outcome(response), waited - 1)
+                                                        : "did not end"),
+                          outcome(error), data, error_only ? "ERROR and " : ""));
+    align();
+  endtask
+
+  // A read of ID or a write of COLL_THRESH driven straight on the bus, its address phase at the rising edge at
+  // start. With reset, core_rst_n falls offset ns after the rising edge edges periods after start and stays low
+  // 112.5 ns. Returns the outputs in the cycle after that edge (after the edge that raises ahb_hreadyout for
+  // edges -1), and how many edges after start ahb_hreadyout rises.
+  task automatic timed_transfer(bit write, real start, int edges, bit reset, real offset, output logic [33:0] outputs,
+                                output int completing);
+    bit released = !reset;
+    completing = -1;
+    outputs = 'x;
+    while ($realtime < start - 20.0)
+      @(negedge fabric_clk);
+    direct_drive = 1'b1;
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = write ? ADDR_COLL_THRESH : ADDR_ID;
+    ahb_hwrite = write;
+    ahb_hsize = 3'd2;
+    if (reset)
+      fork
+        begin
+          #(FABRIC_PERIOD_NS / 2.0 + edges * FABRIC_PERIOD_NS + offset);
+          assert_core_reset();
+          #(FABRIC_PERIOD_NS / 2.0 + 100.0);
+          release_core();
+          released = 1'b1;
+        end
+      join_none
+
+    // the negedge after edge start + k periods shows what the slave decided at that edge
+    for (int k = 0; k < 100; k++) begin
+      @(negedge fabric_clk);
+      if (k == 0) begin
+        if ($realtime != start + FABRIC_PERIOD_NS / 2.0 || edge_ready !== 1'b1)
+          fail($sformatf("transfer not taken at the rising edge at %0.3f ns", start));
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+        ahb_hwdata = 32'h0000_1357;
+      end else if (edge_ready === 1'b1) begin
+        break;
+      end
+      if (k == edges || (edges < 0 && completing < 0 && ahb_hreadyout === 1'b1))
+        outputs = {ahb_hreadyout, ahb_hresp, ahb_hrdata};
+      if (completing < 0 && ahb_hreadyout === 1'b1)
+        completing = k;
+    end
+    direct_drive = 1'b0;
+    wait (released);
+    fabric_cycles(6);
+  endtask
+
+  // Runs one transfer without a reset to find the edge E at which it ends, then the same transfer twice in the
+  // same phase of both clocks, with core_rst_n falling 1 ps before E and 1 ps after E.
+  task automatic edge_reset_case(bit write);
+    logic [33:0] outputs [3];
+    int completing [3];
+    real first;
+    real start;
+    real repeat_ns;
+    int period_ps;
+    int left;
+    int right;
+    int rest;
+    int id;
+    bit [31:0] data;
+    bit error;
+
+    // fabric cycles after which both clocks stand in the same phase again, from the core period in ps
+    @(posedge core_clk);
+    first = $realtime;
+    @(posedge core_clk);
+    period_ps = $rtoi(($realtime - first) * 1000.0 + 0.5);
+    left = $rtoi(FABRIC_PERIOD_NS * 1000.0 + 0.5);
+    right = period_ps;
+    while (right != 0) begin
+      rest = left % right;
+      left = right;
+      right = rest;
+    end
+    repeat_ns = FABRIC_PERIOD_NS * real'(period_ps / left);
+
+    // every run starts with COLL_THRESH at its reset value and READOUT in ahb_hrdata
+    for (int run = 0; run < 3; run++) begin
+      id = ahb_post(1'b1, ADDR_COLL_THRESH, 32'h0000_6544);
+      ahb_wait(id);
+      ahb_read(ADDR_READOUT, data, error);
+      ahb_drain();
+      if (run == 0) begin
+        @(posedge fabric_clk);
+        start = $realtime + 2.0 * FABRIC_PERIOD_NS;
+        timed_transfer(write, start, -1, 1'b0, 0.0, outputs[0], completing[0]);
+      end else begin
+        timed_transfer(write, start + run * repeat_ns, completing[0], 1'b1, run == 1 ? -0.001 : 0.001, outputs[run],
+                       completing[run]);
+      end
+    end
+    case_result($sformatf("core reset 1 ps before and 1 ps after the edge that ends a %s", write ? "write of COLL_THRESH" : "read of ID"),
+                completing[0] > 0 && outputs[0] === outputs[2] && outputs[1] === outputs[2],
+                $sformatf("edge %0d after the address phase, both clocks in the same phase every %0.3f us: hreadyout, hresp and hrdata in the next cycle %b %b %h without a core reset, %b %b %h with it falling before the edge, %b %b %h with it falling after",
+                          completing[0], repeat_ns / 1000.0, outputs[0][33], outputs[0][32], outputs[0][31:0],
+                          outputs[1][33], outputs[1][32], outputs[1][31:0], outputs[2][33], outputs[2][32],
+                          outputs[2][31:0]));
+  endtask
+
+  // an idle cycle selected at edge idle_edge after fabric_rst_n rises, with the bus ready high from elsewhere
+  task automatic release_idle_case(int low_ns, int idle_edge);
+    logic [1:0] seen;
+    ahb_drain();
+    @(negedge fabric_clk);
+    direct_drive = 1'b1;
+    hready_elsewhere = 1'b1;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    assert_fabric_reset();
+    repeat ($rtoi(low_ns / FABRIC_PERIOD_NS)) @(negedge fabric_clk);
+    fabric_rst_n = 1'b1;
+    fabric_release_time = $realtime;
+    repeat (idle_edge - 1) @(negedge fabric_clk);
+    ahb_hsel = 1'b1;
+    ahb_haddr = ADDR_ID;
+    ahb_hwrite = 1'b0;
+    @(negedge fabric_clk);
+    seen = {ahb_hreadyout, ahb_hresp};
+    ahb_hsel = 1'b0;
+    repeat (4) @(negedge fabric_clk);
+    hready_elsewhere = 1'b0;
+    @(negedge fabric_clk);
+    direct_drive = 1'b0;
+    case_result("idle cycle after the fabric reset", seen === 2'b10,
+                $sformatf("fabric_rst_n low %0d ns, %sahb_hsel with IDLE and the bus ready at edge %0d after it rises: hreadyout %b hresp %b in the next cycle, expected 1 and 0",
+                          low_ns, idle_edge > 3 ? "nothing at edge 3, " : "", idle_edge, seen[1], seen[0]));
+  endtask
+
+  task automatic run_slave_reset();
+    // every case reports its line, so a failing case must not end the run
+    max_errors = 200;
+    power_up();
+    align();
+    crossings(10);
+
+    // write held over a core reset
+    for (int step = 0; step <= 12; step++)
+      reset_write_case("write held over a core reset", (4.0 + step * 2.0 / 3.0) * core_period_ns, 100.0, 1'b0);
+    reset_write_case("write held over a core reset", 8.0 * core_period_ns, 800.0, 1'b0);
+    reset_write_case("write sampled at the first edge after core_rst_n falls", -7.5, 100.0, 1'b1);
+
+    // core reset at the edge that ends a transfer
+    edge_reset_case(1'b0);
+    edge_reset_case(1'b1);
+
+    // idle cycle after the fabric reset
+    for (int low = 100; low <= 200; low += 100) begin
+      release_idle_case(low, 3);
+      release_idle_case(low, 4);
+    end
+  endtask
+
+  // readout rate
+  // a lone accept with ro_ready high against the read schedule of the model
+  task automatic read_rate_case(string name);
+    int read_cycle [8];
+    int sent [8];
+    bit [47:0] lost;
+    int trailer;
+    int index;
+    int start;
+    int late = -1;
+    int due [$];
+    stream_t entry;
+    ready_mode = 0;
+    index = stream_log.size();
+    accept_request = 1;
+    crossings(2);
+    wait_readout_idle();
+    if (stream_log.size() != index + 1) begin
+      case_result(name, 1'b0, $sformatf("%0d packets for a lone accept", stream_log.size() - index));
+      return;
+    end
+    entry = stream_log[index];
+    start = entry.issue_cycle;
+
+    // header two cycles after the first read, the words of address i from four cycles after its read
+    trailer = model.read_schedule(entry.a, read_cycle, sent, lost);
+    due.push_back(start + read_cycle[0] + 2);
+    for (int i = 0; i < entry.width; i++)
+      for (int j = 0; j < sent[i]; j++)
+        due.push_back(start + read_cycle[i] + 4 + j);
+    due.push_back(start + trailer);
+    for (int j = 0; j < rx_cycle.size() && j < due.size(); j++)
+      if (late < 0 && rx_cycle[j] != due[j])
+        late = j;
+    case_result(name, entry.lost == lost && rx_cycle.size() == due.size() && late < 0,
+                $sformatf("latency %0d, l1a in cycle L: header in L + %0d, trailer in L + %0d, %0d data words, lost mask %h; reads due in L + %0d to L + %0d, header in L + %0d, trailer in L + %0d, %0d data words, lost mask %h%s",
+                          model.latency, entry.first_cycle - start, entry.last_cycle - start, entry.data_words, entry.lost,
+                          read_cycle[0], read_cycle[entry.width - 1], due[0] - start, trailer, due.size() - 2, lost,
+                          late < 0 || late >= due.size() - 1 ? ""
+                                   : $sformatf(", word %0d in L + %0d, due in L + %0d", late, rx_cycle[late] - start,
+                                               due[late] - start)));
+  endtask
+
+  task automatic run_read_rate();
+    // every case reports its line, so a failing case must not end the run
+    max_errors = 200;
+    power_up();
+    quiet_write(ADDR_READOUT, 32'h0007_0002);
+    align();
+
+    // no hits: no address sends a word
+    crossings(20);
+    read_rate_case("readout of empty crossings");
+
+    // two hits in every crossing, one in layers 0 to 2 and one in layers 3 to 5
+    restart_core();
+    quiet_write(ADDR_READOUT, 32'h0007_01FF);
+    pair_hits = 1'b1;
+    align();
+    wait_crossing(540);
+    read_rate_case("readout of two words per crossing");
+    pair_hits = 1'b0;
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2761,6 +3264,9 @@ module iguana_acf_tb;
       "channels": run_channels();
       "scan_mode": run_scan_mode();
       "review": run_review();
+      "realignment": run_realignment();
+      "slave_reset": run_slave_reset();
+      "read_rate": run_read_rate();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     background_on = 1'b0;
