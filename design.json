@@ -68,10 +68,7 @@
       "+test=occupancy +seed=9",
       "+test=review +seed=10",
       "+test=channels +seed=11",
-      "+test=scan_mode +seed=12",
-      "+test=realignment +seed=13",
-      "+test=slave_reset +seed=14",
-      "+test=read_rate +seed=15"
+      "+test=scan_mode +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -3249,17 +3249,24 @@ module iguana_acf_tb;
     $display("test %s, seed %0d, core period %0.4f ns", test_name, seed, core_period_ns);
     case (test_name)
       "workload": run_workload(4000);
-      "core_reset": run_core_reset();
+      "core_reset": begin
+        run_core_reset();
+        run_slave_reset();
+      end
       "fabric_reset": run_fabric_reset();
       "ahb": run_ahb();
       "ready": run_ready();
       "tracks": begin
         run_tracks();
         run_ghost();
+        run_realignment();
       end
       "thresholds": run_thresholds();
       "stall": run_stall();
-      "occupancy": run_occupancy();
+      "occupancy": begin
+        run_occupancy();
+        run_read_rate();
+      end
       "ghost": run_ghost();
       "channels": run_channels();
       "scan_mode": run_scan_mode();
