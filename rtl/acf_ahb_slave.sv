@@ -42,7 +42,7 @@ module acf_ahb_slave (
 
   assign held_word = held_address[11:2];
   assign address_phase = ahb_hsel && ahb_htrans[1] && ahb_hready;
-  assign idle_cycle = ahb_hsel && !ahb_htrans[1] && ahb_hready;
+  assign idle_cycle = ahb_hready && !address_phase;
   assign address_taken = address_phase && (state == IDLE || state == RELEASE || state == ERROR);
   assign access_bad = held_size != 3'd2 || held_address[1:0] != 2'd0 || !core_ready;
 
@@ -74,8 +74,8 @@ module acf_ahb_slave (
 
   // transfer state and response
   // The response stays in a wait state through the reset and ends with ERROR after it, so a data
-  // phase that met the reset or its synchronizer is never completed with OKAY. An address phase
-  // or an IDLE with ahb_hready high shows that no data phase of this slave is waiting. Once the core
+  // phase that met the reset or its synchronizer is never completed with OKAY. ahb_hready high shows
+  // that no data phase of this slave is waiting, with or without an address phase. Once the core
   // reset is seen, the request falls in every state and a waiting transfer ends with ERROR, so no
   // request from before the reset reaches the core after it.
   always_ff @(posedge fabric_clk or negedge rst_n) begin

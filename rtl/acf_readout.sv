@@ -182,9 +182,10 @@ module acf_readout (
   assign target_offset = start ? {1'b0, latency} : row_offset;
   assign target_valid = start || (active && read_row != rows);
 
-  // a realigning beat writes the word of the crossing before the cut one in place of a read
+  // a realigning beat writes the word of the crossing before the cut one in place of a read, and
+  // takes no read even when no word is due in the first crossings after the alignment
   assign write_issue = aligned && (beat_index == 2'd2 || realign) && record_ready;
-  assign read_issue = aligned && beat_index != 2'd2 && !write_issue && target_valid && !flight_read && !flight_capture
+  assign read_issue = aligned && beat_index != 2'd2 && !realign && target_valid && !flight_read && !flight_capture
                       && few_words;
 
   // a read whose row is still being sent is dropped and repeated

@@ -80,13 +80,13 @@ module acf_port_checker (
   logic last_release = 1'b0;
 
   // the slave takes an address phase from the third rising edge after the fabric reset ends, and a data
-  // phase lasts until the bus ready is high at an edge; an idle or busy cycle selected with the bus ready
-  // high ends the release's ERROR response with OKAY
+  // phase lasts until the bus ready is high at an edge; any other cycle with the bus ready high shows
+  // that no data phase of the slave waits, and ends the release's ERROR response with OKAY
   always @(posedge fabric_clk) begin
     address_taken <= fabric_rst_n === 1'b1 && edges_since_release >= release_edges && ahb_hsel === 1'b1
                      && ahb_htrans[1] === 1'b1 && ahb_hready === 1'b1;
-    idle_taken <= fabric_rst_n === 1'b1 && edges_since_release >= release_edges && ahb_hsel === 1'b1
-                  && ahb_htrans[1] === 1'b0 && ahb_hready === 1'b1;
+    idle_taken <= fabric_rst_n === 1'b1 && edges_since_release >= release_edges && ahb_hready === 1'b1
+                  && !(ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1);
     if (fabric_rst_n !== 1'b1 || edges_since_release < release_edges)
       in_data_phase <= 1'b0;
     else if (ahb_hready === 1'b1)
@@ -118,12 +118,12 @@ module acf_port_checker (
       assert (!$isunknown({ahb_hreadyout, ahb_hresp}))
         else $error("unknown on ahb_hreadyout or ahb_hresp after reset");
       if (!fabric_live) begin
-        // first cycle after the release: the ERROR response, unless an address phase or a selected idle cycle
-        // was taken at its edge
+        // first cycle after the release: the ERROR response, unless an address phase or a cycle with the bus
+        // ready high was taken at its edge
         release_responses <= release_responses + 1;
         if (idle_taken)
           assert (ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0)
-            else $error("idle cycle in the first cycle after the fabric reset without a zero-wait OKAY (hreadyout %b hresp %b): FAIL",
+            else $error("ready bus in the first cycle after the fabric reset without a zero-wait OKAY (hreadyout %b hresp %b): FAIL",
                         ahb_hreadyout, ahb_hresp);
         else if (!address_taken)
           assert (ahb_hresp === 1'b1 && ahb_hreadyout === 1'b0)

@@ -783,6 +783,20 @@ module iguana_acf_tb;
     end
   endfunction
 
+  // sram reads, by the cycle in which the address stands at the SRAMs
+  // The readout's SRAM port is probed inside the design, because no port shows when a row of lost or empty
+  // words is read.
+  bit read_watch = 1'b0;
+  int read_cycle_log [$];
+  int read_address_log [$];
+
+  function automatic void monitor_reads();
+    if (read_watch && dut.u_readout.sram_enable === 1'b1 && dut.u_readout.sram_write === 1'b0) begin
+      read_cycle_log.push_back(cycle);
+      read_address_log.push_back(int'(dut.u_readout.sram_address));
+    end
+  endfunction
+
   function automatic void enter_core_reset();
     model.reset();
     candidate_log.delete();
@@ -815,6 +829,7 @@ module iguana_acf_tb;
     monitor_candidates();
     drive_ready();
     monitor_readout();
+    monitor_reads();
   end
 
   // ahb-lite master
@@ -2943,6 +2958,138 @@ module iguana_acf_tb;
                                                                 rx_words[first_difference], expected[first_difference])));
   endtask
 
+  // Read slot of cycle at, by the table of cycles around a realignment: the old count holds up to the cycle in
+  // which the realigning beat is registered, and the cycle after that carries the write of crossing n - 1.
+  function automatic bit read_slot(int at, output int slot);
+    int m = -1;
+    int step;
+    slot = 0;
+    foreach (crossing_cycle[k])
+      if (crossing_cycle[k] <= at)
+        m = k;
+    if (m < 0)
+      return 1'b0;
+    foreach (cut_crossings[i])
+      if (m == cut_crossings[i] + 1 && at <= crossing_cycle[m] + 2) begin
+        step = at - crossing_cycle[m - 1];
+        slot = m - 1;
+        return at != crossing_cycle[m] + 2 && step >= 2;
+      end
+    step = at - crossing_cycle[m];
+    slot = step == 0 ? m - 1 : m;
+    return step == 0 || step == 2;
+  endfunction
+
+  function automatic string cycle_list(int cycles [$], int base);
+    string text = "";
+    foreach (cycles[i])
+      text = {text, i == 0 ? "" : ", ", $sformatf("%0d", cycles[i] - base)};
+    return text;
+  endfunction
+
+  // An accept on the aligning beat at latency 2 and W = 8, with crossing 0 cut after beats beats and one hit per
+  // layer in every crossing. The engine starts in the cycles of the cut, while the first crossings write no word.
+  task automatic cut_read_case(int beats);
+    int index = stream_log.size();
+    int x;
+    int start;
+    int at;
+    int slot;
+    int c;
+    int sent [8];
+    int due_read [$];
+    int due [$];
+    int first_difference = -1;
+    bit [63:0] word;
+    bit [63:0] expected [$];
+    bit [47:0] lost = '0;
+    stream_t entry;
+    string problems [$];
+    string name = $sformatf("readout across a realignment after %s in crossing 0", beats == 1 ? "one beat" : "two beats");
+
+    restart_core();
+    quiet_write(ADDR_READOUT, 32'h0007_0002);
+    ready_mode = 0;
+    steady_group = 5;
+    realign_beats = beats;
+    realign_crossing = 0;
+    accept_request = 1;
+    read_cycle_log.delete();
+    read_address_log.delete();
+    read_watch = 1'b1;
+    align();
+    wait_crossing(8);
+    wait_readout_idle();
+    read_watch = 1'b0;
+    steady_group = -1;
+    if (stream_log.size() != index + 1) begin
+      case_result(name, 1'b0, $sformatf("%0d packets for the accept on the aligning beat", stream_log.size() - index));
+      return;
+    end
+    entry = stream_log[index];
+
+    // schedule from the realigning beat in cycle x
+    // Phase 0 of crossing 1 comes one or two cycles after the l1a here, and the engine holds the accept only from
+    // the third cycle after it, as it does at phase 0 of crossing a + 1 of an uncut crossing.
+    x = crossing_cycle[1];
+    start = entry.issue_cycle + 3 > x ? entry.issue_cycle + 3 : x;
+    at = start;
+    for (int i = 0; i < 8; i++) begin
+      while (!read_slot(at, slot))
+        at++;
+      due_read.push_back(at);
+      c = i - 2;
+      sent[i] = 0;
+      for (int layer = 0; layer < 6; layer++) begin
+        word = model.buffer_word(c, layer);
+        if (model.word_lost(c, slot))
+          lost[6 * i + layer] = 1'b1;
+        else if (word[31])
+          sent[i]++;
+      end
+      at += sent[i] > 3 ? sent[i] : 3;
+    end
+    due.push_back(start + 2);
+    for (int i = 0; i < 8; i++)
+      for (int j = 0; j < sent[i]; j++)
+        due.push_back(due_read[i] + 4 + j);
+    due.push_back(due_read[7] + 4 + (sent[7] > 1 ? sent[7] : 1));
+
+    // every read in a read slot and in its cycle, address c modulo 512
+    foreach (read_cycle_log[k])
+      if (!read_slot(read_cycle_log[k], slot))
+        problems.push_back($sformatf("address %0d read in x + %0d, no read slot", read_address_log[k],
+                                     read_cycle_log[k] - x));
+    if (read_cycle_log.size() != 8)
+      problems.push_back($sformatf("%0d reads", read_cycle_log.size()));
+    for (int k = 0; k < read_cycle_log.size() && k < 8; k++)
+      if (read_cycle_log[k] != due_read[k] || read_address_log[k] != (k + 510) % 512)
+        problems.push_back($sformatf("read %0d of address %0d in x + %0d, due address %0d in x + %0d", k,
+                                     read_address_log[k], read_cycle_log[k] - x, (k + 510) % 512, due_read[k] - x));
+
+    // header, words and trailer in their cycles, the words as written
+    for (int j = 0; j < rx_cycle.size() && j < due.size(); j++)
+      if (first_difference < 0 && rx_cycle[j] != due[j])
+        first_difference = j;
+    if (first_difference >= 0)
+      problems.push_back($sformatf("word %0d in x + %0d, due in x + %0d", first_difference,
+                                   rx_cycle[first_difference] - x, due[first_difference] - x));
+    model.stream(entry.a, entry.number, int'(entry.dropped), lost, expected);
+    first_difference = -1;
+    for (int j = 0; j < rx_words.size() && j < expected.size(); j++)
+      if (first_difference < 0 && rx_words[j] !== expected[j])
+        first_difference = j;
+    if (first_difference >= 0)
+      problems.push_back($sformatf("word %0d is %h, written %h", first_difference, rx_words[first_difference],
+                                   expected[first_difference]));
+
+    case_result(name, problems.size() == 0 && entry.lost == lost && rx_cycle.size() == due.size(),
+                $sformatf("l1a on the aligning beat, latency 2, W = 8, realigning beat in cycle x: reads in x + %s, header in x + %0d, trailer in x + %0d, %0d data words, lost mask %h; due reads in x + %s, header in x + %0d, trailer in x + %0d, %0d data words, lost mask %h%s",
+                          cycle_list(read_cycle_log, x), entry.first_cycle - x, entry.last_cycle - x, entry.data_words,
+                          entry.lost, cycle_list(due_read, x), due[0] - x, due[due.size() - 1] - x, due.size() - 2,
+                          lost, problems.size() == 0 ? "" : {"; ", listed(problems)}));
+  endtask
+
   task automatic run_realignment();
     // every case reports its line, so a failing case must not end the run
     max_errors = 200;
@@ -2961,6 +3108,10 @@ module iguana_acf_tb;
     cut_buffer_case(20, 1, ", crossing 29 written before a core reset");
     buffer_run(5, 0, 1'b0, 45);
     cut_buffer_case(20, 2, ", crossing 29 written before a core reset");
+
+    // reads of an accept that starts in the cycles of a cut crossing 0
+    cut_read_case(1);
+    cut_read_case(2);
   endtask
 
   // slave and resets
@@ -3117,9 +3268,12 @@ module iguana_acf_tb;
                           outputs[2][31:0]));
   endtask
 
-  // an idle cycle selected at edge idle_edge after fabric_rst_n rises, with the bus ready high from elsewhere
-  task automatic release_idle_case(int low_ns, int idle_edge);
+  // An idle cycle at edge idle_edge after fabric_rst_n rises, selected or not, with the bus ready high from
+  // elsewhere. Before an idle cycle at edge 4 the bus ready is held low at edge 3, as by a waiting data phase of
+  // another slave, because a ready bus at edge 3 would end the release there.
+  task automatic release_idle_case(int low_ns, int idle_edge, bit select);
     logic [1:0] seen;
+    logic [1:0] release_seen = 2'b01;
     ahb_drain();
     @(negedge fabric_clk);
     direct_drive = 1'b1;
@@ -3130,8 +3284,16 @@ module iguana_acf_tb;
     repeat ($rtoi(low_ns / FABRIC_PERIOD_NS)) @(negedge fabric_clk);
     fabric_rst_n = 1'b1;
     fabric_release_time = $realtime;
-    repeat (idle_edge - 1) @(negedge fabric_clk);
-    ahb_hsel = 1'b1;
+    repeat (2) @(negedge fabric_clk);
+
+    // edge 3 with the bus ready low, then the idle cycle
+    if (idle_edge > 3) begin
+      hready_elsewhere = 1'b0;
+      @(negedge fabric_clk);
+      release_seen = {ahb_hreadyout, ahb_hresp};
+      hready_elsewhere = 1'b1;
+    end
+    ahb_hsel = select;
     ahb_haddr = ADDR_ID;
     ahb_hwrite = 1'b0;
     @(negedge fabric_clk);
@@ -3141,9 +3303,15 @@ module iguana_acf_tb;
     hready_elsewhere = 1'b0;
     @(negedge fabric_clk);
     direct_drive = 1'b0;
-    case_result("idle cycle after the fabric reset", seen === 2'b10,
-                $sformatf("fabric_rst_n low %0d ns, %sahb_hsel with IDLE and the bus ready at edge %0d after it rises: hreadyout %b hresp %b in the next cycle, expected 1 and 0",
-                          low_ns, idle_edge > 3 ? "nothing at edge 3, " : "", idle_edge, seen[1], seen[0]));
+
+    if (idle_edge > 3)
+      case_result("idle cycle after the fabric reset", release_seen === 2'b01 && seen === 2'b10,
+                  $sformatf("fabric_rst_n low %0d ns, the bus ready low at edge 3 and ahb_hsel with IDLE and the bus ready at edge %0d after it rises: hreadyout %b hresp %b after edge 3 and %b %b after edge %0d, expected 0 1 and 1 0",
+                            low_ns, idle_edge, release_seen[1], release_seen[0], seen[1], seen[0], idle_edge));
+    else
+      case_result(select ? "idle cycle after the fabric reset" : "unselected cycle after the fabric reset", seen === 2'b10,
+                  $sformatf("fabric_rst_n low %0d ns, ahb_hsel %s and the bus ready at edge %0d after it rises: hreadyout %b hresp %b in the next cycle, expected 1 and 0",
+                            low_ns, select ? "with IDLE" : "low", idle_edge, seen[1], seen[0]));
   endtask
 
   task automatic run_slave_reset();
@@ -3165,8 +3333,9 @@ module iguana_acf_tb;
 
     // idle cycle after the fabric reset
     for (int low = 100; low <= 200; low += 100) begin
-      release_idle_case(low, 3);
-      release_idle_case(low, 4);
+      release_idle_case(low, 3, 1'b1);
+      release_idle_case(low, 3, 1'b0);
+      release_idle_case(low, 4, 1'b1);
     end
   endtask
 
@@ -3217,6 +3386,7 @@ module iguana_acf_tb;
     // every case reports its line, so a failing case must not end the run
     max_errors = 200;
     power_up();
+    stop_traffic();
     quiet_write(ADDR_READOUT, 32'h0007_0002);
     align();
 
