@@ -16,6 +16,13 @@ Rows DR-29 to DR-38 come from the review of the spare-cell plan of release
 the insertion scripts and one trial placement of them (run b13), and broke
 the plan with concrete cases on that layout and on release 1.2.1's.
 
+Rows DR-39 to DR-44 come from the review of the RTL mends of release 1.3.1.
+The reviewer had the requirements, the specification and interface after the
+mends and the change, and ran scratch benches on it: single and back-to-back
+realignments at random places, core resets swept around transfers with both
+synchronizer outcomes forced, and the one-cycle vote against the three steps
+in all 262,144 cases of six hit bits and twelve bin bits.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 8 32 30 24
@@ -451,3 +458,65 @@ RTL, so the layout was built again inside the frozen outline.
        flip-flops, and a scripted trial patch routes through spares in
        metal alone.
      - The floorplan check, its negatives, and the trial patch.
+   * - DR-39
+     - medium
+     - Crossing 40 cut after two beats and crossing 41 after one: windows 35
+       to 38 leave in phase 2 of crossing 42, phase 2 of 43, phase 1 of 44
+       and phase 2 of 44, which the naming by phase reads as 36, 37, 37 and
+       38. Every window is sent once and within 18 cycles. Pairs of cuts one
+       to three crossings apart fail alike, and none four or more apart.
+     - The interface states that the naming by phase needs realignments at
+       least four crossings apart, and that a receiver otherwise counts
+       ``cand_valid`` from a window it knows.
+     - Interface, section Candidates. Bench run ``test=tracks`` checks the
+       timing of single cuts.
+   * - DR-40
+     - medium
+     - At the reviewed commit the bench never realigned, and each mend
+       reverted by one line (window load at a realignment, the kept word,
+       the request dropped at a core reset, OKAY after the fabric reset, the
+       count of the captured row) still passed all twelve runs.
+     - Cases for every mend in runs ``test=tracks``, ``test=core_reset`` and
+       ``test=occupancy``, each seen to fail on release 1.3's RTL, and every
+       one-line reversion of a mend run against the whole bench.
+     - The mutant table of run record "Release 1.3.1".
+   * - DR-41
+     - low
+     - An IDLE cycle with ``ahb_hready`` high from another slave at the third
+       edge after the fabric reset got OKAY as specified, but the port
+       checker reported a missing ERROR response, and at the fourth edge an
+       uncompleted one.
+     - The checker takes any cycle with ``ahb_hready`` high and no address
+       phase at the release edges as the end of the release's ERROR
+       response.
+     - Bench run ``test=core_reset`` (slave cases), with the checker.
+   * - DR-42
+     - low
+     - Crossing 0 cut after one beat, with ``l1a`` on the aligning beat: no
+       word is written yet in the first crossings, so the realigning beat
+       issued no write and the read of address 0 fell in a cycle that the
+       interface lists as no read slot, and the packet came one cycle early.
+     - The realigning beat takes no read, whether or not a word is written
+       then.
+     - Bench run ``test=tracks`` (cut of crossing 0 with an accept).
+   * - DR-43
+     - low
+     - ``ahb_hsel`` low with ``ahb_hready`` high at the third edge after the
+       fabric reset got the release's ERROR response, while the interface
+       promised OKAY to cycles without ``ahb_hsel``.
+     - ``ahb_hready`` high without an address phase ends the release's
+       ERROR response with OKAY, with or without ``ahb_hsel``.
+     - Bench run ``test=core_reset`` (slave cases).
+   * - DR-44
+     - low
+     - The requirements fix the vote at one accumulate step per cycle
+       (known risks). The mended vote casts all three votes in one cycle,
+       and neither the specification nor this review recorded that.
+     - Recorded in the specification, section Time vote, with its reason: a
+       cut crossing leaves its window one or two cycles before the next.
+       The result equals the three steps in all 262,144 cases. The
+       departure from the requirements' statement stands for the owner's
+       agreement.
+     - The bench compares every window with the reference model, which
+       makes the three steps. The exhaustive comparison was the review's
+       own and is not part of the project.

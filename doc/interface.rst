@@ -310,7 +310,10 @@ cycles after the last beat of its window on the port. A ``cand_valid`` in
 phase 2 of crossing m belongs to window m - 6, and one in phase 0 or 1,
 which occurs only in the three crossings after a realignment, to window
 m - 7. Two ``cand_valid`` can then be one or two cycles apart, and the words
-hold only until the second.
+hold only until the second. This naming needs realignments at least four
+crossings apart. Closer realignments still send every window once, in order
+and within 18 cycles, but the phase of a ``cand_valid`` no longer names its
+window, and a receiver must then count ``cand_valid`` from a window it knows.
 
 ======= =====================================================
 bits    candidate word
@@ -453,7 +456,9 @@ The engine reads one address from all six SRAMs in a read slot. With
 it:
 
 - The first address of an accept is read in the first read-slot cycle at or
-  after phase 0 of crossing a + 1 in which the engine is free.
+  after phase 0 of crossing a + 1 in which the engine is free, and no
+  earlier than three cycles after ``l1a`` was sampled, which matters only
+  when a realignment cuts crossing a.
 - Address i + 1 is read in the first read slot at or after cycle
   r\ :sub:`i` + max(3, k\ :sub:`i`), where r\ :sub:`i` is the cycle in
   which address i stands at the SRAMs and k\ :sub:`i` the number of its words that are sent.
@@ -712,9 +717,9 @@ Requests that meet
      - Served. Its address phase can be sampled only when no data phase of
        this slave is waiting, so the ERROR response ends nothing, and the
        transfer's data phase starts with a wait state.
-   * - IDLE or BUSY with ``ahb_hsel`` and ``ahb_hready`` high, sampled at the
-       third or fourth rising edge of ``fabric_clk`` after ``fabric_rst_n``
-       rises
+   * - cycle with ``ahb_hready`` high and no address phase (``ahb_hsel``
+       low, IDLE or BUSY), sampled at the third or fourth rising edge of
+       ``fabric_clk`` after ``fabric_rst_n`` rises
      - OKAY with no wait state (``ahb_hreadyout`` high and ``ahb_hresp``
        low in the next cycle). No data phase of this slave can be waiting,
        so the ERROR response of the release is left out (third edge) or
@@ -767,11 +772,11 @@ The slave holds ``ahb_hreadyout`` low while it is in reset, so no transfer
 completes on the bus while nothing behind the port can take it. In the first
 cycle after its release it gives the two-cycle ERROR response (``ahb_hresp``
 high with ``ahb_hreadyout`` low, then both high), which ends any data phase
-left waiting. An address phase, or an IDLE or BUSY cycle with ``ahb_hsel`` and
-``ahb_hready`` high, sampled at that edge shows that no data phase was
-waiting, and the slave then gives no ERROR response. An IDLE or BUSY cycle
-sampled at the next edge ends the ERROR response after its first cycle with
-OKAY. The slave starts no request until it sees the acknowledge low. Note that
+left waiting. ``ahb_hready`` high at that edge shows that no data phase of
+this slave was waiting, and the slave then gives no ERROR response. It serves
+an address phase sampled there and gives OKAY to any other cycle. A cycle with
+``ahb_hready`` high and no address phase sampled at the next edge ends the
+ERROR response after its first cycle with OKAY. The slave starts no request until it sees the acknowledge low. Note that
 AHB-Lite masters and interconnects in reset drive IDLE, so the low
 ``ahb_hreadyout`` matters only when the fabric reset of this block is asserted
 alone.

@@ -202,7 +202,11 @@ the result is clamped at 0::
 The three earliest layers with a hit (by u, and on equal u the lower layer)
 then each add one vote to their bin of a four-bin histogram, all in one
 cycle. A key with fewer than three such layers gives as many votes as it has
-such layers. The bin with the most votes wins and a tie goes to the lower bin.
+such layers. The vote counts the layers of each bin and gives the earliest
+bins their votes first, which is the result of three accumulate steps. It
+takes one cycle and not one step a cycle, because a crossing cut by a
+realignment leaves its window one or two cycles before the next (section
+Pipeline). The bin with the most votes wins and a tie goes to the lower bin.
 The named crossing is::
 
     crossing = n - 3 + bin
@@ -510,10 +514,9 @@ that were issued, because these are held in registers without reset. While
 the slave is in reset its ``ahb_hreadyout`` is low, so a data phase that was
 in progress or that began while the synchronizer still held the reset waits,
 and the slave ends it with an ERROR response in the first cycles after its
-release. An address phase, or an IDLE or BUSY cycle, sampled with
-``ahb_hready`` high in the first cycle after the release shows that no data
-phase is waiting. The transfer is then served at once, and the IDLE or BUSY
-cycle gets OKAY with no wait state. After the fabric reset the slave starts
+release. ``ahb_hready`` high in the first cycle after the release shows that
+no data phase of the slave is waiting. An address phase sampled then is
+served at once, and any other cycle gets OKAY with no wait state. After the fabric reset the slave starts
 no new request until it sees the acknowledge low.
 
 The outcomes at the ports, the release timing and the minimum reset pulse are
