@@ -2,11 +2,11 @@ module acf_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
   input  logic test_mode,
-  output logic rst_n_out
+  output logic rst_n_out,
+  output logic released
 );
 
   logic stage;
-  logic released;
 
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin

@@ -38,6 +38,7 @@ module iguana_acf #(
 
   // resets
   logic core_reset_n;
+  logic core_released;
   logic fabric_reset_n;
   logic core_ready;
 
@@ -45,25 +46,28 @@ module iguana_acf #(
     .clk      (core_clk),
     .rst_n_in (core_rst_n),
     .test_mode(test_mode),
-    .rst_n_out(core_reset_n)
+    .rst_n_out(core_reset_n),
+    .released (core_released)
   );
 
   acf_reset_sync u_fabric_reset (
     .clk      (fabric_clk),
     .rst_n_in (fabric_rst_n),
     .test_mode(test_mode),
-    .rst_n_out(fabric_reset_n)
+    .rst_n_out(fabric_reset_n),
+    .released ()
   );
 
   // core reset status seen from the fabric side
   // Neither reset clears it, so a core reset reaches the slave only through both registers, and it
-  // holds the true status whenever the fabric reset is released.
+  // holds the true status whenever the fabric reset is released. It takes the core's synchronized
+  // reset without the test bypass, so that it starts at a register in every mode.
   acf_sync #(
     .WIDTH(1)
   ) u_core_ready (
     .clk  (fabric_clk),
     .rst_n(1'b1),
-    .d    (core_reset_n),
+    .d    (core_released),
     .q    (core_ready)
   );
 
