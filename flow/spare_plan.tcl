@@ -8,10 +8,13 @@ set ::spare_bands {
   readout {{1108 22.68 1937.28 1504.44}}
 }
 
-# regions over the registers of a unit: instance prefix, clock of the spare flip-flops, grid
+# regions over the registers of a unit: instance prefix, clock of the spare flip-flops, grid, and
+# the share of registers at each side left out of the region's box
+# The slave's clusters hold the only spare flip-flops of fabric_clk, so its box takes every register
+# and its grid keeps each corner of a cell within 200 um of the cell's centre.
 set ::spare_units {
-  registers {u_registers. core_clk 2 2}
-  slave     {u_slave. fabric_clk 1 3}
+  registers {u_registers. core_clk 2 2 0.05}
+  slave     {u_slave. fabric_clk 2 3 0.0}
 }
 
 # reset synchronizer of each clock's domain
@@ -43,8 +46,8 @@ proc spare_grid {x0 y0 x1 y1 columns rows} {
   return $centres
 }
 
-# box of a unit's registers in um, 5th to 95th percentile of their centres
-proc spare_unit_box {block prefix} {
+# box of a unit's registers in um, between the given shares of their centres from each side
+proc spare_unit_box {block prefix trim} {
   set xs {}
   set ys {}
   foreach inst [$block getInsts] {
@@ -58,8 +61,8 @@ proc spare_unit_box {block prefix} {
   if {[llength $xs] < 20} { error "spare plan: only [llength $xs] registers under $prefix" }
   set xs [lsort -real $xs]
   set ys [lsort -real $ys]
-  set low [expr {[llength $xs] / 20}]
-  set high [expr {[llength $xs] - 1 - [llength $xs] / 20}]
+  set low [expr {int([llength $xs] * $trim)}]
+  set high [expr {[llength $xs] - 1 - $low}]
   list [lindex $xs $low] [lindex $ys $low] [lindex $xs $high] [lindex $ys $high]
 }
 
@@ -77,8 +80,8 @@ proc spare_layout {block} {
       [spare_grid 1112 1204 1897 1264 3 1] \
       [lmap y {163 414 636 887 1108 1360} { list 1917 $y }]]]
   dict for {region unit} $::spare_units {
-    lassign $unit prefix clock columns rows
-    set box [spare_unit_box $block $prefix]
+    lassign $unit prefix clock columns rows trim
+    set box [spare_unit_box $block $prefix $trim]
     dict set ::spare_regions $region [list $box]
     dict set ::spare_clocks $region $clock
     dict set ::spare_centres $region [spare_grid {*}$box $columns $rows]
