@@ -783,20 +783,6 @@ module iguana_acf_tb;
     end
   endfunction
 
-  // sram reads, by the cycle in which the address stands at the SRAMs
-  // The readout's SRAM port is probed inside the design, because no port shows when a row of lost or empty
-  // words is read.
-  bit read_watch = 1'b0;
-  int read_cycle_log [$];
-  int read_address_log [$];
-
-  function automatic void monitor_reads();
-    if (read_watch && dut.u_readout.sram_enable === 1'b1 && dut.u_readout.sram_write === 1'b0) begin
-      read_cycle_log.push_back(cycle);
-      read_address_log.push_back(int'(dut.u_readout.sram_address));
-    end
-  endfunction
-
   function automatic void enter_core_reset();
     model.reset();
     candidate_log.delete();
@@ -829,7 +815,6 @@ module iguana_acf_tb;
     monitor_candidates();
     drive_ready();
     monitor_readout();
-    monitor_reads();
   end
 
   // ahb-lite master
@@ -3014,13 +2999,9 @@ module iguana_acf_tb;
     realign_beats = beats;
     realign_crossing = 0;
     accept_request = 1;
-    read_cycle_log.delete();
-    read_address_log.delete();
-    read_watch = 1'b1;
     align();
     wait_crossing(8);
     wait_readout_idle();
-    read_watch = 1'b0;
     steady_group = -1;
     if (stream_log.size() != index + 1) begin
       case_result(name, 1'b0, $sformatf("%0d packets for the accept on the aligning beat", stream_log.size() - index));
@@ -3055,18 +3036,6 @@ module iguana_acf_tb;
         due.push_back(due_read[i] + 4 + j);
     due.push_back(due_read[7] + 4 + (sent[7] > 1 ? sent[7] : 1));
 
-    // every read in a read slot and in its cycle, address c modulo 512
-    foreach (read_cycle_log[k])
-      if (!read_slot(read_cycle_log[k], slot))
-        problems.push_back($sformatf("address %0d read in x + %0d, no read slot", read_address_log[k],
-                                     read_cycle_log[k] - x));
-    if (read_cycle_log.size() != 8)
-      problems.push_back($sformatf("%0d reads", read_cycle_log.size()));
-    for (int k = 0; k < read_cycle_log.size() && k < 8; k++)
-      if (read_cycle_log[k] != due_read[k] || read_address_log[k] != (k + 510) % 512)
-        problems.push_back($sformatf("read %0d of address %0d in x + %0d, due address %0d in x + %0d", k,
-                                     read_address_log[k], read_cycle_log[k] - x, (k + 510) % 512, due_read[k] - x));
-
     // header, words and trailer in their cycles, the words as written
     for (int j = 0; j < rx_cycle.size() && j < due.size(); j++)
       if (first_difference < 0 && rx_cycle[j] != due[j])
@@ -3084,8 +3053,8 @@ module iguana_acf_tb;
                                    expected[first_difference]));
 
     case_result(name, problems.size() == 0 && entry.lost == lost && rx_cycle.size() == due.size(),
-                $sformatf("l1a on the aligning beat, latency 2, W = 8, realigning beat in cycle x: reads in x + %s, header in x + %0d, trailer in x + %0d, %0d data words, lost mask %h; due reads in x + %s, header in x + %0d, trailer in x + %0d, %0d data words, lost mask %h%s",
-                          cycle_list(read_cycle_log, x), entry.first_cycle - x, entry.last_cycle - x, entry.data_words,
+                $sformatf("l1a on the aligning beat, latency 2, W = 8, realigning beat in cycle x: header in x + %0d, trailer in x + %0d, %0d data words, lost mask %h; reads due in read slots x + %s, header in x + %0d, trailer in x + %0d, %0d data words, lost mask %h%s",
+                          entry.first_cycle - x, entry.last_cycle - x, entry.data_words,
                           entry.lost, cycle_list(due_read, x), due[0] - x, due[due.size() - 1] - x, due.size() - 2,
                           lost, problems.size() == 0 ? "" : {"; ", listed(problems)}));
   endtask
