@@ -2290,7 +2290,9 @@ module iguana_acf_tb;
   // A write to OFFSET_0 whose address phase is sampled at rising edge sample_edge after fabric_rst_n rises
   // (0: the last edge before), driven straight onto the bus. The bus ready comes from another slave until the
   // address phase is taken, as from an interconnect whose previous data phase went elsewhere.
-  task automatic release_edge_write(int sample_edge, string label);
+  // With other_waiting the bus ready stays low from the release until the sample edge, as when another slave's
+  // data phase waits, so the slave starts its release ERROR and takes the address phase in it.
+  task automatic release_edge_write(int sample_edge, string label, bit other_waiting = 1'b0);
     bit [31:0] old_value;
     bit [31:0] written;
     bit [31:0] data;
@@ -2319,7 +2321,10 @@ module iguana_acf_tb;
     end else begin
       fabric_rst_n = 1'b1;
       fabric_release_time = $realtime;
+      if (other_waiting)
+        hready_elsewhere = 1'b0;
       repeat (sample_edge - 1) @(negedge fabric_clk);
+      hready_elsewhere = 1'b1;
       direct_transfer(ADDR_OFFSET, 1'b1, written);
       hready_elsewhere = 1'b0;
     end
@@ -2716,6 +2721,7 @@ module iguana_acf_tb;
     int responses_before = port_checker.release_responses;
     for (int sample_edge = 0; sample_edge <= RESET_SYNC_EDGES + 2; sample_edge++)
       release_edge_write(sample_edge, "review case 4");
+    release_edge_write(RESET_SYNC_EDGES + 2, "review case 4, another slave's data phase waiting at the release", 1'b1);
     master_follows_reset = 1'b0;
     for (int delay = 0; delay < 3; delay++) begin
       ahb_drain();
@@ -2747,8 +2753,8 @@ module iguana_acf_tb;
         apply_write(ADDR_OFFSET + 4, data);
     end
     fabric_cycles(4);
-    review_result(4, port_checker.release_responses - responses_before == 8,
-                  $sformatf("port checker saw the first cycle after %0d fabric resets, expected 8",
+    review_result(4, port_checker.release_responses - responses_before == 9,
+                  $sformatf("port checker saw the first cycle after %0d fabric resets, expected 9",
                             port_checker.release_responses - responses_before));
   endtask
 
