@@ -16,6 +16,10 @@ module x_check_tb;
 
   `include "dut_signals.svh"
 
+  // the slave is alone on the bus, so the bus ready is its own, and high while that is unknown before the reset
+  always @(ahb_hreadyout)
+    ahb_hready = ahb_hreadyout !== 1'b0;
+
   // core clock near 120 MHz, fabric clock unrelated
   always #4.158 core_clk = ~core_clk;
   always #10 fabric_clk = ~fabric_clk;
