@@ -104,6 +104,12 @@ release13               74d91ea  release       +1.317    0       +0.109    n/a  
 release13-eco           74d91ea  release       +1.098    0       +0.098    n/a       0      805,702 um2  `release_1_3.rst`
 density13               74d91ea  density       n/a       n/a     n/a       n/a       1      n/a          `release_1_3.rst`
 density13-eco           74d91ea  density       n/a       n/a     n/a       n/a       1      n/a          `release_1_3.rst`
+rebuild13               1b5d678  GDS           n/a       n/a     n/a       n/a       n/a    n/a          `release_1_3_1.rst`
+c131c                   ceb1841  sign-off      +1.049    0       +0.078    510       0      775,950 um2  `release_1_3_1.rst`
+c131                    5e1bd22  sign-off      +1.049    0       +0.078    510       0      775,950 um2  `release_1_3_1.rst`
+c131-eco                5e1bd22  ECO sign-off  +1.031    0       +0.111    n/a       0      820,940 um2  `release_1_3_1.rst`
+density131              ceb1841  density       n/a       n/a     n/a       n/a       1      n/a          `release_1_3_1.rst`
+density131-eco          5e1bd22  density       n/a       n/a     n/a       n/a       1      n/a          `release_1_3_1.rst`
 ======================  =======  ============  ========  ======  ========  ========  =====  ===========  ==============================
 
 Overflow is the global router's count of tracks over capacity after its last incremental
@@ -153,3 +159,11 @@ with the logs.
 which gave ``c121``'s layouts again for the comparison of release 1.3 (the cell report read
 ``c121``'s 641 hold buffers and 57.9% utilization). The density rows of release 1.3 ran the
 kit's deck as ``make density`` runs it, on the closure build's GDS of each level.
+
+Run ``c131c`` is the closure run of ``ceb1841`` from a clean checkout: the frozen design's
+sign-off passed and the X check failed on its own bench, which held the bus ready high through
+the slave's ERROR response, so ``make signoff`` stopped before the ECO level. ``rebuild13`` is
+``make final`` and ``make eco`` on a checkout of ``1b5d678`` (design commit ``74d91ea``) with 4
+threads, release 1.3's layouts for the comparison of release 1.3.1 and for the crossing check
+of the narrowed declaration. ``density131`` ran the kit's deck on ``c131c``'s frozen GDS,
+whose layout ``c131`` reproduced byte for byte, and ``density131-eco`` on ``c131``'s ECO GDS.
