@@ -26,24 +26,24 @@ chip must launch and capture at the block's ports as if its clock reached
 the block one insertion delay late. The insertion delay below runs from the
 clock pin to the clock pins of the registers that have a path from or to a
 port. It was measured by the hand-off checks (``make handoff`` and ``make
-eco-handoff``) of the closure run of release 1.3 (runs ``c13`` and
-``c13-eco``, commit 74d91ea), with each corner timed on the SPEF of that
-corner, as the mean arrival at the 377 core and 84 fabric port registers.
+eco-handoff``) of the closure run of release 1.3.1 (runs ``c131`` and
+``c131-eco``, commit 5e1bd22), with each corner timed on the SPEF of that
+corner, as the mean arrival at the 377 core and 86 fabric port registers.
 
 ===========  ======  ===================  ==========
 clock        corner  frozen design (ns)   ECO (ns)
 ===========  ======  ===================  ==========
-core_clk     slow    1.948                2.039
-core_clk     fast    0.811                0.846
-fabric_clk   slow    0.470                0.495
-fabric_clk   fast    0.194                0.202
+core_clk     slow    1.994                2.080
+core_clk     fast    0.830                0.863
+fabric_clk   slow    0.446                0.457
+fabric_clk   fast    0.191                0.195
 ===========  ======  ===================  ==========
 
 These are mean values. The 377 ``core_clk`` port registers lie within
-1.866 to 1.993 ns at slow and 0.760 to 0.832 ns at fast in the frozen design,
-and the 84 ``fabric_clk`` port registers within 0.458 to 0.479 ns and 0.192
-to 0.197 ns. The ECO's lie within 1.936 to 2.081 and 0.785 to 0.871 ns for
-``core_clk`` and 0.484 to 0.502 and 0.199 to 0.208 ns for ``fabric_clk``, a
+1.949 to 2.089 ns at slow and 0.786 to 0.856 ns at fast in the frozen design,
+and the 86 ``fabric_clk`` port registers within 0.442 to 0.449 ns and 0.188
+to 0.196 ns. The ECO's lie within 1.994 to 2.199 and 0.818 to 0.889 ns for
+``core_clk`` and 0.454 to 0.461 and 0.192 to 0.201 ns for ``fabric_clk``, a
 little longer with the updated kit's 12% higher wire capacitance. The hand-off constraints name one register
 clock pin per clock (``-reference_pin``) whose arrival is nearest this mean,
 chosen on the typical SPEF at every corner.
@@ -164,20 +164,20 @@ merged chip. The block's sign-off does not run them. The block's own layers
 are measured with the same rules on its filled layouts (``make density`` and
 ``make eco-density``), and every density rule of Activ, GatPoly and Metal1
 to TopMetal1 passed there, globally and in every window. TopMetal2 reads 0%,
-as the block leaves it empty. The figures of release 1.3 (runs
-``density13`` and ``density13-eco``, on the layouts of ``c13`` and
-``c13-eco``):
+as the block leaves it empty. The figures of release 1.3.1 (runs
+``density131`` and ``density131-eco``, on the layouts of ``c131`` and
+``c131-eco``):
 
 ==========  ==========  ================  ================
 layer       limits      frozen design     ECO
 ==========  ==========  ================  ================
-Activ       35 to 55%   36.28%            36.33%
-GatPoly     15%         23.92%            23.44%
-Metal1      35 to 60%   38.76%            38.62%
-Metal2      35 to 60%   37.61%            37.20%
-Metal3      35 to 60%   38.06%            37.72%
-Metal4      35 to 60%   42.87%            42.65%
-Metal5      35 to 60%   50.28%            50.18%
+Activ       35 to 55%   36.27%            36.34%
+GatPoly     15%         23.80%            23.31%
+Metal1      35 to 60%   38.73%            38.60%
+Metal2      35 to 60%   37.06%            36.72%
+Metal3      35 to 60%   37.52%            37.16%
+Metal4      35 to 60%   42.52%            42.28%
+Metal5      35 to 60%   48.98%            49.10%
 TopMetal1   25 to 70%   34.88%            34.88%
 TopMetal2   25 to 70%   0% (the chip's)   0% (the chip's)
 ==========  ==========  ================  ================
@@ -192,9 +192,10 @@ wiring.
 
 Sign-off's extraction, and the hand-off parasitics with it, does not read the
 metal fill. Joined to VSS, the fill adds 11% of wire capacitance to the frozen
-design, and its worst setup path at slow keeps +0.833 ns against +1.149 ns
-without it (``make fill-effect``, run ``c13``). The ECO's keeps +0.637 ns
-against +0.935 ns (``make eco-fill-effect``, run ``c13-eco``). Sign-off's
+design, and its worst setup path at slow keeps +0.762 ns against +0.922 ns
+without it (``make fill-effect``, run ``c131``). The ECO's keeps +0.485 ns
+against +0.935 ns
+(``make eco-fill-effect``, run ``c131-eco``). Sign-off's
 figures leave this out. Floating fill adds less.
 
 Timing views
@@ -238,8 +239,8 @@ tree paths (``core_clk`` 0.311 to 0.870 ns at fast in release 1.1, from its
 earliest to its latest clock pin). ``make model-check`` (and ``make eco-model-check``) places each
 corner's model in a top of its own and compares its clock-to-output arrival
 at every output with flat timing of the same layout and corner. In run
-``c13`` the 284 arrivals of each corner agreed within 3.4 ps at slow, 1.4 ps
-at typical and 1.1 ps at fast (3.6, 1.6 and 1.3 ps on the ECO, run ``c13-eco``),
+``c131`` the 284 arrivals of each corner agreed within 4.7 ps at slow, 1.5 ps
+at typical and 1.2 ps at fast (3.7 / 1.6 / 1.4 ps on the ECO, run ``c131-eco``),
 so a chip that times the block with the model sees the same output timing as
 flat timing does. The model's arcs come out a few ps late where a cell near
 the port has a slow input ramp, so no output path of the block has a port
@@ -252,35 +253,37 @@ The scan outputs have the shortest clock-to-output paths of the block, so
 they set the hold margin at the chip's capture registers. Each is driven by
 the last register of its chain through one buffer. At fast, the earliest
 change after the clock pin and the mean clock arrival at the block's
-registers, both from an ideal edge and without derates (run ``c13``):
+registers, both from an ideal edge and without derates (run ``c131``):
 
 =================  ====================  =======================  ==========
 port               clock-to-output (ns)  mean register arrival    difference
 =================  ====================  =======================  ==========
-``scan_out[7]``    0.986                 0.718 (``core_clk``)     0.268
-``scan_out[6]``    0.995                 0.718                    0.277
-``scan_out[4]``    1.074                 0.718                    0.356
-``scan_out[2]``    1.122                 0.718                    0.404
-``scan_out[3]``    1.183                 0.718                    0.465
-``scan_out[0]``    1.195                 0.718                    0.477
-``scan_out[5]``    1.243                 0.718                    0.525
-``scan_out[1]``    1.249                 0.718                    0.531
-``scan_out[8]``    0.400                 0.147 (``fabric_clk``)   0.253
+``scan_out[3]``    1.053                 0.745 (``core_clk``)     0.308
+``scan_out[6]``    1.114                 0.745                    0.369
+``scan_out[2]``    1.139                 0.745                    0.394
+``scan_out[0]``    1.166                 0.745                    0.421
+``scan_out[7]``    1.169                 0.745                    0.424
+``scan_out[1]``    1.280                 0.745                    0.535
+``scan_out[4]``    1.294                 0.745                    0.549
+``scan_out[5]``    1.352                 0.745                    0.607
+``scan_out[8]``    0.373                 0.165 (``fabric_clk``)   0.208
 =================  ====================  =======================  ==========
 
-A chip register that captures ``scan_out[7]`` with its clock at the block's
-mean register arrival therefore has 0.268 ns of hold margin at fast before
+A chip register that captures ``scan_out[3]`` with its clock at the block's
+mean register arrival therefore has 0.308 ns of hold margin at fast before
 its own derates and uncertainty. With the 5% early and late derates and the
 0.05 ns hold uncertainty of the block's constraints, the margin is
-0.95 x 0.986 - 1.05 x 0.718 - 0.05 = +0.133 ns. The budgets of the port
+0.95 x 1.053 - 1.05 x 0.745 - 0.05 = +0.168 ns, and at ``scan_out[8]``
+0.95 x 0.373 - 1.05 x 0.165 - 0.05 = +0.131 ns. The budgets of the port
 table state the same requirement as a minimum output delay of 0 ns from the
 mean arrival. Sign-off's timer checks hold at an output against the early
 clock arrival of the reference register, where a chip register's clock
 counts late, so its figures are higher. The hand-off check, whose timer takes
 the late arrival and removes the part of the tree that the two registers
-share, gives +0.165 ns at ``scan_out[7]`` on the hand-off constraints (run
-``c13``), and +0.162 ns at ``scan_out[7]`` on the ECO's (run ``c13-eco``). A chip that clocks its capture registers later
-than the block's mean arrival must add hold delay on its side.
+share, gives +0.142 ns at ``scan_out[8]`` and +0.190 ns at ``scan_out[3]`` on
+the hand-off constraints (run ``c131``), and +0.073 ns at ``scan_out[7]`` and +0.133 ns at ``scan_out[8]`` on the ECO's
+(run ``c131-eco``). A chip that clocks its capture registers later than the
+block's mean arrival must add hold delay on its side.
 
 Power
 =====
@@ -291,40 +294,40 @@ in the functional mode at the typical corner (1.20 V, 25 C),
 from the activity of that run on the routed netlist and sign-off's typical
 extraction. The activity comes from a simulation without cell delays, so
 glitch power is left out, and the metal fill is not extracted. The figures of
-the closure run of release 1.3, with release 1.2.1's (runs ``c121`` and
-``c121-eco``) for comparison:
+the closure run of release 1.3.1, with release 1.3's (runs ``c13`` and
+``c13-eco``) for comparison:
 
 =====================  ==========  ==========  ==========  ==========
-part (mW)              1.2.1       1.3         1.2.1 ECO   1.3 ECO
+part (mW)              1.3         1.3.1       1.3 ECO     1.3.1 ECO
 =====================  ==========  ==========  ==========  ==========
-clock network          5.493       6.289       5.679       6.524
-registers              10.316      10.657      10.373      10.709
-combinational logic    3.876       3.691       4.819       4.373
-SRAMs                  21.114      21.102      21.115      21.103
-total                  40.799      41.739      41.986      42.709
+clock network          6.289       6.525       6.524       6.772
+registers              10.657      10.239      10.709      10.300
+combinational logic    3.691       3.749       4.373       4.577
+SRAMs                  21.102      21.251      21.103      21.252
+total                  41.739      41.765      42.709      42.901
 =====================  ==========  ==========  ==========  ==========
 
 =====================  ===================  ==========
 kind                   frozen design (mW)   ECO (mW)
 =====================  ===================  ==========
-internal               35.549               35.897
-switching              6.115                6.740
-leakage                0.075                0.072
-total                  41.739               42.709
+internal               35.397               35.839
+switching              6.293                6.991
+leakage                0.074                0.071
+total                  41.765               42.901
 =====================  ===================  ==========
 
 The SRAMs take about half of the total, and their writes, once per crossing,
 about 19 mW of it. Release 1.2 gates the history and the vote by what they
-hold, which took 7.3 mW off the frozen design. The spare flip-flops of release
-1.3 sit on the clock tree and add about 1 mW (1.03 mW frozen, 1.08 mW after
-the ECO, section Metal-only fixes). Leakage is small at the
+hold, which took 7.3 mW off the frozen design. The spare flip-flops sit on
+the clock tree and add about 1 mW (0.88 mW frozen, 0.91 mW after the ECO,
+section Metal-only fixes). Leakage is small at the
 typical corner, and the decap cells of the rows give most of it (0.011 mW in
 release 1.0, without them).
 
 Metal-only fixes
 ================
 
-From release 1.3 the block carries 750 spare cells in 75 clusters and a
+The block carries 780 spare cells in 78 clusters and a
 revision field in its base layers ("Iguana-ACF specification", section
 Metal-only fixes). A functional fix after the base layers are made changes
 the block's metal and vias only, from Metal1 up, and raises the version in
@@ -334,7 +337,7 @@ the chip's own timing and checks are run again on them. Software tells the
 revisions apart by ``ID``.
 
 The netlist and the SPEF of each level carry the spare cells and their tie
-cells. 833 cell outputs drive no net: the 750 spares, the 75 high ties of the
+cells. 866 cell outputs drive no net: the 780 spares, the 78 high ties of the
 clusters that no spare input uses yet, and the 8 unused ties of the revision
 field. A chip's connectivity or lint check should expect them; the spare
 cells must stay in the netlist that the chip signs off.

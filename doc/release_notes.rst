@@ -7,6 +7,130 @@ the kit as installed, and the kit-update ECO of its routed database on the updat
 share the outline, the pins and the SRAM placements, so the chip floorplan takes either
 abstract.
 
+Release 1.3.1
+=============
+
+Release 1.3.1 gives the chip release 1.3's function with six faults of its RTL mended: around a
+realignment of the hit bus, at a core reset that meets an AHB-Lite transfer, after the fabric
+reset, and in the read rate of the readout. The outline, the pins, the SRAM placements, the
+keep-out and the supply grid are release 1.3's, so the chip takes the new views without a
+floorplan change. The ports behave as in release 1.3 except in the cases below, which the
+interface now specifies. The release is commit ``5e1bd22``, whose design is that of ``ceb1841``, and the commits after
+it change documents, run records, the recorded figures and the layout pictures only. Its
+figures come from ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of that commit
+(sign-off runs ``c131`` and ``c131-eco``), which exited 0 with SIGNOFF PASS at both levels and every own check passing. The run record "Release 1.3.1" gives the verdicts,
+the faults and their tests, the review of the mends, and the comparison with release 1.3.
+
+What changed
+------------
+
+- A crossing cut by a realignment now has a window. It is taken in the cycle in which the
+  realigning beat is registered, and every stage of the window pipeline takes a window in one
+  cycle: the time vote counts the three earliest layers per bin at once, with the result of
+  the three accumulate steps, and two delay registers keep the candidates in phase 2 of
+  crossing n + 6. Windows n - 3 to n - 1 of a cut crossing n leave 16 or 17 cycles after
+  their last beat, and the interface gives how a receiver names them.
+- The hit-buffer word of the crossing before a cut crossing is kept in a register of its own
+  and written in the cycle after the realigning beat is registered, in place of a read. No
+  read takes place in the cycle of a realigning beat.
+- Once the core reset status reads low in the fabric domain, the slave drops its request in
+  every state and ends a waiting transfer with ERROR, so no request from before a core reset
+  reaches the core after it. The status and the acknowledge reach the slave through
+  two-register synchronizers that no reset clears, and the register file's read data is not
+  cleared by the core reset.
+- Any cycle with ``ahb_hready`` high and no address phase after the fabric reset gets OKAY with
+  no wait state.
+- The readout reads the next address three cycles after one with three words or fewer, as the
+  read schedule gives.
+- The spare plan gives the slave six clusters over all its registers, so every ``fabric_clk``
+  register keeps a spare flip-flop within reach. The block carries 780 spare cells in 78
+  clusters.
+- Ten sentences of the interface, the specification and the integration notes are corrected.
+- The comparison with release 1.1.1 leaves out what the mends change.
+
+Contents of 1.3.1
+-----------------
+
+=======================  ======================  =======================  ==================================
+level                    make target             folder                   sign-off runs
+=======================  ======================  =======================  ==================================
+frozen design            ``make handoff``        ``build/handoff``        ``c131``
+ECO on the updated kit   ``make eco-handoff``    ``build/handoff_eco``    ``c131-eco``
+=======================  ======================  =======================  ==================================
+
+The folders hold the same kinds of view as release 1.3's. No release run (``make release``) was
+made for 1.3.1.
+
+Sign-off of 1.3.1
+-----------------
+
+===========================  ============================  ============================
+figure                       frozen design                 ECO
+===========================  ============================  ============================
+closure run                  ``c131``                      ``c131-eco``
+verdict, checks passed       SIGNOFF PASS, 29              SIGNOFF PASS, 30
+setup slack, func, slow      +1.049 ns (+1.317)            +1.031 ns (+1.098)
+setup slack, shift, slow     +1.596 ns (+1.958)            +1.031 ns (+1.900)
+hold slack, fast             +0.078 ns (+0.109)            +0.111 ns (+0.098)
+setup at slow, fill to VSS   +0.762 ns (+0.833)            +0.485 ns (+0.637)
+power on the workload, typ   41.76 mW (41.74)              42.90 mW (42.71)
+cell area                    775,950 um2 (761,912)         820,940 um2 (805,702)
+spare and tie cells          1,092 (1,050)                 1,092, kept (1,050)
+hold buffers, share          1.27% (1.00%)                 1.93% (1.45%)
+static drop, worst rail      0.078% (0.109%)               0.067% (0.071%)
+model check slow, typ, fast  4.7, 1.5, 1.2 ps              3.7, 1.6, 1.4 ps
+RTL check, points proved     18,321 of 18,321              18,321 of 18,321
+global-route overflow        510 tracks (410)              n/a
+DRC (main, extra), LVS       0 markers, clean              0 markers, clean
+antenna deck by layer step   0 markers                     0 markers
+banned cells                 15,017                        0
+===========================  ============================  ============================
+
+The figures in brackets are release 1.3's (``c13`` and ``c13-eco``). The closure runs ran the
+kit's main and extra DRC rules, with the power goals in and nothing pending. Every own check of
+both levels passed. The workload power is 13.8% below release 1.1.1's at the frozen level and
+13.6% after the ECO, against the goals' 10%.
+
+Of the two goals that releases 1.2.1 and 1.3 kept at both levels, hold at least release
+1.1.1's +0.063 ns is met at both. Setup in the shift mode at least its +1.392 ns is met at the
+frozen level (+1.596 ns) and missed after the ECO (+1.031 ns), on the register handshake's
+crossing from ``u_slave.held_address[10]`` to ``u_registers.read_data[9]``, which sign-off
+bounds by 8.0 ns in both modes.
+
+State of the design
+-------------------
+
+Everything that release 1.3 closed stays closed at 1.3.1 (section State of the design of release
+1.3), with the figures of runs ``c131`` and ``c131-eco`` in the README. Release 1.3.1 closes in
+addition the six faults of release 1.3's RTL, each with bench cases that fail on release 1.3
+and pass on 1.3.1, the review of the mends (DR-39 to DR-44) and the ten corrected sentences of
+the documents.
+
+What stays open in 1.3.1
+------------------------
+
+- Setup in the shift mode after the ECO is +1.031 ns, below release 1.1.1's +1.392 ns that
+  releases 1.2.1 and 1.3 kept as a goal. The path is the crossing from
+  ``u_slave.held_address[10]`` into ``u_registers.read_data[9]``, 0.57 ns slower after the kit
+  update than at the frozen level. The ECO does not repair it, since its slack is positive.
+- The time vote casts its three votes in one cycle, while the requirements fix it at one
+  accumulate step per cycle (known risks). The result is the same (specification, section
+  Time vote; review item DR-44), and the departure stands for the owner's agreement.
+- The naming of candidates by the phase of ``cand_valid`` holds for realignments at least four
+  crossings apart. Closer ones still send every window once and in order (DR-39).
+- The comparison with release 1.1.1 leaves out the stream, STATUS and ACCEPTS reads,
+  realignments and transfers around resets, which the mends change.
+- Not reached by the bench: a request left in the slave by a scan load and then cleared by the
+  core reset alone (the integration notes require both resets after scan).
+- No release run was made, so the release bars (extra DRC rules aside, which the closure runs
+  ran) were judged by the closure runs alone.
+- Everything that stays open in 1.3 stays open (section What stays open in 1.3), with the
+  figures of the new runs: the metal-only patch, the spares' clock power, density over the
+  merged chip, fill in sign-off's extraction, the cell count against the requirements' figure,
+  the starting utilization, the mutant survivor, the slave branch reached with the core clock
+  held, the SRAM's fast view at -55 C, optimistic output hold, the view writer's arcs, DR-9's
+  estimates and flat chip timing.
+
 Release 1.3
 ===========
 

@@ -59,17 +59,21 @@ The clock gates of release 1.2 (section Scan and clock gating) raised it to
 39,425 cells at synthesis and 37,116 by sign-off's count (run c12). Release
 1.2.1 writes the record builder's hit counts as ripple sums, which gives
 39,367 cells at synthesis and 37,064 by sign-off's count (run c121).
-Release 1.3 reads the version field of ``ID`` from tie cells, which gives
+Release 1.3 reads the version field of ``ID`` from tie cells, which gave
 39,280 cells at synthesis and 37,002 by sign-off's count (run c13), and its
-layout adds the spare cells (section Metal-only fixes):
+layout added the spare cells (section Metal-only fixes). The mends of
+release 1.3.1 (the window of a cut crossing with the vote in one cycle, the
+register that keeps a word across a realignment, the slave's
+synchronizers) give 39,848 cells at synthesis and 37,600 by sign-off's
+count (run c131):
 
 =============================== ========= ================
-part (run c13)                  cells     area (um2)
+part (run c131)                 cells     area (um2)
 =============================== ========= ================
-logic, by sign-off's count      37,002    n/a
-placed cells less spares        48,017    735,420
-spare cells                     750       12,928
-tie cells of the spares         300       2,177
+logic, by sign-off's count      37,600    n/a
+placed cells less spares        48,967    748,859
+spare cells                     780       13,445
+tie cells of the spares         312       2,264
 revision field tie cells        16        116
 =============================== ========= ================
 
@@ -619,7 +623,9 @@ The advance scales with the corner because it is the delay of that level.
 
 This estimate takes the launching register at the mean arrival of the tree
 and leaves out the 5% OCV of the clock paths. The write data come from the
-record builder's ``previous`` registers, whose gated branch arrives about
+record builder's ``previous`` registers, or through a multiplexer from the
+register that keeps a word across a realignment, whose paths are longer. The
+``previous`` registers' gated branch arrives about
 0.04 ns before the mean at fast, and their scan flip-flops give q of 0.16 to
 0.18 ns at the loads they drive. The OCV takes a further 0.04 ns from the
 launching clock and adds 0.02 ns to the SRAM tap. A_DIN hold at fast is
@@ -792,8 +798,9 @@ Reset distribution
 ==================
 
 Each reset synchronizer's bypass mux drives the asynchronous reset pin of
-every register in its domain: 5,350 registers spread over the whole core for
-``core_rst_n`` and 38 in the north-west region for ``fabric_rst_n``. The
+every register in its domain: 5,446 registers spread over the whole core for
+``core_rst_n`` and 44 in the north-west region for ``fabric_rst_n``, spare
+flip-flops included (run c131). The
 standard cell Liberty limits every net to a fanout of eight, so each net is
 built as a buffer tree after global placement, from the places of its loads,
 and before the placement is repaired. A buffer beside the mux drives the
@@ -809,16 +816,17 @@ through the trees are never seen by repair and are met by the tree as built.
 ===== ======================= ================ ===================================
 level cells                   fanout           group of loads
 ===== ======================= ================ ===================================
-0     1 x ``sg13g2_buf_16``   2                whole core, 5,350 pins
-1     2 x ``sg13g2_buf_16``   6                west and east part, 2,675 pins
-2     12 x ``sg13g2_buf_16``  7                about 430 x 400 um, 446 pins
-3     84 x ``sg13g2_buf_16``  8                about 150 x 120 um, 64 pins
-4     665 x ``sg13g2_buf_4``, 7 or 8            about 35 x 35 um, 8 reset pins
-      7 x ``sg13g2_buf_8``
+0     1 x ``sg13g2_buf_16``   2                whole core, 5,446 pins
+1     2 x ``sg13g2_buf_16``   6                west and east part, 2,723 pins
+2     12 x ``sg13g2_buf_16``  8                about 430 x 400 um, 454 pins
+3     96 x ``sg13g2_buf_16``  7 or 8           about 150 x 120 um, 57 pins
+4     734 x ``sg13g2_buf_4``, 7 or 8            about 35 x 35 um, 8 reset pins
+      8 x ``sg13g2_buf_8``
 ===== ======================= ================ ===================================
 
-The ``fabric_rst_n`` tree has one ``sg13g2_buf_16`` beside its mux and five
-``sg13g2_buf_4`` of at most eight pins each. Every buffer is sized by the
+The ``fabric_rst_n`` tree has one ``sg13g2_buf_16`` beside its mux and six
+buffers of at most eight pins each (five ``sg13g2_buf_4`` and one
+``sg13g2_buf_8``). Every buffer is sized by the
 estimated wire and pin load of its group. The insertion delay from the mux to the
 reset pins is expected to be 0.86 to 1.42 ns at the slow corner and 0.37 to
 0.74 ns at the fast corner, so the shift-mode path from ``core_rst_n`` to
@@ -873,11 +881,13 @@ history. The register file and the AHB-Lite slave have no band of their
 own: the placer spreads the register file's 390 registers over x 70 to
 656 um and y 563 to 1,433 um, among the history and the keys, because its
 settings go to every key. Two more regions therefore follow these units'
-registers. Each is the box of the unit's placed registers from the 5th to
-the 95th percentile, found by query when the spares are inserted, and its
-clusters stand on a grid over that box. The register file's clusters hold
-``core_clk`` flip-flops for a patch behind the register handshake, and the
-slave's hold ``fabric_clk`` flip-flops.
+registers, found by query when the spares are inserted, and their clusters
+stand on a grid over the region. The register file's region is the box of
+its placed registers from the 5th to the 95th percentile, and its clusters
+hold ``core_clk`` flip-flops for a patch behind the register handshake. The
+slave's clusters hold the only ``fabric_clk`` flip-flops, so its region is
+the box of all its registers, whose held write data the placer draws
+towards the register file.
 
 ========= ============================= =================== ====== ======= ===== ========
 region    units                         place (um)          logic  regis-  by    clusters
@@ -896,13 +906,13 @@ readout   pin channels and east strip:  x 1,108 up          940    592     2    
           buffer, output registers
 registers register file                 box of its          (in    390     n/a   4
                                         registers           bands)
-slave     AHB-Lite slave                box of its          (in    88      n/a   3
+slave     AHB-Lite slave                box of all its      (in    88      n/a   6
                                         registers           bands)
 ========= ============================= =================== ====== ======= ===== ========
 
-The logic cells and registers are those of run c121. The 75 clusters hold 750
-spare cells, 2.0% of the 37,064 logic cells by sign-off's count. Their
-places are:
+The logic cells and registers of the bands are those of run c121. The 78
+clusters hold 780 spare cells, 2.1% of the 37,600 logic cells by sign-off's
+count in run c131. Their places are:
 
 - west: two columns and seven rows.
 - middle: two columns and nine rows.
@@ -911,7 +921,9 @@ places are:
   of the channel's length, and six in the east strip, one beside the middle
   of each SRAM, clear of the channels' ends.
 - registers: two columns and two rows over the register file's box.
-- slave: one column of three over the slave's box.
+- slave: two columns of three over the slave's box, which keeps every point
+  of the box within about 176 um of a cluster's centre (run c131: a box of
+  about 210 x 745 um).
 
 Spare cluster
 -------------
@@ -959,10 +971,10 @@ Spare flip-flops
 Each spare flip-flop has its clock pin on the ungated tree of its clock in
 the base layers. A patch that uses it then leaves the tree, its balance and
 its timing as signed off, and needs no new clock wiring, which is the part
-of a metal-only fix that is hardest to time. The cost is 75 more sinks on
-trees of 5,440 registers, which the tree builder balances with the rest, and
-about 1 mW of clock power on the workload (1.03 mW in run c13: 0.38 mW at
-the spares' clock pins and 0.65 mW in the leaves that serve them), 2.5% of
+of a metal-only fix that is hardest to time. The cost is 78 more sinks on
+trees of 5,501 registers, which the tree builder balances with the rest, and
+about 1 mW of clock power on the workload (0.88 mW in run c131: 0.38 mW at
+the spares' clock pins and 0.50 mW in the leaves that serve them), 2.1% of
 the block's power and within its goal. With the clock pins tied, a patch
 would have to hang its register on a leaf of the tree in metal, which the
 tree's balance and the leaves' fanout limit of eight leave no room for. A
@@ -1030,7 +1042,7 @@ middle    18       36    36    36    18    18     18    18
 trigger   21       42    42    42    21    21     21    21
 readout   15       30    30    30    15    15     15    15
 registers 4        8     8     8     4     4      4     4
-slave     3        6     6     6     3     3      3     3 fabric
+slave     6        12    12    12    6     6      6     6 fabric
 ========= ======== ===== ===== ===== ===== ====== ===== ===========
 
 A patch takes its cells from the cluster nearest the centre of the pins
