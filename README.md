@@ -17,38 +17,39 @@ every run that decided something has a record under [Runs](runs/index.rst).
 
 ## Targets
 
-Figures of release 1.3 come from `make signoff SIGNOFF_FLAGS=--record` on a clean checkout
-of `74d91ea`, which gave sign-off run `c13` of the frozen design and `c13-eco` of the ECO and
-the project's own checks of both levels. A row that names another source took its figure there. Power,
-worst paths, the spare cells' cost and the comparison with release 1.2.1 are in the run record
-[Release 1.3](runs/release_1_3.rst).
+Figures of release 1.3.1 come from `make signoff SIGNOFF_FLAGS=--record` on a clean checkout
+of `5e1bd22`, which gave sign-off run `c131` of the frozen design and `c131-eco` of the ECO and
+the project's own checks of both levels. A row that names another source took its figure there.
+Power, worst paths, the faults of release 1.3 with their tests, and the comparison with release
+1.3 are in the run record [Release 1.3.1](runs/release_1_3_1.rst).
 
 | target | limit | frozen design | after the ECO | source |
 |---|---|---|---|---|
-| workload power, typical corner | 43.6 mW frozen, 44.7 mW after the ECO | 41.74 mW | 42.71 mW | sign-off goal |
-| setup, core clock at slow | 8.3166 ns, 0.25 ns uncertainty, 5% OCV, shift mode at least +1.392 ns (release 1.1.1's) | +1.317 ns func, +1.958 ns shift | +1.098 ns func, +1.900 ns shift | sign-off |
-| hold, every corner | not negative, 0.05 ns uncertainty, at least +0.063 ns (release 1.1.1's) | +0.109 ns at fast | +0.098 ns at fast | sign-off |
-| setup at slow, fill joined to VSS | not negative | +0.833 ns | +0.637 ns | `make fill-effect`, `make eco-fill-effect` |
+| workload power, typical corner | 43.6 mW frozen, 44.7 mW after the ECO | 41.76 mW | 42.90 mW | sign-off goal |
+| setup, core clock at slow | 8.3166 ns, 0.25 ns uncertainty, 5% OCV, shift mode at least +1.392 ns (release 1.1.1's) | +1.049 ns func, +1.596 ns shift | +1.031 ns func, +1.031 ns shift (shift goal missed) | sign-off |
+| hold, every corner | not negative, 0.05 ns uncertainty, at least +0.063 ns (release 1.1.1's) | +0.078 ns at fast | +0.111 ns at fast | sign-off |
+| setup at slow, fill joined to VSS | not negative | +0.762 ns | +0.485 ns | `make fill-effect`, `make eco-fill-effect` |
 | placed timing at slow, before the tree | WNS within 0.42 ns | WNS 0, worst +0.367 ns, TNS 0 | n/a | run placement (review 2), `16a823a` |
-| cycles per crossing, candidate latency | 3.0 and 18 cycles at most | 3.000, 18 | same RTL | bench workload run |
-| logic cells | about 31,000 (`KEYS` from 24 to 40 nearest it) | 37,002 (39,280 synthesized) | same netlist | sign-off |
-| spare cells | about 1 to 2% of the logic cells, within reach of every register | 750 and 300 ties (2.0%), every register within 178.1 um of a cluster (200 um) | the same 1,050 cells, masters and places kept | layout check, ECO check |
+| cycles per crossing, candidate latency | 3.0 and 18 cycles at most | 3.000, 18 (16 to 18 for the windows around a realignment) | same RTL | bench workload run, bench run `tracks` |
+| faults of release 1.3's RTL | each mended at its cause, with a test that fails on 1.3 | 6 of 6 mended, every case failing on `74d91ea`, every one-line reversion of a mend caught by the bench | same RTL | bench, [Release 1.3.1](runs/release_1_3_1.rst) |
+| logic cells | about 31,000 (`KEYS` from 24 to 40 nearest it) | 37,600 (39,848 synthesized) | same netlist | sign-off |
+| spare cells | about 1 to 2% of the logic cells, within reach of every register | 780 and 312 ties (2.1%), every register within 178.1 um of a cluster and 181.9 um of a spare flip-flop of its clock (200 um) | the same 1,092 cells, masters and places kept | layout check, ECO check |
 | die area | 2,989,245.0 to 2,989,246.5 um2 | 2,989,245.8 um2 (1,957.44 x 1,527.12 um) | same outline | sign-off goal |
-| utilization | 53% of the core less the keep-out at RTL freeze, none at the end | 53.00% at freeze (`b0f472a`), 58.5% of the core with the SRAMs and spares at the end | 60.1% with the SRAMs and spares | floorplan, cell report |
-| outline, pins, SRAM placements, grid | as in release 1.2.1 | equal to `c121` | equal to `c121-eco` | `cmp` and `diff` against `c121` |
-| hold buffers | under 8% of cell area | 1.00% (630 cells) | 1.45% (1,231 cells) | layout check, ECO check |
-| clock tree | SRAM clock advance about 0.9 ns slow and 0.4 ns fast, none set for the gated branches | advance 0.96 to 1.02 ns slow, 0.42 to 0.44 ns fast, gated branches within +0.024 ns of the mean at fast | the frozen tree (the ECO builds none), gated branches within +0.031 ns | clock-tree step, `make clock-branches` |
-| static IR drop | 3% per rail | 0.109% VDD, 0.042% VSS | 0.071% VDD, 0.051% VSS | sign-off |
+| utilization | 53% of the core less the keep-out at RTL freeze, none at the end | 53.00% at freeze (`b0f472a`), 59.0% of the core with the SRAMs and spares at the end | 60.6% with the SRAMs and spares | floorplan, cell report |
+| outline, pins, SRAM placements, grid | as in release 1.3 | equal to release 1.3's rebuilt layout | equal to its rebuilt ECO | `cmp` and `diff` against `rebuild13` |
+| hold buffers | under 8% of cell area | 1.27% (846 cells) | 1.93% (1,685 cells) | layout check, ECO check |
+| clock tree | SRAM clock advance about 0.9 ns slow and 0.4 ns fast, none set for the gated branches | advance 0.92 to 0.97 ns slow, 0.39 to 0.43 ns fast, gated branches within +0.031 ns of the mean at fast | the frozen tree (the ECO builds none), gated branches within +0.037 ns | clock-tree step, `make clock-branches` |
+| static IR drop | 3% per rail | 0.078% VDD, 0.054% VSS | 0.067% VDD, 0.066% VSS | sign-off |
 | slew, capacitance, fanout | Liberty and SDC limits | met | met | sign-off |
 | DRC (main and extra rules), LVS, antennas | clean, no waiver, no marker of the deck by layer step | 0 markers, clean, 0 violations, 0 deck markers | the same | sign-off, own antenna deck |
-| density rules of the block's layers | the kit's minimums and maximums | every rule met | every rule met | runs `density13`, `density13-eco` |
+| density rules of the block's layers | the kit's minimums and maximums | every rule met | every rule met | runs `density131`, `density131-eco` |
 | keep-out, its route, TopVia2 and TopMetal2 | no shape of the block, open in the abstract | met | met | layout check, hand-off check |
-| hand-off views | read alone, one SPEF per corner, Liberty models within 5 ps of flat timing | passed, models within 3.4, 1.4, 1.1 ps (slow, typ, fast), scan-output hold +0.165 ns or more | passed, 3.6, 1.6, 1.3 ps, +0.162 ns or more | hand-off check, model check |
-| final netlist against the RTL | every compare point proved | 18,154 of 18,154 | 18,154 of 18,154 | sign-off's RTL check |
-| ports against release 1.1.1 | the same behaviour | no output differs in four runs of 30,000 to 40,000 crossings | same RTL | `make compare-sim`, in CI |
-| global-route overflow | none set | 410 tracks, all with free tracks ([map](doc/images/congestion.png)), detailed routing clean | n/a | flow log |
+| hand-off views | read alone, one SPEF per corner, Liberty models within 5 ps of flat timing | passed, models within 4.7, 1.5, 1.2 ps (slow, typ, fast), scan-output hold +0.142 ns or more | passed, 3.7, 1.6, 1.4 ps, +0.073 ns or more | hand-off check, model check |
+| final netlist against the RTL | every compare point proved | 18,321 of 18,321 | 18,321 of 18,321 | sign-off's RTL check |
+| ports against release 1.1.1 | the same behaviour | candidates, AHB-Lite responses and the read data of settings equal in four runs of 30,000 to 40,000 crossings; the stream, STATUS and ACCEPTS, realignments and transfers at resets, which the mends change, not compared | same RTL | `make compare-sim`, in CI |
+| global-route overflow | none set | 510 tracks, all with free tracks ([map](doc/images/congestion.png)), detailed routing clean | n/a | flow log |
 | coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100%, 100%, 100%, 95% | same RTL | sign-off |
-| banned cells, macro area | none after the ECO, at least 900,000 um2 | 14,912 banned, 900,614 um2 | 0 banned | ECO check, sign-off |
+| banned cells, macro area | none after the ECO, at least 900,000 um2 | 15,017 banned, 900,614 um2 | 0 banned | ECO check, sign-off |
 
 ## Releases
 
@@ -60,44 +61,50 @@ worst paths, the spare cells' cost and the comparison with release 1.2.1 are in 
 | 1.2 | `a42d814` | `c12`, `c12-eco` | `release12`, `release12-eco` | [Release 1.2](runs/release_1_2.rst) |
 | 1.2.1 | `32ac964` | `c121`, `c121-eco` | `release121`, `release121-eco` | [Release 1.2.1](runs/release_1_2_1.rst) |
 | 1.3 | `74d91ea` | `c13`, `c13-eco` | `release13`, `release13-eco` | [Release 1.3](runs/release_1_3.rst) |
+| 1.3.1 | `5e1bd22` | `c131`, `c131-eco` | none | [Release 1.3.1](runs/release_1_3_1.rst) |
 
-An earlier release is rebuilt from its design commit: for 1.2.1, `git checkout 32ac964` and
+An earlier release is rebuilt from its design commit: for 1.3, `git checkout 74d91ea` and
 `make signoff` (or `make final eco` for the layouts alone). What each release gave the chip,
 its hand-off views and its verdicts are in the [release notes](doc/release_notes.rst).
 
 ## Status
 
-Release 1.3 is signed off at both levels with every own check passing (`make signoff` exited
-0); its release runs are SIGNOFF PASS at both levels (`make release` exited 0). Each item below
-is described in the release notes, section Release 1.3, and in the run records named there.
+Release 1.3.1 is signed off at both levels with every own check passing (`make signoff` on a clean
+checkout of `5e1bd22` exited 0, runs `c131` and `c131-eco`). No release run was made. Each item below is described in the release notes, sections
+Release 1.3.1 and Release 1.3, and in the run records named there.
 
 Closed:
-- Specification, interface, integration notes, reference model and review items DR-1 to DR-38.
-- RTL at full size, twelve bench runs in both simulators, full coverage, mutant bars met.
+- Specification, interface, integration notes, reference model and review items DR-1 to DR-44.
+- RTL at full size, twelve bench runs in both simulators, coverage and mutant bars met.
+- Six faults of release 1.3's RTL mended (realignment, core reset against the slave, the
+  slave's release response, the read rate), each with bench cases that fail on release 1.3.
 - Workload power at least 10% below release 1.1.1 at both levels, as goals of sign-off.
 - Layout from synthesis to GDS on a designed floorplan, with planned reset trees.
 - Spare cells and a metal-programmable revision field in the base layers of both levels.
 - Every compare point of the final netlist proved against the RTL at both levels.
-- Liberty models within 5 ps of flat timing, gated branches on time, overflow at 410 tracks.
-- Keep-out and chip layers left to the chip, fill, decaps and the antenna deck by layer step.
-- Hand-off views with one SPEF per corner, the kit-update ECO and a core reset after scan load.
-- East-edge outputs counted on the release layout, Metal4 capacity traced and fixed, SRAM-input
-  hold buffers planned.
+- Liberty models within 5 ps of flat timing, keep-out and chip layers left to the chip, fill,
+  decaps, the antenna deck by layer step, hand-off views with one SPEF per corner, the
+  kit-update ECO.
 
 Open:
+- Shift-mode setup after the ECO is +1.031 ns, below the +1.392 ns goal kept since 1.2.1 (crossing into `u_registers.read_data[9]`).
+- The vote casts its three votes in one cycle, where the requirements fix one accumulate step a cycle; the departure awaits the owner's agreement.
+- Naming candidates by the phase of `cand_valid` needs realignments at least four crossings apart.
+- The comparison with release 1.1.1 leaves out what the mends change (stream, STATUS and ACCEPTS, realignments, transfers at resets).
+- No release run of 1.3.1.
 - No metal-only patch signed off in full; a patch gate at the full reach costs more than the ECO's slack.
 - The spare flip-flops on the clock tree cost about 1 mW, and a patch's coverage cost is an estimate.
 - The kit's density rules are the merged chip's check, which has not been run.
 - Whether the incremental global routes keep the setting that holds the route on the flow's tracks is unknown.
-- Sign-off's extraction leaves the metal fill out (+0.833 and +0.637 ns with it joined to VSS).
-- 37,002 logic cells against the requirements' 31,000, with `KEYS` held at 29 by the pins.
+- Sign-off's extraction leaves the metal fill out (+0.762 and +0.485 ns with it joined to VSS).
+- 37,600 logic cells against the requirements' 31,000, with `KEYS` held at 29 by the pins.
 - Starting utilization of 55.6% for the second review's RTL in the frozen outline.
 - One mutant survivor, a fine-time bit caught by the extra bench only, a vote term unproved.
+- A request left in the slave by a scan load and cleared by the core reset alone is not reached by the bench.
 - The slave's wait for a held acknowledge is reached only with the core clock held.
 - The SRAM's fast timing view is at -55 C against the cells' -40 C.
 - Sign-off's hold at the outputs is optimistic, so the hand-off check's figures are the ones to use.
 - Late arcs of the view writer at slow input ramps were not traced inside the writer.
-- The change from release 1.1.1 is compared by simulation, not proved register by register.
 - The failing-case figures of review item DR-9 are planning estimates.
 - The locked size limit (62,000 cells) is twice the requirements' figure.
 - No flat timing run of the chip with the block.
@@ -121,7 +128,7 @@ listed in [tools/README.rst](tools/README.rst). Results go to `build/`, which is
 | `make fill-effect eco-fill-effect` | what the metal fill adds to sign-off's extraction and to the worst paths |
 | `make worst-paths` | tables of the worst setup paths at slow and hold paths at fast of a sign-off run |
 | `make bench-sim` | every bench run in the team's four-state simulator |
-| `make compare-sim` | the current RTL and release 1.1.1's side by side, every output compared on every clock edge |
+| `make compare-sim` | the current RTL and release 1.1.1's side by side on every clock edge: candidates, AHB-Lite responses and the read data of settings, without the stream, realignments and transfers at resets, which the mends of 1.3.1 change |
 | `make power-breakdown` | sign-off's power of a run by kind of cell and by unit, with the clock and load rates of the large register groups |
 | `make spare-trial` | a metal-only patch of two spare inverters in series on one register's D net in each spare region, on a copy of the routed frozen layout, proved to keep every cell and the base layers, equivalent to the frozen netlist and timed by sign-off (`make spare-trial-negative` must fail on a copy with one cell moved) |
 | `make east-outputs` | the east-edge output ports whose port buffer or source register stands west of the SRAM stack, on the final DEF or on `EAST_DEF` |
