@@ -463,7 +463,8 @@ it:
   r\ :sub:`i` + max(3, k\ :sub:`i`), where r\ :sub:`i` is the cycle in
   which address i stands at the SRAMs and k\ :sub:`i` the number of its words that are sent.
 - The header is on the port two cycles after the first cycle at or after
-  phase 0 of crossing a + 1 in which the engine is free. That is cycle
+  phase 0 of crossing a + 1, and no earlier than three cycles after ``l1a``
+  was sampled, in which the engine is free. That is cycle
   r\ :sub:`0` + 2 when that cycle is a read slot, and r\ :sub:`0` + 1
   otherwise (normally a phase-1 cycle).
 - The words of address i are on the port from cycle r\ :sub:`i` + 4, one per
